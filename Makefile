@@ -1,0 +1,34 @@
+# Braeburn-VSB block: make targets. Settings per stage live in mk/ and flow/.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+BUILD ?= build
+SIGNOFF_CONFIG ?= signoff/vsb.toml
+
+.PHONY: all ci ci-function ci-early signoff signoff-full clean help
+all: place
+
+include $(wildcard mk/*.mk)
+
+# CONTINUOUS INTEGRATION
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/ci/early
+
+ci:
+	bash scripts/ci.sh
+
+# SIGN-OFF
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/vsb
+	$(MAKE) own-checks
+
+clean:
+	rm -rf $(BUILD)/*
+
+help:
+	@grep -E '^[a-z][a-z_-]*:' Makefile mk/*.mk | sed 's/:.*//' | sort -u

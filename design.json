@@ -1,0 +1,47 @@
+{
+  "top": "vsb",
+  "files": [
+    "rtl/vsb_sram.sv",
+    "rtl/vsb_clk_gate.sv",
+    "rtl/vsb_clk_mux.sv",
+    "rtl/vsb_clk_buf.sv",
+    "rtl/vsb_sync.sv",
+    "rtl/vsb_clkgen.sv",
+    "rtl/vsb_rstgen.sv",
+    "rtl/vsb_ring.sv",
+    "rtl/vsb_csi_rx.sv",
+    "rtl/vsb_pool_xbar.sv",
+    "rtl/vsb_pool.sv",
+    "rtl/vsb_tiler.sv",
+    "rtl/vsb_packer.sv",
+    "rtl/vsb_retry.sv",
+    "rtl/vsb_egress.sv",
+    "rtl/vsb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.9412, "target_ns": 0.9412},
+    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_half_n", "active": "low", "sync": false},
+    {"port": "rst_qtr_n", "active": "low", "sync": false},
+    {"port": "rst_ring_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "vsb_tb",
+    "files": ["tb/vsb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=smoke"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/vsb_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/vsb_func.sdc"]},
+  "goal": {"figure": "bench_sustained_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["clash-protocols, module Protocols"]}
+}
