@@ -151,22 +151,25 @@ The egress register drives ``usb_tx_*``. A second entry beside it takes the word
 Multi-rate links
 ----------------
 
-Internal links use valid and ready in the sense of the Df protocol (clash-protocols, module Protocols, section Df). A link between two of ``clk_core``, ``clk_half`` and ``clk_qtr`` moves at most one entry per cycle of the slower clock. The faster side takes an entry only in its first cycle after the slower clock's rising edge, and changes its ready, credit or return outputs only on edges where the slower clock also rises. The phase signals come from the divider:
+Internal links use valid and ready in the sense of the Df protocol (clash-protocols, module Protocols, section Df). A link between two of ``clk_core``, ``clk_half`` and ``clk_qtr`` moves at most one entry per cycle of the slower clock. The faster side takes an entry only in its first cycle after the slower clock's rising edge, so it never takes one entry twice. The phase signals come from the divider:
 
 .. list-table::
    :header-rows: 1
 
    * - Signal
      - Domain
-     - High in
+     - Value at the domain's capture edge
    * - ``half_phase``
      - ``clk_core``
-     - the first ``clk_core`` cycle after a ``clk_half`` rising edge (the half flop's output)
+     - high at the end of the first ``clk_core`` cycle after a ``clk_half`` rising edge (the half flop's output)
    * - ``qtr_phase``
      - ``clk_half``
-     - the first ``clk_half`` cycle after a ``clk_qtr`` rising edge (the quarter flop's output)
+     - high at the end of the first ``clk_half`` cycle after a ``clk_qtr`` rising edge (a copy of the quarter flop, loaded in the middle of each ``clk_half`` cycle)
 
-A core register that feeds the half domain loads only when ``half_phase`` is low, so it changes on edges where ``clk_half`` rises. The same holds for half registers feeding the quarter domain with ``qtr_phase``.
+A signal that goes from a faster to a slower domain must hold for the whole slower cycle, so the faster side changes it at most once per slower cycle:
+
+- A ``clk_core`` register read by the half or quarter domain loads only on the ``clk_core`` edge in the middle of a ``clk_half`` cycle (when ``half_phase`` is high), and the slower domain takes the new value on its next edge, one ``clk_core`` cycle later. On an edge shared with the slower clock the hold path would need delay, because the divided clocks arrive later than ``clk_core``, and a zero-delay simulation would take the new value on that shared edge, half a slow cycle earlier than silicon does. The mid-cycle edge gives the same result in both.
+- A ``clk_half`` register read by the quarter domain (the receivers' ``ready``) loads only on ``clk_half`` edges where ``clk_qtr`` also rises (when ``qtr_phase`` is low). Both divided clocks come from flops on the same ``clk_core`` edge, so simulation shows no race there, and the clock tree balances the two.
 
 .. list-table::
    :header-rows: 1
@@ -190,12 +193,12 @@ A core register that feeds the half domain loads only when ``half_phase`` is low
      - ``clk_core``
      - ``clk_half``
      - ``credit[1:0]`` (0 to 2 credits this ``clk_half`` cycle), ``free_valid``, ``free_seg[6:0]``
-     - held for one ``clk_half`` cycle
+     - loaded in the middle of a ``clk_half`` cycle, held for one ``clk_half`` cycle
    * - sequencer resets
      - ``clk_core``
      - ``clk_half``, ``clk_qtr``
      - ``rst_half``, ``rst_qtr``
-     - change on edges where the receiving clock rises
+     - change in the middle of a ``clk_half`` cycle (``rst_qtr`` in the last such edge before a ``clk_qtr`` rise)
 
 Receiver entries, by ``kind``:
 
@@ -254,7 +257,7 @@ Crossings
      - ``rst_*_n``
      - one two-flop synchronizer each
 
-Every crossing between ``clk_core``, ``clk_half`` and ``clk_qtr`` is timed as a single cycle of the faster clock. No multicycle path is declared. The divided clocks arrive later than ``clk_core`` by the divider's delay, so core-to-divided paths need hold buffering, and the clock tree holds the skew at crossing flops within 80 ps.
+Every crossing between ``clk_core``, ``clk_half`` and ``clk_qtr`` is timed as a single cycle of the faster clock. No multicycle path is declared. The divided clocks arrive later than ``clk_core`` by the divider's delay. Core registers that feed the divided domains change only on mid-cycle edges, so their hold check is against the previous divided edge and needs no delay cells. The clock tree holds the skew at crossing flops within 80 ps.
 
 Clocks
 ------
@@ -307,9 +310,9 @@ Resets
 
 Each reset pin passes a two-flop synchronizer. The ring's is on ``clk_ring``, the others on ``clk_core``. Flops use synchronous resets.
 
-The core sequence is a shift register of the synchronized ``rst_core_n``. On assertion the half and quarter resets rise at once with the core reset, and the divider is held after 8 ``clk_core`` cycles, two live ``clk_qtr`` edges later. On release the divider restarts from zero, and 16 ``clk_core`` cycles later the core, half and quarter domains leave reset together on an edge where all three clocks rise. The sequencer needs no reset of its own: its state is a delayed copy of the synchronized pin, known once the pin has been low for its minimum time.
+The core sequence is a shift register of the synchronized ``rst_core_n``. On assertion the half and quarter resets rise at once with the core reset, and the divider is held after 8 ``clk_core`` cycles, two live ``clk_qtr`` edges later. On release the divider restarts from zero, and 16 ``clk_core`` cycles later the core, half and quarter domains leave reset together: the three reset registers fall on the same mid-cycle edge, and each domain's first active edge is the next one, where all three clocks rise. The sequencer needs no reset of its own: its state is a delayed copy of the synchronized pin, known once the pin has been low for its minimum time.
 
-``rst_half_n`` and ``rst_qtr_n`` are synchronized on ``clk_core`` and passed on by the sequencer on the next edge where the receiving clock rises, as timed crossings. The packer and the receivers also see ``rst_half`` and act on it as doc/interface.rst states, and the pool sees ``rst_qtr``.
+``rst_half_n`` and ``rst_qtr_n`` are synchronized on ``clk_core`` and passed on by the sequencer on the next mid-cycle edge that the receiving domain takes on its following edge, as timed crossings. The packer and the receivers also see ``rst_half`` and act on it as doc/interface.rst states, and the pool sees ``rst_qtr``.
 
 During its reset a destination domain's configuration copy follows the ring's register, and afterwards it follows the update toggle, so it never starts from a stale default.
 

@@ -53,6 +53,7 @@ module vsb #(
   logic clk_qtr;
   logic clk_ring_tree;
   logic half_phase;
+  logic qtr_state;
   logic qtr_phase;
   logic div_hold;
   logic rst_core;
@@ -70,6 +71,7 @@ module vsb #(
     .clk_ring_tree (clk_ring_tree),
     .csi_clk       (csi_clk),
     .half_phase    (half_phase),
+    .qtr_state     (qtr_state),
     .qtr_phase     (qtr_phase)
   );
 
@@ -81,7 +83,7 @@ module vsb #(
     .rst_qtr_n     (rst_qtr_n),
     .rst_ring_n    (rst_ring_n),
     .half_phase    (half_phase),
-    .qtr_phase     (qtr_phase),
+    .qtr_state     (qtr_state),
     .div_hold      (div_hold),
     .rst_core      (rst_core),
     .rst_half      (rst_half),
@@ -166,6 +168,7 @@ module vsb #(
   logic [1:0]  ev_kind;
   logic [63:0] ev_data;
   logic [6:0]  ev_head;
+  logic        ev_ready;
   logic        tile_valid;
   logic        tile_ready;
   logic [1:0]  tile_stream;
@@ -202,6 +205,7 @@ module vsb #(
     .ev_kind       (ev_kind),
     .ev_data       (ev_data),
     .ev_head       (ev_head),
+    .ev_ready      (ev_ready),
     .tile_valid    (tile_valid),
     .tile_ready    (tile_ready),
     .tile_stream   (tile_stream),
@@ -236,6 +240,7 @@ module vsb #(
     .ev_kind        (ev_kind),
     .ev_data        (ev_data),
     .ev_head        (ev_head),
+    .ev_ready       (ev_ready),
     .tile_valid     (tile_valid),
     .tile_ready     (tile_ready),
     .tile_stream    (tile_stream),
