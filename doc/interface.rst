@@ -361,9 +361,9 @@ The quota is ``floor((NUM_BANKS * 2048 - 12000) / 1024)`` segments of 256 bytes:
 Acknowledge and replay
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The bridge holds every sent packet until it is acknowledged, at most eight. The held window runs from the oldest unacknowledged sequence number ``oldest`` to ``sent``, the number after the last packet whose CRC word has left the port. A packet in progress is held but not yet sent.
+The bridge holds every sent packet until it is acknowledged, at most eight. The held window runs from the oldest unacknowledged sequence number ``oldest`` to ``sent``, the number after the last packet whose CRC word has entered the two-word egress buffer. A packet in progress is held but not yet sent.
 
-An acknowledge in a cycle with ``usb_ack_valid`` high carries ``usb_ack_seq = A``. It is in the window if ``(A - oldest) mod 32 <= (sent - oldest) mod 32``. Such an acknowledge releases every held packet before ``A``. With ``usb_ack_retry`` also high, every held packet from ``A`` up to ``sent`` is then sent again, in order, before any new packet. An acknowledge outside the window changes nothing and is counted in ``ACK_ERRORS``.
+An acknowledge in a cycle with ``usb_ack_valid`` high carries ``usb_ack_seq = A``. It is in the window if ``(A - oldest) mod 32 <= (sent - oldest) mod 32``. Such an acknowledge releases every held packet before ``A``. With ``usb_ack_retry`` also high, every held packet from ``A`` up to ``sent`` is then sent again, in order, before any new packet. An acknowledge outside the window changes nothing and is counted in ``ACK_ERRORS``. The link layer must never acknowledge a number ahead of the one it expects, and a stale number is told apart from a current one only while it is at most 23 behind.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +373,7 @@ An acknowledge in a cycle with ``usb_ack_valid`` high carries ``usb_ack_seq = A`
    * - acknowledge and retry in one cycle (``usb_ack_retry`` high)
      - release before ``A``, then replay from ``A``
    * - retry with ``A = sent``
-     - release only; nothing to replay
+     - release only, unless a new packet (number ``A``) is in progress: it is finished and then replayed once
    * - retry while the egress is idle
      - the replayed H0 is valid at the port 3 cycles after the cycle in which the retry is at the port, 6 at most
    * - retry in the same cycle as a new packet's start

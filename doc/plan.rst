@@ -106,7 +106,7 @@ Five requesters share the banks: the four write queues and the read engine. Each
 Read engine
 ~~~~~~~~~~~
 
-The read engine takes the tile at the head of the tile queue and sends the packer, over the link of the section "Multi-rate links", two descriptor entries and then ``line_count * ceil(WC / 8)`` data entries. It walks the chain: a line's words run through its segments, and the next line starts at the next segment. Each data entry carries its segment number and a flag on the segment's last word read for this tile. It sends an entry only with a credit in hand.
+The read engine takes the tile at the head of the tile queue and sends the packer, over the link of the section "Multi-rate links", three descriptor entries and then ``line_count * ceil(WC / 8)`` data entries. It walks the chain: a line's words run through its segments, and the next line starts at the next segment. Each data entry carries its segment number and a flag on the segment's last word read for this tile. It sends an entry only with a credit in hand.
 
 Tiler
 -----
@@ -123,7 +123,7 @@ When the half domain is reset, the packer finishes the packet in progress with z
 Retry buffer
 ------------
 
-Slot ``k`` of eight is rows ``(k mod 2) * 128`` to ``(k mod 2) * 128 + 127`` of retry bank ``floor(k / 2)``. A slot holds one packet's payload, two 32-bit words to a row. The descriptor table, in flops, holds each slot's H0, H1, CRC and length. The retry protocol, its pipeline and what the models show are specified in the section "Retry protocol".
+Slot ``k`` of eight is rows ``(k mod 2) * 128`` to ``(k mod 2) * 128 + 127`` of retry bank ``floor(k / 2)``. A slot holds one packet's payload, two 32-bit words to a row. The descriptor table, in flops, holds each slot's H0, H1, CRC and length. The retry protocol, its pipeline and what the models show are specified in the section "Retry protocol" below.
 
 The replay path meets the bound of six cycles as follows, with the egress idle and ``usb_tx_ready`` high:
 
@@ -142,6 +142,8 @@ The replay path meets the bound of six cycles as follows, with the egress idle a
      - H0 at the port
 
 A new packet is committed one cycle before its H0 enters the egress register, so a retry registered at the end of the cycle in which a start was chosen still cancels that start.
+
+.. include:: plan_retry.rst
 
 Egress
 ------
