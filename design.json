@@ -31,11 +31,30 @@
   ],
   "bench": {
     "top": "vsb_tb",
-    "files": ["tb/vsb_tb.sv"],
+    "files": ["tb/vsb_tb_pkg.sv", "tb/vsb_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/lines_index.hex",
+      "tests/cases/lines_csi.hex",
+      "tests/cases/lines_pool.hex",
+      "tests/cases/formats_in.hex",
+      "tests/cases/formats_out.hex",
+      "tests/cases/formats_counts.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=formats +seed=3 +ring_phase_ns=1.3",
+      "+test=workload +seed=1 +ring_phase_ns=2.7",
+      "+test=absorption +seed=4 +ring_phase_ns=6.1",
+      "+test=absorption_lines +seed=5 +ring_phase_ns=8.9",
+      "+test=retry +seed=6 +ring_phase_ns=0.4",
+      "+test=retry_stress +seed=12 +ring_phase_ns=6.6",
+      "+test=ready +seed=49 +ring_phase_ns=3.3",
+      "+test=resets +seed=8 +ring_phase_ns=4.6",
+      "+test=reset_phase +seed=9 +ring_phase_ns=7.2",
+      "+test=ring +seed=10 +ring_phase_ns=9.7",
+      "+test=directed +seed=11 +ring_phase_ns=5.5"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/vsb_model.py",

@@ -344,7 +344,7 @@ Trailer payload, 8 words (32 bytes):
    * - 7
      - ``size_y``
 
-The timestamp counts ``clk_half`` cycles from the end of the last reset of the half domain, and is taken when the pool receives the first line's start.
+The timestamp counts ``clk_half`` cycles from the end of the last reset of the half domain. It is taken when the first line's start reaches the tiler, a few ``clk_half`` cycles after the CSI-2 header in normal operation, but later while the tile queue is full and the pool holds its line events back.
 
 Tile rules
 ~~~~~~~~~~

@@ -1,0 +1,66 @@
+BENCH_BUILD   := build/bench
+BENCH_THREADS ?= 3
+BENCH_JSON    ?= design.json
+KIT_VERILOG   := $(FLOW_HOME)/platforms/asap7/verilog
+
+BENCH_RTL   = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['files']))")
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['bench']['files']))")
+BENCH_DATA  = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['bench']['data']))")
+KIT_CELLS   = $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+.PHONY: bench bench-build cases cases-check
+
+# CASE FILES
+
+cases:
+	python3 model/vsb_model.py cases tests/cases
+
+# Regenerates the cases in the build folder and fails if a committed file differs.
+cases-check:
+	python3 model/vsb_model.py cases $(BENCH_BUILD)/cases
+	for file in $(BENCH_BUILD)/cases/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
+
+# SIMULATION MODELS
+
+# The kit's SRAM model ORs each write into the old word, so the bench runs on a corrected copy.
+$(BENCH_BUILD)/fakeram_256x64.v: $(KIT_VERILOG)/fakeram_256x64.v
+	@mkdir -p $(@D)
+	sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' $< > $@
+	grep -q 'mem\[addr_in\] <= (wd_in);' $@
+
+# BUILD
+
+$(BENCH_BUILD)/obj/Vvsb_tb: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_BUILD)/fakeram_256x64.v $(BENCH_JSON)
+	@mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module vsb_tb -Mdir $(BENCH_BUILD)/obj \
+	  $(BENCH_FILES) $(BENCH_RTL) $(BENCH_BUILD)/fakeram_256x64.v $(KIT_CELLS) \
+	  > $(BENCH_BUILD)/verilator.log 2>&1 || { tail -40 $(BENCH_BUILD)/verilator.log; exit 1; }
+
+bench-build: $(BENCH_BUILD)/obj/Vvsb_tb
+
+# RUNS
+
+# Each plusargs entry of the bench runs once, with the core period appended as signoff does.
+# Verilator's own report lines after the finish start with a dash and are skipped.
+bench: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
+	@mkdir -p $(BENCH_BUILD)/logs
+	@python3 -c "import json; print('\n'.join(json.load(open('$(BENCH_JSON)'))['bench']['plusargs']))" > $(BENCH_BUILD)/runs.txt
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH_BUILD)/logs/$$name.log; \
+	  start=$$(date +%s%N); \
+	  timeout 120 $(BENCH_BUILD)/obj/Vvsb_tb $$args +period_ns=0.9412 > $$log 2>&1 || true; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  figures=$$(grep '^FIGURE' $$log | tr '\n' ' ' || true); \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	    printf 'pass  %-48s %6d ms  %s\n' "$$name" "$$milliseconds" "$$figures"; \
+	  else \
+	    printf 'FAIL  %-48s %6d ms  %s\n' "$$name" "$$milliseconds" "$$figures"; \
+	    grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log || true; \
+	    failed=1; \
+	  fi; \
+	done < $(BENCH_BUILD)/runs.txt; \
+	exit $$failed

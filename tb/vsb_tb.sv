@@ -1,0 +1,2595 @@
+// Self-checking top-level testbench of the bridge.
+`timescale 1ns/1ps
+
+module vsb_tb;
+  import vsb_tb_pkg::*;
+
+  // RUN SETTINGS
+
+  string test;
+  real   period_ns;
+  real   ring_phase_ns;
+  int    seed;
+
+  // CLOCKS
+
+  logic   clk_core = 1'b0;
+  logic   clk_ring = 1'b0;
+  longint core_cycle = 0;
+  real    last_core_rise = 0.0;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    last_core_rise = $realtime;
+  end
+
+  // DUT
+
+  logic        rst_core_n = 1'b0;
+  logic        rst_half_n = 1'b0;
+  logic        rst_qtr_n  = 1'b0;
+  logic        rst_ring_n = 1'b0;
+  logic        csi_clk;
+  logic [3:0]  csi_valid = '0;
+  logic [3:0]  csi_sop   = '0;
+  logic [3:0]  csi_eop   = '0;
+  logic [31:0] csi_data [4];
+  logic        usb_tx_valid;
+  logic        usb_tx_sop;
+  logic        usb_tx_eop;
+  logic [31:0] usb_tx_data;
+  logic        usb_tx_ready  = 1'b0;
+  logic        usb_ack_valid = 1'b0;
+  logic [4:0]  usb_ack_seq   = '0;
+  logic        usb_ack_retry = 1'b0;
+  logic        ring_in_valid = 1'b0;
+  logic [7:0]  ring_in_data  = '0;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+  logic [7:0]  scan_out;
+
+  initial for (int s = 0; s < 4; s++) csi_data[s] = '0;
+
+  vsb dut (
+    .clk_core       (clk_core),
+    .clk_ring       (clk_ring),
+    .rst_core_n     (rst_core_n),
+    .rst_half_n     (rst_half_n),
+    .rst_qtr_n      (rst_qtr_n),
+    .rst_ring_n     (rst_ring_n),
+    .csi_clk        (csi_clk),
+    .csi0_valid     (csi_valid[0]),
+    .csi0_sop       (csi_sop[0]),
+    .csi0_eop       (csi_eop[0]),
+    .csi0_data      (csi_data[0]),
+    .csi1_valid     (csi_valid[1]),
+    .csi1_sop       (csi_sop[1]),
+    .csi1_eop       (csi_eop[1]),
+    .csi1_data      (csi_data[1]),
+    .csi2_valid     (csi_valid[2]),
+    .csi2_sop       (csi_sop[2]),
+    .csi2_eop       (csi_eop[2]),
+    .csi2_data      (csi_data[2]),
+    .csi3_valid     (csi_valid[3]),
+    .csi3_sop       (csi_sop[3]),
+    .csi3_eop       (csi_eop[3]),
+    .csi3_data      (csi_data[3]),
+    .usb_tx_valid   (usb_tx_valid),
+    .usb_tx_sop     (usb_tx_sop),
+    .usb_tx_eop     (usb_tx_eop),
+    .usb_tx_data    (usb_tx_data),
+    .usb_tx_ready   (usb_tx_ready),
+    .usb_ack_valid  (usb_ack_valid),
+    .usb_ack_seq    (usb_ack_seq),
+    .usb_ack_retry  (usb_ack_retry),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (8'd0),
+    .scan_out       (scan_out)
+  );
+
+  // ERRORS AND LOG
+
+  int errors = 0;
+  logic debug = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns (core cycle %0d): %s", $realtime, core_cycle, message);
+    if (errors == 20) begin
+      $display("BENCH FAIL: stopping after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("LOG %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // CASE FILES
+
+  logic [31:0] lib_index [0:1023];
+  logic [31:0] lib_csi   [0:16383];
+  logic [31:0] lib_pool  [0:16383];
+  logic [39:0] fmt_in    [0:8191];
+  logic [39:0] fmt_out   [0:8191];
+  logic [31:0] fmt_counts [0:16];
+
+  int         pat_count = 0;
+  int         pat_kind    [128];
+  logic [7:0] pat_type    [128];
+  int         pat_wc      [128];
+  int         pat_size_x  [128];
+  int         pat_csi     [128];
+  int         pat_csi_len [128];
+  int         pat_pool    [128];
+  int         pat_pool_len [128];
+  int         kind_first  [LIB_KINDS];
+  int         kind_count  [LIB_KINDS];
+
+  task automatic load_cases();
+    $readmemh("tests/cases/lines_index.hex", lib_index);
+    $readmemh("tests/cases/lines_csi.hex", lib_csi);
+    $readmemh("tests/cases/lines_pool.hex", lib_pool);
+    $readmemh("tests/cases/formats_in.hex", fmt_in);
+    $readmemh("tests/cases/formats_out.hex", fmt_out);
+    $readmemh("tests/cases/formats_counts.hex", fmt_counts);
+    for (int k = 0; k < LIB_KINDS; k++) begin
+      kind_first[k] = -1;
+      kind_count[k] = 0;
+    end
+    while (pat_count < 128 && lib_index[8 * pat_count] != 32'hFFFFFFFF) begin
+      int p;
+      p = pat_count;
+      pat_kind[p]     = int'(lib_index[8 * p]);
+      pat_type[p]     = lib_index[8 * p + 1][7:0];
+      pat_wc[p]       = int'(lib_index[8 * p + 2]);
+      pat_size_x[p]   = int'(lib_index[8 * p + 3]);
+      pat_csi[p]      = int'(lib_index[8 * p + 4]);
+      pat_csi_len[p]  = int'(lib_index[8 * p + 5]);
+      pat_pool[p]     = int'(lib_index[8 * p + 6]);
+      pat_pool_len[p] = int'(lib_index[8 * p + 7]);
+      if (pat_kind[p] < LIB_KINDS) begin
+        if (kind_first[pat_kind[p]] < 0) kind_first[pat_kind[p]] = p;
+        kind_count[pat_kind[p]]++;
+      end
+
+      // the bench's own header code must agree with the model's
+      if (lib_csi[pat_csi[p]] != csi_header(pat_type[p], 16'(pat_wc[p])))
+        fail($sformatf("library line %0d: bench ECC disagrees with the model", p));
+      pat_count++;
+    end
+    for (int k = 0; k < LIB_KINDS; k++)
+      if (kind_count[k] == 0) fail($sformatf("library has no line of kind %0d", k));
+  endtask
+
+  function automatic int pattern(int kind, int variant);
+    return kind_first[kind] + variant % kind_count[kind];
+  endfunction
+
+  // LINE TABLE
+
+  localparam int MAX_LINES = 4096;
+
+  int  line_total = 0;
+  int  line_stream  [MAX_LINES];
+  int  line_frame   [MAX_LINES];
+  int  line_number  [MAX_LINES];
+  int  line_pattern [MAX_LINES];
+  int  line_state   [MAX_LINES];
+  int  line_fault   [MAX_LINES];
+  real line_first   [MAX_LINES];
+  real line_last    [MAX_LINES];
+  real line_out     [MAX_LINES];   // leader of its tile at the egress
+  int  sb_lines [4][$];            // numbered lines of each stream not yet resolved
+
+  // counter expectations, low and high bounds
+  int  dropped_low [4];
+  int  dropped_high [4];
+  int  crc_low [4];
+  int  crc_high [4];
+  int  corrected_low [4];
+  int  corrected_high [4];
+  int  expect_retries = 0;
+  int  expect_ack_errors = 0;
+  int  delivered_lines [4];
+
+  // first dropped line after the window filled
+  real first_drop_first = 0.0;
+  real first_drop_last = 0.0;
+  int  first_drop_line = -1;
+  real watch_drops_after = 1.0e12;
+
+  localparam int FAULT_NONE  = 0;
+  localparam int FAULT_CRC   = 1;
+  localparam int FAULT_ECC1  = 2;
+  localparam int FAULT_EARLY = 3;
+
+  // CAMERAS
+
+  typedef struct {
+    logic        sop;
+    logic        eop;
+    logic [31:0] data;
+    real         not_before;
+    int          line;
+    int          kind;           // 0 other, 1 frame start, 2 line
+  } csi_word_t;
+
+  csi_word_t cam_queue [4][$];
+  int        cam_duty_on  [4];
+  int        cam_duty_len [4];
+  int        cam_gap_pct  [4];
+  int        cam_phase    [4];
+  logic      cam_busy     [4];
+  int        cur_frame    [4];
+  int        next_line    [4];
+  logic      stream_on    [4];     // the receiver takes this stream's packets
+  int        frame_counter = 100;
+
+  initial
+    for (int s = 0; s < 4; s++) begin
+      cam_duty_on[s]  = 1;
+      cam_duty_len[s] = 1;
+      cam_gap_pct[s]  = 0;
+      cam_phase[s]    = 0;
+      cam_busy[s]     = 1'b0;
+      cur_frame[s]    = 0;
+      next_line[s]    = 0;
+      stream_on[s]    = 1'b1;
+    end
+
+  function automatic void camera_cycle(int s);
+    logic go;
+    csi_word_t word;
+    cam_phase[s]++;
+    go = 1'b0;
+    if (cam_queue[s].size() > 0) begin
+      word = cam_queue[s][0];
+      go = (cam_phase[s] % cam_duty_len[s]) < cam_duty_on[s];
+      if (word.sop && $realtime < word.not_before) go = 1'b0;
+      if (go && cam_gap_pct[s] > 0 && $urandom_range(99) < cam_gap_pct[s]) go = 1'b0;
+    end
+    if (!go) begin
+      csi_valid[s] = 1'b0;
+      csi_sop[s]   = 1'($urandom);
+      csi_eop[s]   = 1'($urandom);
+      csi_data[s]  = $urandom;
+      return;
+    end
+    void'(cam_queue[s].pop_front());
+    csi_valid[s] = 1'b1;
+    csi_sop[s]   = word.sop;
+    csi_eop[s]   = word.eop;
+    csi_data[s]  = word.data;
+    if (word.sop) cam_busy[s] = 1'b1;
+    if (word.eop) cam_busy[s] = 1'b0;
+    if (word.sop) packet_driven(s, word);
+    if (word.line >= 0) begin
+      if (word.sop) line_first[word.line] = $realtime;
+      if (word.eop) begin
+        line_last[word.line] = $realtime;
+        if (line_fault[word.line] != FAULT_NONE) line_finished(s, word.line);
+      end
+    end
+  endfunction
+
+  // The wrappers launch on csi_clk, well inside the 1.7 ns input budget.
+  always @(posedge csi_clk) begin
+    #1.0;
+    for (int s = 0; s < 4; s++) camera_cycle(s);
+  end
+
+  function automatic void push_word(int s, logic sop, logic eop, logic [31:0] data, real not_before, int line,
+                                   int kind = 0);
+    csi_word_t word;
+    word.sop        = sop;
+    word.eop        = eop;
+    word.data       = data;
+    word.not_before = not_before;
+    word.line       = line;
+    word.kind       = kind;
+    cam_queue[s].push_back(word);
+  endfunction
+
+  // The receiver numbers what it takes, so the bench numbers a packet when its first word is driven.
+  function automatic logic receiver_open(int s);
+    return stream_on[s] && !qtr_pin_low && !core_pin_low && $realtime - 1.0 + csi_period_ns >= qtr_open_time;
+  endfunction
+
+  function automatic void packet_driven(int s, csi_word_t word);
+    int id;
+    id = word.line;
+    if (word.kind == 1 && receiver_open(s)) begin
+      cur_frame[s] = int'(word.data[23:8]);
+      next_line[s] = 0;
+    end
+    if (word.kind != 2) return;
+    if (!receiver_open(s)) begin
+      line_state[id] = LINE_BAD;
+      return;
+    end
+    line_frame[id]  = cur_frame[s];
+    line_number[id] = next_line[s];
+    next_line[s]++;
+    sb_lines[s].push_back(id);
+  endfunction
+
+  // Faulty lines count once they have left the camera, and only as a bound across a reset.
+  function automatic void line_finished(int s, int id);
+    logic sure;
+    sure = !line_at_risk(id);
+    if (line_fault[id] == FAULT_CRC || line_fault[id] == FAULT_EARLY) begin
+      if (sure) crc_low[s]++;
+      crc_high[s]++;
+    end
+    if (line_fault[id] == FAULT_ECC1) begin
+      if (sure) corrected_low[s]++;
+      corrected_high[s]++;
+    end
+  endfunction
+
+  // Drops every packet that has not started, so that nothing is numbered across a reset.
+  function automatic void flush_unsent(int s);
+    int keep;
+    keep = 0;
+    if (cam_busy[s])
+      while (keep < cam_queue[s].size()) begin
+        keep++;
+        if (cam_queue[s][keep - 1].eop) break;
+      end
+    while (cam_queue[s].size() > keep) void'(cam_queue[s].pop_back());
+  endfunction
+
+  function automatic void send_frame_start(int s, real at);
+    frame_counter++;
+    push_word(s, 1'b1, 1'b1, csi_header(DT_FRAME_START, 16'(frame_counter)), at, -1, 1);
+  endfunction
+
+  function automatic void send_frame_end(int s, real at);
+    push_word(s, 1'b1, 1'b1, csi_header(DT_FRAME_END, 16'(cur_frame[s])), at, -1);
+  endfunction
+
+  function automatic int send_line(int s, int pat, int fault, real at);
+    int id;
+    int words;
+    logic [31:0] data;
+    if (line_total == MAX_LINES - 1) fail("line table full");
+    id = line_total;
+    if (line_total < MAX_LINES - 1) line_total++;
+    line_stream[id]  = s;
+    line_frame[id]   = -1;
+    line_number[id]  = -1;
+    line_pattern[id] = pat;
+    line_fault[id]   = fault;
+    line_first[id]   = 0.0;
+    line_last[id]    = 0.0;
+    line_state[id]   = (fault == FAULT_CRC || fault == FAULT_EARLY) ? LINE_BAD : LINE_GOOD;
+    words = pat_csi_len[pat];
+    if (fault == FAULT_EARLY) words -= 2;
+    for (int i = 0; i < words; i++) begin
+      data = lib_csi[pat_csi[pat] + i];
+      if (i == 0 && fault == FAULT_ECC1) data[12] = !data[12];
+      if (i == 1 && fault == FAULT_CRC) data[4] = !data[4];
+      push_word(s, i == 0, i == words - 1, data, at, id, 2);
+    end
+    return id;
+  endfunction
+
+  function automatic logic cameras_idle();
+    for (int s = 0; s < 4; s++)
+      if (cam_queue[s].size() > 0 || cam_busy[s]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // CSI_CLK PHASE
+
+  int     core_edges_since_csi = 0;
+  logic   csi_seen = 1'b0;
+  longint csi_hold_from = -1;      // no csi_clk rise from this core cycle
+  longint csi_hold_to = -1;        // to this one
+  int     csi_stop_worst = 0;      // latest csi_clk rise after rst_core_n fell, in core cycles
+
+  always @(posedge clk_core) core_edges_since_csi++;
+
+  always @(posedge csi_clk) begin
+    if (core_cycle > 4 && $realtime - last_core_rise > 0.02)
+      fail($sformatf("csi_clk rose %0.3f ns after the last clk_core rise", $realtime - last_core_rise));
+    if (csi_seen && core_edges_since_csi != 4 && !core_reset_window())
+      fail($sformatf("csi_clk rose %0d clk_core cycles after its last rise", core_edges_since_csi));
+    if (core_cycle >= csi_hold_from && core_cycle <= csi_hold_to)
+      fail("csi_clk runs while the divider should be held");
+    if (core_pin_low && core_cycle - core_reset_cycle > csi_stop_worst)
+      csi_stop_worst = int'(core_cycle - core_reset_cycle);
+    core_edges_since_csi = 0;
+    csi_seen = 1'b1;
+  end
+
+  // RESET STATE
+
+  // release bounds of the interface, in cycles of the pin's own clock
+  localparam int CORE_RELEASE = 24;
+  localparam int HALF_RELEASE = 6;
+  localparam int QTR_RELEASE  = 10;
+  localparam int RING_RELEASE = 3;
+
+  longint core_reset_cycle = 0;     // core cycle of the last rst_core_n assertion
+  longint core_release_cycle = 0;
+  logic   core_pin_low = 1'b1;
+  real    half_base_time = 0.0;     // last release of the half domain's reset pin
+  longint half_reset_cycle = -100000;
+  logic   half_pin_low = 1'b1;
+  logic   qtr_pin_low = 1'b1;
+  logic   ring_pin_low = 1'b1;
+  real    qtr_open_time = 0.0;     // the receivers take packets from here on
+  int     epoch = 0;                // tile closing excuses: resets and LINES_PER_TILE writes
+
+  function automatic logic core_reset_window();
+    return core_pin_low || core_cycle <= core_release_cycle + 40;
+  endfunction
+
+  function automatic logic core_quiet();
+    return core_pin_low || core_cycle < core_release_cycle + CORE_RELEASE;
+  endfunction
+
+  // LINK LAYER
+
+  int  ready_pct = 100;
+  logic ready_stalls = 1'b0;         // usb_tx_ready low for 1 to 3 cycles at random
+  int  stall_left = 0;
+  int  ack_delay = -1;               // core cycles from a packet's end to its acknowledge, -1 for none
+
+  logic [4:0] oldest = '0;
+  logic [4:0] sent = '0;
+
+  logic [31:0] rx_words [$];
+  logic        rx_in_packet = 1'b0;
+  int          rx_expect_words = 0;
+  int          rx_class = 0;         // 0 new, 1 replay
+  longint      rx_h0_cycle = 0;
+  longint      h0_seen_cycle = 0;
+  real         h0_seen_time = 0.0;
+
+  logic [31:0] held [32][$];
+  longint      released_at [32];
+
+  logic       in_replay = 1'b0;
+  logic       release_grace = 1'b0;
+  logic [4:0] replay_next = '0;
+  logic       retry_pending = 1'b0;     // retries judged and not yet governing a packet
+
+  typedef struct {
+    logic [4:0] seq;
+    longint     cycle;
+    logic       grace;                // the next packet may already be committed
+  } retry_t;
+
+  retry_t pending [$];
+  logic       measure_pending = 1'b0;
+  longint     measure_cycle = 0;
+  logic [4:0] measure_seq = '0;
+  int         replay_worst = -1;
+  int         replay_last = -1;
+  int         replay_measured = 0;
+  int         replay_packets = 0;
+  int         new_packets = 0;
+  real        window_full_time = 0.0;
+  logic       watch_window = 1'b0;
+
+  typedef struct {
+    longint     due;
+    logic [4:0] seq;
+    logic       retry;
+    logic       deliberate;
+  } ack_t;
+
+  ack_t ack_queue [$];
+
+  logic        prev_stall = 1'b0;
+  int          valid_after_reset = 0;   // latest usb_tx_valid after rst_core_n fell, in core cycles
+  logic [33:0] prev_word = '0;
+  longint      last_egress_cycle = 0;
+
+  // The egress holds up to two words ahead of the port. Once the last words of the packet at the
+  // port, or the next H0, are in it, the next packet may already be committed, and it is then
+  // finished before a retry or a release takes effect.
+  function automatic logic next_may_be_committed();
+    return rx_in_packet ? rx_expect_words - rx_words.size() <= 3 : usb_tx_valid;
+  endfunction
+
+  function automatic int held_count();
+    return int'(5'(sent - oldest));
+  endfunction
+
+  function automatic logic is_released(logic [4:0] seq);
+    return 5'(seq - oldest) >= 5'(sent - oldest);
+  endfunction
+
+  function automatic void link_reset();
+    oldest          = '0;
+    sent            = '0;
+    in_replay       = 1'b0;
+    retry_pending   = 1'b0;
+    pending.delete();
+    measure_pending = 1'b0;
+    rx_in_packet    = 1'b0;
+    prev_stall      = 1'b0;
+    ack_queue.delete();
+    tile_reset();
+  endfunction
+
+  function automatic void judge_ack(ack_t item);
+    logic in_window;
+    if (debug) note($sformatf("acknowledge %0d retry %0d (oldest %0d, sent %0d, in packet %0d, valid %0d)",
+                              item.seq, item.retry, oldest, sent, rx_in_packet, usb_tx_valid));
+    usb_ack_valid = 1'b1;
+    usb_ack_seq   = item.seq;
+    usb_ack_retry = item.retry;
+    if (item.retry) expect_retries++;
+    in_window = 5'(item.seq - oldest) <= 5'(sent - oldest);
+    if (!in_window) begin
+      expect_ack_errors++;
+      return;
+    end
+    for (logic [4:0] s = oldest; s != item.seq; s++) released_at[s] = core_cycle;
+    oldest = item.seq;
+
+    release_grace = next_may_be_committed();
+    if (!item.retry) return;
+
+    begin
+      retry_t retry;
+      retry.seq   = item.seq;
+      retry.cycle = core_cycle;
+      retry.grace = next_may_be_committed();
+      pending.push_back(retry);
+      retry_pending = 1'b1;
+    end
+    if (!rx_in_packet && !usb_tx_valid && item.seq != sent && ready_pct == 100 && !ready_stalls) begin
+      measure_pending = 1'b1;
+      measure_cycle   = core_cycle;
+      measure_seq     = item.seq;
+    end
+  endfunction
+
+  function automatic void drive_ack();
+    ack_t item;
+    ack_t chosen;
+    logic found;
+    found = 1'b0;
+    usb_ack_valid = 1'b0;
+    usb_ack_retry = 1'($urandom);
+    usb_ack_seq   = 5'($urandom);
+    while (ack_queue.size() > 0 && ack_queue[0].due <= core_cycle) begin
+      item = ack_queue[0];
+      if (item.retry || item.deliberate) begin
+        if (!found) begin
+          chosen = item;
+          found  = 1'b1;
+          void'(ack_queue.pop_front());
+        end
+        break;
+      end
+      void'(ack_queue.pop_front());
+      if (5'(item.seq - oldest) >= 1 && 5'(item.seq - oldest) <= 5'(sent - oldest)) begin
+        chosen = item;
+        found  = 1'b1;
+      end
+    end
+    if (found) judge_ack(chosen);
+  endfunction
+
+  function automatic void ack_now(logic [4:0] seq, logic retry, logic deliberate);
+    ack_t item;
+    item.due        = core_cycle;
+    item.seq        = seq;
+    item.retry      = retry;
+    item.deliberate = deliberate;
+    ack_queue.push_back(item);
+  endfunction
+
+  function automatic void packet_start(logic [31:0] h0);
+    logic [4:0] seq;
+    seq = h0[23:19];
+    rx_h0_cycle = h0_seen_cycle;
+
+    // A retry governs the packets chosen after it took effect: its replay reaches the port 3
+    // cycles after it at the earliest. A packet committed earlier follows the plan before it, a
+    // new packet only up to 1 cycle after the retry and a replayed one up to 2. Each retry still
+    // pending is a candidate, the latest first, and the packet picks the one whose number it carries.
+    if (pending.size() > 0) begin
+      int pick;
+      pick = -2;
+      for (int k = pending.size() - 1; k >= -1 && pick == -2; k--) begin
+        logic allowed;
+        logic [4:0] next;
+        allowed = k < 0 || rx_h0_cycle >= pending[k].cycle + 3;
+        if (k + 1 < pending.size())
+          allowed = allowed && (rx_h0_cycle <= pending[k + 1].cycle + ((k >= 0 || in_replay) ? 2 : 1)
+                                || pending[k + 1].grace);
+        next = k >= 0 ? pending[k].seq : in_replay ? replay_next : sent;
+        if (allowed && (next == seq || (k >= 0 && is_released(next)))) pick = k;
+      end
+      if (pick == -2) pick = pending.size() - 1;
+      if (pick >= 0) begin
+        in_replay   = 1'b1;
+        replay_next = pending[pick].seq;
+        for (int k = 0; k <= pick; k++) void'(pending.pop_front());
+      end else begin
+        pending[0].grace = 1'b0;
+      end
+      retry_pending = pending.size() > 0;
+    end
+    if (measure_pending && rx_h0_cycle <= measure_cycle + 1) measure_pending = 1'b0;
+
+    // released packets the replay had not reached are skipped
+    while (in_replay && replay_next != sent && is_released(replay_next)
+           && (seq != replay_next || (rx_h0_cycle > released_at[replay_next] + 3 && !release_grace)))
+      replay_next++;
+    release_grace = 1'b0;
+    if (in_replay && replay_next == sent) in_replay = 1'b0;
+
+    if (in_replay) begin
+      rx_class = 1;
+      if (seq != replay_next)
+        fail($sformatf("replay expected packet %0d, got %0d (oldest %0d, sent %0d)", replay_next, seq, oldest, sent));
+      if (measure_pending && seq == measure_seq) begin
+        int latency;
+        latency = int'(rx_h0_cycle - measure_cycle);
+        measure_pending = 1'b0;
+        replay_measured++;
+        replay_last = latency;
+        if (latency > replay_worst) replay_worst = latency;
+        if (latency > 6) fail($sformatf("replayed H0 at the port %0d cycles after the retry", latency));
+      end
+    end else begin
+      rx_class = 0;
+      measure_pending = 1'b0;
+      if (seq != sent) fail($sformatf("new packet has sequence number %0d, expected %0d", seq, sent));
+      if (held_count() >= WINDOW) fail($sformatf("a new packet started with %0d packets held", held_count()));
+    end
+  endfunction
+
+  function automatic void packet_end();
+    logic [31:0] h0;
+    logic [31:0] crc;
+    logic [4:0]  seq;
+    int          kind;
+    int          length;
+    h0     = rx_words[0];
+    seq    = h0[23:19];
+    kind   = int'(h0[27:26]);
+    length = int'(h0[10:0]);
+    last_egress_cycle = core_cycle;
+
+    if (h0[31:28] != 4'hA || h0[18:11] != 0 || kind > 2)
+      fail($sformatf("bad H0 %08h", h0));
+    crc = 32'hFFFFFFFF;
+    for (int i = 2; i < rx_words.size() - 1; i++) crc = crc32_word(crc, rx_words[i]);
+    if (~crc != rx_words[rx_words.size() - 1]) begin
+      fail($sformatf("packet %0d: CRC-32 %08h, expected %08h", seq, rx_words[rx_words.size() - 1], ~crc));
+      if (debug) foreach (rx_words[i]) $display("  word %0d %08h", i, rx_words[i]);
+    end
+
+    if (debug) note($sformatf("packet %0d class %0d kind %0d stream %0d H1 %08h ends, H0 at cycle %0d",
+                              seq, rx_class, kind, h0[25:24], rx_words[1], rx_h0_cycle));
+    if (rx_class == 1) begin
+      replay_packets++;
+      if (held[seq].size() != rx_words.size())
+        fail($sformatf("replayed packet %0d has %0d words, first sent with %0d", seq, rx_words.size(), held[seq].size()));
+      else
+        for (int i = 0; i < rx_words.size(); i++)
+          if (held[seq][i] != rx_words[i]) begin
+            fail($sformatf("replayed packet %0d word %0d is %08h, first sent as %08h", seq, i, rx_words[i], held[seq][i]));
+            break;
+          end
+      replay_next++;
+      if (replay_next == sent) in_replay = 1'b0;
+    end else begin
+      new_packets++;
+      held[seq] = rx_words;
+      sent++;
+      if (watch_window && held_count() == WINDOW && window_full_time == 0.0) window_full_time = $realtime;
+      tile_packet(rx_words);
+    end
+    if (ack_delay >= 0) begin
+      ack_t item;
+      item.due        = core_cycle + ack_delay;
+      item.seq        = seq + 1;
+      item.retry      = 1'b0;
+      item.deliberate = 1'b0;
+      ack_queue.push_back(item);
+    end
+  endfunction
+
+  function automatic void egress_word(logic [33:0] word);
+    if (word[33]) begin
+      if (rx_in_packet) fail("usb_tx_sop inside a packet");
+      rx_words.delete();
+      rx_in_packet = 1'b1;
+      rx_expect_words = int'(word[10:0]) / 4 + 3;
+      if (word[10:0] < 4 || word[10:0] > 1024 || word[1:0] != 0)
+        fail($sformatf("H0 %08h gives a payload length of %0d", word[31:0], word[10:0]));
+      packet_start(word[31:0]);
+    end else if (!rx_in_packet) begin
+      fail("egress word outside a packet");
+      return;
+    end
+    rx_words.push_back(word[31:0]);
+    if (word[32]) begin
+      if (rx_words.size() != rx_expect_words)
+        fail($sformatf("usb_tx_eop on word %0d of a packet of %0d words", rx_words.size(), rx_expect_words));
+      rx_in_packet = 1'b0;
+      if (rx_words.size() >= 3) packet_end();
+    end else if (rx_words.size() >= rx_expect_words) begin
+      fail("usb_tx_eop missing at the packet's stated end");
+      rx_in_packet = 1'b0;
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    logic [33:0] word;
+    word = {usb_tx_sop, usb_tx_eop, usb_tx_data};
+    if (core_quiet()) begin
+      if (core_cycle >= core_reset_cycle + 8 && usb_tx_valid === 1'b1 && core_cycle >= 64)
+        fail("usb_tx_valid high while the core domain is in reset");
+      if (usb_tx_valid === 1'b1 && core_pin_low && core_cycle - core_reset_cycle > valid_after_reset)
+        valid_after_reset = int'(core_cycle - core_reset_cycle);
+      usb_ack_valid = 1'b0;
+      usb_tx_ready  = 1'($urandom);
+      prev_stall    = 1'b0;
+    end else begin
+
+      // held words must not move or change
+      if (prev_stall) begin
+        if (!usb_tx_valid) fail("usb_tx_valid fell before the word moved");
+        else if (word != prev_word) fail($sformatf("egress word changed from %09h to %09h before it moved", prev_word, word));
+      end
+      if (usb_tx_valid && usb_tx_sop && !rx_in_packet && !prev_stall) begin
+        h0_seen_cycle = core_cycle;
+        h0_seen_time  = $realtime;
+      end
+
+      drive_ack();
+
+      usb_tx_ready = $urandom_range(99) < ready_pct;
+      if (ready_stalls) begin
+        if (stall_left > 0) begin
+          usb_tx_ready = 1'b0;
+          stall_left--;
+        end else if ($urandom_range(99) < 4) begin
+          usb_tx_ready = 1'b0;
+          stall_left = $urandom_range(2);
+        end
+      end
+      prev_stall   = usb_tx_valid && !usb_tx_ready;
+      prev_word    = word;
+      if (usb_tx_valid && usb_tx_ready) egress_word(word);
+    end
+  end
+
+  // EGRESS TILES
+
+  logic        formats_mode = 1'b0;
+  logic [35:0] fmt_expect [4][$];
+
+  logic        tile_open = 1'b0;
+  logic        tile_matched = 1'b0;
+  int          tile_stream;
+  logic [31:0] tile_word2;
+  logic [31:0] tile_word3;
+  logic [31:0] tile_h1;
+  int          tile_count;
+  int          tile_bytes;
+  logic        tile_zero_fill;
+  logic        tile_leader_cut;
+  longint      tile_cycle;
+  logic [31:0] tile_expect [$];
+  logic [63:0] last_timestamp [4];
+  real         timestamp_base [4];
+  logic        timestamp_valid [4] = '{4{1'b0}};
+  logic        last_valid [4];
+  int          last_frame [4];
+  int          last_end [4];
+  int          last_wc [4];
+  logic        last_short [4];
+  int          last_epoch [4];
+  int          lines_per_tile = 1;
+  int          aborted_tiles = 0;
+  logic        cut_seen = 1'b0;
+
+  real         stream_first [4];
+  real         stream_last [4];
+  longint      stream_bytes [4];
+  int          tiles_seen [4];
+  int          tile_sizes [4][9];
+
+  function automatic void tile_reset();
+    tile_open = 1'b0;
+    for (int s = 0; s < 4; s++) last_valid[s] = 1'b0;
+  endfunction
+
+  function automatic void line_resolve(int id, logic delivered);
+    int s;
+    s = line_stream[id];
+    if (delivered) begin
+      line_state[id] = LINE_DELIVERED;
+      line_out[id] = $realtime;
+      delivered_lines[s]++;
+      return;
+    end
+    if (line_state[id] == LINE_GOOD && line_at_risk(id)) line_state[id] = LINE_MAYBE;
+    if (debug) note($sformatf("stream %0d frame %0d line %0d (%0.1f to %0.1f ns) not delivered, state %0d",
+                              s, line_frame[id], line_number[id], line_first[id], line_last[id], line_state[id]));
+    if (line_state[id] == LINE_GOOD) begin
+      dropped_low[s]++;
+      dropped_high[s]++;
+      line_state[id] = LINE_DROPPED;
+      if (line_first[id] >= watch_drops_after && (first_drop_line < 0 || line_first[id] < first_drop_first)) begin
+        first_drop_line  = id;
+        first_drop_first = line_first[id];
+        first_drop_last  = line_last[id];
+      end
+    end else if (line_state[id] == LINE_MAYBE) begin
+      dropped_high[s]++;
+      line_state[id] = LINE_DROPPED;
+    end
+  endfunction
+
+  function automatic void tile_leader(int s, logic [31:0] words [$]);
+    int frame;
+    int first;
+    int count;
+    int id;
+    int pat;
+    int first_id;
+    int tail;
+    logic [31:0] expected [13];
+    logic [63:0] timestamp;
+    real expected_ns;
+    real measured_ns;
+
+    // frame and first line come from H1, which a cut can't reach
+    frame = int'(words[1][31:16]);
+    first = int'(words[1][15:0]);
+    count = int'(words[5][31:16]);
+    timestamp = {words[8], words[7]};
+    tile_open       = 1'b1;
+    tile_matched    = 1'b0;
+    tile_leader_cut = 1'b0;
+    tile_stream     = s;
+    tile_word2      = words[4];
+    tile_word3      = words[5];
+    tile_h1         = words[1];
+    tile_count      = count;
+    tile_bytes      = 0;
+    tile_zero_fill  = 1'b0;
+    tile_cycle      = rx_h0_cycle;
+    tile_expect.delete();
+    if (stream_first[s] == 0.0) stream_first[s] = h0_seen_time;
+    tiles_seen[s]++;
+
+    // A half-domain reset may finish the leader with zeros. The first word of the zero tail is
+    // then the earliest word a cut can explain.
+    tail = 13;
+    while (tail > 0 && words[tail + 1] == 0) tail--;
+    if (!tile_abortable()) tail = 13;
+    if (tail <= 3) begin
+      note($sformatf("stream %0d leader cut at word %0d", s, tail));
+      tile_leader_cut = 1'b1;
+      tile_zero_fill  = 1'b1;
+      cut_seen        = 1'b1;
+      return;
+    end
+    if (count < 1) begin
+      fail("leader with no lines");
+      return;
+    end
+    if (count <= 8) tile_sizes[s][count]++;
+
+    // lines before the tile's first line are lost for good
+    while (sb_lines[s].size() > 0) begin
+      id = sb_lines[s][0];
+      if (line_frame[id] == frame && line_number[id] == first) break;
+      void'(sb_lines[s].pop_front());
+      line_resolve(id, 1'b0);
+    end
+    if (sb_lines[s].size() < count) begin
+      fail($sformatf("stream %0d tile frame %0d lines %0d+%0d matches no sent lines", s, frame, first, count));
+      return;
+    end
+
+    first_id = sb_lines[s][0];
+    pat = line_pattern[first_id];
+    for (int k = 0; k < count; k++) begin
+      id = sb_lines[s][0];
+      if (line_frame[id] != frame || line_number[id] != first + k)
+        fail($sformatf("stream %0d tile frame %0d line %0d: line %0d of frame %0d is next", s, frame, first + k, line_number[id], line_frame[id]));
+      if (line_state[id] == LINE_BAD)
+        fail($sformatf("stream %0d frame %0d line %0d was corrupted and must not reach the host", s, frame, first + k));
+      if (pat_wc[line_pattern[id]] != pat_wc[pat] || pat_type[line_pattern[id]] != pat_type[pat])
+        fail($sformatf("stream %0d tile frame %0d mixes word counts or data types", s, frame));
+      for (int i = 0; i < pat_pool_len[line_pattern[id]]; i++) tile_expect.push_back(lib_pool[pat_pool[line_pattern[id]] + i]);
+      void'(sb_lines[s].pop_front());
+      line_resolve(id, 1'b1);
+    end
+    tile_matched = 1'b1;
+
+    // leader words, the timestamp aside
+    expected[0]  = LEADER_MAGIC;
+    expected[1]  = 32'h00340000;
+    expected[2]  = {16'(frame), 14'd0, 2'(s)};
+    expected[3]  = {16'(count), 16'(first)};
+    expected[4]  = 32'd1;
+    expected[5]  = words[7];
+    expected[6]  = words[8];
+    expected[7]  = pixel_format(pat_type[pat]);
+    expected[8]  = 32'(pat_size_x[pat]);
+    expected[9]  = 32'(count);
+    expected[10] = 32'd0;
+    expected[11] = 32'(first);
+    expected[12] = 32'((8 - pat_wc[pat] % 8) % 8);
+    for (int i = 0; i < 13; i++)
+      if (words[i + 2] != expected[i]) begin
+        if (i >= tail) begin
+          note($sformatf("stream %0d leader cut at word %0d", s, tail));
+          tile_zero_fill = 1'b1;
+          tile_matched   = 1'b0;
+          cut_seen       = 1'b1;
+          return;
+        end
+        fail($sformatf("stream %0d leader word %0d is %08h, expected %08h", s, i, words[i + 2], expected[i]));
+      end
+
+    // tile rules
+    if (count > lines_per_tile) fail($sformatf("tile of %0d lines with LINES_PER_TILE %0d", count, lines_per_tile));
+    if (count > 1 && count * segments(pat_wc[pat]) > QUOTA_SEGMENTS)
+      fail($sformatf("tile of %0d lines of %0d bytes passes the quota", count, pat_wc[pat]));
+    if (last_valid[s] && last_short[s] && last_epoch[s] == epoch && last_frame[s] == frame
+        && last_end[s] == first && last_wc[s] == pat_wc[pat])
+      fail($sformatf("stream %0d frame %0d: tile closed before line %0d without cause", s, frame, first));
+    last_valid[s] = 1'b1;
+    last_frame[s] = frame;
+    last_end[s]   = first + count;
+    last_wc[s]    = pat_wc[pat];
+    last_epoch[s] = epoch;
+    last_short[s] = count < lines_per_tile && (count + 1) * segments(pat_wc[pat]) <= QUOTA_SEGMENTS;
+
+    // timestamp in clk_half cycles from the half domain's release
+    measured_ns = real'(timestamp) * 2.0 * period_ns;
+    expected_ns = line_first[first_id] - half_base_time;
+    // The stamp is taken when the line start reaches the tiler, which lags while the tile queue is full.
+    if (measured_ns < expected_ns - 24.0 * period_ns - 4.0 || measured_ns > $realtime - half_base_time)
+      fail($sformatf("stream %0d frame %0d line %0d leader timestamp %0d (%0.1f ns), expected from %0.1f ns to the leader", s, frame, first, timestamp, measured_ns, expected_ns));
+    if (timestamp_valid[s] && timestamp_base[s] == half_base_time && timestamp <= last_timestamp[s])
+      fail($sformatf("stream %0d leader timestamp %0d does not follow %0d", s, timestamp, last_timestamp[s]));
+    last_timestamp[s]  = timestamp;
+    timestamp_base[s]  = half_base_time;
+    timestamp_valid[s] = 1'b1;
+  endfunction
+
+  function automatic void tile_payload(int s, logic [31:0] words [$]);
+    int length;
+    int expected;
+    length = int'(words[0][10:0]);
+    tile_bytes += length;
+    stream_bytes[s] += length;
+    if (tile_zero_fill) fail("payload packet after a packet cut by a half-domain reset");
+    if (!tile_matched) return;
+    expected = tile_expect.size() * 4 > PAYLOAD_MAX ? PAYLOAD_MAX : tile_expect.size() * 4;
+    if (length != expected && !tile_abortable())
+      fail($sformatf("payload packet of %0d bytes, expected %0d", length, expected));
+    for (int i = 2; i < words.size() - 1; i++) begin
+      if (tile_zero_fill) begin
+        if (words[i] != 0) fail($sformatf("word %0d after the cut is %08h, expected zero", i - 2, words[i]));
+      end else if (tile_expect.size() == 0) begin
+        fail("payload runs past the tile");
+        break;
+      end else if (words[i] != tile_expect[0]) begin
+        if (words[i] == 0 && tile_abortable()) begin
+          tile_zero_fill = 1'b1;
+          cut_seen = 1'b1;
+          note($sformatf("payload packet cut at word %0d of %0d", i - 2, length / 4));
+        end else begin
+          fail($sformatf("stream %0d payload word %0d is %08h, expected %08h", s, i - 2, words[i], tile_expect[0]));
+          tile_matched = 1'b0;
+          return;
+        end
+      end
+      if (tile_expect.size() > 0) void'(tile_expect.pop_front());
+    end
+  endfunction
+
+  function automatic logic tile_abortable();
+    return half_reset_cycle >= tile_cycle - 400;
+  endfunction
+
+  function automatic void tile_trailer(int s, logic [31:0] words [$]);
+    logic [31:0] status;
+    status = words[6];
+    stream_last[s] = $realtime;
+    if (words[2] != TRAILER_MAGIC || words[3] != 32'h00200000 || words[8] != 0)
+      fail($sformatf("trailer constant words %08h %08h %08h", words[2], words[3], words[8]));
+    if (tile_leader_cut || !tile_matched) begin
+      tile_word2 = {tile_h1[31:16], 14'd0, 2'(s)};
+      tile_word3 = {words[5][31:16], tile_h1[15:0]};
+      tile_count = int'(words[5][31:16]);
+    end
+    if (words[4] != tile_word2 || words[5] != tile_word3)
+      fail($sformatf("trailer words 2 and 3 are %08h %08h, leader had %08h %08h", words[4], words[5], tile_word2, tile_word3));
+    if (words[9] != tile_count) fail($sformatf("trailer size_y %0d, expected %0d", words[9], tile_count));
+    if (words[7] != tile_bytes) fail($sformatf("trailer counts %0d payload bytes, %0d were sent", words[7], tile_bytes));
+    if (status == 1) begin
+      aborted_tiles++;
+      if (!tile_abortable()) fail("trailer status 1 without a half-domain reset");
+      else note($sformatf("stream %0d tile aborted after %0d payload bytes", s, tile_bytes));
+    end else if (status != 0) begin
+      fail($sformatf("trailer status %0d", status));
+    end else if (tile_leader_cut || (tile_matched && (tile_expect.size() > 0 || tile_zero_fill))) begin
+      fail($sformatf("trailer status 0 with %0d payload words missing", tile_expect.size()));
+    end
+    tile_open = 1'b0;
+  endfunction
+
+  function automatic void formats_packet(int s, logic [31:0] words [$]);
+    logic [35:0] item;
+    if (fmt_expect[s].size() == 0) begin
+      fail($sformatf("stream %0d sends a packet beyond the model's", s));
+      return;
+    end
+    item = fmt_expect[s].pop_front();
+    if (!item[32] || {item[31:24], item[18:0]} != {words[0][31:24], words[0][18:0]})
+      fail($sformatf("stream %0d H0 %08h, model has %08h", s, words[0], item[31:0]));
+    for (int i = 1; i < words.size(); i++) begin
+      if (fmt_expect[s].size() == 0 || fmt_expect[s][0][32]) begin
+        fail($sformatf("stream %0d packet longer than the model's", s));
+        return;
+      end
+      item = fmt_expect[s].pop_front();
+      if (!item[33] && item[31:0] != words[i]) begin
+        fail($sformatf("stream %0d packet word %0d is %08h, model has %08h", s, i, words[i], item[31:0]));
+        while (fmt_expect[s].size() > 0 && !fmt_expect[s][0][32]) void'(fmt_expect[s].pop_front());
+        return;
+      end
+    end
+    if (fmt_expect[s].size() > 0 && !fmt_expect[s][0][32])
+      fail($sformatf("stream %0d packet shorter than the model's", s));
+  endfunction
+
+  function automatic void tile_packet(logic [31:0] words [$]);
+    int kind;
+    int s;
+    kind = int'(words[0][27:26]);
+    s    = int'(words[0][25:24]);
+    if (kind == KIND_LEADER && words[0][10:0] != 52) fail($sformatf("leader of %0d bytes", words[0][10:0]));
+    if (kind == KIND_TRAILER && words[0][10:0] != 32) fail($sformatf("trailer of %0d bytes", words[0][10:0]));
+
+    // tiles of different streams never interleave
+    if (kind == KIND_LEADER && tile_open) fail($sformatf("leader of stream %0d inside a tile of stream %0d", s, tile_stream));
+    if (kind != KIND_LEADER && !tile_open) begin
+      fail($sformatf("packet kind %0d of stream %0d outside a tile", kind, s));
+      return;
+    end
+    if (kind != KIND_LEADER && s != tile_stream) fail($sformatf("packet of stream %0d inside a tile of stream %0d", s, tile_stream));
+    if (kind != KIND_LEADER && words[1] != tile_h1) fail($sformatf("H1 %08h inside a tile with H1 %08h", words[1], tile_h1));
+
+    if (formats_mode) begin
+      formats_packet(s, words);
+      tile_open = kind != KIND_TRAILER;
+      tile_stream = s;
+      tile_h1 = words[1];
+      return;
+    end
+    case (kind)
+      KIND_LEADER:  tile_leader(s, words);
+      KIND_PAYLOAD: tile_payload(s, words);
+      default:      tile_trailer(s, words);
+    endcase
+  endfunction
+
+  // CONFIGURATION RING
+
+  localparam int REG_ID            = 8'h00;
+  localparam int REG_VERSION       = 8'h01;
+  localparam int REG_STREAM_ENABLE = 8'h02;
+  localparam int REG_LINES         = 8'h03;
+  localparam int REG_DROPPED       = 8'h10;
+  localparam int REG_CRC           = 8'h14;
+  localparam int REG_CORRECTED     = 8'h18;
+  localparam int REG_ECC           = 8'h1C;
+  localparam int REG_RETRIES       = 8'h20;
+  localparam int REG_ACK_ERRORS    = 8'h21;
+
+  logic [8:0] ring_queue [$];
+  int         ring_position = 0;
+  logic [7:0] ring_byte0 = '0;
+  logic [7:0] ring_address = '0;
+  logic       ring_complete = 1'b0;
+  logic       ring_exp_valid = 1'b0;
+  logic [7:0] ring_exp_data = '0;
+  logic [7:0] ring_exp_other = '0;
+  int         ring_exp_kind = 0;     // 0 exact, 1 read data, 2 either of two
+  logic       ring_check = 1'b0;
+  longint     ring_cycle = 0;
+  longint     ring_reset_cycle = 0;
+  longint     ring_release_cycle = 0;
+  int         ring_reads = 0;
+  int         ring_read_value = 0;
+  real        ring_read_time = 0.0;
+  int         ring_writes = 0;
+  logic [7:0] reg_stream_enable = 8'h0F;
+  logic [7:0] reg_lines = 8'h01;
+
+  function automatic logic ring_quiet();
+    return ring_pin_low || ring_cycle <= ring_release_cycle + 3;
+  endfunction
+
+  function automatic void ring_execute(logic [7:0] address, logic [7:0] data);
+    if (address == REG_STREAM_ENABLE) begin
+      reg_stream_enable = data & 8'h0F;
+      ring_writes++;
+    end else if (address == REG_LINES) begin
+      reg_lines = data & 8'h0F;
+      ring_writes++;
+    end
+  endfunction
+
+  always @(posedge clk_ring) begin
+    logic [8:0] item;
+    #2.0;
+    ring_cycle++;
+
+    // the node's output now is the byte that arrived at this edge
+    if (ring_quiet()) begin
+      if (ring_pin_low && ring_cycle >= ring_reset_cycle + 3 && ring_out_valid === 1'b1 && ring_cycle > 8)
+        fail("ring_out_valid high while the ring node is in reset");
+    end else if (ring_check) begin
+      if (ring_out_valid !== ring_exp_valid)
+        fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, ring_exp_valid));
+      else if (ring_exp_valid) begin
+        if (ring_exp_kind == 1) begin
+          ring_read_value = int'(ring_out_data);
+          ring_read_time = $realtime;
+          ring_reads++;
+        end else if (ring_out_data != ring_exp_data && !(ring_exp_kind == 2 && ring_out_data == ring_exp_other))
+          fail($sformatf("ring_out_data %02h, expected %02h", ring_out_data, ring_exp_data));
+      end
+    end
+    ring_check = !ring_quiet();
+
+    // next byte in
+    item = ring_queue.size() > 0 ? ring_queue.pop_front() : {1'b0, 8'($urandom)};
+    ring_in_valid = item[8];
+    ring_in_data  = item[7:0];
+    ring_exp_valid = item[8];
+    ring_exp_data  = item[7:0];
+    ring_exp_kind  = 0;
+    if (!item[8]) begin
+      ring_position = 0;
+    end else begin
+      case (ring_position)
+        0: begin
+          ring_byte0 = item[7:0];
+          ring_complete = ring_queue.size() >= 2 && ring_queue[0][8] && ring_queue[1][8];
+          if (item[6:0] == 0) ring_exp_data = {item[7], 7'd127};
+          else if (item[6:0] != 127) ring_exp_data = {item[7], item[6:0] - 7'd1};
+          if (!ring_complete) begin
+            ring_exp_kind  = 2;
+            ring_exp_other = item[7:0];
+          end
+          ring_position = 1;
+        end
+        1: begin
+          ring_address = item[7:0];
+          ring_position = 2;
+        end
+        default: begin
+          if (ring_byte0[6:0] == 0) begin
+            if (ring_byte0[7]) ring_execute(ring_address, item[7:0]);
+            else ring_exp_kind = 1;
+          end
+          ring_position = 0;
+        end
+      endcase
+    end
+  end
+
+  task automatic ring_frame(logic write, int hop, int address, int data);
+    ring_queue.push_back({1'b1, write, 7'(hop)});
+    ring_queue.push_back({1'b1, 8'(address)});
+    ring_queue.push_back({1'b1, 8'(data)});
+    ring_queue.push_back(9'h000);
+  endtask
+
+  task automatic ring_idle();
+    while (ring_queue.size() != 0) @(posedge clk_ring);
+    repeat (3) @(posedge clk_ring);
+  endtask
+
+  task automatic ring_write(int address, int data, int hop = 0);
+    ring_frame(1'b1, hop, address, data);
+    ring_idle();
+  endtask
+
+  task automatic ring_read(int address, output int value, input int hop = 0);
+    int previous;
+    previous = ring_reads;
+    ring_frame(1'b0, hop, address, $urandom_range(255));
+    value = -1;
+    if (hop != 0) begin
+      ring_idle();
+      return;
+    end
+    for (int i = 0; i < 40 && ring_reads == previous; i++) @(posedge clk_ring);
+    if (ring_reads == previous) fail($sformatf("no read data came back for register %02h", address));
+    value = ring_read_value;
+    ring_idle();
+  endtask
+
+  task automatic expect_register(int address, int low, int high, string name);
+    int value;
+    ring_read(address, value);
+    low  = low > 255 ? 255 : low;
+    high = high > 255 ? 255 : high;
+    if (value < low || value > high)
+      fail($sformatf("%s (register %02h) reads %0d, expected %0d to %0d", name, address, value, low, high));
+  endtask
+
+  function automatic void config_changed();
+    int value;
+    value = int'(reg_lines[3:0]);
+    lines_per_tile = value == 0 ? 1 : value > 8 ? 8 : value;
+    for (int s = 0; s < 4; s++) stream_on[s] = reg_stream_enable[s];
+    epoch++;
+  endfunction
+
+  task automatic set_lines_per_tile(int value);
+    ring_write(REG_LINES, value);
+    repeat (20) @(posedge clk_ring);
+    config_changed();
+  endtask
+
+  task automatic set_stream_enable(int value);
+    ring_write(REG_STREAM_ENABLE, value);
+    repeat (20) @(posedge clk_ring);
+    config_changed();
+  endtask
+
+  // counters settle within 64 clk_ring cycles
+  // A corrupted line that also finds the pool full may be counted as dropped for room rather
+  // than as a CRC error, so the two counters are checked for their sum, each within its bounds.
+  task automatic check_counters(logic link_counts = 1'b1);
+    int dropped;
+    int crc;
+    repeat (70) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++) begin
+      ring_read(REG_DROPPED + s, dropped);
+      ring_read(REG_CRC + s, crc);
+      if (dropped + crc < sat(dropped_low[s] + crc_low[s]) || dropped > sat(dropped_high[s] + crc_high[s])
+          || crc > sat(crc_high[s]) || (dropped_high[s] + crc_high[s] < 255 && dropped + crc > dropped_high[s] + crc_high[s]))
+        fail($sformatf("DROPPED_LINES[%0d] and CRC_ERRORS[%0d] read %0d and %0d, expected %0d to %0d and %0d to %0d",
+                       s, s, dropped, crc, dropped_low[s], dropped_high[s], crc_low[s], crc_high[s]));
+      expect_register(REG_CORRECTED + s, corrected_low[s], corrected_high[s], $sformatf("ECC_CORRECTED[%0d]", s));
+      expect_register(REG_ECC + s, 0, 0, $sformatf("ECC_ERRORS[%0d]", s));
+    end
+    if (link_counts) begin
+      expect_register(REG_RETRIES, expect_retries, expect_retries, "RETRIES");
+      expect_register(REG_ACK_ERRORS, expect_ack_errors, expect_ack_errors, "ACK_ERRORS");
+    end
+  endtask
+
+  function automatic int sat(int value);
+    return value > 255 ? 255 : value;
+  endfunction
+
+  // RESETS
+
+  // A reset window runs from a pin's assertion to its release bound. A line that overlaps one
+  // is no longer owed to the host.
+  int  win_count = 0;
+  int  win_kind  [64];               // 0 core, 1 half, 2 quarter
+  real win_start [64];
+  real win_end   [64];
+
+  function automatic int open_window(int kind);
+    int w;
+    w = win_count < 64 ? win_count : 63;
+    win_kind[w]  = kind;
+    win_start[w] = $realtime;
+    win_end[w]   = 1.0e15;
+    if (win_count < 64) win_count++;
+    return w;
+  endfunction
+
+  function automatic logic line_at_risk(int id);
+    if (line_first[id] == 0.0) return 1'b1;
+    for (int w = 0; w < win_count; w++) begin
+      if (line_first[id] + 2.0 >= win_end[w]) continue;
+      if (win_kind[w] == 2 && line_last[id] != 0.0 && line_last[id] < win_start[w] - 50.0) continue;
+      if (win_kind[w] != 2 && line_last[id] != 0.0 && line_last[id] < win_start[w] - 50.0 && line_state[id] == LINE_DELIVERED) continue;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  int core_window;
+  int half_window;
+  int qtr_window;
+
+  function automatic void core_reset_asserted();
+    core_pin_low = 1'b1;
+    core_reset_cycle = core_cycle;
+    core_window = open_window(0);
+    for (int s = 0; s < 4; s++) flush_unsent(s);
+    csi_hold_from = core_cycle + 20;
+    csi_hold_to = 64'd1 << 60;
+    link_reset();
+    for (int s = 0; s < 4; s++) begin
+      cur_frame[s] = 0;
+      next_line[s] = 0;
+      dropped_low[s] = 0;
+      dropped_high[s] = 0;
+      crc_low[s] = 0;
+      crc_high[s] = 0;
+      corrected_low[s] = 0;
+      corrected_high[s] = 0;
+    end
+    expect_retries = 0;
+    expect_ack_errors = 0;
+    epoch++;
+  endfunction
+
+  function automatic void core_reset_released();
+    core_pin_low = 1'b0;
+    core_release_cycle = core_cycle;
+    csi_hold_to = core_cycle;
+    half_base_time = $realtime;
+    win_end[core_window] = $realtime + CORE_RELEASE * period_ns;
+    qtr_open_time = win_end[core_window];
+  endfunction
+
+  task automatic reset_phase(int phase);
+    if (phase >= 0) begin
+      @(posedge csi_clk);
+      repeat (phase) @(posedge clk_core);
+    end else begin
+      @(posedge clk_core);
+    end
+    #(period_ns / 4.0);
+  endtask
+
+  // Each pulse holds its pin low across exactly the given number of rising edges of its clock.
+  task automatic pulse_core_reset(int cycles, int phase = -1);
+    reset_phase(phase);
+    rst_core_n = 1'b0;
+    core_reset_asserted();
+    repeat (cycles) @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b1;
+    core_reset_released();
+  endtask
+
+  function automatic void half_reset_asserted();
+    rst_half_n = 1'b0;
+    half_pin_low = 1'b1;
+    half_reset_cycle = core_cycle;
+    half_window = open_window(1);
+    for (int s = 0; s < 4; s++) begin
+      dropped_low[s] = 0;
+      dropped_high[s] = 0;
+    end
+    epoch++;
+  endfunction
+
+  function automatic void half_reset_released();
+    rst_half_n = 1'b1;
+    half_pin_low = 1'b0;
+    half_base_time = $realtime;
+    half_reset_cycle = core_cycle;
+    win_end[half_window] = $realtime + HALF_RELEASE * period_ns;
+  endfunction
+
+  task automatic pulse_half_reset(int cycles, int phase = -1);
+    reset_phase(phase);
+    half_reset_asserted();
+    repeat (cycles) @(posedge clk_core);
+    #(period_ns / 4.0);
+    half_reset_released();
+  endtask
+
+  function automatic void qtr_reset_asserted();
+    rst_qtr_n = 1'b0;
+    qtr_pin_low = 1'b1;
+    qtr_window = open_window(2);
+    for (int s = 0; s < 4; s++) begin
+      flush_unsent(s);
+      cur_frame[s] = 0;
+      next_line[s] = 0;
+      crc_low[s] = 0;
+      crc_high[s] = 0;
+      corrected_low[s] = 0;
+      corrected_high[s] = 0;
+    end
+    epoch++;
+  endfunction
+
+  function automatic void qtr_reset_released();
+    rst_qtr_n = 1'b1;
+    qtr_pin_low = 1'b0;
+    win_end[qtr_window] = $realtime + QTR_RELEASE * period_ns;
+    qtr_open_time = win_end[qtr_window];
+  endfunction
+
+  task automatic pulse_qtr_reset(int cycles, int phase = -1);
+    reset_phase(phase);
+    qtr_reset_asserted();
+    repeat (cycles) @(posedge clk_core);
+    #(period_ns / 4.0);
+    qtr_reset_released();
+  endtask
+
+  function automatic void ring_reset_asserted();
+    rst_ring_n = 1'b0;
+    ring_pin_low = 1'b1;
+    ring_reset_cycle = ring_cycle;
+    reg_stream_enable = 8'h0F;
+    reg_lines = 8'h01;
+    ring_queue.delete();
+  endfunction
+
+  function automatic void ring_reset_released();
+    rst_ring_n = 1'b1;
+    ring_pin_low = 1'b0;
+    ring_release_cycle = ring_cycle;
+  endfunction
+
+  task automatic pulse_ring_reset(int cycles);
+    @(posedge clk_ring);
+    #3.0;
+    ring_reset_asserted();
+    repeat (cycles) @(posedge clk_ring);
+    #3.0;
+    ring_reset_released();
+  endtask
+
+  // TRAFFIC
+
+  logic traffic_stop [4];
+  int   traffic_running = 0;
+  real  csi_period_ns;
+
+  // Sends frames of lines of one kind, one line every line_period_ns from start_ns.
+  task automatic camera_traffic(int s, int kind, int frames, int lines, real start_ns, real line_period_ns,
+                                int fault_pct = 0, int variant = 0);
+    real at;
+    int fault;
+    at = start_ns;
+    for (int f = 0; f < frames; f++) begin
+      while (cam_queue[s].size() != 0) @(posedge clk_core);
+      if (traffic_stop[s]) break;
+      send_frame_start(s, at);
+      for (int l = 0; l < lines; l++) begin
+        while (cam_queue[s].size() != 0) @(posedge clk_core);
+        if (traffic_stop[s]) break;
+        fault = FAULT_NONE;
+        if (fault_pct > 0 && $urandom_range(99) < fault_pct) fault = $urandom_range(3);
+        void'(send_line(s, pattern(kind, variant + f * lines + l + 3 * s), fault, at));
+        at += line_period_ns;
+      end
+      while (cam_queue[s].size() != 0) @(posedge clk_core);
+      if (traffic_stop[s]) break;
+      send_frame_end(s, at - line_period_ns);
+    end
+    while (cam_queue[s].size() != 0) @(posedge clk_core);
+  endtask
+
+  task automatic set_duty(int on, int len, int gap_pct = 0);
+    for (int s = 0; s < 4; s++) begin
+      cam_duty_on[s]  = on;
+      cam_duty_len[s] = len;
+      cam_gap_pct[s]  = gap_pct;
+    end
+  endtask
+
+  // Waits until the cameras are idle and the egress has been quiet for a while.
+  task automatic drain(int quiet_cycles = 3000, int limit_cycles = 200000);
+    longint start;
+    longint idle;
+    start = core_cycle;
+    while (!cameras_idle()) @(posedge clk_core);
+    idle = core_cycle;
+    forever begin
+      @(negedge clk_core);
+      if (core_cycle - idle >= quiet_cycles && core_cycle - last_egress_cycle >= quiet_cycles
+          && !rx_in_packet && !in_replay) break;
+      if (core_cycle - start > limit_cycles) begin
+        fail("egress did not drain");
+        break;
+      end
+    end
+  endtask
+
+  // Resolves every line that never reached the host.
+  function automatic void settle_lines();
+    for (int s = 0; s < 4; s++)
+      while (sb_lines[s].size() > 0) line_resolve(sb_lines[s].pop_front(), 1'b0);
+  endfunction
+
+  function automatic void clear_stats();
+    for (int s = 0; s < 4; s++) begin
+      stream_first[s] = 0.0;
+      stream_last[s]  = 0.0;
+      stream_bytes[s] = 0;
+      tiles_seen[s]   = 0;
+      delivered_lines[s] = 0;
+      for (int c = 0; c < 9; c++) tile_sizes[s][c] = 0;
+    end
+  endfunction
+
+  // a fast acknowledge for the parts of a run that do not measure the link
+  localparam int FAST_ACK = 40;
+
+  task automatic wait_ns(real ns);
+    #(ns);
+  endtask
+
+  // POWER-UP
+
+  task automatic power_up(int core_cycles = 80);
+    rst_core_n = 1'b0;
+    rst_half_n = 1'b0;
+    rst_qtr_n  = 1'b0;
+    rst_ring_n = 1'b0;
+    core_reset_asserted();
+    half_pin_low = 1'b1;
+    qtr_pin_low  = 1'b1;
+    ring_pin_low = 1'b1;
+    repeat (core_cycles) @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_half_n = 1'b1;
+    rst_qtr_n  = 1'b1;
+    rst_core_n = 1'b1;
+    half_pin_low = 1'b0;
+    qtr_pin_low  = 1'b0;
+    core_reset_released();
+    @(posedge clk_ring);
+    #3.0;
+    rst_ring_n = 1'b1;
+    ring_pin_low = 1'b0;
+    ring_release_cycle = ring_cycle;
+    repeat (CORE_RELEASE + 8) @(posedge clk_core);
+    repeat (RING_RELEASE + 2) @(posedge clk_ring);
+    $asserton;
+  endtask
+
+  // TEST TASKS
+
+  function automatic int ack_cycles(real ns);
+    return int'(ns / period_ns);
+  endfunction
+
+  function automatic void ack_at(longint due, logic [4:0] seq, logic retry);
+    ack_t item;
+    item.due        = due;
+    item.seq        = seq;
+    item.retry      = retry;
+    item.deliberate = 1'b1;
+    ack_queue.push_back(item);
+  endfunction
+
+  task automatic start_traffic(int s, int kind, int frames, int lines, real start_ns, real line_period_ns,
+                               int fault_pct = 0);
+    traffic_running++;
+    fork
+      begin
+        camera_traffic(s, kind, frames, lines, start_ns, line_period_ns, fault_pct);
+        traffic_running--;
+      end
+    join_none
+    #0;
+  endtask
+
+  task automatic stop_traffic();
+    for (int s = 0; s < 4; s++) traffic_stop[s] = 1'b1;
+    while (traffic_running != 0) @(posedge clk_core);
+    while (!cameras_idle()) @(posedge clk_core);
+    for (int s = 0; s < 4; s++) traffic_stop[s] = 1'b0;
+  endtask
+
+  // Time at which a packet must be driven so that its first word is sampled in the
+  // first csi_clk cycle after the release bound.
+  function automatic real first_cycle_after(real release_ns, int bound_cycles);
+    return release_ns + bound_cycles * period_ns - csi_period_ns + 1.0;
+  endfunction
+
+  function automatic real sustained_gbps();
+    real total;
+    total = 0.0;
+    for (int s = 0; s < 4; s++)
+      if (stream_last[s] > stream_first[s])
+        total += real'(stream_bytes[s]) * 8.0 / (stream_last[s] - stream_first[s]);
+    return total;
+  endfunction
+
+  task automatic report_streams(string label);
+    real wait_ns;
+    for (int s = 0; s < 4; s++)
+      note($sformatf("%s stream %0d: %0d lines, %0d tiles, %0d payload bytes in %0.1f ns", label, s,
+                     delivered_lines[s], tiles_seen[s], stream_bytes[s], stream_last[s] - stream_first[s]));
+    wait_ns = 0.0;
+    for (int id = 0; id < line_total; id++)
+      if (line_state[id] == LINE_DELIVERED && line_out[id] >= stream_first[line_stream[id]]
+          && line_out[id] - line_last[id] > wait_ns)
+        wait_ns = line_out[id] - line_last[id];
+    note($sformatf("%s: longest wait from a line's last word to its leader %0.1f ns", label, wait_ns));
+  endtask
+
+  // every stream sends a frame start and some lines, the first packet from the given time
+  task automatic burst(int kind, int lines, real first_ns, logic frame_start = 1'b1);
+    for (int s = 0; s < 4; s++) begin
+      if (frame_start) send_frame_start(s, first_ns);
+      for (int l = 0; l < lines; l++) void'(send_line(s, pattern(kind, l + s), FAULT_NONE, first_ns));
+      send_frame_end(s, first_ns);
+    end
+  endtask
+
+  task automatic expect_tiles_of(int size, string label);
+    for (int s = 0; s < 4; s++)
+      if (stream_on[s] && tile_sizes[s][size] == 0)
+        fail($sformatf("%s: stream %0d sent no tile of %0d lines", label, s, size));
+  endtask
+
+  // FORMATS
+
+  task automatic test_formats();
+    int i;
+    power_up();
+    set_lines_per_tile(int'(fmt_counts[16]));
+    formats_mode = 1'b1;
+    for (i = 0; i < 8192 && fmt_in[i][39:36] != 4'hF; i++)
+      push_word(int'(fmt_in[i][37:36]), fmt_in[i][32], fmt_in[i][33], fmt_in[i][31:0], 0.0, -1);
+    for (i = 0; i < 8192 && fmt_out[i][39:36] != 4'hF; i++)
+      fmt_expect[int'(fmt_out[i][37:36])].push_back(fmt_out[i][35:0]);
+    set_duty(1, 1, 30);
+    ready_pct = 60;
+    ack_delay = FAST_ACK;
+    drain(800);
+    for (int s = 0; s < 4; s++)
+      if (fmt_expect[s].size() != 0) begin
+        fail($sformatf("stream %0d: %0d words of the model's egress never came out", s, fmt_expect[s].size()));
+        foreach (fmt_expect[s][i])
+          if (fmt_expect[s][i][32]) note($sformatf("missing packet H0 %08h H1 %08h", fmt_expect[s][i][31:0], fmt_expect[s][i + 1][31:0]));
+      end
+    repeat (70) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++) begin
+      expect_register(REG_DROPPED + s, 0, 0, $sformatf("DROPPED_LINES[%0d]", s));
+      expect_register(REG_CRC + s, int'(fmt_counts[4 + s]), int'(fmt_counts[4 + s]), $sformatf("CRC_ERRORS[%0d]", s));
+      expect_register(REG_CORRECTED + s, int'(fmt_counts[8 + s]), int'(fmt_counts[8 + s]), $sformatf("ECC_CORRECTED[%0d]", s));
+      expect_register(REG_ECC + s, int'(fmt_counts[12 + s]), int'(fmt_counts[12 + s]), $sformatf("ECC_ERRORS[%0d]", s));
+    end
+    expect_register(REG_RETRIES, 0, 0, "RETRIES");
+    expect_register(REG_ACK_ERRORS, 0, 0, "ACK_ERRORS");
+  endtask
+
+  // WORKLOAD
+
+  task automatic test_workload();
+    int lines;
+    lines = 8;
+    void'($value$plusargs("lines=%d", lines));
+    power_up();
+    ack_delay = ack_cycles(1000.0);
+    ready_pct = 100;
+    set_duty(5, 7);
+    clear_stats();
+    for (int s = 0; s < 4; s++)
+      start_traffic(s, LIB_REF, 1, lines, $realtime + 100.0 + real'($urandom_range(3200)), 3200.0);
+    while (traffic_running != 0) @(posedge clk_core);
+    drain();
+    settle_lines();
+    report_streams("workload");
+    $display("FIGURE sustained_gbps %0.2f", sustained_gbps());
+    check_counters();
+  endtask
+
+  // ABSORPTION
+
+  real poll_time;
+  real poll_zero_time;
+
+  // Polls DROPPED_LINES of every stream until one reads nonzero.
+  task automatic poll_drops(real limit_ns);
+    int value;
+    poll_time = 0.0;
+    poll_zero_time = $realtime;
+    while (poll_time == 0.0 && $realtime < limit_ns) begin
+      real round;
+      round = $realtime;
+      for (int s = 0; s < 4; s++) begin
+        ring_read(REG_DROPPED + s, value);
+        if (value != 0 && poll_time == 0.0) poll_time = ring_read_time;
+      end
+      if (poll_time == 0.0) poll_zero_time = round;
+    end
+  endtask
+
+  // Segments that the lines delivered later held at a given time, their bytes taken to arrive
+  // evenly over each line.
+  function automatic int kept_segments(real at);
+    int total;
+    real bytes;
+    total = 0;
+    for (int id = 0; id < line_total; id++)
+      if (line_state[id] == LINE_DELIVERED && line_first[id] < at && line_out[id] > at) begin
+        bytes = line_last[id] <= at ? real'(pat_wc[line_pattern[id]])
+                : real'(pat_wc[line_pattern[id]]) * (at - line_first[id]) / (line_last[id] - line_first[id]);
+        total += (int'(bytes) + 255) / 256 > 0 ? (int'(bytes) + 255) / 256 : 1;
+      end
+    return total;
+  endfunction
+
+  // Four cameras at 6 Gbps, lines back to back, acknowledges stopped so that the window fills.
+  // The cameras start together, and acknowledges stop stop_ns later. A sweep of both found the
+  // lowest absorption with aligned cameras and a stop at 4,500 ns, where the window fills while
+  // two complete lines and four young ones wait in the pool.
+  task automatic absorb(int kind, int lpt, real stop_ns, string label, output real result);
+    real spread;
+    real upper;
+    real lower;
+    spread = 0.0;
+    void'($value$plusargs("spread_ns=%f", spread));
+    void'($value$plusargs("stop_ns=%f", stop_ns));
+    if (lpt != lines_per_tile) set_lines_per_tile(lpt);
+    set_duty(5, 7);
+    ready_pct = 100;
+    ack_delay = ack_cycles(1000.0);
+    first_drop_line = -1;
+    window_full_time = 0.0;
+    watch_window = 1'b0;
+    clear_stats();
+    for (int s = 0; s < 4; s++) start_traffic(s, kind, 1, 14, $realtime + spread * s, 0.0);
+    wait_ns(stop_ns);
+
+    // no more acknowledges
+    ack_delay = -1;
+    ack_queue.delete();
+    watch_drops_after = $realtime;
+    watch_window = 1'b1;
+    if (held_count() == WINDOW) window_full_time = $realtime;
+    while (window_full_time == 0.0 && $realtime < watch_drops_after + 5000.0) @(negedge clk_core);
+    if (window_full_time == 0.0) fail($sformatf("%s: the retry window never filled", label));
+    poll_drops(window_full_time + 9000.0);
+    wait_ns(300.0);
+    stop_traffic();
+
+    // acknowledges resume and the pool drains
+    ack_delay = FAST_ACK;
+    ack_now(sent, 1'b0, 1'b0);
+    drain(1500);
+    settle_lines();
+    watch_window = 1'b0;
+    watch_drops_after = 1.0e12;
+
+    if (first_drop_line < 0) begin
+      result = 9000.0;
+      if (poll_time != 0.0) fail($sformatf("%s: DROPPED_LINES moved but every line arrived", label));
+      note($sformatf("%s: no line dropped within 9000 ns of the window filling", label));
+    end else begin
+      if (poll_time == 0.0 && first_drop_last < poll_zero_time - 700.0)
+        fail($sformatf("%s: line %0d was dropped by %0.1f ns, but DROPPED_LINES still read 0 at %0.1f ns",
+                       label, first_drop_line, first_drop_last, poll_zero_time));
+      upper = first_drop_last;
+      if (poll_time != 0.0 && poll_time < upper) upper = poll_time;
+      lower = first_drop_first;
+      if (poll_time != 0.0 && poll_zero_time - 640.0 > lower) lower = poll_zero_time - 640.0;
+      result = upper - window_full_time;
+      note($sformatf("%s: window full at %0.1f ns, DROPPED_LINES first nonzero at %0.1f ns, first dropped line %0d ran %0.1f to %0.1f ns",
+                     label, window_full_time, poll_time, first_drop_line, first_drop_first, first_drop_last));
+      note($sformatf("%s: absorption %0.1f ns; the first drop lies %0.1f to %0.1f ns after the window filled",
+                     label, result, lower - window_full_time, upper - window_full_time));
+      note($sformatf("%s: when line %0d ended, the lines kept held %0d of the pool's %0d segments",
+                     label, first_drop_line, kept_segments(first_drop_last), 8 * 10));
+    end
+    report_streams(label);
+  endtask
+
+  task automatic test_absorption();
+    real early;
+    real reference;
+    real two_lines;
+    real worst;
+    power_up();
+    absorb(LIB_REF, 1, 3000.0, "reference lines, early stop", early);
+    check_counters();
+    pulse_core_reset(64);
+    repeat (CORE_RELEASE + 4) @(posedge clk_core);
+    absorb(LIB_REF, 1, 4500.0, "reference lines", reference);
+    check_counters();
+    pulse_core_reset(64);
+    repeat (CORE_RELEASE + 4) @(posedge clk_core);
+    absorb(LIB_REF, 2, 4500.0, "LINES_PER_TILE 2", two_lines);
+    expect_tiles_of(1, "LINES_PER_TILE 2 with 1,600-byte lines");
+    for (int s = 0; s < 4; s++)
+      if (tile_sizes[s][2] != 0) fail("a tile took two 1,600-byte lines past the quota");
+    check_counters();
+    worst = early < reference ? early : reference;
+    worst = two_lines < worst ? two_lines : worst;
+    $display("FIGURE absorption_ns %0.1f", worst);
+  endtask
+
+  task automatic test_absorption_lines();
+    real short_lines;
+    real long_lines;
+    power_up();
+    absorb(LIB_RAW10_800, 2, 4500.0, "800-byte lines, LINES_PER_TILE 2", short_lines);
+    check_counters();
+    pulse_core_reset(64);
+    repeat (CORE_RELEASE + 4) @(posedge clk_core);
+    set_lines_per_tile(1);
+    absorb(LIB_RAW8_1864, 1, 4500.0, "1,864-byte lines", long_lines);
+    check_counters();
+    note($sformatf("absorption with 800-byte lines at two to a tile: %0.1f ns", short_lines));
+    note($sformatf("absorption with 1,864-byte lines: %0.1f ns", long_lines));
+  endtask
+
+  // RETRIES
+
+  task automatic next_cycle();
+    @(posedge clk_core);
+    #(period_ns / 8.0);
+  endtask
+
+  task automatic wait_full(int limit = 40000);
+    longint start;
+    start = core_cycle;
+    forever begin
+      next_cycle();
+      if (held_count() == WINDOW && !rx_in_packet && !in_replay && !retry_pending && ack_queue.size() == 0
+          && !usb_tx_valid && core_cycle - last_egress_cycle > 20) break;
+      if (core_cycle - start > limit) begin
+        fail("the retry window never filled");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_packet(int class_wanted, int words, int limit = 20000);
+    longint start;
+    start = core_cycle;
+    forever begin
+      next_cycle();
+      if (rx_in_packet && rx_class == class_wanted && rx_words.size() >= words) break;
+      if (core_cycle - start > limit) begin
+        fail("the awaited packet never came");
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_retry();
+    int previous;
+    int measured;
+    int replays;
+    power_up();
+    ack_delay = -1;
+    ready_pct = 100;
+    set_duty(1, 1);
+    start_traffic(0, LIB_RAW8_60, 1, 2000, $realtime, 250.0);
+    start_traffic(1, LIB_RAW8_24, 1, 2000, $realtime + 90.0, 250.0);
+
+    // idle egress and a full window: partial, whole, empty and last-packet replays
+    wait_full();
+    ack_now(oldest + 2, 1'b1, 1'b1);
+    wait_full();
+    ack_now(oldest, 1'b1, 1'b1);
+    wait_full();
+    ack_now(sent, 1'b1, 1'b1);
+    wait_full();
+    ack_now(sent - 1, 1'b1, 1'b1);
+
+    // A release lets the packer's waiting packet start a few cycles later. Sweeping the retry
+    // across those cycles puts it once in the cycle in which the start is chosen.
+    for (int j = 1; j <= 6; j++) begin
+      wait_full();
+      ack_now(oldest + 1, 1'b0, 1'b1);
+      repeat (j) next_cycle();
+      measured = replay_measured;
+      previous = new_packets;
+      ack_now(oldest, 1'b1, 1'b1);
+      wait_full();
+      if (replay_measured > measured)
+        note($sformatf("retry %0d cycles after a release: the start gave way, replayed H0 after %0d cycles", j, replay_last));
+      else
+        note($sformatf("retry %0d cycles after a release: the new packet was committed and went first", j));
+    end
+
+    // a retry while H0 of a new packet waits at a stalled egress: that packet finishes first
+    wait_full();
+    ready_pct = 0;
+    ack_now(oldest + 3, 1'b0, 1'b1);
+    while (!(usb_tx_valid && usb_tx_sop)) next_cycle();
+    repeat (4) next_cycle();
+    ack_now(oldest, 1'b1, 1'b1);
+    repeat (3) next_cycle();
+    ready_pct = 100;
+    wait_full();
+
+    // a retry from an earlier packet halfway through a new one, and A = sent during a new packet
+    ack_now(oldest + 4, 1'b0, 1'b1);
+    wait_packet(0, 10);
+    ack_now(oldest + 1, 1'b1, 1'b1);
+    wait_full();
+    ack_now(oldest + 6, 1'b0, 1'b1);
+    wait_packet(0, 4);
+    ack_now(sent, 1'b1, 1'b1);
+    wait_full();
+
+    // a second retry from a later number while the replay is on its first packet
+    ack_now(oldest, 1'b1, 1'b1);
+    wait_packet(1, 3);
+    ack_now(oldest + 3, 1'b1, 1'b1);
+    wait_full();
+    ack_now(oldest + 4, 1'b1, 1'b1);
+    wait_packet(1, 5);
+    ack_now(oldest, 1'b1, 1'b1);
+    wait_full();
+
+    // an acknowledge during a replay skips the released packets not yet replayed
+    ack_now(oldest, 1'b1, 1'b1);
+    wait_packet(1, 2);
+    ack_now(oldest + 5, 1'b0, 1'b1);
+    wait_full();
+
+    // three held, a retry from the first and a release of the second while the first replays
+    stop_traffic();
+    previous = -1;
+    while (previous != new_packets) begin
+      previous = new_packets;
+      if (held_count() > 3) ack_now(sent - 3, 1'b0, 1'b1);
+      repeat (600) next_cycle();
+    end
+    if (held_count() != 3) fail($sformatf("%0d packets held where three were left", held_count()));
+    replays = replay_packets;
+    ack_now(oldest, 1'b1, 1'b1);
+    wait_packet(1, 2);
+    ack_now(oldest + 2, 1'b0, 1'b1);
+    repeat (200) next_cycle();
+    if (replay_packets - replays != 2) fail($sformatf("skip during a replay: %0d packets replayed, expected 2", replay_packets - replays));
+
+    // bad acknowledges change nothing
+    ack_now(sent, 1'b0, 1'b1);
+    repeat (6) next_cycle();
+    previous = new_packets;
+    replays = replay_packets;
+    ack_now(sent + 1, 1'b0, 1'b1);
+    repeat (6) next_cycle();
+    ack_now(oldest - 1, 1'b0, 1'b1);
+    repeat (6) next_cycle();
+    ack_now(oldest - 6, 1'b1, 1'b1);
+    repeat (6) next_cycle();
+    ack_now(sent + 12, 1'b1, 1'b1);
+    repeat (40) next_cycle();
+    if (new_packets != previous || replay_packets != replays || usb_tx_valid)
+      fail("an out-of-window acknowledge moved the egress");
+    start_traffic(0, LIB_RAW8_60, 1, 2000, $realtime, 250.0);
+    start_traffic(1, LIB_RAW8_24, 1, 2000, $realtime + 90.0, 250.0);
+
+    // the sequence number wraps with retries from every position in the window
+    previous = new_packets;
+    while (new_packets < previous + 70) begin
+      wait_full();
+      if (oldest > sent) note($sformatf("retry across the wrap: oldest %0d, sent %0d", oldest, sent));
+      ack_now(oldest + 5'($urandom_range(7)), 1'b1, 1'b1);
+    end
+
+    // random acknowledges and retries with usb_tx_ready toggling
+    ready_pct = 70;
+    repeat (4000) begin
+      next_cycle();
+      if (ack_queue.size() == 0 && held_count() > 0 && $urandom_range(99) < 3) begin
+        if ($urandom_range(99) < 35) ack_now(oldest + 5'($urandom_range(held_count() - 1)), 1'b1, 1'b1);
+        else ack_now(oldest + 5'($urandom_range(held_count(), 1)), 1'b0, 1'b1);
+      end
+    end
+
+    ready_pct = 100;
+    stop_traffic();
+    ack_delay = FAST_ACK;
+    ack_now(sent, 1'b0, 1'b1);
+    drain(1000);
+    settle_lines();
+    check_counters();
+    note($sformatf("%0d new packets, %0d replayed, %0d replay latencies measured", new_packets, replay_packets, replay_measured));
+    if (replay_measured > 0) $display("FIGURE replay_cycles %0d", replay_worst);
+    else fail("no replay latency was measured");
+  endtask
+
+  // Replays of 1,024-byte packets under short usb_tx_ready stalls, with random acknowledges and retries.
+  task automatic test_retry_stress();
+    power_up();
+    ack_delay = -1;
+    ready_pct = 100;
+    ready_stalls = 1'b1;
+    set_duty(5, 7);
+    for (int s = 0; s < 4; s++) start_traffic(s, LIB_REF, 1, 4, $realtime + 500.0 * s, 2400.0);
+    while (traffic_running > 0) begin
+      next_cycle();
+      if (ack_queue.size() == 0 && held_count() > 0 && $urandom_range(999) < 15) begin
+        if ($urandom_range(99) < 40) ack_now(oldest + 5'($urandom_range(held_count() - 1)), 1'b1, 1'b1);
+        else ack_now(oldest + 5'($urandom_range(held_count(), 1)), 1'b0, 1'b1);
+      end
+    end
+    ready_stalls = 1'b0;
+    ack_delay = FAST_ACK;
+    ack_now(sent, 1'b0, 1'b1);
+    drain(1500);
+    settle_lines();
+    report_streams("retry stress");
+    note($sformatf("%0d new packets, %0d replayed", new_packets, replay_packets));
+    check_counters();
+  endtask
+
+  // USB_TX_READY AT RANDOM AND LATE ACKNOWLEDGES
+
+  task automatic test_ready();
+    power_up();
+    ack_delay = 300;
+    ready_pct = 50;
+    set_duty(1, 1, 20);
+    start_traffic(0, LIB_RAW8_60, 3, 5, $realtime, 300.0, 20);
+    start_traffic(1, LIB_RAW10_100, 3, 5, $realtime + 40.0, 300.0, 20);
+    start_traffic(2, LIB_RAW12_90, 3, 5, $realtime + 90.0, 300.0, 20);
+    start_traffic(3, LIB_REF, 2, 2, $realtime + 130.0, 2600.0, 20);
+    while (traffic_running > 0) begin
+      repeat (400) next_cycle();
+      ready_pct = 10 * $urandom_range(10, 2);
+    end
+    ready_pct = 100;
+    drain(1000);
+    settle_lines();
+    check_counters();
+
+    // acknowledges just past the round trip that the window supports
+    clear_stats();
+    ack_delay = ack_cycles(1600.0);
+    set_duty(5, 7);
+    for (int s = 0; s < 4; s++) start_traffic(s, LIB_REF, 1, 4, $realtime + 200.0 + 800.0 * s, 3200.0);
+    while (traffic_running != 0) @(posedge clk_core);
+    drain();
+    settle_lines();
+    report_streams("late acknowledges");
+    note($sformatf("throughput with acknowledges 1.6 us after each packet: %0.2f Gbps", sustained_gbps()));
+    for (int s = 0; s < 4; s++)
+      if (delivered_lines[s] != 4) fail($sformatf("late acknowledges: stream %0d delivered %0d of 4 lines", s, delivered_lines[s]));
+    check_counters();
+  endtask
+
+  // RESETS IN MID-TRAFFIC
+
+  task automatic background(int kind, int frames = 100);
+    for (int s = 0; s < 4; s++) start_traffic(s, kind, frames, 4, $realtime + 37.0 * s, 180.0);
+  endtask
+
+  task automatic test_resets();
+    int value;
+    int first_ids [4];
+    real first_ns;
+    power_up();
+    ack_delay = FAST_ACK;
+    ready_pct = 100;
+    set_duty(1, 1, 10);
+
+    // receivers
+    background(LIB_RAW8_60);
+    wait_ns(1500.0);
+    for (int s = 0; s < 4; s++) traffic_stop[s] = 1'b1;
+    pulse_qtr_reset(32);
+    first_ns = first_cycle_after($realtime, QTR_RELEASE);
+    stop_traffic();
+    burst(LIB_RAW8_24, 2, first_ns);
+    drain(600);
+
+    // pool and tiler
+    background(LIB_RAW8_60);
+    wait_ns(1500.0);
+    for (int s = 0; s < 4; s++) traffic_stop[s] = 1'b1;
+    pulse_half_reset(16);
+    first_ns = first_cycle_after($realtime, HALF_RELEASE);
+    stop_traffic();
+    for (int s = 0; s < 4; s++) first_ids[s] = send_line(s, pattern(LIB_RAW8_24, s), FAULT_NONE, first_ns);
+    burst(LIB_RAW8_24, 2, first_ns);
+    drain(600);
+    for (int s = 0; s < 4; s++)
+      if (line_state[first_ids[s]] != LINE_DELIVERED)
+        fail($sformatf("stream %0d: the line in the first cycle after the half reset did not arrive", s));
+
+    // core, with an acknowledge and a retry in the first cycles after release
+    background(LIB_RAW8_60);
+    wait_ns(1500.0);
+    for (int s = 0; s < 4; s++) traffic_stop[s] = 1'b1;
+    pulse_core_reset(64);
+    first_ns = first_cycle_after($realtime, CORE_RELEASE);
+    ack_at(core_release_cycle + CORE_RELEASE, 5'd5, 1'b0);
+    ack_at(core_release_cycle + CORE_RELEASE + 1, 5'd0, 1'b1);
+    stop_traffic();
+    burst(LIB_RAW8_24, 2, first_ns);
+    drain(600);
+    settle_lines();
+    check_counters();
+
+    // ring: the defaults return in every domain
+    set_lines_per_tile(2);
+    set_stream_enable(8'h07);
+    clear_stats();
+    burst(LIB_RAW8_24, 4, $realtime);
+    drain(600);
+    expect_tiles_of(2, "LINES_PER_TILE 2");
+    ring_frame(1'b1, 0, REG_LINES, 5);
+    repeat (2) @(posedge clk_ring);
+    pulse_ring_reset(4);
+    repeat (RING_RELEASE) @(posedge clk_ring);
+    #1.0;
+    ring_read(REG_ID, value);
+    if (value != 8'h56) fail($sformatf("ID read in the first cycle after the ring reset gives %02h", value));
+    expect_register(REG_LINES, 1, 1, "LINES_PER_TILE after the ring reset");
+    expect_register(REG_STREAM_ENABLE, 15, 15, "STREAM_ENABLE after the ring reset");
+    repeat (20) @(posedge clk_ring);
+    config_changed();
+    clear_stats();
+    burst(LIB_RAW8_24, 4, $realtime);
+    drain(600);
+    expect_tiles_of(1, "after the ring reset");
+    if (delivered_lines[3] != 4) fail("stream 3 is not enabled again after the ring reset");
+    settle_lines();
+    check_counters();
+  endtask
+
+  // RESETS AT MINIMUM LENGTH AND AT EVERY PHASE
+
+  task automatic check_after(string label, logic frame_start, real first_ns);
+    clear_stats();
+    burst(LIB_RAW8_24, 2, first_ns, frame_start);
+    drain(500);
+    for (int s = 0; s < 4; s++)
+      if (delivered_lines[s] < 2) fail($sformatf("%s: stream %0d delivered %0d of 2 lines", label, s, delivered_lines[s]));
+  endtask
+
+  task automatic test_reset_phase();
+    real first_ns;
+
+    // every pin at its minimum length from power-up
+    fork
+      begin
+        rst_half_n = 1'b0;
+        half_reset_asserted();
+        repeat (16) @(posedge clk_core);
+        #(period_ns / 4.0);
+        half_reset_released();
+      end
+      begin
+        rst_qtr_n = 1'b0;
+        qtr_reset_asserted();
+        repeat (32) @(posedge clk_core);
+        #(period_ns / 4.0);
+        qtr_reset_released();
+      end
+      begin
+        rst_core_n = 1'b0;
+        core_reset_asserted();
+        repeat (64) @(posedge clk_core);
+        #(period_ns / 4.0);
+        rst_core_n = 1'b1;
+        core_reset_released();
+      end
+      begin
+        ring_reset_asserted();
+        repeat (4) @(posedge clk_ring);
+        #3.0;
+        ring_reset_released();
+      end
+    join
+    first_ns = first_cycle_after($realtime, CORE_RELEASE);
+    fork
+      begin
+        repeat (CORE_RELEASE) @(posedge clk_core);
+        $asserton;
+      end
+    join_none
+    ack_delay = FAST_ACK;
+    ready_pct = 100;
+    set_duty(1, 1, 10);
+    check_after("minimum resets from power-up", 1'b1, first_ns);
+
+    for (int phase = 0; phase < 4; phase++) begin
+      background(LIB_RAW8_60);
+      wait_ns(700.0 + 53.0 * phase);
+      for (int s = 0; s < 4; s++) traffic_stop[s] = 1'b1;
+      pulse_core_reset(64, phase);
+      first_ns = first_cycle_after($realtime, CORE_RELEASE);
+      stop_traffic();
+      check_after($sformatf("core reset at phase %0d", phase), 1'b1, first_ns);
+
+      background(LIB_RAW8_60);
+      wait_ns(700.0 + 53.0 * phase);
+      for (int s = 0; s < 4; s++) traffic_stop[s] = 1'b1;
+      pulse_half_reset(16, phase);
+      first_ns = first_cycle_after($realtime, HALF_RELEASE);
+      stop_traffic();
+      check_after($sformatf("half reset at phase %0d", phase), 1'b0, first_ns);
+
+      background(LIB_RAW8_60);
+      wait_ns(700.0 + 53.0 * phase);
+      for (int s = 0; s < 4; s++) traffic_stop[s] = 1'b1;
+      pulse_qtr_reset(32, phase);
+      first_ns = first_cycle_after($realtime, QTR_RELEASE);
+      stop_traffic();
+      check_after($sformatf("quarter reset at phase %0d", phase), 1'b1, first_ns);
+    end
+
+    // all four together at minimum length in mid-traffic
+    background(LIB_RAW8_60);
+    wait_ns(900.0);
+    for (int s = 0; s < 4; s++) traffic_stop[s] = 1'b1;
+    fork
+      pulse_core_reset(64, 2);
+      pulse_half_reset(16, 2);
+      pulse_qtr_reset(32, 2);
+      pulse_ring_reset(4);
+    join
+    first_ns = first_cycle_after($realtime, CORE_RELEASE);
+    stop_traffic();
+    config_changed();
+    check_after("all resets together", 1'b1, first_ns);
+    settle_lines();
+    check_counters();
+  endtask
+
+  // RING REGISTERS
+
+  task automatic check_register(int address, int expected, string name);
+    expect_register(address, expected, expected, name);
+  endtask
+
+  task automatic tiles_after_reset(int which, int size, string label);
+    real first_ns;
+    case (which)
+      0: begin
+        pulse_core_reset(64);
+        first_ns = first_cycle_after($realtime, CORE_RELEASE);
+      end
+      1: begin
+        pulse_half_reset(16);
+        first_ns = first_cycle_after($realtime, HALF_RELEASE);
+      end
+      default: begin
+        pulse_qtr_reset(32);
+        first_ns = first_cycle_after($realtime, QTR_RELEASE);
+      end
+    endcase
+    clear_stats();
+    burst(LIB_RAW8_24, size * 2, first_ns);
+    drain(500);
+    expect_tiles_of(size, label);
+    for (int s = 0; s < 4; s++)
+      if (!stream_on[s] && tiles_seen[s] != 0) fail($sformatf("%s: disabled stream %0d sent tiles", label, s));
+  endtask
+
+  task automatic test_ring();
+    int value;
+    power_up();
+    ack_delay = FAST_ACK;
+    ready_pct = 100;
+    set_duty(1, 1, 10);
+
+    // reset values and the read-only map
+    check_register(REG_ID, 8'h56, "ID");
+    check_register(REG_VERSION, 8'h01, "VERSION");
+    check_register(REG_STREAM_ENABLE, 8'h0F, "STREAM_ENABLE");
+    check_register(REG_LINES, 8'h01, "LINES_PER_TILE");
+    for (int a = 8'h10; a <= 8'h21; a++) check_register(a, 0, $sformatf("counter %02h", a));
+    check_register(8'h04, 0, "unused address 04");
+    check_register(8'h22, 0, "unused address 22");
+    check_register(8'h7F, 0, "unused address 7F");
+    check_register(8'hFF, 0, "unused address FF");
+    ring_write(REG_ID, 8'h12);
+    ring_write(REG_RETRIES, 8'h34);
+    ring_write(8'h40, 8'h55);
+    check_register(REG_ID, 8'h56, "ID after a write");
+    check_register(REG_RETRIES, 0, "RETRIES after a write");
+    ring_write(REG_LINES, 8'h0C);
+    check_register(REG_LINES, 8'h0C, "LINES_PER_TILE read back as written");
+    ring_write(REG_LINES, 8'h01);
+
+    // hop counts and partial frames
+    ring_write(REG_LINES, 5, 3);
+    ring_write(REG_LINES, 6, 126);
+    ring_write(REG_LINES, 7, 127);
+    check_register(REG_LINES, 1, "LINES_PER_TILE after frames for other nodes");
+    ring_read(REG_ID, value, 1);
+    ring_queue.push_back({1'b1, 1'b1, 7'd0});
+    ring_queue.push_back(9'h000);
+    ring_queue.push_back({1'b1, 1'b1, 7'd0});
+    ring_queue.push_back({1'b1, 8'(REG_LINES)});
+    ring_queue.push_back(9'h000);
+    ring_idle();
+    check_register(REG_LINES, 1, "LINES_PER_TILE after partial frames");
+    ring_queue.push_back({1'b1, 1'b1, 7'd0});
+    ring_queue.push_back({1'b1, 8'(REG_LINES)});
+    ring_queue.push_back({1'b1, 8'd2});
+    ring_queue.push_back({1'b1, 1'b0, 7'd0});
+    ring_queue.push_back({1'b1, 8'(REG_LINES)});
+    ring_queue.push_back({1'b1, 8'd0});
+    ring_queue.push_back(9'h000);
+    value = ring_reads;
+    ring_idle();
+    if (ring_reads != value + 1 || ring_read_value != 2) fail("back-to-back frames: write then read of LINES_PER_TILE");
+    ring_write(REG_LINES, 1);
+    config_changed();
+
+    // each destination reloads the configuration after its own reset
+    set_lines_per_tile(2);
+    tiles_after_reset(1, 2, "half reset after an odd number of writes");
+    set_stream_enable(8'h0F);
+    tiles_after_reset(1, 2, "half reset after an even number of writes");
+    set_lines_per_tile(3);
+    tiles_after_reset(0, 3, "core reset after an odd number of writes");
+    set_stream_enable(8'h0B);
+    tiles_after_reset(2, 3, "quarter reset after an even number of writes");
+    set_lines_per_tile(2);
+    tiles_after_reset(2, 2, "quarter reset after an odd number of writes");
+    set_stream_enable(8'h0F);
+    tiles_after_reset(0, 2, "core reset after an even number of writes");
+    note($sformatf("%0d configuration writes", ring_writes));
+
+    // the largest LINES_PER_TILE with the reference lines
+    set_lines_per_tile(8);
+    clear_stats();
+    set_duty(5, 7);
+    for (int s = 0; s < 4; s++) start_traffic(s, LIB_REF, 1, 3, $realtime + 700.0 * s, 2200.0);
+    while (traffic_running != 0) @(posedge clk_core);
+    drain(1500);
+    for (int s = 0; s < 4; s++)
+      if (delivered_lines[s] != 3) fail($sformatf("LINES_PER_TILE 8: stream %0d delivered %0d of 3 lines", s, delivered_lines[s]));
+    expect_tiles_of(1, "LINES_PER_TILE 8 with 1,600-byte lines");
+
+    // a stream disabled in mid-line finishes that line and sends no more
+    set_lines_per_tile(1);
+    clear_stats();
+    send_frame_start(1, $realtime);
+    void'(send_line(1, pattern(LIB_REF, 0), FAULT_NONE, $realtime));
+    wait_ns(500.0);
+    ring_write(REG_STREAM_ENABLE, 8'h0D);
+    repeat (20) @(posedge clk_ring);
+    config_changed();
+    while (cam_queue[1].size() != 0 || cam_busy[1]) @(posedge clk_core);
+    send_frame_end(1, $realtime);
+    send_frame_start(1, $realtime);
+    void'(send_line(1, pattern(LIB_REF, 1), FAULT_NONE, $realtime));
+    send_frame_end(1, $realtime);
+    drain(1500);
+    if (delivered_lines[1] != 1) fail($sformatf("stream 1 delivered %0d lines around its disable, expected 1", delivered_lines[1]));
+    set_stream_enable(8'h0F);
+    set_duty(1, 1, 10);
+    clear_stats();
+    burst(LIB_RAW8_60, 2, $realtime);
+    drain(500);
+    if (delivered_lines[1] != 2) fail("stream 1 is not enabled again");
+    settle_lines();
+    check_counters();
+  endtask
+
+  // DIRECTED CASES
+
+  task automatic test_directed();
+    int ids [4];
+    int drop;
+    power_up();
+    ack_delay = FAST_ACK;
+    ready_pct = 100;
+    set_duty(1, 1, 10);
+
+    // four lines to a tile with line 1 dropped
+    set_lines_per_tile(4);
+    clear_stats();
+    for (int s = 0; s < 4; s++) begin
+      send_frame_start(s, $realtime);
+      for (int l = 0; l < 8; l++)
+        void'(send_line(s, pattern(LIB_RAW8_60, l), l == 1 ? FAULT_CRC : FAULT_NONE, $realtime));
+      send_frame_end(s, $realtime);
+    end
+    drain(600);
+    for (int s = 0; s < 4; s++)
+      if (tile_sizes[s][1] != 1 || tile_sizes[s][4] != 1 || tile_sizes[s][2] != 1 || tiles_seen[s] != 3)
+        fail($sformatf("line 1 dropped: stream %0d tiles of 1, 2 and 4 lines: %0d %0d %0d", s,
+                       tile_sizes[s][1], tile_sizes[s][2], tile_sizes[s][4]));
+
+    // a 161-word line whose sixth segment finds the pool full
+    note("a 161-word line against a pool with five free segments");
+    set_lines_per_tile(8);
+    fill_pool(5);
+    send_frame_start(0, $realtime);
+    drop = send_line(0, pattern(LIB_RAW8_161, 0), FAULT_NONE, $realtime);
+    send_frame_end(0, $realtime);
+    while (!cameras_idle()) @(posedge clk_core);
+    line_state[drop] = LINE_BAD;
+    dropped_low[0]++;
+    dropped_high[0]++;
+    repeat (80) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++)
+      expect_register(REG_DROPPED + s, s == 0, s == 0, $sformatf("DROPPED_LINES[%0d] after the 161-word line", s));
+    release_pool();
+    clear_stats();
+    for (int s = 0; s < 4; s++) begin
+      send_frame_start(s, $realtime);
+      void'(send_line(s, pattern(LIB_RAW8_161, s), FAULT_NONE, $realtime));
+      send_frame_end(s, $realtime);
+    end
+    drain(1000);
+    for (int s = 0; s < 4; s++)
+      if (delivered_lines[s] != 1) fail($sformatf("after the pool ran out, stream %0d delivered %0d of 1 lines", s, delivered_lines[s]));
+
+    // rst_half_n while a payload packet is at the egress
+    set_lines_per_tile(1);
+    set_duty(5, 7);
+    clear_stats();
+    start_traffic(0, LIB_REF, 1, 3, $realtime, 2200.0);
+    forever begin
+      next_cycle();
+      if (rx_in_packet && rx_class == 0 && rx_words.size() >= 60 && rx_words[0][27:26] == KIND_PAYLOAD
+          && rx_words[0][10:0] == 1024) break;
+    end
+    aborted_tiles = 0;
+    cut_seen = 1'b0;
+    pulse_half_reset(16);
+    while (traffic_running != 0) @(posedge clk_core);
+    drain(1500);
+    if (aborted_tiles != 1) fail($sformatf("%0d tiles ended with status 1 after the half reset, expected 1", aborted_tiles));
+    if (!cut_seen) fail("the payload packet in progress was not finished with zero words");
+    if (delivered_lines[0] < 2) fail("lines after the half reset did not arrive");
+
+    // every segment is back on the free list: six free take a six-segment line and no more
+    note("pool capacity after the run");
+    set_lines_per_tile(8);
+    set_duty(1, 1);
+    fill_pool(6);
+    send_frame_start(0, $realtime);
+    void'(send_line(0, pattern(LIB_RAW8_161, 1), FAULT_NONE, $realtime));
+    drop = send_line(0, pattern(LIB_RAW8_24, 0), FAULT_NONE, $realtime);
+    send_frame_end(0, $realtime);
+    while (!cameras_idle()) @(posedge clk_core);
+    line_state[drop] = LINE_BAD;
+    dropped_low[0]++;
+    dropped_high[0]++;
+    release_pool();
+    settle_lines();
+    check_counters();
+  endtask
+
+  // With acknowledges stopped, leaves exactly the given number of pool segments free. Three
+  // small tiles fill the retry window, a one-segment tile waits in the packer, and four tiles of
+  // one 4,096-byte line and two open lines hold the rest. Every later line must be kept.
+  int fill_dropped [4];
+
+  task automatic fill_pool(int free_left);
+    drain(400);
+    settle_lines();
+    for (int s = 0; s < 4; s++) fill_dropped[s] = dropped_high[s];
+    ack_delay = -1;
+    set_duty(1, 1);
+    watch_window = 1'b1;
+    window_full_time = 0.0;
+    for (int k = 0; k < 3; k++) begin
+      send_frame_start(0, $realtime);
+      void'(send_line(0, pattern(LIB_RAW8_24, k), FAULT_NONE, $realtime));
+      send_frame_end(0, $realtime);
+    end
+    while (window_full_time == 0.0) @(negedge clk_core);
+    send_frame_start(0, $realtime);
+    void'(send_line(0, pattern(LIB_RAW8_256, 0), FAULT_NONE, $realtime));
+    send_frame_end(0, $realtime);
+    for (int s = 0; s < 4; s++) begin
+      send_frame_start(s, $realtime);
+      void'(send_line(s, pattern(LIB_RAW8_4096, 0), FAULT_NONE, $realtime));
+      send_frame_end(s, $realtime);
+    end
+    send_frame_start(1, $realtime);
+    void'(send_line(1, pattern(free_left == 5 ? LIB_RAW8_1536 : LIB_RAW8_1280, 0), FAULT_NONE, $realtime));
+    send_frame_start(2, $realtime);
+    void'(send_line(2, pattern(LIB_RAW10_800, 0), FAULT_NONE, $realtime));
+    while (!cameras_idle()) @(posedge clk_core);
+    wait_ns(200.0);
+    note($sformatf("pool filled to %0d free segments", free_left));
+  endtask
+
+  // Closes the open lines, lets acknowledges resume and checks that only the expected lines were lost.
+  task automatic release_pool();
+    send_frame_end(1, $realtime);
+    send_frame_end(2, $realtime);
+    ack_delay = FAST_ACK;
+    ack_now(sent, 1'b0, 1'b1);
+    watch_window = 1'b0;
+    drain(1000);
+    settle_lines();
+    for (int s = 0; s < 4; s++)
+      if (dropped_high[s] - fill_dropped[s] != (s == 0))
+        fail($sformatf("stream %0d lost %0d lines while the pool was full", s, dropped_high[s] - fill_dropped[s] - (s == 0)));
+  endtask
+
+  // DISPATCH
+
+  task automatic run_test();
+    case (test)
+      "formats":          test_formats();
+      "workload":         test_workload();
+      "absorption":       test_absorption();
+      "absorption_lines": test_absorption_lines();
+      "retry":            test_retry();
+      "retry_stress":     test_retry_stress();
+      "ready":            test_ready();
+      "resets":           test_resets();
+      "reset_phase":      test_reset_phase();
+      "ring":             test_ring();
+      "directed":         test_directed();
+      default:            fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
+
+  // MAIN
+
+  function automatic real run_budget_ns();
+    case (test)
+      "retry":       return 150000.0;
+      "reset_phase": return 120000.0;
+      default:       return 100000.0;
+    endcase
+  endfunction
+
+  initial begin
+    test = "smoke";
+    period_ns = 0.9412;
+    ring_phase_ns = 2.7;
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    void'($urandom(seed));
+    csi_period_ns = 4.0 * period_ns;
+    for (int s = 0; s < 4; s++) traffic_stop[s] = 1'b0;
+
+    // Design assertions judge state only once the power-up reset has reached every domain.
+    $assertoff;
+    clear_stats();
+    load_cases();
+
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(ring_phase_ns);
+        forever #5.0 clk_ring = ~clk_ring;
+      end
+      begin
+        #(run_budget_ns());
+        fail("watchdog: the run did not finish in time");
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+
+    run_test();
+
+    note($sformatf("%0d lines sent, %0d new packets, %0d replayed", line_total, new_packets, replay_packets));
+    if (csi_stop_worst > 0 || valid_after_reset > 0)
+      note($sformatf("after rst_core_n fell, csi_clk rose up to %0d and usb_tx_valid stayed high up to %0d core cycles",
+                     csi_stop_worst, valid_after_reset));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
