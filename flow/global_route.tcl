@@ -1,0 +1,43 @@
+source flow/load.tcl
+source flow/summary.tcl
+read_db $build/cts.odb
+read_timing
+set_parasitics
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_dont_use $::env(DONT_USE)
+
+# GLOBAL ROUTE
+# A stage that overflows stops here, with the congestion report beside it.
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
+pin_access
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+timing_summary $reports/grt_timing_before_repair.txt
+
+# ELECTRICAL REPAIR
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+timing_summary $reports/grt_timing.txt
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap input fanout} \
+  -digits 1 > $reports/grt_setup_paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/grt_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+
+write_db $build/grt.odb

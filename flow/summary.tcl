@@ -1,0 +1,26 @@
+# Worst and total negative slack per path group and corner, one line each, into
+# the stage's report and the log.
+proc timing_summary {file} {
+  set lines {}
+  foreach {corner delay} {ss max ff min} {
+    foreach group [sta::path_group_names] {
+      set worst [find_timing_paths -path_group $group -path_delay $delay -scenes $corner]
+      if {![llength $worst]} continue
+      set paths [find_timing_paths -path_group $group -path_delay $delay -scenes $corner \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      set tns 0.0
+      foreach path $paths {
+        set tns [expr {$tns + [$path slack]}]
+      }
+      lappend lines [format "%-3s %-4s %-16s wns %9.1f ps  tns %11.1f ps  violations %d" \
+        $corner [expr {$delay eq "max" ? "setup" : "hold"}] $group \
+        [sta::time_sta_ui [[lindex $worst 0] slack]] [sta::time_sta_ui $tns] [llength $paths]]
+    }
+  }
+  set out [open $file w]
+  foreach line $lines {
+    puts $line
+    puts $out $line
+  }
+  close $out
+}

@@ -1,0 +1,29 @@
+source flow/load.tcl
+read_db $build/final.odb
+set corner $::env(VIEW_CORNER)
+set views $build/views
+file mkdir $views
+
+# One corner a session. With several loaded, a fast view takes the slow
+# clock-to-output and hides hold at the level above.
+define_corners $corner
+foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIB)] {
+  read_liberty $lib
+}
+set_parasitics
+read_spef $build/final.spef
+set ::clock_tree_built 1
+read_constraints $::env(VIEW_SDC)
+
+# TIMING VIEW AND PARASITICS
+write_timing_model -library_name vsb_$corner -cell_name vsb $views/vsb_$corner.lib
+file copy -force $build/final.spef $views/vsb_$corner.spef
+
+# ABSTRACT, NETLIST AND CONSTRAINTS
+# Written once, from the slow session. The SDC is the functional one as the
+# timer read it, with every arrival and latency resolved to numbers.
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/vsb.lef
+  write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $views/vsb.v
+  write_sdc -no_timestamp $views/vsb_func.sdc
+}
