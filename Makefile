@@ -5,18 +5,12 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG ?= signoff/vsb.toml
 
-.PHONY: all ci ci-function ci-early signoff signoff-full clean help
-all: place
+.PHONY: all ci signoff clean help
+all: flow-place
 
 include $(wildcard mk/*.mk)
 
 # CONTINUOUS INTEGRATION
-
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
-
-ci-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/ci/early
 
 ci:
 	bash scripts/ci.sh

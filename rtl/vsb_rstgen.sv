@@ -96,6 +96,13 @@ module vsb_rstgen (
     if (qtr_load) begin
       rst_qtr_next = core_busy || !qtr_pin;
     end
+    // The divider is stopped while held, so the resets can be set then without a phase. At power-on
+    // this is what makes them known before the divided clocks first run.
+    if (div_hold) begin
+      rst_core_next = 1'b1;
+      rst_half_next = 1'b1;
+      rst_qtr_next  = 1'b1;
+    end
   end
 
   always_ff @(posedge clk_core) begin

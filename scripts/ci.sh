@@ -38,11 +38,11 @@ step "signoff lock, design, bench, coverage, mutants" \
   signoff_step build/ci/function.log signoff/vsb.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # FLOW THROUGH GLOBAL PLACEMENT
-step "flow through global placement" make place-ci
+step "flow through placement, and its checks seen to fail on a bad stage input" make place-ci
 step "signoff early on the placed database" \
-  signoff_step build/ci/early.log signoff/vsb.toml -j "$jobs" --early build/flow/3_3_place_gp.odb --out build/ci/early
-step "floorplan and scan targets" make check-floorplan
-step "floorplan check fails on a bad input" make check-floorplan-bad
+  signoff_step build/ci/early.log signoff/vsb.toml -j "$jobs" --early build/flow/place.odb --out build/ci/early
+step "floorplan and scan targets" make flow-check
+step "floorplan check fails on a bad input" make flow-check-fail
 
 echo
 for name in "${failures[@]}"; do
