@@ -1,0 +1,37 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV derates, 10% on the SRAMs and the specification's uncertainties; hold is at FF. Area is the cell area reported by the stage, macros excluded. Every figure here was made from the commit named in its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps) clk_core / clk_half / clk_qtr
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - R1
+     - synthesis, 8 and 10 banks
+     -
+     -
+     -
+     -
+     -
+     - 57,137 / 58,661
+     - 7,247 (10 banks)
+   * - R2
+     - placement with repair, ideal clocks
+     - +3.1 / +6.4 / +169.9
+     - 0
+     - -0.0 (clk_qtr, 2 endpoints, not repaired)
+     - 0 (trial global route)
+     - not run
+     - 57,927
+     - 10,407 (global placement)
+
+Records: r1_synthesis.rst, r2_placement.rst.
