@@ -356,7 +356,7 @@ The lines of a tile are consecutive lines of one frame of one stream, with one d
 - a frame end arrives on the stream;
 - the receivers' domain is reset.
 
-The quota is ``floor((NUM_BANKS * 2048 - 12000) / 1024)`` segments of 256 bytes: 8 at ten banks, 6 at nine, 4 at eight. A line takes ``ceil(WC / 256)`` segments. A tile always takes its first line, whatever its size. A line that is dropped never enters a tile, so the tile that was open before it closes when the next line arrives (its line number does not follow).
+The quota is ``floor((NUM_BANKS * 2048 - 12000) / 1024)`` segments of 256 bytes: 8 at ten banks, 6 at nine, 4 at eight. A line takes ``ceil(WC / 256)`` segments. A tile always takes its first line, whatever its size. A line that is dropped never enters a tile, and the tile that was open before it closes as soon as the drop is known.
 
 Acknowledge and replay
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -500,7 +500,7 @@ Every reset port is active low and may be asserted at any time. A domain in rese
      - 4 ``clk_ring`` cycles
      - a frame in progress is lost; ``STREAM_ENABLE`` and ``LINES_PER_TILE`` return to their defaults in every domain
 
-A line that a reset drops is counted in ``DROPPED_LINES`` unless the reset also clears that counter.
+A line that a reset drops is counted in ``DROPPED_LINES`` unless the reset also clears that counter. A line that the pool drops for room and that also fails its CRC is counted in both ``DROPPED_LINES`` and ``CRC_ERRORS``.
 
 Each domain leaves reset a bounded time after its pin rises, through a two-flop synchronizer and, for the divided clocks, the next edge at which their clock rises:
 

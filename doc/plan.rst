@@ -218,7 +218,7 @@ Receiver entries, by ``kind``:
      - bits 15:0 frame, 31:16 line, 44:32 word count, 46:45 data type (0 RAW8, 1 RAW10, 2 RAW12)
    * - 2
      - ``LINE_END``
-     - bit 0 good, bit 1 dropped for room (else a CRC or length error), bits 29:16 pixel count
+     - bit 0 good, bit 1 dropped for room (else a CRC or length error), bits 15:8 lines lost at their header for lack of room since the last LINE_END, bits 29:16 pixel count. A LINE_END sent while no line is open carries only that count, which the pool adds to ``DROPPED_LINES``
    * - 3
      - ``FRAME_END``
      - bits 15:0 frame

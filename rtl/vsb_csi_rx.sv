@@ -182,6 +182,29 @@ module vsb_csi_rx (
   assign start_line = raw_line && !word_eop && room_after_end >= 4'd2;
   assign send_frame_end = frame_end && room_after_end != 4'd0;
 
+  // LOST LINES
+
+  // A line whose header finds no room for its LINE_START and LINE_END is lost
+  // here. The count rides in bits 15:8 of the next LINE_END, or in a LINE_END of
+  // its own while no line is open, and the pool adds it to DROPPED_LINES.
+  logic       header_lost;
+  logic       report;
+  logic [7:0] lost;
+
+  assign header_lost = raw_line && !word_eop && !start_line;
+  assign report = lost != 8'd0 && !line_open && !end_pending && !start_line && !send_frame_end && free != 4'd0;
+
+  // Kept through our own reset, since the lines were lost to a counter of the half domain
+  always_ff @(posedge clk) begin
+    if (pool_rst) begin
+      lost <= 8'd0;
+    end else if (end_write || report) begin
+      lost <= {7'd0, header_lost};
+    end else if (header_lost && lost != 8'hFF) begin
+      lost <= lost + 8'd1;
+    end
+  end
+
   // PAYLOAD BYTES
 
   logic       payload_word;
@@ -382,18 +405,22 @@ module vsb_csi_rx (
   // FIFO WRITE
 
   logic [65:0] entry_line_end;
+  logic [65:0] entry_report;
   logic [65:0] entry_new;
   logic [65:0] write_first;
   logic [65:0] write_second;
   logic [1:0]  write_count;
 
-  assign entry_line_end = {KIND_LINE_END, 34'd0, pixel_count, 14'd0, end_room, end_good};
+  assign entry_line_end = {KIND_LINE_END, 34'd0, pixel_count, lost, 6'd0, end_room, end_good};
+  assign entry_report = {KIND_LINE_END, 48'd0, lost, 8'd0};
 
   always_comb begin
     if (start_line) begin
       entry_new = {KIND_LINE_START, 17'd0, raw_type, word_count[12:0], line, frame};
-    end else begin
+    end else if (frame_end) begin
       entry_new = {KIND_FRAME_END, 48'd0, frame};
+    end else begin
+      entry_new = entry_report;
     end
 
     if (payload_word) begin
@@ -403,7 +430,7 @@ module vsb_csi_rx (
     end else begin
       write_first = end_write ? entry_line_end : entry_new;
       write_second = entry_new;
-      write_count = {1'b0, end_write} + {1'b0, start_line | send_frame_end};
+      write_count = {1'b0, end_write} + {1'b0, start_line | send_frame_end | report};
     end
   end
 
@@ -457,10 +484,22 @@ module vsb_csi_rx (
 
   assign {ent_kind, ent_data} = fifo[read_pointer];
 
+  // ASSERTION GUARD
+
+  // The checks wait for our first reset, since flops start unknown. Only
+  // assertions read this flop, and synthesis removes it with them.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (fifo_count + {2'd0, write_count} <= 4'(DEPTH));
       assert (!(line_open || end_pending) || fifo_count != 4'(DEPTH));
       assert (!(line_open && end_pending));

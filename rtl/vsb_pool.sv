@@ -71,6 +71,19 @@ module vsb_pool #(
     assign base_row[s] = 8'((32 * s) / NUM_BANKS);
   end
 
+  // ASSERTION GUARD
+
+  // Flops start unknown, and the synchronized reset reaches us a few cycles after
+  // power-up, so the checks wait for our first reset. Only assertions read it, and
+  // synthesis removes it with them.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CROSSINGS
 
   // Each clk_core input lands on a flop before any logic, since it has only one
@@ -142,6 +155,7 @@ module vsb_pool #(
     logic [1:0]           read_ptr;
     logic [2:0]           count;
     logic                 take;
+    logic                 report;        // LINE_END outside a line, a lost-line count only
     logic                 cut;
     logic                 push;
     logic                 pop;
@@ -158,13 +172,17 @@ module vsb_pool #(
     logic [NUM_BANKS-1:0] bank;
     logic [7:0]           row;
     logic                 skip;
-    logic                 count_drop;
+    logic                 pool_drop;
+    logic                 end_drop;
+    logic [7:0]           lost;
+    logic [9:0]           drops_sum;
     logic [7:0]           drops;
 
     // Receiver link
     assign take = phase && ent_valid[n] && ent_ready[n] && !rx_rst_q;
+    assign report = take && ent_kind[2*n +: 2] == LINE_END && !rx_open;
     assign cut = rx_rst_q && rx_open;
-    assign push = take || cut;
+    assign push = (take && !report) || cut;
 
     always_ff @(posedge clk) begin
       if (!phase) begin
@@ -309,24 +327,31 @@ module vsb_pool #(
     end
 
     // Dropped lines
-    assign count_drop = event_grant[n] && is_end && (drop || (!head_data[0] && head_data[1]));
+    // Each loss counts where it is decided, not at its event to the tiler, which can
+    // wait behind a full tile queue. A line that the pool drops and the receiver
+    // then finds bad also stays in CRC_ERRORS.
+    assign pool_drop = list_grant[n] && (list_op[n] == OP_START || list_op[n] == OP_GROW) && free_empty;
+    assign end_drop = list_grant[n] && list_op[n] == OP_FREE && head_data[1];
+    assign lost = take && ent_kind[2*n +: 2] == LINE_END ? ent_data[64*n + 8 +: 8] : 8'd0;
+    assign drops_sum = {2'd0, drops} + {2'd0, lost} + {9'd0, pool_drop || end_drop};
 
     always_ff @(posedge clk) begin
       if (rst) begin
         drops <= 8'd0;
-      end else if (count_drop && drops != 8'hff) begin
-        drops <= drops + 8'd1;
+      end else begin
+        drops <= drops_sum[9:8] != 2'd0 ? 8'hff : drops_sum[7:0];
       end
     end
 
     assign dropped[8*n +: 8] = drops;
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (reset_seen && !rst) begin
         assert (!take || qtr_phase);
         assert (!(take && cut));
         assert (!push || count != 3'd4);
-        assert (!take || ent_kind[2*n +: 2] == LINE_START || ent_kind[2*n +: 2] == FRAME_END || rx_open);
+        assert (!take || ent_kind[2*n +: 2] != DATA || rx_open);
+        assert (!report || ent_data[64*n +: 8] == 8'd0);
         assert (!take || ent_kind[2*n +: 2] != LINE_START || !rx_open);
         assert (!is_start || !in_line || op_done);
         assert (!is_end || in_line);
@@ -468,7 +493,7 @@ module vsb_pool #(
       end else begin
         list_waited[r] <= list_waited[r] + 3'd1;
       end
-      if (!rst) begin
+      if (reset_seen && !rst) begin
         assert (list_waited[r] < 3'd4 || list_grant[r] || !list_request[r]);
       end
     end
@@ -740,7 +765,7 @@ module vsb_pool #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (phase == qtr_phase);
       assert (!alloc || seg_free[free_head[SEG_BITS-1:0]]);
       assert (!chain || (seg_free & seg_freed) == '0);

@@ -34,6 +34,18 @@ module vsb_tiler #(
   localparam logic [1:0] LINE_END   = 2'd2;
   localparam logic [1:0] FRAME_END  = 2'd3;
 
+  // ASSERTION GUARD
+
+  // The checks wait for our first reset, since flops start unknown. Only
+  // assertions read this flop, and synthesis removes it with them.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // TIMESTAMP
 
   // Two 32-bit halves. The carry is registered a cycle ahead, so both halves
@@ -87,7 +99,7 @@ module vsb_tiler #(
   assign line_segs = 6'(({1'b0, ev_wc} + 14'd255) >> 8);
 
   always_ff @(posedge clk) begin
-    if (!rst && ev_valid && ev_kind == LINE_START) begin
+    if (reset_seen && !rst && ev_valid && ev_kind == LINE_START) begin
       assert (ev_data[63:47] == '0);
     end
   end
@@ -155,7 +167,8 @@ module vsb_tiler #(
     assign record[n] = {2'(n), frame, first, lines, wc, dt, pixels, ts, head};
 
     // Next state. A close that is asked for while a line is pending waits for
-    // that line's LINE_END, so the line is kept or freed with its tile.
+    // that line's LINE_END, so the line is kept or freed with its tile. A dropped
+    // line closes the tile at once, since no later line can follow it.
     always_comb begin
       lines_next = lines;
       pend_next = pend;
@@ -171,8 +184,8 @@ module vsb_tiler #(
         if (ev_data[0]) begin
           lines_next = lines + 4'd1;
           close_next = close_req || lines + 4'd1 == limit;
-        end else if (lines == 4'd0) begin
-          close_next = 1'b0;
+        end else begin
+          close_next = lines != 4'd0;
         end
       end else if (mine && ev_kind == FRAME_END) begin
         close_next = lines != 4'd0 || pend;
@@ -213,7 +226,7 @@ module vsb_tiler #(
     end
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (reset_seen && !rst) begin
         assert (!starts || !pend);
         assert (!ends || pend);
         assert (!(start_push[n] && queue_full));   // the pool has no way to hold events back
