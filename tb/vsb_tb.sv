@@ -2083,7 +2083,11 @@ module vsb_tb;
     ready_pct = 100;
     set_duty(1, 1, 10);
 
-    // receivers
+    // receivers, whose reset also clears their error counters
+    for (int s = 0; s < 4; s++) first_ids[s] = send_line(s, pattern(LIB_RAW8_24, s), FAULT_CRC, $realtime);
+    drain(600);
+    wait_ns(800.0);
+    for (int s = 0; s < 4; s++) expect_register(REG_CRC + s, 1, 1, $sformatf("CRC_ERRORS[%0d] before the receivers' reset", s));
     background(LIB_RAW8_60);
     wait_ns(1500.0);
     for (int s = 0; s < 4; s++) traffic_stop[s] = 1'b1;
@@ -2092,6 +2096,8 @@ module vsb_tb;
     stop_traffic();
     burst(LIB_RAW8_24, 2, first_ns);
     drain(600);
+    wait_ns(800.0);
+    for (int s = 0; s < 4; s++) expect_register(REG_CRC + s, 0, 0, $sformatf("CRC_ERRORS[%0d] after the receivers' reset", s));
 
     // pool and tiler
     background(LIB_RAW8_60);
