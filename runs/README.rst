@@ -34,4 +34,14 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 57,927
      - 10,407 (global placement)
 
-Records: r1_synthesis.rst, r2_placement.rst.
+   * - R3
+     - placement with repair, ideal clocks, from a clean clone as CI runs it
+     - +3.7 / +15.4 / +41.4
+     - 0
+     - +0.0 (clk_qtr), not yet repaired
+     - not run
+     - not run
+     - 58,558 placed (59,394 synthesized)
+     - 7,529 (synthesis)
+
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst.

@@ -8,24 +8,35 @@ Placed design from run R2 (runs/r2_placement.rst): pool banks in mirrored pairs 
 
 ## Status
 
-The RTL, its specification, the protocol models, the testbench and the flow through placement are in. The design is **not signed off**: the clock tree, routing and a full `signoff run` are not done, and the open items are listed in signoff/pending. Figures below come from commit 459a2d9 unless a row says otherwise.
+The RTL, its specification, the protocol models, the testbench and the flow through placement are in. The design is **not signed off**: the clock tree, routing and a full `signoff run` are not done, and the open items are listed in signoff/pending. Figures below come from commit e47a211 (run R3 and the bench at that commit) unless a row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, clk_core / clk_half / clk_qtr | WNS >= 0 | +3.1 / +6.4 / +169.9 ps, placed, ideal clocks | R2 |
-| Hold at FF | >= 0 | -0.0 ps on 2 clk_qtr endpoints, not yet repaired | R2 |
+| Setup at SS, clk_core / clk_half / clk_qtr | WNS >= 0 | +3.7 / +15.4 / +41.4 ps, placed, ideal clocks | R3 |
+| Hold at FF | >= 0 | +0.0 ps (clk_qtr), placed, not yet repaired | R3 |
 | Sustained throughput, four cameras | >= 16 Gbps | 17.91 Gbps | bench `+test=workload` |
-| Retry absorption, four cameras at 6 Gbps | >= 4,000 ns | 3,981.6 ns (missed) | bench `+test=absorption` |
+| Retry absorption, four cameras at 6 Gbps | >= 4,000 ns | 3,986.5 ns (missed) | bench `+test=absorption` |
 | Replay latency | <= 6 cycles | 3 cycles | bench `+test=retry` |
-| Planned size | about 50,000 cells | 58,661 cells at 10 banks (57,137 at 8) | R1 |
-| Utilization at floorplan | 56% | 55.3% | R2 |
-| Outline | 1.4:1, wider than tall | 209.52 x 149.04 um core, 1.406 | R2 |
-| SLVT share | <= 32% of cells | 5.4% | `make check-vt-share` on R2 |
-| Scan | every flop on a chain | 8 chains of 1,190 flops, each shifted back exactly | `make check-scan-shift` on R2 |
+| Planned size | about 50,000 cells | 59,394 cells at 10 banks (R3); 58,661 at 10 and 57,137 at 8 banks in R1 | R1, R3 |
+| Utilization at floorplan | 56% | 55.6% | R3 |
+| Outline | 1.4:1, wider than tall | 209.52 x 149.04 um core, 213.84 x 153.36 um die, 1.406 | R2, R3 |
+| SLVT share | <= 32% of cells | 4.7% of placed cells | R3 layout check |
+| Scan | every flop on a chain | 8 chains of 1,194 flops (R3); each shifted back exactly in `make check-scan-shift` on R2's chains of 1,190 | R2, R3 |
 | Reset outputs known (four-state) | no unknown control output | passes | `make check-xprop-reset` |
 | Skew and insertion | 80 ps; 350 / 420 ps within 30 ps | not measured, no clock tree yet | |
 | Static IR drop | <= 3% per rail | not run | |
 | DRC, LVS, routing | clean | not run | |
+
+## Open items and known weaknesses
+
+- Not signed off. The clock tree, routing, GDS, ECO stage, views and the first whole `signoff run` are open; signoff/pending lists every check that waits for them.
+- Absorption reads 3,986.5 ns against the 4,000 ns goal. When the retry window fills, complete lines can still wait in the pool, which the plan's estimate did not allow for.
+- Mutant survivors that still need better tests: a receiver's output-queue write count (`vsb_csi_rx`, `data_writes`), its report of header losses (`lost`), a word count of 0 counted as a length error, the pool's `in_line` update, its `push` of a report-only line end, the receiver's frame-end room check and the ring's update toggle. The bars are met (26 of 30, 17 of 20), but these survive.
+- A line that a receiver loses at its header is reported through the pool's write queue, so during a long stall its count can reach `DROPPED_LINES` later than the 64 `clk_ring` cycles the interface states. The bench times only the first drop, a pool drop.
+- Lines still in a receiver's output queue when that receiver alone is reset are lost without a count.
+- The leader timestamp lags the line's arrival while the tile queue is full (the interface states this).
+- The sustained-throughput figure starts each camera's window at its first leader, after its first line has arrived, so a bridge that only just keeps up reads about N/(N-1) high for N lines.
+- The phase rule on internal links is checked by RTL assertions, which the bench runs turn on after the power-up reset; signoff's bench builds do not report them separately.
 
 ## Test command
 
