@@ -4,7 +4,7 @@
 create_clock -name clk_core -period 941.18 [get_ports clk_core]
 
 # The divided clocks start at the clock buffers after the divider flops, since the
-# tree builder stops on a generated clock at a flop's own output.
+# tree builder fails on a generated clock at a flop's own output.
 create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 \
   [get_pins u_clkgen.u_half_buf.u_cell/Y]
 # Quarter rate, on its own buffer for the same reason.

@@ -1,5 +1,4 @@
 source flow/load.tcl
-source flow/summary.tcl
 read_db $build/place.odb
 read_timing
 set_parasitics
@@ -149,6 +148,23 @@ clock_tree_synthesis -clk_nets $tree_nets \
 detailed_placement
 estimate_parasitics -placement
 
+# TEST CLOCK BUFFERS
+# In scan shift the muxes pass the clk_core pin. Each mux's test input gets a
+# buffer of its own, which keeps the long wire to the mux off the core tree.
+set test_buffers {}
+foreach mux {half qtr ring} {
+  set cell [$block findInst u_clkgen.u_${mux}_mux.u_cell]
+  set test_input [$cell findITerm B1]
+  set test_net [odb::dbNet_create $block ${mux}_test_clock]
+  $test_input disconnect
+  $test_input connect $test_net
+  lassign [[$root_net getFirstOutput] getAvgXY] found x y
+  lappend test_buffers [add_cell ${mux}_test_clock_buffer $::env(PAD_BUFFER) $root_net $test_net \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.54}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # TREE QUERIES
 # Register and macro clock pins below a net, through the tree's buffers.
 proc tree_sinks {net} {
@@ -267,13 +283,17 @@ proc pad_tree {net target} {
   set mean [mean [sink_arrivals $net]]
   set step 20.0
   set count 0
+  set index 1
   while {$mean < $target - $step / 2.0 && $count < 40} {
     incr count
+    while {[[$net getBlock] findNet "[$net getName]_pad_$index"] ne "NULL"} {
+      incr index
+    }
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] x y
-    set pad_net [odb::dbNet_create [$net getBlock] "[$net getName]_pad_$count"]
+    set pad_net [odb::dbNet_create [$net getBlock] "[$net getName]_pad_$index"]
     move_loads $net $pad_net {}
-    add_cell "[$net getName]_pad_buffer_$count" $::env(PAD_BUFFER) $net $pad_net \
+    add_cell "[$net getName]_pad_buffer_$index" $::env(PAD_BUFFER) $net $pad_net \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27}]
     estimate_parasitics -placement
     set padded [mean [sink_arrivals $net]]
@@ -292,9 +312,8 @@ pad_tree $qtr_net $::env(DIVIDED_INSERTION)
 pad_tree [$block findNet clk_ring_tree] $::env(CORE_INSERTION)
 
 # TEST CLOCK TAPS
-# In scan shift the muxes pass the clk_core pin. Each mux's test input is
-# moved to the point on the core root whose arrival leaves its branch's
-# registers level with the core registers.
+# Each test clock buffer is fed from the point on the core root whose arrival
+# leaves its branch's registers level with the core registers in scan shift.
 set core_mean [mean [sink_arrivals $tree_net]]
 set taps [list $root_net]
 set net $tree_net
@@ -308,9 +327,10 @@ while {$net ne ""} {
   }
   set net $next
 }
-foreach mux {u_half_mux u_qtr_mux u_ring_mux} branch {clk_half clk_qtr clk_ring_tree} {
-  set cell [$block findInst u_clkgen.$mux.u_cell]
-  set wanted [expr {[arrival [$cell findITerm A1]] - [mean [sink_arrivals [$block findNet $branch]]] + $core_mean}]
+foreach mux {half qtr ring} branch {clk_half clk_qtr clk_ring_tree} buffer $test_buffers {
+  set cell [$block findInst u_clkgen.u_${mux}_mux.u_cell]
+  set spent [expr {[arrival [$cell findITerm B1]] - [arrival [$root_net getFirstOutput]]}]
+  set wanted [expr {[arrival [$cell findITerm A1]] - [mean [sink_arrivals [$block findNet $branch]]] + $core_mean - $spent}]
   set best ""
   set best_error 1e12
   foreach tap $taps {
@@ -320,10 +340,11 @@ foreach mux {u_half_mux u_qtr_mux u_ring_mux} branch {clk_half clk_qtr clk_ring_
       set best_error $error
     }
   }
-  set test_input [$cell findITerm B1]
-  $test_input disconnect
-  $test_input connect $best
-  utl::info FLW 103 [format "%s test input on %s, %.1f ps from the wanted %.1f ps" $mux [$best getName] $best_error $wanted]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  lassign [[$best getFirstOutput] getAvgXY] found x y
+  $buffer setLocation $x [expr {$y + round(0.54 * $dbu)}]
+  utl::info FLW 103 [format "%s test clock from %s, %.1f ps from the wanted %.1f ps" $mux [$best getName] $best_error $wanted]
 }
 
 # CSI_CLK ON THE QUARTER TREE
@@ -356,6 +377,11 @@ utl::info FLW 104 [format "csi_clk taken from %s, %.1f ps from the clk_qtr mean 
 
 detailed_placement
 estimate_parasitics -placement
+
+# Legalization moves the new buffers, so the core tree is checked once more.
+pad_tree $tree_net $::env(CORE_INSERTION)
+detailed_placement
+estimate_parasitics -placement
 set clock_report [open $reports/cts_clock.txt w]
 foreach net [list $tree_net $half_net $qtr_net [$block findNet clk_ring_tree]] {
   utl::info FLW 105 [describe_tree $net]
@@ -368,24 +394,4 @@ foreach entry $macro_clocks {
 puts $clock_report [format "csi_clk buffer output: %.1f ps" [arrival [$csi_buffer findITerm Y]]]
 close $clock_report
 
-# TIMING REPAIR
-# The constraints are read again with the tree built, so that the clocks are
-# propagated and the port budgets count from the registers' mean arrival.
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-estimate_parasitics -placement
-timing_summary $reports/cts_timing_before_repair.txt
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-
-# REPORTS
-estimate_parasitics -placement
-timing_summary $reports/cts_timing.txt
-report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap input fanout} \
-  -digits 1 > $reports/cts_setup_paths.txt
-report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/cts_hold_paths.txt
-report_design_area > $reports/cts_area.txt
-
-write_db $build/cts.odb
+write_db $build/cts_tree.odb

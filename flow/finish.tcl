@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/summary.tcl
 read_db $build/route.odb
-read_timing
+read_timing ss
 set_parasitics
 
 # FILL
@@ -21,20 +21,18 @@ write_def $build/final.def
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $build/final.v
 
 # EXTRACTED TIMING
-# The kit has one set of extraction rules, so one SPEF serves both corners.
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+# Setup is reported here, and hold at the fast corner from its own session,
+# where the views are written.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/final.spef
-}
+read_spef $build/final.spef
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 
 timing_summary $reports/final_timing.txt
-report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap input fanout} \
+report_checks -path_delay max -group_path_count 5 -fields {slew cap input fanout} \
   -digits 1 > $reports/final_setup_paths.txt
-report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/final_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
-report_clock_skew -setup -scenes ss > $reports/final_skew.txt
-report_clock_skew -hold -scenes ff >> $reports/final_skew.txt
+report_clock_skew -setup > $reports/final_skew.txt
 report_design_area > $reports/final_area.txt

@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/summary.tcl
 read_db $build/cts.odb
-read_timing
+read_timing ss
 set_parasitics
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -23,10 +23,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
-# TIMING REPAIR
+# SETUP REPAIR
+# Only setup, at the slow corner. Hold was repaired after the tree, one corner
+# a session, and is checked again on the extracted layout.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt
@@ -35,9 +36,8 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -global_routing
 timing_summary $reports/grt_timing.txt
-report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap input fanout} \
+report_checks -path_delay max -group_path_count 5 -fields {slew cap input fanout} \
   -digits 1 > $reports/grt_setup_paths.txt
-report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/grt_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
 
 write_db $build/grt.odb

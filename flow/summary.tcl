@@ -1,20 +1,22 @@
-# Worst and total negative slack per path group and corner, one line each, into
-# the stage's report and the log.
+# Worst and total negative slack per path group, setup at the slow corner and
+# hold at the fast one, for whichever of them the session has loaded.
 proc timing_summary {file} {
   set lines {}
-  foreach {corner delay} {ss max ff min} {
+  foreach corner [get_scenes] {
+    set delay [expr {$corner eq "ff" ? "min" : "max"}]
     foreach group [sta::path_group_names] {
-      set worst [find_timing_paths -path_group $group -path_delay $delay -scenes $corner]
+      set worst [find_timing_paths -path_group [list $group] -path_delay $delay -scenes $corner]
       if {![llength $worst]} continue
-      set paths [find_timing_paths -path_group $group -path_delay $delay -scenes $corner \
+      set wns [[lindex $worst 0] slack]
+      set paths [find_timing_paths -path_group [list $group] -path_delay $delay -scenes $corner \
         -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
       set tns 0.0
       foreach path $paths {
         set tns [expr {$tns + [$path slack]}]
       }
-      lappend lines [format "%-3s %-4s %-16s wns %9.1f ps  tns %11.1f ps  violations %d" \
+      lappend lines [format "%-3s %-5s %-16s wns %9.1f ps  tns %11.1f ps  violations %d" \
         $corner [expr {$delay eq "max" ? "setup" : "hold"}] $group \
-        [sta::time_sta_ui [[lindex $worst 0] slack]] [sta::time_sta_ui $tns] [llength $paths]]
+        [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [llength $paths]]
     }
   }
   set out [open $file w]

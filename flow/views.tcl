@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/summary.tcl
 read_db $build/final.odb
 set corner $::env(VIEW_CORNER)
 set views $build/views
@@ -16,6 +17,9 @@ set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
 
 # TIMING VIEW AND PARASITICS
+timing_summary $reports/final_$corner.txt
+report_checks -path_delay [expr {$corner eq "ff" ? "min" : "max"}] -group_path_count 5 -digits 1 \
+  > $reports/final_${corner}_paths.txt
 write_timing_model -library_name vsb_$corner -cell_name vsb $views/vsb_$corner.lib
 file copy -force $build/final.spef $views/vsb_$corner.spef
 

@@ -44,4 +44,14 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 58,558 placed (59,394 synthesized)
      - 7,529 (synthesis)
 
-Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst.
+   * - R4
+     - clock tree and global route
+     - -0.8 / +0.5 / +86.8 (after global-route repair)
+     - -0.8
+     - +4.9 (func), +4.8 (shift)
+     - 0
+     - not run
+     - not counted
+     - not counted
+
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst.

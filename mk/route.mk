@@ -1,0 +1,96 @@
+ROUTE_THREADS ?= 8
+ROUTE_OPENROAD = THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+VIEWS := $(FLOW_BUILD)/views
+
+# CLOCK TREE
+export CLOCK_LAYERS     := M5-M7
+export CLOCK_BUFFER     := BUFx12f_ASAP7_75t_$(VT_FIRST)
+export CLOCK_BUFFERS    := BUFx4_ASAP7_75t_$(VT_FIRST) BUFx8_ASAP7_75t_$(VT_FIRST) BUFx12f_ASAP7_75t_$(VT_FIRST)
+export PAD_BUFFER       := BUFx4_ASAP7_75t_$(VT_FIRST)
+export DIVIDER_FLOP     := SDFHx4_ASAP7_75t_$(VT_FIRST)
+export DIVIDER_INVERTER := INVx4_ASAP7_75t_$(VT_FIRST)
+export MACRO_LEAD       := 15
+export CSI_CANDIDATES   := 4
+export CLUSTER_SIZE     := 20
+export CLUSTER_DIAMETER := 40
+export CORE_INSERTION   := 362
+export DIVIDED_INSERTION := 400
+export HOLD_MARGIN      := 5
+
+# ROUTING
+export LAYER_ADJUSTMENT := 0.25
+export ROUTE_ITERATIONS := 64
+
+# FINISH
+export FILL_CELLS  := FILLER_ASAP7_75t_$(VT_FIRST) FILLERxp5_ASAP7_75t_$(VT_FIRST)
+export RCX_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
+export TT_LIBS     := $(call corner_lib,TT)
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS    := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+ROUTE_COMMON := $(FLOW_COMMON) mk/route.mk flow/summary.tcl
+
+# CLOCK TREE
+$(eval $(call stamp,cts,$(ROUTE_COMMON) flow/cts.tcl $(FUNC_SDC) $(FLOW_BUILD)/place.odb))
+$(FLOW_BUILD)/cts_tree.odb: $(FLOW_BUILD)/stamps/cts.md5
+	$(call run_stage,cts,$(ROUTE_OPENROAD) flow/cts.tcl)
+
+# Repair runs one corner and mode a session: setup at SS, then hold at FF in
+# the functional and in the scan shift mode.
+REPAIR = $(ROUTE_OPENROAD) flow/cts_repair.tcl
+$(eval $(call stamp,cts_repair,$(ROUTE_COMMON) flow/cts_repair.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/cts_tree.odb))
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/stamps/cts_repair.md5
+	$(call run_stage,cts_func_ss,REPAIR_CORNER=ss REPAIR_MODE=func REPAIR_IN=$(FLOW_BUILD)/cts_tree.odb REPAIR_OUT=$(FLOW_BUILD)/cts_setup.odb $(REPAIR))
+	$(call run_stage,cts_func_ff,REPAIR_CORNER=ff REPAIR_MODE=func REPAIR_IN=$(FLOW_BUILD)/cts_setup.odb REPAIR_OUT=$(FLOW_BUILD)/cts_hold.odb $(REPAIR))
+	$(call run_stage,cts_shift_ff,REPAIR_CORNER=ff REPAIR_MODE=shift REPAIR_IN=$(FLOW_BUILD)/cts_hold.odb REPAIR_OUT=$@ $(REPAIR))
+
+# GLOBAL AND DETAILED ROUTING
+$(eval $(call stamp,grt,$(ROUTE_COMMON) flow/global_route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/cts.odb))
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/stamps/grt.md5
+	$(call run_stage,grt,$(ROUTE_OPENROAD) flow/global_route.tcl)
+
+$(eval $(call stamp,route,$(ROUTE_COMMON) flow/detail_route.tcl $(FLOW_BUILD)/grt.odb))
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/stamps/route.md5
+	$(call run_stage,route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
+
+# FILL, FINAL DATABASE AND GDS
+$(eval $(call stamp,finish,$(ROUTE_COMMON) flow/finish.tcl $(FUNC_SDC) $(FLOW_BUILD)/route.odb))
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/finish.md5
+	$(call run_stage,finish,$(ROUTE_OPENROAD) flow/finish.tcl)
+
+$(FLOW_BUILD)/final.gds: flow/gds.py $(FLOW_BUILD)/final.odb
+	$(call run_stage,gds,GDS_DEF=$(FLOW_BUILD)/final.def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)
+
+$(REPORTS)/final.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/final.odb
+	$(call run_stage,final_image_def,IMAGE_ODB=$(FLOW_BUILD)/final.odb IMAGE_DEF=$(FLOW_BUILD)/final_image.def $(OPENROAD) flow/image.tcl)
+	$(call run_stage,final_image,IMAGE_DEF=$(FLOW_BUILD)/final_image.def IMAGE_PNG=$@ klayout -zz -r flow/image.py)
+
+# ECO
+# A round on the final database with signoff's own parasitics. It runs after a
+# sign-off run and leaves the fixed database beside the final one.
+SIGNOFF_SPEF := $(BUILD)/signoff/vsb/parasitics
+$(FLOW_BUILD)/eco.odb: flow/eco.tcl $(FLOW_BUILD)/final.odb
+	$(call run_stage,eco,ECO_SPEF=$(SIGNOFF_SPEF) $(ROUTE_OPENROAD) flow/eco.tcl)
+
+$(FLOW_BUILD)/eco.gds: flow/gds.py $(FLOW_BUILD)/eco.odb
+	$(call run_stage,eco_gds,GDS_DEF=$(FLOW_BUILD)/eco.def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)
+
+# HAND-OFF VIEWS
+# Each corner's Liberty comes from a session of its own, and from constraints
+# without set_driving_cell, which write_timing_model would fold into every arc.
+$(VIEWS)/vsb_views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/vsb_%.lib: flow/views.tcl $(VIEWS)/vsb_views.sdc $(FLOW_BUILD)/final.odb
+	$(call run_stage,views_$*,VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/vsb_views.sdc $(ROUTE_OPENROAD) flow/views.tcl)
+
+.PHONY: cts grt route final gds eco views route-image
+cts: $(FLOW_BUILD)/cts.odb
+grt: $(FLOW_BUILD)/grt.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+gds: $(FLOW_BUILD)/final.gds
+eco: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.gds
+views: $(VIEWS)/vsb_ss.lib $(VIEWS)/vsb_tt.lib $(VIEWS)/vsb_ff.lib
+route-image: $(REPORTS)/final.png

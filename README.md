@@ -8,12 +8,12 @@ Placed design from run R2 (runs/r2_placement.rst): pool banks in mirrored pairs 
 
 ## Status
 
-The RTL, its specification, the protocol models, the testbench and the flow through placement are in. The design is **not signed off**: the clock tree, routing and a full `signoff run` are not done, and the open items are listed in signoff/pending. Figures below come from commit e47a211 (run R3 and the bench at that commit) unless a row says otherwise.
+The RTL, its specification, the protocol models, the testbench and the flow through placement are in. The design is **not signed off**: detailed routing, GDS and a whole `signoff run` are not done, and the open items are listed in signoff/pending. Figures below come from commit e47a211 (run R3 and the bench at that commit) unless a row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Setup at SS, clk_core / clk_half / clk_qtr | WNS >= 0 | +3.7 / +15.4 / +41.4 ps, placed, ideal clocks | R3 |
-| Hold at FF | >= 0 | +0.0 ps (clk_qtr), placed, not yet repaired | R3 |
+| Hold at FF | >= 0 | +0.0 ps placed (R3); +4.9 ps func and +4.8 ps shift after the tree (R4) | R3, R4 |
 | Sustained throughput, four cameras | >= 16 Gbps | 17.91 Gbps | bench `+test=workload` |
 | Retry absorption, four cameras at 6 Gbps | >= 4,000 ns | 3,986.5 ns (missed) | bench `+test=absorption` |
 | Replay latency | <= 6 cycles | 3 cycles | bench `+test=retry` |
@@ -23,13 +23,13 @@ The RTL, its specification, the protocol models, the testbench and the flow thro
 | SLVT share | <= 32% of cells | 4.7% of placed cells | R3 layout check |
 | Scan | every flop on a chain | 8 chains of 1,194 flops (R3); each shifted back exactly in `make check-scan-shift` on R2's chains of 1,190 | R2, R3 |
 | Reset outputs known (four-state) | no unknown control output | passes | `make check-xprop-reset` |
-| Skew and insertion | 80 ps; 350 / 420 ps within 30 ps | not measured, no clock tree yet | |
+| Skew and insertion | 80 ps; 350 / 420 ps within 30 ps | clk_core 358 ps mean, 25 ps spread; clk_half 398 ps, 47 ps; clk_qtr 412 ps, 17 ps; crossing-flop skew not measured | R4 (RTL of b41808a) |
 | Static IR drop | <= 3% per rail | not run | |
 | DRC, LVS, routing | clean | not run | |
 
 ## Open items and known weaknesses
 
-- Not signed off. The clock tree, routing, GDS, ECO stage, views and the first whole `signoff run` are open; signoff/pending lists every check that waits for them.
+- Not signed off. The clock tree and global route have run once (R4, no overflow, setup -0.8 ps on one clk_core endpoint). Detailed routing, GDS, the ECO stage, the views and the first whole `signoff run` are open; signoff/pending lists every check that waits for them.
 - Absorption reads 3,986.5 ns against the 4,000 ns goal. When the retry window fills, complete lines can still wait in the pool, which the plan's estimate did not allow for.
 - Mutant survivors that still need better tests: a receiver's output-queue write count (`vsb_csi_rx`, `data_writes`), its report of header losses (`lost`), a word count of 0 counted as a length error, the pool's `in_line` update, its `push` of a report-only line end, the receiver's frame-end room check and the ring's update toggle. The bars are met (26 of 30, 17 of 20), but these survive.
 - A line that a receiver loses at its header is reported through the pool's write queue, so during a long stall its count can reach `DROPPED_LINES` later than the 64 `clk_ring` cycles the interface states. The bench times only the first drop, a pool drop.
