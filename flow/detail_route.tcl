@@ -2,8 +2,8 @@ source flow/load.tcl
 read_db $build/grt.odb
 
 # DETAILED ROUTE
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/route_maze.log \
-  -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1
 
 # CHECKS

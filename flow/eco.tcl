@@ -1,24 +1,34 @@
 source flow/load.tcl
 source flow/summary.tcl
-read_db $build/final.odb
-read_timing
-set_parasitics
+set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
+read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
+# One corner and mode a session, as after the tree. With both corners loaded,
+# a divided clock takes the slow latency up to its divider at the fast corner,
+# and hold repair then pads crossings that are sound at either corner alone.
+read_timing $corner
+set_parasitics
+
 # PARASITICS
-# Sign-off's own extraction, one SPEF a corner. A missing file stops the stage,
-# since an ECO timed on estimates can undo what sign-off measured.
-foreach corner {ss ff} {
+# The first round reads sign-off's own extraction of the database it judged.
+# Later rounds run on a database that sign-off has not seen, and extract it
+# here with the kit's rules.
+if {[info exists ::env(ECO_SPEF)]} {
   set spef $::env(ECO_SPEF)/[string toupper $corner].spef
   if {![file exists $spef]} {
     utl::error FLW 130 "no sign-off parasitics at $spef"
   }
-  read_spef -corner $corner $spef
+  read_spef $spef
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+read_constraints [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
 set_dont_use $::env(DONT_USE)
-timing_summary $reports/eco_timing_before.txt
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+timing_summary $reports/eco_${mode}_${corner}_before.txt
 
 # REPAIR
 # Every cell is noted first, so that only new, resized or moved cells lose
@@ -29,12 +39,20 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$corner eq "ss"} {
+  # scan_en and test_mode are held by case analysis in both modes, so their
+  # nets are repaired with it lifted.
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 
 # Unchanged cells are locked while the new ones are legalized around them.
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&
@@ -43,7 +61,7 @@ foreach inst [$block getInsts] {
       $inst setPlacementStatus LOCKED
     }
   } else {
-    lappend changed $inst
+    incr changed
   }
 }
 detailed_placement
@@ -61,19 +79,20 @@ foreach inst [$block getInsts] {
       [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
       dict set rerouted [$net getName] $net
     }
   }
 }
 foreach net [dict values $rerouted] {
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
-utl::info FLW 131 "[llength $changed] new or resized cells, [dict size $rerouted] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+utl::info FLW 131 "$changed new or resized cells, [dict size $rerouted] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/eco_${mode}_${corner}_congestion.rpt
 
-detailed_route -output_drc $reports/eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
+detailed_route -output_drc $reports/eco_${mode}_${corner}_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 132 "nets are left unrouted"
@@ -83,14 +102,13 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $build/eco.odb
-write_def $build/eco.def
-write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $build/eco.v
+set out [file rootname $::env(ECO_OUT)]
+write_db $out.odb
+write_def $out.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $out.v
 
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/eco.spef
-}
-timing_summary $reports/eco_timing.txt
+write_spef $out.spef
+read_spef $out.spef
+timing_summary $reports/eco_${mode}_${corner}.txt

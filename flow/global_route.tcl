@@ -18,7 +18,12 @@ estimate_parasitics -global_routing
 timing_summary $reports/grt_timing_before_repair.txt
 
 # ELECTRICAL REPAIR
+# scan_en and test_mode are held by case analysis in both modes, so their
+# nets are repaired with it lifted.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt

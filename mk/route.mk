@@ -13,8 +13,11 @@ export MACRO_LEAD       := 15
 export CSI_CANDIDATES   := 4
 export CLUSTER_SIZE     := 20
 export CLUSTER_DIAMETER := 40
-export CORE_INSERTION   := 362
-export DIVIDED_INSERTION := 400
+# The trees are padded on placement estimates, which read 5% long on the core
+# tree and 9% long on the divided trees against the routed and extracted
+# layout. These targets land the extracted means near 368 ps and 400 ps.
+export CORE_INSERTION   := 386
+export DIVIDED_INSERTION := 438
 export HOLD_MARGIN      := 5
 
 # ROUTING
@@ -22,7 +25,7 @@ export LAYER_ADJUSTMENT := 0.25
 export ROUTE_ITERATIONS := 64
 
 # FINISH
-export FILL_CELLS  := FILLER_ASAP7_75t_$(VT_FIRST) FILLERxp5_ASAP7_75t_$(VT_FIRST)
+export FILL_CELLS  := $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 export RCX_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
 export TT_LIBS     := $(call corner_lib,TT)
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -66,11 +69,16 @@ $(REPORTS)/final.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/final.odb
 	$(call run_stage,final_image,IMAGE_DEF=$(FLOW_BUILD)/final_image.def IMAGE_PNG=$@ klayout -zz -r flow/image.py)
 
 # ECO
-# A round on the final database with signoff's own parasitics. It runs after a
-# sign-off run and leaves the fixed database beside the final one.
-SIGNOFF_SPEF := $(BUILD)/signoff/vsb/parasitics
+# Rounds on the final database after a sign-off run: setup and electrical
+# repair on sign-off's own slow-corner parasitics, then hold at the fast corner
+# in each mode. Each round routes what it touched, and the fixed database is
+# left beside the final one.
+SIGNOFF_SPEF := build/signoff/vsb/parasitics
+ECO = $(ROUTE_OPENROAD) flow/eco.tcl
 $(FLOW_BUILD)/eco.odb: flow/eco.tcl $(FLOW_BUILD)/final.odb
-	$(call run_stage,eco,ECO_SPEF=$(SIGNOFF_SPEF) $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_func_ss,ECO_CORNER=ss ECO_MODE=func ECO_SPEF=$(SIGNOFF_SPEF) ECO_IN=$(FLOW_BUILD)/final.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
+	$(call run_stage,eco_func_ff,ECO_CORNER=ff ECO_MODE=func ECO_IN=$(FLOW_BUILD)/eco_setup.odb ECO_OUT=$(FLOW_BUILD)/eco_hold.odb $(ECO))
+	$(call run_stage,eco_shift_ff,ECO_CORNER=ff ECO_MODE=shift ECO_IN=$(FLOW_BUILD)/eco_hold.odb ECO_OUT=$@ $(ECO))
 
 $(FLOW_BUILD)/eco.gds: flow/gds.py $(FLOW_BUILD)/eco.odb
 	$(call run_stage,eco_gds,GDS_DEF=$(FLOW_BUILD)/eco.def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)

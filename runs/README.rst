@@ -54,4 +54,14 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - not counted
      - not counted
 
-Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst.
+   * - R5
+     - detailed route, whole sign-off run (SIGNOFF FAIL)
+     - -9.6 (SS, func, worst of all clocks)
+     - -87.5 (func, SS)
+     - -28.7 (func)
+     - 0
+     - 0
+     - 58,647 synthesized
+     - 9,042
+
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst.

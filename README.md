@@ -8,7 +8,7 @@ Placed design from run R2 (runs/r2_placement.rst): pool banks in mirrored pairs 
 
 ## Status
 
-The RTL, its specification, the protocol models, the testbench and the flow through placement are in. The design is **not signed off**: detailed routing, GDS and a whole `signoff run` are not done, and the open items are listed in signoff/pending. Figures below come from commit e47a211 (run R3 and the bench at that commit) unless a row says otherwise.
+The RTL, its specification, the protocol models, the testbench and the flow through placement are in. The design is **not signed off**: the one routed layout (R5) is of older RTL and misses slack and slew, and the open items are listed in signoff/pending. Figures below come from commit e47a211 (run R3 and the bench at that commit) unless a row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -24,12 +24,12 @@ The RTL, its specification, the protocol models, the testbench and the flow thro
 | Scan | every flop on a chain | 8 chains of 1,194 flops (R3); each shifted back exactly in `make check-scan-shift` on R2's chains of 1,190 | R2, R3 |
 | Reset outputs known (four-state) | no unknown control output | passes | `make check-xprop-reset` |
 | Skew and insertion | 80 ps; 350 / 420 ps within 30 ps | clk_core 358 ps mean, 25 ps spread; clk_half 398 ps, 47 ps; clk_qtr 412 ps, 17 ps; crossing-flop skew not measured | R4 (RTL of b41808a) |
-| Static IR drop | <= 3% per rail | not run | |
-| DRC, LVS, routing | clean | not run | |
+| Static IR drop | <= 3% per rail | passes signoff's ir check; power 68.0 mW | R5 |
+| DRC, LVS, routing, antennas | clean | pass (0 router violations) | R5 (RTL of b41808a) |
 
 ## Open items and known weaknesses
 
-- Not signed off. The clock tree and global route have run once (R4, no overflow, setup -0.8 ps on one clk_core endpoint). Detailed routing, GDS, the ECO stage, the views and the first whole `signoff run` are open; signoff/pending lists every check that waits for them.
+- Not signed off. One routed layout exists (R5, from the RTL of b41808a, before the drop-counting fix). Its whole `signoff run` passed placement, grid, routing, antennas, power, IR, DRC, LVS, clocks, equivalence, structure and crossings, and missed slack (setup -9.6 ps, small hold misses, csi_clk in shift), slew on 80 pins, gatesim and rtl (older RTL) and the absorption goal. A layout of the current RTL, the ECO stage and the views are open; signoff/pending lists each miss.
 - Absorption reads 3,986.5 ns against the 4,000 ns goal. When the retry window fills, complete lines can still wait in the pool, which the plan's estimate did not allow for.
 - Mutant survivors that still need better tests: a receiver's output-queue write count (`vsb_csi_rx`, `data_writes`), its report of header losses (`lost`), a word count of 0 counted as a length error, the pool's `in_line` update, its `push` of a report-only line end, the receiver's frame-end room check and the ring's update toggle. The bars are met (26 of 30, 17 of 20), but these survive.
 - A line that a receiver loses at its header is reported through the pool's write queue, so during a long stall its count can reach `DROPPED_LINES` later than the 64 `clk_ring` cycles the interface states. The bench times only the first drop, a pool drop.
