@@ -12,18 +12,15 @@ read_timing $corner
 set_parasitics
 
 # PARASITICS
-# The first round reads sign-off's own extraction of the database it judged.
-# Later rounds run on a database that sign-off has not seen, and extract it
-# here with the kit's rules.
-if {[info exists ::env(ECO_SPEF)]} {
-  set spef $::env(ECO_SPEF)/[string toupper $corner].spef
-  if {![file exists $spef]} {
-    utl::error FLW 130 "no sign-off parasitics at $spef"
-  }
-  read_spef $spef
-} else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The first round reads sign-off's own extraction of the database it judged,
+# and each later round the SPEF that the round before wrote of its database.
+# Nothing is extracted ahead of the edits, since extract_parasitics drops the
+# router's patches and leaves nets open that no round touched.
+set spef $::env(ECO_SPEF)
+if {![file exists $spef]} {
+  utl::error FLW 130 "no parasitics at $spef"
 }
+read_spef $spef
 set ::clock_tree_built 1
 read_constraints [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
 set_dont_use $::env(DONT_USE)
@@ -47,6 +44,7 @@ if {$corner eq "ss"} {
   repair_design
   set_case_analysis 0 $test_ports
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
@@ -90,7 +88,9 @@ foreach net [dict values $rerouted] {
   }
 }
 utl::info FLW 131 "$changed new or resized cells, [dict size $rerouted] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_${mode}_${corner}_congestion.rpt
+# A few new cells in a crowded spot can leave the incremental route a little
+# congested, which the detailed router then absorbs.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_${mode}_${corner}_congestion.rpt
 
 detailed_route -output_drc $reports/eco_${mode}_${corner}_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1

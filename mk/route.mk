@@ -13,11 +13,14 @@ export MACRO_LEAD       := 15
 export CSI_CANDIDATES   := 4
 export CLUSTER_SIZE     := 20
 export CLUSTER_DIAMETER := 40
-# The trees are padded on placement estimates, which read 5% long on the core
-# tree and 9% long on the divided trees against the routed and extracted
-# layout. These targets land the extracted means near 368 ps and 400 ps.
-export CORE_INSERTION   := 386
-export DIVIDED_INSERTION := 438
+# The trees are padded on placement estimates of the late (derated) arrival.
+# Against the routed and extracted layout these read about 10% above the
+# mid-way mean of early and late arrival that sign-off reports, which lands
+# near 370 ps on the core tree and 395 ps to 410 ps on the divided trees.
+# Both lie inside their windows, with the core high and the divided clocks
+# low, so that registers at the crossings stay within 80 ps of each other.
+export CORE_INSERTION   := 395
+export DIVIDED_INSERTION := 452
 export HOLD_MARGIN      := 5
 
 # ROUTING
@@ -48,7 +51,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/stamps/cts_repair.md5
 	$(call run_stage,cts_shift_ff,REPAIR_CORNER=ff REPAIR_MODE=shift REPAIR_IN=$(FLOW_BUILD)/cts_hold.odb REPAIR_OUT=$@ $(REPAIR))
 
 # GLOBAL AND DETAILED ROUTING
-$(eval $(call stamp,grt,$(ROUTE_COMMON) flow/global_route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/cts.odb))
+$(eval $(call stamp,grt,$(ROUTE_COMMON) flow/global_route.tcl $(FUNC_SDC) $(FLOW_BUILD)/cts.odb))
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/stamps/grt.md5
 	$(call run_stage,grt,$(ROUTE_OPENROAD) flow/global_route.tcl)
 
@@ -69,16 +72,16 @@ $(REPORTS)/final.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/final.odb
 	$(call run_stage,final_image,IMAGE_DEF=$(FLOW_BUILD)/final_image.def IMAGE_PNG=$@ klayout -zz -r flow/image.py)
 
 # ECO
-# Rounds on the final database after a sign-off run: setup and electrical
-# repair on sign-off's own slow-corner parasitics, then hold at the fast corner
-# in each mode. Each round routes what it touched, and the fixed database is
-# left beside the final one.
+# Rounds on the final database after a sign-off run: setup, electrical and
+# slow-corner hold repair on sign-off's own slow-corner parasitics, then hold
+# at the fast corner in each mode. Each round routes what it touched, and the
+# fixed database is left beside the final one.
 SIGNOFF_SPEF := build/signoff/vsb/parasitics
 ECO = $(ROUTE_OPENROAD) flow/eco.tcl
 $(FLOW_BUILD)/eco.odb: flow/eco.tcl $(FLOW_BUILD)/final.odb
-	$(call run_stage,eco_func_ss,ECO_CORNER=ss ECO_MODE=func ECO_SPEF=$(SIGNOFF_SPEF) ECO_IN=$(FLOW_BUILD)/final.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
-	$(call run_stage,eco_func_ff,ECO_CORNER=ff ECO_MODE=func ECO_IN=$(FLOW_BUILD)/eco_setup.odb ECO_OUT=$(FLOW_BUILD)/eco_hold.odb $(ECO))
-	$(call run_stage,eco_shift_ff,ECO_CORNER=ff ECO_MODE=shift ECO_IN=$(FLOW_BUILD)/eco_hold.odb ECO_OUT=$@ $(ECO))
+	$(call run_stage,eco_func_ss,ECO_CORNER=ss ECO_MODE=func ECO_SPEF=$(SIGNOFF_SPEF)/SS.spef ECO_IN=$(FLOW_BUILD)/final.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
+	$(call run_stage,eco_func_ff,ECO_CORNER=ff ECO_MODE=func ECO_SPEF=$(FLOW_BUILD)/eco_setup.spef ECO_IN=$(FLOW_BUILD)/eco_setup.odb ECO_OUT=$(FLOW_BUILD)/eco_hold.odb $(ECO))
+	$(call run_stage,eco_shift_ff,ECO_CORNER=ff ECO_MODE=shift ECO_SPEF=$(FLOW_BUILD)/eco_hold.spef ECO_IN=$(FLOW_BUILD)/eco_hold.odb ECO_OUT=$@ $(ECO))
 
 $(FLOW_BUILD)/eco.gds: flow/gds.py $(FLOW_BUILD)/eco.odb
 	$(call run_stage,eco_gds,GDS_DEF=$(FLOW_BUILD)/eco.def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)

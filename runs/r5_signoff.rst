@@ -22,3 +22,8 @@ What stays open, each in signoff/pending:
 - goals: absorption, 3,986.5 ns.
 
 Not done: a rebuild of the layout from the current RTL, the ECO stage on it, the hand-off views and ``--record``.
+
+R6: layout of the current RTL
+-----------------------------
+
+``make final`` then rebuilt the layout from the current RTL (commit 8ea2d8c). Sign-off on it passed 23 checks, gate simulation and the RTL comparison among them, and left slack, electrical, goals and record open. Setup was met at every corner. Hold missed by -18.5 ps at SS (2 endpoints), -5.3 ps at FF (11) and -15.9 ps in shift at FF (163), and 124 pins were over the slew limit. After three ECO rounds (``make eco``, run by hand for rounds 2 and 3), a scratch configuration pointed at the ECO database gave SIGNOFF OPEN with setup and hold met in both modes, 5 pins at 323.8 ps of slew, and the ``csi_clk`` output in shift at -330 ps, a constraint fault of the shift SDC. IR drop read 2.66%. Insertion (signoff's mean at SS) was 371, 411 and 395 ps, and crossing skew 81.1 ps core to half on late arrivals. ``scripts/clock_tree.tcl`` counts the divider's delay twice and fails. The layout picture is runs/final.png. The signoff configuration still names the pre-ECO database.

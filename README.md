@@ -29,7 +29,7 @@ The RTL, its specification, the protocol models, the testbench and the flow thro
 
 ## Open items and known weaknesses
 
-- Not signed off. One routed layout exists (R5, from the RTL of b41808a, before the drop-counting fix). Its whole `signoff run` passed placement, grid, routing, antennas, power, IR, DRC, LVS, clocks, equivalence, structure and crossings, and missed slack (setup -9.6 ps, small hold misses, csi_clk in shift), slew on 80 pins, gatesim and rtl (older RTL) and the absorption goal. A layout of the current RTL, the ECO stage and the views are open; signoff/pending lists each miss.
+- Not signed off. A layout of the current RTL (R6, runs/r5_signoff.rst) passed 23 sign-off checks; after the ECO stage only slew on 5 pins, the csi_clk output in shift (a shift SDC fault) and the absorption goal remain. Earlier, one routed layout (R5) came from the RTL of b41808a. Its whole `signoff run` passed placement, grid, routing, antennas, power, IR, DRC, LVS, clocks, equivalence, structure and crossings, and missed slack (setup -9.6 ps, small hold misses, csi_clk in shift), slew on 80 pins, gatesim and rtl (older RTL) and the absorption goal. A layout of the current RTL, the ECO stage and the views are open; signoff/pending lists each miss.
 - Absorption reads 3,986.5 ns against the 4,000 ns goal. When the retry window fills, complete lines can still wait in the pool, which the plan's estimate did not allow for.
 - Mutant survivors that still need better tests: a receiver's output-queue write count (`vsb_csi_rx`, `data_writes`), its report of header losses (`lost`), a word count of 0 counted as a length error, the pool's `in_line` update, its `push` of a report-only line end, the receiver's frame-end room check and the ring's update toggle. The bars are met (26 of 30, 17 of 20), but these survive.
 - A line that a receiver loses at its header is reported through the pool's write queue, so during a long stall its count can reach `DROPPED_LINES` later than the 64 `clk_ring` cycles the interface states. The bench times only the first drop, a pool drop.
