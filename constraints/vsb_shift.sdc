@@ -5,12 +5,17 @@
 # branch, so every flop shifts on it.
 create_clock -name clk_scan -period 10000 [get_ports clk_core]
 
+# The quarter-rate mux passes the shift clock on to csi_clk, so the port stays a
+# forwarded clock in this mode and is not timed as data.
+create_generated_clock -name csi_clk -source [get_ports clk_core] \
+  -master_clock clk_scan -divide_by 1 [get_ports csi_clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-set_clock_uncertainty -setup 300 [get_clocks clk_scan]
-set_clock_uncertainty -hold 8 [get_clocks clk_scan]
+set_clock_uncertainty -setup 300 [get_clocks {clk_scan csi_clk}]
+set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
 # Shift mode: the clock muxes select the clk_core pin.
@@ -36,5 +41,6 @@ set outside [at_mean_arrival clk_scan]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 5000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set outputs [get_ports {usb_tx_valid usb_tx_sop usb_tx_eop usb_tx_data[*] ring_out_* scan_out*}]
+set_output_delay {*}$outside -max 5000 $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -9,7 +9,7 @@ Clocks
 - ``clk_core`` comes straight from the PLL at 1.0625 GHz. The block divides it by 2 and 4 itself, so the chip routes no divided clock to it.
 - ``csi_clk`` is the block's ``clk_qtr`` forwarded to the four D-PHY wrappers at the west edge. The wrappers must launch ``csi*`` on it, 1.7 ns before the next rising edge at the latest. A wrapper that divides the PLL itself would lose phase with the block after every core reset.
 - ``clk_ring`` is asynchronous to everything else. The ring ports are budgeted at 5 ns each way.
-- In scan shift the tester drives a 100 MHz clock on ``clk_core``, and the block hands it to every flop, the divider's included.
+- In scan shift the tester drives a 100 MHz clock on ``clk_core``, and the block hands it to every flop, the divider's included. ``csi_clk`` then carries that test clock to the wrappers, and the shift constraints treat it as a forwarded clock there too.
 - The block's clock trees aim at a mean insertion delay of 350 ps on ``clk_core`` and 420 ps on the divided clocks, so that the link layer's and the wrappers' own trees match ours. The egress and acknowledge budgets of 375 ps assume a link layer clocked 350 ps after the PLL pin.
 
 Resets

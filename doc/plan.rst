@@ -259,7 +259,7 @@ Crossings
      - ``rst_*_n``
      - one two-flop synchronizer each
 
-Every crossing between ``clk_core``, ``clk_half`` and ``clk_qtr`` is timed as a single cycle of the faster clock. No multicycle path is declared. The divided clocks arrive later than ``clk_core`` by the divider's delay. Core registers that feed the divided domains change only on mid-cycle edges, so their hold check is against the previous divided edge and needs no delay cells. The clock tree holds the skew at crossing flops within 80 ps.
+Every crossing between ``clk_core``, ``clk_half`` and ``clk_qtr`` is timed as a single cycle of the faster clock. No multicycle path is declared. The divided clocks arrive later than ``clk_core`` by the divider's delay. Core registers that feed the divided domains change only on mid-cycle edges, so in the design their data has half a slower cycle of hold margin. Static timing does not know the load enable's phase and checks hold on the shared edge, where the divided clock arrives later than ``clk_core``. The flow therefore pads those paths with delay cells. We keep that check rather than declare a hold multicycle, since the pads cost little area and the check then needs no proof. The clock tree holds the skew at crossing flops within 80 ps.
 
 Clocks
 ------

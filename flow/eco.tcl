@@ -38,10 +38,11 @@ remove_fillers
 global_route -start_incremental
 if {$corner eq "ss"} {
   # scan_en and test_mode are held by case analysis in both modes, so their
-  # nets are repaired with it lifted.
+  # nets are repaired with it lifted. The margin covers the nets that this
+  # round routes anew and judges only by estimate.
   set test_ports [get_ports {scan_en test_mode}]
   unset_case_analysis $test_ports
-  repair_design
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   set_case_analysis 0 $test_ports
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -19,10 +19,12 @@ timing_summary $reports/grt_timing_before_repair.txt
 
 # ELECTRICAL REPAIR
 # scan_en and test_mode are held by case analysis in both modes, so their
-# nets are repaired with it lifted.
+# nets are repaired with it lifted. Extracted after detailed routing, slews
+# read up to 7% above this estimate on ordinary nets and 38% on one long scan
+# connection, so the repair keeps a margin under the 320 ps limit.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 $test_ports
 global_route -start_incremental
 detailed_placement

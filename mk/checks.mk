@@ -2,7 +2,7 @@ CHECKS_BUILD   := build/checks
 CHECKS_THREADS ?= 2
 
 # The latest stage that the flow has written
-CHECKS_ODB = $(firstword $(wildcard $(addprefix build/flow/,final.odb route.odb grt.odb cts.odb)) build/flow/place.odb)
+CHECKS_ODB = $(firstword $(wildcard $(addprefix build/flow/,eco.odb final.odb route.odb grt.odb cts.odb)) build/flow/place.odb)
 
 OWN_CHECKS := check-xprop-reset check-scan-shift check-vt-share check-clock-tree
 

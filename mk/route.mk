@@ -25,6 +25,9 @@ export HOLD_MARGIN      := 5
 
 # ROUTING
 export LAYER_ADJUSTMENT := 0.25
+export SLEW_MARGIN      := 20
+export CAP_MARGIN       := 10
+export ECO_SLEW_MARGIN  := 10
 export ROUTE_ITERATIONS := 64
 
 # FINISH
@@ -34,33 +37,38 @@ export TT_LIBS     := $(call corner_lib,TT)
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS    := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
-ROUTE_COMMON := $(FLOW_COMMON) mk/route.mk flow/summary.tcl
+# A stamp holds its stage's settings, so that an edit elsewhere in this file
+# does not start the back end again from the tree.
+ROUTE_COMMON := $(FLOW_COMMON) flow/summary.tcl
+CTS_SETTINGS := $(CLOCK_LAYERS) $(CLOCK_BUFFER) $(CLOCK_BUFFERS) $(PAD_BUFFER) $(DIVIDER_FLOP) $(DIVIDER_INVERTER) \
+  $(MACRO_LEAD) $(CSI_CANDIDATES) $(CLUSTER_SIZE) $(CLUSTER_DIAMETER) $(CORE_INSERTION) $(DIVIDED_INSERTION)
+ROUTE_SETTINGS := $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT) $(ROUTE_ITERATIONS) $(SLEW_MARGIN) $(CAP_MARGIN)
 
 # CLOCK TREE
-$(eval $(call stamp,cts,$(ROUTE_COMMON) flow/cts.tcl $(FUNC_SDC) $(FLOW_BUILD)/place.odb))
+$(eval $(call stamp,cts,$(ROUTE_COMMON) flow/cts.tcl $(FUNC_SDC) $(FLOW_BUILD)/place.odb,$(CTS_SETTINGS)))
 $(FLOW_BUILD)/cts_tree.odb: $(FLOW_BUILD)/stamps/cts.md5
 	$(call run_stage,cts,$(ROUTE_OPENROAD) flow/cts.tcl)
 
 # Repair runs one corner and mode a session: setup at SS, then hold at FF in
 # the functional and in the scan shift mode.
 REPAIR = $(ROUTE_OPENROAD) flow/cts_repair.tcl
-$(eval $(call stamp,cts_repair,$(ROUTE_COMMON) flow/cts_repair.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/cts_tree.odb))
+$(eval $(call stamp,cts_repair,$(ROUTE_COMMON) flow/cts_repair.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/cts_tree.odb,$(CLOCK_LAYERS) $(HOLD_MARGIN)))
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/stamps/cts_repair.md5
 	$(call run_stage,cts_func_ss,REPAIR_CORNER=ss REPAIR_MODE=func REPAIR_IN=$(FLOW_BUILD)/cts_tree.odb REPAIR_OUT=$(FLOW_BUILD)/cts_setup.odb $(REPAIR))
 	$(call run_stage,cts_func_ff,REPAIR_CORNER=ff REPAIR_MODE=func REPAIR_IN=$(FLOW_BUILD)/cts_setup.odb REPAIR_OUT=$(FLOW_BUILD)/cts_hold.odb $(REPAIR))
 	$(call run_stage,cts_shift_ff,REPAIR_CORNER=ff REPAIR_MODE=shift REPAIR_IN=$(FLOW_BUILD)/cts_hold.odb REPAIR_OUT=$@ $(REPAIR))
 
 # GLOBAL AND DETAILED ROUTING
-$(eval $(call stamp,grt,$(ROUTE_COMMON) flow/global_route.tcl $(FUNC_SDC) $(FLOW_BUILD)/cts.odb))
+$(eval $(call stamp,grt,$(ROUTE_COMMON) flow/global_route.tcl $(FUNC_SDC) $(FLOW_BUILD)/cts.odb,$(ROUTE_SETTINGS)))
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/stamps/grt.md5
 	$(call run_stage,grt,$(ROUTE_OPENROAD) flow/global_route.tcl)
 
-$(eval $(call stamp,route,$(ROUTE_COMMON) flow/detail_route.tcl $(FLOW_BUILD)/grt.odb))
+$(eval $(call stamp,route,$(ROUTE_COMMON) flow/detail_route.tcl $(FLOW_BUILD)/grt.odb,$(ROUTE_SETTINGS)))
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/stamps/route.md5
 	$(call run_stage,route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
 
 # FILL, FINAL DATABASE AND GDS
-$(eval $(call stamp,finish,$(ROUTE_COMMON) flow/finish.tcl $(FUNC_SDC) $(FLOW_BUILD)/route.odb))
+$(eval $(call stamp,finish,$(ROUTE_COMMON) flow/finish.tcl $(FUNC_SDC) $(FLOW_BUILD)/route.odb,$(FILL_CELLS)))
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/finish.md5
 	$(call run_stage,finish,$(ROUTE_OPENROAD) flow/finish.tcl)
 
@@ -72,36 +80,51 @@ $(REPORTS)/final.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/final.odb
 	$(call run_stage,final_image,IMAGE_DEF=$(FLOW_BUILD)/final_image.def IMAGE_PNG=$@ klayout -zz -r flow/image.py)
 
 # ECO
-# Rounds on the final database after a sign-off run: setup, electrical and
-# slow-corner hold repair on sign-off's own slow-corner parasitics, then hold
-# at the fast corner in each mode. Each round routes what it touched, and the
-# fixed database is left beside the final one.
-SIGNOFF_SPEF := build/signoff/vsb/parasitics
+# Rounds on the final database: setup, electrical and slow-corner hold repair
+# on sign-off's own slow-corner extraction, then hold at the fast corner in each
+# mode. Each round routes what it touched, and the fixed database is left beside
+# the final one. The hand-off views and sign-off are taken from it.
+FINAL_SIGNOFF := $(BUILD)/signoff/final
 ECO = $(ROUTE_OPENROAD) flow/eco.tcl
-$(FLOW_BUILD)/eco.odb: flow/eco.tcl $(FLOW_BUILD)/final.odb
-	$(call run_stage,eco_func_ss,ECO_CORNER=ss ECO_MODE=func ECO_SPEF=$(SIGNOFF_SPEF)/SS.spef ECO_IN=$(FLOW_BUILD)/final.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
+$(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb,$(ROUTE_SETTINGS) $(HOLD_MARGIN) $(ECO_SLEW_MARGIN)))
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco.md5
+	$(call run_stage,final_parasitics,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D layout=final --only parasitics --out $(FINAL_SIGNOFF))
+	$(call run_stage,eco_func_ss,ECO_CORNER=ss ECO_MODE=func ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/final.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
 	$(call run_stage,eco_func_ff,ECO_CORNER=ff ECO_MODE=func ECO_SPEF=$(FLOW_BUILD)/eco_setup.spef ECO_IN=$(FLOW_BUILD)/eco_setup.odb ECO_OUT=$(FLOW_BUILD)/eco_hold.odb $(ECO))
 	$(call run_stage,eco_shift_ff,ECO_CORNER=ff ECO_MODE=shift ECO_SPEF=$(FLOW_BUILD)/eco_hold.spef ECO_IN=$(FLOW_BUILD)/eco_hold.odb ECO_OUT=$@ $(ECO))
 
 $(FLOW_BUILD)/eco.gds: flow/gds.py $(FLOW_BUILD)/eco.odb
 	$(call run_stage,eco_gds,GDS_DEF=$(FLOW_BUILD)/eco.def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)
 
+$(REPORTS)/eco.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/eco.odb
+	$(call run_stage,eco_image_def,IMAGE_ODB=$(FLOW_BUILD)/eco.odb IMAGE_DEF=$(FLOW_BUILD)/eco_image.def $(OPENROAD) flow/image.tcl)
+	$(call run_stage,eco_image,IMAGE_DEF=$(FLOW_BUILD)/eco_image.def IMAGE_PNG=$@ klayout -zz -r flow/image.py)
+
 # HAND-OFF VIEWS
 # Each corner's Liberty comes from a session of its own, and from constraints
 # without set_driving_cell, which write_timing_model would fold into every arc.
+# GDS, abstract, netlist, SPEF and both modes' constraints sit beside them.
 $(VIEWS)/vsb_views.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/vsb_%.lib: flow/views.tcl $(VIEWS)/vsb_views.sdc $(FLOW_BUILD)/final.odb
-	$(call run_stage,views_$*,VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/vsb_views.sdc $(ROUTE_OPENROAD) flow/views.tcl)
+$(VIEWS)/vsb_%.lib: flow/views.tcl $(VIEWS)/vsb_views.sdc $(FLOW_BUILD)/eco.odb
+	$(call run_stage,views_$*,VIEW_CORNER=$* VIEW_ODB=$(FLOW_BUILD)/eco.odb VIEW_SDC=$(VIEWS)/vsb_views.sdc $(ROUTE_OPENROAD) flow/views.tcl)
 
-.PHONY: cts grt route final gds eco views route-image
+$(VIEWS)/vsb.gds: $(FLOW_BUILD)/eco.gds
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: cts grt route final gds eco views route-image eco-image
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 gds: $(FLOW_BUILD)/final.gds
 eco: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.gds
-views: $(VIEWS)/vsb_ss.lib $(VIEWS)/vsb_tt.lib $(VIEWS)/vsb_ff.lib
+views: $(VIEWS)/vsb_ss.lib $(VIEWS)/vsb_tt.lib $(VIEWS)/vsb_ff.lib $(VIEWS)/vsb.gds $(VIEWS)/vsb_func.sdc $(VIEWS)/vsb_shift.sdc
 route-image: $(REPORTS)/final.png
+eco-image: $(REPORTS)/eco.png

@@ -49,7 +49,7 @@ if {$routed} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-puts "clock_tree: [file tail $::env(CLOCK_ODB)], SS corner, parasitics $parasitics, late rise arrivals"
+puts "clock_tree: [file tail $::env(CLOCK_ODB)], SS corner, parasitics $parasitics, mean of early and late rise arrivals"
 
 # SINKS BY DOMAIN
 # Every edge-triggered clock pin reached by exactly one of the three clocks
@@ -100,18 +100,14 @@ if {$most > 64} {
 }
 
 # ARRIVALS
-# A divided clock counts from the clk_core port, so its sinks add the arrival
-# at the generated clock's source, which holds the divider's own delay.
-set offset [dict create clk_core 0.0]
-foreach clock {clk_half clk_qtr} {
-  set source [lindex [get_property [get_clocks $clock] sources] 0]
-  dict set offset $clock [get_property $source arrival_max_rise]
-}
+# The mean of early and late arrival, as sign-off reports clock arrival. A
+# divided clock is propagated from the clk_core port, so its arrival already
+# holds the divider's own delay.
 set arrival [dict create]
 foreach sinks [list $flops $macros] {
   dict for {name entry} $sinks {
-    lassign $entry pin domain
-    dict set arrival $name [expr {[dict get $offset $domain] + [get_property $pin arrival_max_rise]}]
+    set pin [lindex $entry 0]
+    dict set arrival $name [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
   }
 }
 

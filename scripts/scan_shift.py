@@ -9,7 +9,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-STITCHED = [f"build/flow/{stage}.odb" for stage in ("final", "route", "grt", "cts", "place", "scan_stitch")]
+STITCHED = [f"build/flow/{stage}.odb" for stage in ("eco", "final", "route", "grt", "cts", "place", "scan_stitch")]
 CHAINS = 8
 GROUPS = [[0, 1, 2, 3], [4, 5, 6, 7]]
 TIMEOUT = 300

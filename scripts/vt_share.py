@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-DEFAULTS = ["build/flow/final.odb", "build/flow/place.odb"]
+DEFAULTS = ["build/flow/eco.odb", "build/flow/final.odb", "build/flow/place.odb"]
 LIMIT = 32.0                            # SLVT, percent of cells
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")

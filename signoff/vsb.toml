@@ -2,10 +2,15 @@ include = "signoff/vsb.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_half", "clk_qtr", "csi_clk"]]   # one PLL, divided on the block
 
+# The routed database after the ECO stage. The ECO stage itself starts from
+# sign-off's extraction of the final database (-D layout=final).
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/$layout.odb"
+gds = "build/flow/$layout.gds"
 
 # MODES
 [[mode]]
