@@ -337,4 +337,6 @@ The outline is a 1.4:1 rectangle, wider than tall, sized for 56% utilization aft
 
 The first synthesis at ten banks gave 7,447 um2 of cells beside 9,831 um2 of macros. At 56% and 1.4:1 that is a core of 209.52 x 149.04 um on the 2.16 um grid (aspect 1.406, 55.6% filled at the floorplan), inside a die of 213.84 x 153.36 um. The channels between mirrored macro pairs are 14.04 um wide, room for about five hold buffers per macro input, with soft placement blockages over them so that the placer keeps their mouths open. Macros carry a 1.08 um halo, and the west band beside the receivers' pins is 8.64 um.
 
+The outline is fixed at RTL freeze: a die of 213.84 x 153.36 um (32,794.5 um2) around a core of 209.52 x 149.04 um (31,226.9 um2).
+
 Signals route on M1 to M7. The grid has M1 rails, M5 and M6 straps (M5 over the macros' M4 supply stripes), M7 straps every 21.6 um, and an M8 and M9 mesh (M8 every 10.8 um, M9 every 25 um) that carries power only. Bumps stand every 50 um on each rail, with three feed points on the M9 strap under each. Static IR drop is held to 3% per rail, with 2.0 mW taken for every macro.

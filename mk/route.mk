@@ -118,7 +118,21 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: cts grt route final gds eco views route-image eco-image
+# SIGN-OFF TIMING TABLE
+# Setup and hold per clock for every mode and corner, on the ECO database with
+# sign-off's parasitics, for the run records.
+SIGNOFF_SPEF := $(BUILD)/signoff/vsb/parasitics
+TABLE_RUNS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+
+$(REPORTS)/table_%.txt: flow/timing_table.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call run_stage,table_$*,TABLE_MODE=$(word 1,$(subst _, ,$*)) TABLE_CORNER=$(word 2,$(subst _, ,$*)) \
+	  TABLE_ODB=$(FLOW_BUILD)/eco.odb TABLE_SPEF=$(SIGNOFF_SPEF)/$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z).spef \
+	  TABLE_OUT=$@ THREADS=2 openroad -no_init -no_splash -threads 2 -exit flow/timing_table.tcl)
+
+$(REPORTS)/signoff_timing.txt: $(TABLE_RUNS:%=$(REPORTS)/table_%.txt)
+	cat $^ > $@
+
+.PHONY: cts grt route final gds eco views route-image eco-image timing-table
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
@@ -128,3 +142,4 @@ eco: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.gds
 views: $(VIEWS)/vsb_ss.lib $(VIEWS)/vsb_tt.lib $(VIEWS)/vsb_ff.lib $(VIEWS)/vsb.gds $(VIEWS)/vsb_func.sdc $(VIEWS)/vsb_shift.sdc
 route-image: $(REPORTS)/final.png
 eco-image: $(REPORTS)/eco.png
+timing-table: $(REPORTS)/signoff_timing.txt
