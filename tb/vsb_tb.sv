@@ -350,6 +350,16 @@ module vsb_tb;
     push_word(s, 1'b1, 1'b1, csi_header(DT_FRAME_START, 16'(frame_counter)), at, -1, 1);
   endfunction
 
+  // A long packet with a word count of 0 or past 8,191 is ignored and counted as a CRC error. The
+  // empty one carries the right CRC of no bytes, so that only the word count rule drops it.
+  function automatic void send_bad_count(int s, int word_count, real at);
+    push_word(s, 1'b1, 1'b0, csi_header(8'h2A, 16'(word_count)), at, -1);
+    push_word(s, 1'b0, word_count == 0, 32'h0000FFFF, at, -1);
+    if (word_count != 0) push_word(s, 1'b0, 1'b1, 32'($urandom), at, -1);
+    crc_low[s]++;
+    crc_high[s]++;
+  endfunction
+
   function automatic void send_frame_end(int s, real at);
     push_word(s, 1'b1, 1'b1, csi_header(DT_FRAME_END, 16'(cur_frame[s])), at, -1);
   endfunction
@@ -408,6 +418,11 @@ module vsb_tb;
     core_edges_since_csi = 0;
     csi_seen = 1'b1;
   end
+
+  // The divider restarts from zero, so csi_clk stays low while it is held.
+  always @(negedge clk_core)
+    if (core_cycle >= csi_hold_from && core_cycle <= csi_hold_to && csi_clk !== 1'b0)
+      fail("csi_clk is high while the divider is held");
 
   // RESET STATE
 
@@ -1487,6 +1502,12 @@ module vsb_tb;
     while (cam_queue[s].size() != 0) @(posedge clk_core);
   endtask
 
+  // A camera at its 6 Gbps line peak drives a word in 12 of 17 csi_clk cycles, counting every
+  // word of a packet (header and CRC too): 32 bit x 265.625 MHz x 12 / 17 = 6.00 Gbps. Of a
+  // reference line's 402 words only the 1,600 payload bytes reach the pool, 5.97 Gbps.
+  localparam int PEAK_ON  = 12;
+  localparam int PEAK_LEN = 17;
+
   task automatic set_duty(int on, int len, int gap_pct = 0);
     for (int s = 0; s < 4; s++) begin
       cam_duty_on[s]  = on;
@@ -1684,7 +1705,7 @@ module vsb_tb;
     power_up();
     ack_delay = ack_cycles(1000.0);
     ready_pct = 100;
-    set_duty(5, 7);
+    set_duty(PEAK_ON, PEAK_LEN);
     clear_stats();
     for (int s = 0; s < 4; s++)
       start_traffic(s, LIB_REF, 1, lines, $realtime + 100.0 + real'($urandom_range(3200)), 3200.0);
@@ -1733,9 +1754,11 @@ module vsb_tb;
   endfunction
 
   // Four cameras at 6 Gbps, lines back to back, acknowledges stopped so that the window fills.
-  // The cameras start together, and acknowledges stop stop_ns later. A sweep of both found the
-  // lowest absorption with aligned cameras and a stop at 4,500 ns, where the window fills while
-  // two complete lines and four young ones wait in the pool.
+  // The cameras start spread_ns apart, and acknowledges stop stop_ns after the first one. A sweep
+  // of both over one line period from the first window fill found the lowest absorption with
+  // aligned cameras and a stop at 4,880 ns. Later stops read lower still, but only because four
+  // cameras at 6 Gbps outrun a window acknowledged 1.0 us late. The pool then holds a backlog
+  // that grows with the time before the stop rather than with its phase.
   task automatic absorb(int kind, int lpt, real stop_ns, string label, output real result);
     real spread;
     real upper;
@@ -1744,7 +1767,7 @@ module vsb_tb;
     void'($value$plusargs("spread_ns=%f", spread));
     void'($value$plusargs("stop_ns=%f", stop_ns));
     if (lpt != lines_per_tile) set_lines_per_tile(lpt);
-    set_duty(5, 7);
+    set_duty(PEAK_ON, PEAK_LEN);
     ready_pct = 100;
     ack_delay = ack_cycles(1000.0);
     first_drop_line = -1;
@@ -1807,11 +1830,11 @@ module vsb_tb;
     check_counters();
     pulse_core_reset(64);
     repeat (CORE_RELEASE + 4) @(posedge clk_core);
-    absorb(LIB_REF, 1, 4500.0, "reference lines", reference);
+    absorb(LIB_REF, 1, 4880.0, "reference lines", reference);
     check_counters();
     pulse_core_reset(64);
     repeat (CORE_RELEASE + 4) @(posedge clk_core);
-    absorb(LIB_REF, 2, 4500.0, "LINES_PER_TILE 2", two_lines);
+    absorb(LIB_REF, 2, 4880.0, "LINES_PER_TILE 2", two_lines);
     expect_tiles_of(1, "LINES_PER_TILE 2 with 1,600-byte lines");
     for (int s = 0; s < 4; s++)
       if (tile_sizes[s][2] != 0) fail("a tile took two 1,600-byte lines past the quota");
@@ -2393,6 +2416,7 @@ module vsb_tb;
   task automatic test_directed();
     int ids [4];
     int drop;
+    int lost_before [4];
     power_up();
     ack_delay = FAST_ACK;
     ready_pct = 100;
@@ -2413,6 +2437,52 @@ module vsb_tb;
         fail($sformatf("line 1 dropped: stream %0d tiles of 1, 2 and 4 lines: %0d %0d %0d", s,
                        tile_sizes[s][1], tile_sizes[s][2], tile_sizes[s][4]));
 
+    // short RAW10 and RAW12 lines whose last word completes two pool words, and word counts
+    // of 0 and 8,192, on every receiver
+    set_lines_per_tile(1);
+    clear_stats();
+    for (int s = 0; s < 4; s++) begin
+      send_frame_start(s, $realtime);
+      void'(send_line(s, pattern(LIB_RAW10_100, s), FAULT_NONE, $realtime));
+      send_bad_count(s, 0, $realtime);
+      void'(send_line(s, pattern(LIB_RAW12_90, s), FAULT_NONE, $realtime));
+      send_bad_count(s, 8192, $realtime);
+      void'(send_line(s, pattern(LIB_RAW10_100, s + 1), FAULT_NONE, $realtime));
+      send_frame_end(s, $realtime);
+    end
+    drain(600);
+    for (int s = 0; s < 4; s++)
+      if (delivered_lines[s] != 3) fail($sformatf("stream %0d delivered %0d of 3 short RAW10 and RAW12 lines", s, delivered_lines[s]));
+    check_counters();
+
+    // lines lost at their header behind a full tile queue, a frame end that finds its
+    // receiver full, and the lost lines reported while no line is open
+    note("lines against a full tile queue");
+    set_duty(1, 1);
+    for (int s = 0; s < 4; s++) lost_before[s] = dropped_high[s];
+    ack_delay = -1;
+    clear_stats();
+    for (int s = 0; s < 4; s++) begin
+      send_frame_start(s, $realtime);
+      for (int l = 0; l < 10; l++)
+        void'(send_line(s, pattern(LIB_RAW8_24, l + s), FAULT_NONE, $realtime + 100.0 * l));
+      send_frame_end(s, $realtime + 1600.0);
+    end
+    while (!cameras_idle()) @(posedge clk_core);
+    wait_ns(1000.0);
+    ack_delay = FAST_ACK;
+    ack_now(sent, 1'b0, 1'b1);
+    drain(1000);
+    settle_lines();
+    for (int s = 0; s < 4; s++)
+      if (dropped_high[s] == lost_before[s] || delivered_lines[s] == 0)
+        fail($sformatf("full tile queue: stream %0d delivered %0d lines and lost %0d, expected some of each",
+                       s, delivered_lines[s], dropped_high[s] - lost_before[s]));
+      else note($sformatf("full tile queue: stream %0d delivered %0d lines and lost %0d", s, delivered_lines[s],
+                          dropped_high[s] - lost_before[s]));
+    check_counters();
+    set_duty(1, 1, 10);
+
     // a 161-word line whose sixth segment finds the pool full
     note("a 161-word line against a pool with five free segments");
     set_lines_per_tile(8);
@@ -2426,7 +2496,7 @@ module vsb_tb;
     dropped_high[0]++;
     repeat (80) @(posedge clk_ring);
     for (int s = 0; s < 4; s++)
-      expect_register(REG_DROPPED + s, s == 0, s == 0, $sformatf("DROPPED_LINES[%0d] after the 161-word line", s));
+      expect_register(REG_DROPPED + s, dropped_low[s], dropped_high[s], $sformatf("DROPPED_LINES[%0d] after the 161-word line", s));
     release_pool();
     clear_stats();
     for (int s = 0; s < 4; s++) begin
@@ -2574,7 +2644,17 @@ module vsb_tb;
     load_cases();
 
     fork
-      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      // Each edge is placed from time zero, since a fixed half period would be rounded to the 1 ps
+      // precision (0.4706 ns to 0.471 ns) and the clock would lose 22 ns in 26 us.
+      begin
+        longint edges;
+        edges = 0;
+        forever begin
+          edges++;
+          #(real'(edges) * period_ns / 2.0 - $realtime);
+          clk_core = ~clk_core;
+        end
+      end
       begin
         #(ring_phase_ns);
         forever #5.0 clk_ring = ~clk_ring;
