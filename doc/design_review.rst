@@ -21,7 +21,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - A 1,600-byte line spans 7 segments. Eight banks leave 36 free segments with four lines open, 3.07 us at 24 Gbps, short of 4 us.
      - high
      - ``NUM_BANKS = 10``, and the outline, floorplan and IR run are sized for fourteen macros.
-     - R1 (cell counts at 8 and 10 banks) and R2 (outline at 55.3%). Bench ``+test=absorption``: 3,981.6 ns, short of the 4,000 ns goal, and open.
+     - R1 (cell counts at 8 and 10 banks) and R2 (outline at 55.3%). Bench ``+test=absorption``: 3,605.0 ns at the worst phase of a sweep, short of the 4,000 ns goal, and open.
    * - DR3
      - A retry and a new packet start in the same idle cycle: the packet runs to its end first and replay starts 19 to 262 cycles late.
      - high
@@ -76,7 +76,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - ``LINES_PER_TILE`` of 2 with the reference lines leaves 2.37 us of absorption.
      - medium
      - The tile quota of DR5 limits a tile to one reference line.
-     - Bench ``+test=absorption`` at ``LINES_PER_TILE`` 2: the quota keeps each tile to one line, and absorption is 3,981.6 ns, as at the default.
+     - Bench ``+test=absorption`` at ``LINES_PER_TILE`` 2: the quota keeps each tile to one line, and absorption is 3,610.1 ns, as at the default.
    * - DR14
      - If the divider's clock pin is balanced with the core registers at 350 ps, the divided clocks start near 485 ps.
      - medium
@@ -111,7 +111,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - The quota is checked only when a line ends, so with two lines to a tile a second long line fills the pool before the tile closes.
      - medium
      - The line start carries the word count, and the tiler closes the open tile at the line start if the new line would pass the quota.
-     - Bench ``+test=absorption`` at ``LINES_PER_TILE`` 2: the tile closes at the line start; absorption 3,981.6 ns, the same shortfall as at the default.
+     - Bench ``+test=absorption`` at ``LINES_PER_TILE`` 2: the tile closes at the line start; absorption 3,610.1 ns, the same shortfall as at the default.
    * - R2.5
      - Segment rounding of the lines that arrive during a stall cuts absorption below 4 us for short lines at two lines to a tile, and for 1,864-byte lines.
      - medium

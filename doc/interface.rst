@@ -227,7 +227,7 @@ ECC. Bit ``i`` of the ECC (``P0`` to ``P5``) is the exclusive OR of header bits 
    * - P5
      - 10 11 12 13 14 15 16 17 18 19 21 22 23
 
-Payload CRC. The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1, bits taken least significant first (reflected polynomial 0x8408), seed 0xFFFF and no final inversion, over the payload bytes alone. It is sent low byte first. A line whose CRC differs, whose ``eop`` is not on the word with the last CRC byte, or that is cut by a new ``sop`` is dropped and counted in ``CRC_ERRORS``. A long packet with a word count of 0 or above 8,191 is ignored and counted in ``CRC_ERRORS``.
+Payload CRC. The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1, bits taken least significant first (reflected polynomial 0x8408), seed 0xFFFF and no final inversion, over the payload bytes alone. It is sent low byte first. A line whose CRC differs, whose ``eop`` is not on the word with the last CRC byte, or that is cut by a new ``sop`` is dropped and counted in ``CRC_ERRORS``. A long packet with a word count of 0 or above 8,191 is ignored, takes no line number and is counted in ``CRC_ERRORS``.
 
 Unpacking. RAW8 bytes are Mono8 pixels. RAW10 groups of five bytes give four pixels, the first four bytes holding bits 9:2 of pixels 0 to 3 and the fifth byte their bits 1:0 (pixel 0 in bits 1:0 of that byte). RAW12 groups of three bytes give two pixels, the first two bytes holding bits 11:4 and the third their bits 3:0 (pixel 0 in bits 3:0). In the pool and at the egress the pixels of a line are packed bit-contiguous, least significant bit first (pixel ``k`` of RAW10 occupies bits ``10k+9`` to ``10k`` of the line's bit stream). A line thus keeps exactly its word count in bytes. A RAW10 line whose word count is not a multiple of 5, or a RAW12 line not a multiple of 3, keeps its last partial group's bytes as they came.
 
@@ -489,7 +489,7 @@ Every reset port is active low and may be asserted at any time. A domain in rese
      - Effect on traffic in flight
    * - ``rst_core_n``
      - 64 ``clk_core`` cycles
-     - every held, queued and partial packet, tile and line is lost; sequence numbers restart at 0; the half and quarter domains restart 16 ``clk_core`` cycles after the release, in phase with the core; ``csi_clk`` stops while the divider is held
+     - every held, queued and partial packet, tile and line is lost; sequence numbers restart at 0; the half and quarter domains restart 16 ``clk_core`` cycles after the release, in phase with the core; ``csi_clk`` stays low while the divider is held
    * - ``rst_half_n``
      - 16 ``clk_core`` cycles
      - the pool and tiler restart empty; a packet in progress at the egress is finished with zero words to its stated length, and its tile ends at once with a trailer of status 1; every receiver drops its line in progress and restarts at its next line

@@ -40,6 +40,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  file mkdir $::env(CLOCK_BUILD)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $::env(CLOCK_BUILD)/clock_tree.spef
