@@ -5,6 +5,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG ?= signoff/vsb.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci signoff clean help
 all: flow-place
@@ -20,9 +21,10 @@ ci:
 
 # Rebuilds the layout through the ECO stage and the hand-off views, then runs
 # sign-off and the project's own checks. Both run even when the other fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: eco views
 	@mkdir -p $(BUILD)/signoff
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsb || status=$$?; echo $$status > $(BUILD)/signoff/vsb.status
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vsb || status=$$?; echo $$status > $(BUILD)/signoff/vsb.status
 	status=0; $(MAKE) --no-print-directory own-checks || status=$$?; echo $$status > $(BUILD)/signoff/own_checks.status
 	@test "$$(cat $(BUILD)/signoff/vsb.status)" = 0 && test "$$(cat $(BUILD)/signoff/own_checks.status)" = 0
 

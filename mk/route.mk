@@ -28,6 +28,8 @@ export LAYER_ADJUSTMENT := 0.25
 export SLEW_MARGIN      := 20
 export CAP_MARGIN       := 10
 export ECO_SLEW_MARGIN  := 10
+# Each tree is brought this far inside the low end of its insertion window.
+export TREE_MARGIN      := 12
 export ROUTE_ITERATIONS := 64
 
 # FINISH
@@ -80,16 +82,18 @@ $(REPORTS)/final.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/final.odb
 	$(call run_stage,final_image,IMAGE_DEF=$(FLOW_BUILD)/final_image.def IMAGE_PNG=$@ klayout -zz -r flow/image.py)
 
 # ECO
-# Rounds on the final database: setup, electrical and slow-corner hold repair
-# on sign-off's own slow-corner extraction, then hold at the fast corner in each
-# mode. Each round routes what it touched, and the fixed database is left beside
+# Rounds on the final database: a divided or core tree that landed below its
+# insertion window is slowed from its root (no wiring changes), then setup,
+# electrical and slow-corner hold repair on sign-off's own slow-corner
+# extraction, then hold at the fast corner in each mode. Each round routes what it touched, and the fixed database is left beside
 # the final one. The hand-off views and sign-off are taken from it.
 FINAL_SIGNOFF := $(BUILD)/signoff/final
 ECO = $(ROUTE_OPENROAD) flow/eco.tcl
-$(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb,$(ROUTE_SETTINGS) $(HOLD_MARGIN) $(ECO_SLEW_MARGIN)))
+$(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco_tree.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb,$(ROUTE_SETTINGS) $(HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(TREE_MARGIN)))
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco.md5
 	$(call run_stage,final_parasitics,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D layout=final --only parasitics --out $(FINAL_SIGNOFF))
-	$(call run_stage,eco_func_ss,ECO_CORNER=ss ECO_MODE=func ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/final.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
+	$(call run_stage,eco_tree,ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/final.odb ECO_OUT=$(FLOW_BUILD)/eco_tree.odb $(ROUTE_OPENROAD) flow/eco_tree.tcl)
+	$(call run_stage,eco_func_ss,ECO_CORNER=ss ECO_MODE=func ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/eco_tree.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
 	$(call run_stage,eco_func_ff,ECO_CORNER=ff ECO_MODE=func ECO_SPEF=$(FLOW_BUILD)/eco_setup.spef ECO_IN=$(FLOW_BUILD)/eco_setup.odb ECO_OUT=$(FLOW_BUILD)/eco_hold.odb $(ECO))
 	$(call run_stage,eco_shift_ff,ECO_CORNER=ff ECO_MODE=shift ECO_SPEF=$(FLOW_BUILD)/eco_hold.spef ECO_IN=$(FLOW_BUILD)/eco_hold.odb ECO_OUT=$@ $(ECO))
 
