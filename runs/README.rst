@@ -64,4 +64,24 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 58,647 synthesized
      - 9,042
 
-Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst.
+   * - R6
+     - detailed route, ECO (three rounds), whole sign-off run
+     - +13.9 / +14.1 / +35.1 after the ECO (SS, func)
+     - 0
+     - +2.8 (shift, FF) after the ECO; -18.5 before
+     - 0
+     - 0
+     - 63,394 placed
+     - 9,167.9
+
+   * - R7
+     - make signoff from a clean clone: GDS, ECO, views, whole sign-off run
+     - +8.0 (SS, func, worst of all clocks)
+     - 0
+     - +2.6 (shift, SS)
+     - 0
+     - 0
+     - 63,896 placed (59,380 synthesized)
+     - 9,226.8
+
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst.

@@ -2,47 +2,55 @@
 
 `vsb` is the four-camera CSI-2 to USB3 bulk bridge of a machine-vision chip, one flat ASAP7 block at 1.0625 GHz. Four receivers check header ECC and payload CRC-16 and unpack RAW8, RAW10 and RAW12 lines into a 20 KB line pool of ten fakeram_256x64 banks. A tiler groups whole lines into tiles, and a packer sends each tile as USB3 Vision leader, 1,024-byte payload and trailer packets with CRC-32. A retry buffer of four more banks holds every packet until the link layer acknowledges it and replays from any retry. The block runs on three phase-related clocks divided on the block (1.0625 GHz, 531.25 MHz, 265.625 MHz), a 100 MHz configuration ring clock, and a scan shift mode.
 
-![Placed layout, run R2](runs/place.png)
+![Routed layout, run R7](runs/final.png)
 
-Placed design from run R2 (runs/r2_placement.rst): pool banks in mirrored pairs along the north and south edges, retry banks the east-most pair on each edge, logic in the middle band.
+Routed layout of run R7 after the ECO stage (runs/r7_signoff.rst): pool banks in mirrored pairs along the north and south edges, retry banks the east-most pair on each edge, logic in the middle band and the east column.
 
 ## Status
 
-The RTL, its specification, the protocol models, the testbench and the flow through placement are in. The design is **not signed off**: the one routed layout (R5) is of older RTL and misses slack and slew, and the open items are listed in signoff/pending. Figures below come from commit e47a211 (run R3 and the bench at that commit) unless a row says otherwise.
+The design is **not signed off**. `make signoff` rebuilt it from a clean clone of commit 5890f6d to GDS (run R7), and sign-off on that layout at commit 4e6194a gave SIGNOFF OPEN: 27 checks pass, timing among them in both modes at every corner, and the one open item is the absorption goal. The project's own checks pass except the clock-tree check, which finds `clk_qtr` 0.6 ps below its insertion window. The ECO stage now pads such a tree (run R8). Figures below are R7's unless a row says otherwise.
+
+RTL freeze is declared at commit 4e6194a. The outline is fixed with it: a die of 213.84 x 153.36 um (32,794.5 um2) around a core of 209.52 x 149.04 um (31,226.9 um2, aspect 1.406), filled to 55.6% at the floorplan. From here an RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, clk_core / clk_half / clk_qtr | WNS >= 0 | +3.7 / +15.4 / +41.4 ps, placed, ideal clocks | R3 |
-| Hold at FF | >= 0 | +0.0 ps placed (R3); +4.9 ps func and +4.8 ps shift after the tree (R4) | R3, R4 |
+| Setup at SS, func | WNS >= 0 | +8.0 ps (TNS 0); TT +166.2, FF +215.2 ps | R7 sign-off |
+| Hold, func | >= 0 | +11.5 ps SS, +7.6 ps TT, +3.7 ps FF | R7 sign-off |
+| Setup and hold, shift | >= 0 | setup +4,228.5 ps, hold +2.6 ps (SS, the worst corner of each) | R7 sign-off |
 | Sustained throughput, four cameras | >= 16 Gbps | 17.91 Gbps | bench `+test=workload` |
-| Retry absorption, four cameras at 6 Gbps | >= 4,000 ns | 3,986.5 ns (missed) | bench `+test=absorption` |
+| Retry absorption, four cameras at 6 Gbps | >= 4,000 ns | 3,605.0 ns (missed) | bench `+test=absorption`, commit 8bafbdc |
 | Replay latency | <= 6 cycles | 3 cycles | bench `+test=retry` |
-| Planned size | about 50,000 cells | 59,394 cells at 10 banks (R3); 58,661 at 10 and 57,137 at 8 banks in R1 | R1, R3 |
-| Utilization at floorplan | 56% | 55.6% | R3 |
-| Outline | 1.4:1, wider than tall | 209.52 x 149.04 um core, 213.84 x 153.36 um die, 1.406 | R2, R3 |
-| SLVT share | <= 32% of cells | 4.7% of placed cells | R3 layout check |
-| Scan | every flop on a chain | 8 chains of 1,194 flops (R3); each shifted back exactly in `make check-scan-shift` on R2's chains of 1,190 | R2, R3 |
-| Reset outputs known (four-state) | no unknown control output | passes | `make check-xprop-reset` |
-| Skew and insertion | 80 ps; 350 / 420 ps within 30 ps | clk_core 358 ps mean, 25 ps spread; clk_half 398 ps, 47 ps; clk_qtr 412 ps, 17 ps; crossing-flop skew not measured | R4 (RTL of b41808a) |
-| Static IR drop | <= 3% per rail | passes signoff's ir check; power 68.0 mW | R5 |
-| DRC, LVS, routing, antennas | clean | pass (0 router violations) | R5 (RTL of b41808a) |
+| Planned size | about 50,000 cells | 59,380 synthesized (53,396 logic), 63,896 placed | R7 sign-off |
+| Utilization | 56% at the floorplan | 55.6% at the floorplan, 61.5% routed | R3, R7 |
+| Outline | 1.4:1, wider than tall | 209.52 x 149.04 um core, 213.84 x 153.36 um die, 1.406 | R3 |
+| SLVT share | <= 32% of cells | 4.5% of 63,896 cells | R7 `check-vt-share` |
+| Scan | 8 chains, every flop | 8 chains of 1,194 flops, each shifted back exactly | R7 `check-scan-shift` |
+| Reset outputs known (four-state) | no unknown control output | passes | R7 `check-xprop-reset` |
+| Insertion at SS, mean | 350 / 420 / 420 ps, within 30 ps | clk_core 370.7, clk_half 411.6, clk_qtr 389.4 ps (missed by 0.6 ps) | R7 `check-clock-tree` |
+| Skew within a domain | <= 80 ps | 60.7 / 40.5 / 16.6 ps | R7 `check-clock-tree` |
+| Skew at crossing flops | <= 80 ps | core/half 74.7, core/qtr 23.4, half/qtr 56.9 ps | R7 `check-clock-tree` |
+| Static IR drop | <= 3% per rail | 1.92% VDD, 2.66% VSS; power 68.1 mW at TT | R7 sign-off |
+| DRC, LVS, routing | clean | 0 violations, LVS clean, 0 router violations | R7 sign-off |
 
 ## Open items and known weaknesses
 
-- Not signed off. A layout of the current RTL (R6, runs/r5_signoff.rst) passed 23 sign-off checks; after the ECO stage only slew on 5 pins, the csi_clk output in shift (a shift SDC fault) and the absorption goal remain. Earlier, one routed layout (R5) came from the RTL of b41808a. Its whole `signoff run` passed placement, grid, routing, antennas, power, IR, DRC, LVS, clocks, equivalence, structure and crossings, and missed slack (setup -9.6 ps, small hold misses, csi_clk in shift), slew on 80 pins, gatesim and rtl (older RTL) and the absorption goal. A layout of the current RTL, the ECO stage and the views are open; signoff/pending lists each miss.
-- Absorption reads 3,986.5 ns against the 4,000 ns goal. When the retry window fills, complete lines can still wait in the pool, which the plan's estimate did not allow for.
-- Mutant survivors that still need better tests: a receiver's output-queue write count (`vsb_csi_rx`, `data_writes`), its report of header losses (`lost`), a word count of 0 counted as a length error, the pool's `in_line` update, its `push` of a report-only line end, the receiver's frame-end room check and the ring's update toggle. The bars are met (26 of 30, 17 of 20), but these survive.
-- A line that a receiver loses at its header is reported through the pool's write queue, so during a long stall its count can reach `DROPPED_LINES` later than the 64 `clk_ring` cycles the interface states. The bench times only the first drop, a pool drop.
+- Absorption reads 3,605.0 ns against the 4,000 ns goal, at the worst phase of a sweep with the cameras at exactly 6.00 Gbps (signoff/pending). In that measurement the cameras run at their peak before the stall too, faster than eight packets in flight sustain with acknowledges 1.0 us late, so complete lines already wait in the pool when the window fills. The plan's estimate, which gave 4.44 us, assumed a drained pool. Reaching 4 us from such a backlog would need lines to share segments or a larger pool, both changes of the architecture. The bench's earlier figure, 3,986.5 ns, came from 6.07 Gbps and a narrower sweep.
+- The clock-tree check failed on R7 (clk_qtr 389.4 ps against 390 ps at least). The ECO stage's tree step moves it to 405.4 ps on R7's final database; run R8 rebuilds the ECO stage with it.
+- Lines that a receiver loses at its header behind a full tile queue reach `DROPPED_LINES` only when its report leaves the pool's write queue. In one phase of the absorption sweep that was 6.7 us after the loss. The interface bounds the age of a counter copy, not this delay, so it needs a decision in the specification or an RTL change.
+- Two mutants survive, and both are equivalent at the ports: the pool's `in_line` update (the queue's order already implies it) and the ring's update toggle (a constant toggle reloads the copies every cycle, still within the stated 16 `clk_ring` cycles).
 - Lines still in a receiver's output queue when that receiver alone is reset are lost without a count.
 - The leader timestamp lags the line's arrival while the tile queue is full (the interface states this).
 - The sustained-throughput figure starts each camera's window at its first leader, after its first line has arrived, so a bridge that only just keeps up reads about N/(N-1) high for N lines.
 - The phase rule on internal links is checked by RTL assertions, which the bench runs turn on after the power-up reset; signoff's bench builds do not report them separately.
+- Paths through the SRAMs rest on their typical-only Liberty under a 10% derate, so their slack is an estimate.
 
 ## Test command
 
 `make ci` is what CI runs (`.ci/run` installs what it needs first). It runs `signoff run signoff/vsb.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its stage checks seen to fail on bad inputs, `signoff run --early` on the placed database, and the floorplan and scan check with its bad input. It ends with a line `ci: N passed, N failed`.
 
-Other targets: `make bench` (every testbench run in Verilator), `make cases` (regenerate the test cases from the reference model), `make model` (the Murphi retry models, outside CI, needs the Debian package rumur), `make flow-place`, `make flow-banks` (cell counts at 8 and 10 banks), `make own-checks`, and for the back end `make cts`, `make route`, `make final`, `make eco`, `make views`, `make signoff`.
+Other targets: `make bench` (every testbench run in Verilator), `make cases` (regenerate the test cases from the reference model), `make model` (the Murphi retry models, outside CI, needs the Debian package rumur), `make flow-place`, `make flow-banks` (cell counts at 8 and 10 banks), `make own-checks`, and for the back end `make cts`, `make route`, `make final`, `make eco`, `make views` (GDS, LEF, Liberty per corner, netlist, SPEF and both modes' SDC in build/flow/views) and `make timing-table`.
+
+`make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage and the views included, then runs the whole `signoff run` and the own checks (`make own-checks`: scan shift through every chain, four-state reset, SLVT share, insertion and skew), and fails where any of them fails. It takes about two hours on 8 threads and runs outside CI.
 
 ## Tools
 
