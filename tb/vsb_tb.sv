@@ -230,6 +230,7 @@ module vsb_tb;
   int        next_line    [4];
   logic      stream_on    [4];     // the receiver takes this stream's packets
   int        frame_counter = 100;
+  logic      no_blanking = 1'b0;  // each line starts as soon as the last one ends
 
   initial
     for (int s = 0; s < 4; s++) begin
@@ -251,7 +252,7 @@ module vsb_tb;
     if (cam_queue[s].size() > 0) begin
       word = cam_queue[s][0];
       go = (cam_phase[s] % cam_duty_len[s]) < cam_duty_on[s];
-      if (word.sop && $realtime < word.not_before) go = 1'b0;
+      if (word.sop && $realtime < word.not_before && !no_blanking) go = 1'b0;
       if (go && cam_gap_pct[s] > 0 && $urandom_range(99) < cam_gap_pct[s]) go = 1'b0;
     end
     if (!go) begin
@@ -1759,13 +1760,24 @@ module vsb_tb;
   // aligned cameras and a stop at 4,880 ns. Later stops read lower still, but only because four
   // cameras at 6 Gbps outrun a window acknowledged 1.0 us late. The pool then holds a backlog
   // that grows with the time before the stop rather than with its phase.
-  task automatic absorb(int kind, int lpt, real stop_ns, string label, output real result);
+  //
+  // With from_workload set, the cameras run the sustained workload instead until the window is
+  // full (a line every 3.2 us from random starts, drawn from start_seed), and only then send their
+  // lines back to back. The pool then holds no backlog when the window fills.
+  task automatic absorb(int kind, int lpt, real stop_ns, string label, output real result,
+                        input logic from_workload = 1'b0, input int start_seed = 1);
     real spread;
     real upper;
     real lower;
+    real starts [4];
     spread = 0.0;
-    void'($value$plusargs("spread_ns=%f", spread));
-    void'($value$plusargs("stop_ns=%f", stop_ns));
+    if (from_workload) begin
+      void'($value$plusargs("workload_stop_ns=%f", stop_ns));
+      void'($value$plusargs("start_seed=%d", start_seed));
+    end else begin
+      void'($value$plusargs("spread_ns=%f", spread));
+      void'($value$plusargs("stop_ns=%f", stop_ns));
+    end
     if (lpt != lines_per_tile) set_lines_per_tile(lpt);
     set_duty(PEAK_ON, PEAK_LEN);
     ready_pct = 100;
@@ -1774,7 +1786,15 @@ module vsb_tb;
     window_full_time = 0.0;
     watch_window = 1'b0;
     clear_stats();
-    for (int s = 0; s < 4; s++) start_traffic(s, kind, 1, 14, $realtime + spread * s, 0.0);
+    if (from_workload) begin
+      void'($urandom(start_seed));
+      for (int s = 0; s < 4; s++) starts[s] = $realtime + 100.0 + real'($urandom_range(3200));
+      note($sformatf("%s: cameras start at %0.1f, %0.1f, %0.1f and %0.1f ns, acknowledges stop at %0.1f ns",
+                     label, starts[0], starts[1], starts[2], starts[3], $realtime + stop_ns));
+      for (int s = 0; s < 4; s++) start_traffic(s, kind, 1, 24, starts[s], 3200.0);
+    end else begin
+      for (int s = 0; s < 4; s++) start_traffic(s, kind, 1, 14, $realtime + spread * s, 0.0);
+    end
     wait_ns(stop_ns);
 
     // no more acknowledges
@@ -1785,9 +1805,11 @@ module vsb_tb;
     if (held_count() == WINDOW) window_full_time = $realtime;
     while (window_full_time == 0.0 && $realtime < watch_drops_after + 5000.0) @(negedge clk_core);
     if (window_full_time == 0.0) fail($sformatf("%s: the retry window never filled", label));
+    no_blanking = from_workload;
     poll_drops(window_full_time + 9000.0);
     wait_ns(300.0);
     stop_traffic();
+    no_blanking = 1'b0;
 
     // acknowledges resume and the pool drains
     ack_delay = FAST_ACK;
@@ -1820,10 +1842,18 @@ module vsb_tb;
     report_streams(label);
   endtask
 
+  // Worst case of a sweep of the stop over one line period, for start seeds 1 to 200. Seed 27
+  // starts the cameras within 270 ns of each other, and every stop from 14,740 to 15,215 ns gives
+  // its lowest figure. The same figure comes back one to four line periods later, so the pool
+  // holds no growing backlog by then.
+  localparam real WORKLOAD_STOP_NS    = 14980.0;
+  localparam int  WORKLOAD_START_SEED = 27;
+
   task automatic test_absorption();
     real early;
     real reference;
     real two_lines;
+    real workload_state;
     real worst;
     power_up();
     absorb(LIB_REF, 1, 3000.0, "reference lines, early stop", early);
@@ -1842,6 +1872,19 @@ module vsb_tb;
     worst = early < reference ? early : reference;
     worst = two_lines < worst ? two_lines : worst;
     $display("FIGURE absorption_ns %0.1f", worst);
+
+    // stall from the sustained workload, the worst stop and starts of a sweep
+    pulse_core_reset(64);
+    repeat (CORE_RELEASE + 4) @(posedge clk_core);
+    absorb(LIB_REF, 1, WORKLOAD_STOP_NS, "workload state", workload_state, 1'b1, WORKLOAD_START_SEED);
+    if (first_drop_line < 0)
+      note($sformatf("absorption from the workload state: over 9000 ns, window full at %0.1f ns and no line dropped",
+                     window_full_time));
+    else
+      note($sformatf("absorption from the workload state: %0.1f ns, window full at %0.1f ns (the lines kept then held %0d segments), first dropped line %0d of stream %0d ran %0.1f to %0.1f ns",
+                     workload_state, window_full_time, kept_segments(window_full_time), first_drop_line,
+                     line_stream[first_drop_line], first_drop_first, first_drop_last));
+    check_counters();
   endtask
 
   task automatic test_absorption_lines();
@@ -2619,6 +2662,7 @@ module vsb_tb;
   function automatic real run_budget_ns();
     case (test)
       "retry":       return 150000.0;
+      "absorption":  return 150000.0;
       "reset_phase": return 120000.0;
       default:       return 100000.0;
     endcase
