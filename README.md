@@ -34,9 +34,9 @@ RTL freeze is declared at commit 4e6194a. The outline is fixed with it: a die of
 
 ## Open items and known weaknesses
 
-- Absorption reads 3,605.0 ns against the 4,000 ns goal, at the worst phase of a sweep with the cameras at exactly 6.00 Gbps (signoff/pending). In that measurement the cameras run at their peak before the stall too, faster than eight packets in flight sustain with acknowledges 1.0 us late, so complete lines already wait in the pool when the window fills. The plan's estimate, which gave 4.44 us, assumed a drained pool. Reaching 4 us from such a backlog would need lines to share segments or a larger pool, both changes of the architecture. The bench's earlier figure, 3,986.5 ns, came from 6.07 Gbps and a narrower sweep.
+- Absorption reads 3,605.0 ns against the 4,000 ns goal, at the worst phase of a sweep with the cameras at exactly 6.00 Gbps (signoff/pending). In that measurement the cameras run at their peak before the stall too, faster than eight packets in flight sustain with acknowledges 1.0 us late, so complete lines already wait in the pool when the window fills. The plan's estimate, which gave 4.44 us, assumed a drained pool. From the 16 Gbps workload state, with the cameras at their peak only once the window is full, the same run reads 4,267.0 ns at the worst of 200 start seeds (a note in the log, not the goal's figure; commit 6a0470e). Reaching 4 us from such a backlog would need lines to share segments or a larger pool, both changes of the architecture. The bench's earlier figure, 3,986.5 ns, came from 6.07 Gbps and a narrower sweep.
 - The clock-tree check failed on R7 (clk_qtr 389.4 ps against 390 ps at least). The ECO stage's tree step moves it to 405.4 ps on R7's final database; run R8 rebuilds the ECO stage with it.
-- Lines that a receiver loses at its header behind a full tile queue reach `DROPPED_LINES` only when its report leaves the pool's write queue. In one phase of the absorption sweep that was 6.7 us after the loss. The interface bounds the age of a counter copy, not this delay, so it needs a decision in the specification or an RTL change.
+- Lines that a receiver loses at its header behind a full tile queue reach `DROPPED_LINES` only when its report leaves the pool's write queue. In sweeps of the absorption run that was up to 7.2 us after the loss (about 10% of the workload-state sweep's phases fail the bench's check on it; the committed phases pass). The interface bounds the age of a counter copy, not this delay, so it needs a decision in the specification or an RTL change.
 - Two mutants survive, and both are equivalent at the ports: the pool's `in_line` update (the queue's order already implies it) and the ring's update toggle (a constant toggle reloads the copies every cycle, still within the stated 16 `clk_ring` cycles).
 - Lines still in a receiver's output queue when that receiver alone is reset are lost without a count.
 - The leader timestamp lags the line's arrival while the tile queue is full (the interface states this).
