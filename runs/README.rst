@@ -84,4 +84,14 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 63,896 placed (59,380 synthesized)
      - 9,226.8
 
-Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst.
+   * - R8
+     - R7's layout: ECO stage with the tree step, views, whole sign-off run (SIGNOFF OPEN), own checks
+     - +8.2 / +21.4 / +38.7 (SS, func)
+     - 0
+     - +3.2 (shift, FF)
+     - 0
+     - 0
+     - 63,793 placed (59,380 synthesized)
+     - 9,219.3
+
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst. runs/signoff.csv holds the figures that R8's sign-off run recorded.

@@ -92,9 +92,9 @@ The own checks passed but one. ``scripts/clock_tree.tcl`` first could not write 
    clock_tree: crossing clk_core/clk_half  545/993 flops  ...  skew 74.7 ps
    clock_tree: FAIL, clk_qtr insertion 389.4 ps against 420
 
-The tree stage pads each tree at its root in steps of 10 to 20 ps, and ``clk_qtr`` stopped at 450 ps of estimated arrival against 452. Routed and extracted, that is 0.6 ps below the window. The fix is the tree step at the head of the ECO stage (flow/eco_tree.tcl): a tree below its window is slowed from its root by swapping buffers for their RVT twins, which keeps footprint, pins and wiring. On R7's final database it swapped the two pad buffers of ``clk_qtr`` and moved its mean from 389.4 to 405.4 ps. Run R8 takes the ECO stage again with it.
+The tree stage pads each tree at its root in steps of 10 to 20 ps, and ``clk_qtr`` stopped at 450 ps of estimated arrival against 452. Routed and extracted, that is 0.6 ps below the window. The fix is the tree step at the head of the ECO stage (flow/eco_tree.tcl): a tree below its window is slowed from its root by swapping buffers for their RVT twins, which keeps footprint, pins and wiring. On R7's final database it swapped the two pad buffers of ``clk_qtr`` and moved its mean from 389.4 to 405.4 ps. Run R8 (runs/r8_signoff.rst) takes the ECO stage again with it.
 
-Sign-off ran again on the same layout at commit 4e6194a, with the bench at exactly 6.00 Gbps and ``--record``. Bench, coverage (99.4% of lines, 99.2% of branches), mutants (29 of 30, 19 of 20), gate simulation and every layout and timing check passed, and only the absorption goal stayed open::
+Sign-off ran again on the same layout at commit 4e6194a, with the bench at exactly 6.00 Gbps and ``--record`` (R8 later wrote the committed runs/signoff.csv). Bench, coverage (99.4% of lines, 99.2% of branches), mutants (29 of 30, 19 of 20), gate simulation and every layout and timing check passed, and only the absorption goal stayed open::
 
    OPEN  goals        2 of 3 items passed
            fail bench_min_absorption_ns: 3605 (at least 4000)
