@@ -93,7 +93,7 @@ The pool holds ``NUM_BANKS`` x 256 words of 64 bits, cut into ``NUM_BANKS * 8`` 
 
 The quota is ``floor((NUM_BANKS * 2048 - 12000) / 1024)``: the pool less the 12,000 bytes that four cameras at 6 Gbps send in 4 us, shared by four open tiles. We build ``NUM_BANKS = 10``.
 
-A camera's 6 Gbps line peak counts every CSI-2 word, header and CRC included, so the bench drives a word in 12 of 17 ``csi_clk`` cycles (32 bits at 265.625 MHz x 12 / 17). The bench measures absorption from the worst phase it finds between the cameras' start and the moment acknowledges stop. In that measurement the cameras run at their peak before the stall as well, faster than an eight-packet window sustains with acknowledges 1.0 us late, so complete lines already wait in the pool when the window fills. It reads 3,605 ns, short of 4 us, while the table above assumes a pool that the egress has drained. From the 16 Gbps workload state, with the cameras at their peak once the window is full, the bench reads 4,267 ns at the worst start it found.
+A camera's 6 Gbps line peak counts every CSI-2 word, header and CRC included, so the bench drives a word in 12 of 17 ``csi_clk`` cycles (32 bits at 265.625 MHz x 12 / 17). The bench measures absorption from the worst phase it finds between the cameras' start and the moment acknowledges stop. In that measurement the cameras run at their peak before the stall as well, faster than an eight-packet window sustains with acknowledges 1.0 us late, so complete lines already wait in the pool when the window fills. It reads 3,605 ns, short of 4 us, while the table above assumes a pool that the egress has drained. From the 16 Gbps workload state, with the cameras at their peak once the window is full, the bench reads 4,267 ns at the worst start it found (bench at commit 6a0470e).
 
 Lists
 ~~~~~

@@ -43,6 +43,7 @@ RTL freeze is declared at commit 4e6194a, whose RTL is unchanged since 8ea2d8c. 
 - The sustained-throughput figure starts each camera's window at its first leader, after its first line has arrived, so a bridge that only just keeps up reads about N/(N-1) high for N lines.
 - The phase rule on internal links is checked by RTL assertions, which the bench runs turn on after the power-up reset; signoff's bench builds do not report them separately.
 - Paths through the SRAMs rest on their typical-only Liberty under a 10% derate, so their slack is an estimate.
+- Not run on R8: the Murphi retry models (`make model`, whose files have not changed since they last passed), and no tool has read the hand-off views back.
 
 ## Test command
 
