@@ -154,4 +154,4 @@ Against R7, before and after the tree step:
      - 2.66%
      - 2.66%
 
-Other figures: 59,380 cells synthesized, 61.5% of the core filled, 508 mm of wire, 1.92% static drop on VDD, clock slew 35.0 ps at TT, port registers within 34 ps of their clock's mean, 0 DRC violations, LVS clean. The hand-off views of R8 were written by ``make views`` and not read back by any tool.
+Other figures: 59,380 cells synthesized, 61.5% of the core filled, 508 mm of wire, 1.92% static drop on VDD, clock slew 35.0 ps at TT, port registers within 34 ps of their clock's mean, 0 DRC violations, LVS clean. The hand-off views of R8 were written by ``make views`` and read back by OpenROAD: the abstract is 213.84 x 153.36 um with 226 signal and 2 supply pins, and the SS, TT and FF Liberty views each have the same 226 bits. No timing run at a level above has used them.

@@ -43,7 +43,7 @@ RTL freeze is declared at commit 4e6194a, whose RTL is unchanged since 8ea2d8c. 
 - The sustained-throughput figure starts each camera's window at its first leader, after its first line has arrived, so a bridge that only just keeps up reads about N/(N-1) high for N lines.
 - The phase rule on internal links is checked by RTL assertions, which the bench runs turn on after the power-up reset; signoff's bench builds do not report them separately.
 - Paths through the SRAMs rest on their typical-only Liberty under a 10% derate, so their slack is an estimate.
-- Not run on R8: the Murphi retry models (`make model`, whose files have not changed since they last passed), and no tool has read the hand-off views back.
+- Not run on R8: the Murphi retry models (`make model`, whose files have not changed since they last passed). The hand-off views were only read back by OpenROAD (the abstract is 213.84 x 153.36 um with 226 signal and 2 supply pins, and each corner's Liberty has the same 226 bits), not used in a timing run at a level above.
 
 ## Test command
 
