@@ -84,4 +84,139 @@ dict for {net_name entry} $targets {
 }
 utl::info FLW 152 "$swapped clock buffers swapped for their RVT twins"
 
+# CROSSING SKEW
+# The targets put clk_half 70 ps after clk_core, so the registers on paths
+# between the two lie close to the 80 ps limit. The latest clk_half leaf at
+# the crossing is sped up (its buffer swapped for the next faster Vt) or the
+# earliest clk_core leaf slowed (the next slower Vt), one leaf at a time, while
+# the spread falls and each domain keeps its insertion window and skew margin.
+proc arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc register_pin {pin} {
+  if {[$pin is_top_level_port]} {
+    return ""
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return ""
+  }
+  return [$inst findITerm CLK]
+}
+
+proc sta_pin {iterm} {
+  get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set crossing [dict create clk_core {} clk_half {}]
+foreach {from to} {clk_core clk_half clk_half clk_core} {
+  set captures {}
+  foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                 -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [$end pin]
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    set clock_pin [register_pin $pin]
+    if {$clock_pin ne ""} {
+      lappend captures $pin
+      dict lappend crossing $to $clock_pin
+    }
+  }
+  foreach pin [sta::get_fanin -to $captures -flat -startpoints_only] {
+    set clock_pin [register_pin $pin]
+    if {$clock_pin eq ""} continue
+    set clocks [lmap seen [get_property [sta_pin $clock_pin] clocks] {get_name $seen}]
+    if {$clocks eq [list $from]} {
+      dict lappend crossing $from $clock_pin
+    }
+  }
+}
+
+dict for {clock iterms} $crossing {
+  dict set crossing $clock [lmap iterm [lsort -unique $iterms] {sta_pin $iterm}]
+}
+
+# Arrival spread of the crossing registers and the latest clk_half and earliest clk_core pin
+proc crossing_spread {} {
+  global crossing
+  set core [lmap pin [dict get $crossing clk_core] {list $pin [arrival $pin]}]
+  set half [lmap pin [dict get $crossing clk_half] {list $pin [arrival $pin]}]
+  set core [lsort -real -index 1 $core]
+  set half [lsort -real -index 1 $half]
+  set spread [expr {max([lindex $half end 1] - [lindex $core 0 1], [lindex $core end 1] - [lindex $half 0 1])}]
+  list $spread [lindex $half end 0] [lindex $core 0 0]
+}
+
+proc domain_spread {clock} {
+  set values {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[lmap seen [get_property $pin clocks] {get_name $seen}] ne [list $clock]} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend values [arrival $pin]
+  }
+  list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# The leaf buffer that clocks a register pin, and its twin of the next Vt
+proc leaf_twin {pin direction} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set name [[$inst getMaster] getName]
+  set order {_R _L _SL}
+  if {![regexp {^BUF.*(_R|_L|_SL)$} $name all flavor]} {
+    return ""
+  }
+  set index [expr {[lsearch $order $flavor] + $direction}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster [regsub "${flavor}\$" $name [lindex $order $index]]]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  list $inst $twin
+}
+
+set skew_margin $::env(CROSSING_SKEW_MARGIN)
+set limit [expr {80 - $skew_margin}]
+lassign [crossing_spread] spread late early
+set start $spread
+set crossing_swaps 0
+set tried {}
+while {$crossing_swaps < $::env(CROSSING_SWAPS)} {
+  set candidates [list [leaf_twin $late 1] [leaf_twin $early -1]]
+  set best ""
+  foreach candidate $candidates clock {clk_half clk_core} {
+    if {$candidate eq ""} continue
+    lassign $candidate inst twin
+    if {$inst in $tried} continue
+    set old [$inst getMaster]
+    $inst swapMaster $twin
+    lassign [crossing_spread] new_spread
+    lassign [domain_spread $clock] mean skew
+    set target [lindex [dict get $targets [expr {$clock eq "clk_core" ? "clk_core_tree" : $clock}]] 1]
+    set fits [expr {abs($mean - $target) <= $window - $skew_margin && $skew <= $limit}]
+    $inst swapMaster $old
+    if {$fits && $new_spread <= $spread + 0.05} {
+      if {$best eq "" || $new_spread < [lindex $best 2]} {
+        set best [list $inst $twin $new_spread]
+      }
+    } else {
+      lappend tried $inst
+    }
+  }
+  if {$best eq ""} break
+  lassign $best inst twin
+  $inst swapMaster $twin
+  incr crossing_swaps
+  lassign [crossing_spread] spread late early
+}
+utl::info FLW 153 [format "clk_core/clk_half crossing spread %.1f ps, then %.1f ps after %d leaf swaps, between %s and %s" \
+  $start $spread $crossing_swaps [get_full_name $late] [get_full_name $early]]
+
 write_db $::env(ECO_OUT)

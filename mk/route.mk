@@ -28,8 +28,18 @@ export LAYER_ADJUSTMENT := 0.25
 export SLEW_MARGIN      := 20
 export CAP_MARGIN       := 10
 export ECO_SLEW_MARGIN  := 10
+# R8 closed at +8.2 ps of setup and +3.2 ps of hold from margins of 0 and 5 ps.
+# A block's hold reads 4 to 6 ps worse in flat timing at the level above, and
+# its slowest paths are the first to move when the level above is extracted,
+# so the ECO leaves 10 ps of each.
+export ECO_SETUP_MARGIN := 10
+export ECO_HOLD_MARGIN  := 10
 # Each tree is brought this far inside the low end of its insertion window.
 export TREE_MARGIN      := 12
+# Leaf swaps at the clk_core/clk_half crossing keep each domain's skew and
+# insertion this far inside their limits.
+export CROSSING_SKEW_MARGIN := 10
+export CROSSING_SWAPS   := 60
 export ROUTE_ITERATIONS := 64
 
 # FINISH
@@ -89,7 +99,7 @@ $(REPORTS)/final.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/final.odb
 # the final one. The hand-off views and sign-off are taken from it.
 FINAL_SIGNOFF := $(BUILD)/signoff/final
 ECO = $(ROUTE_OPENROAD) flow/eco.tcl
-$(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco_tree.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb,$(ROUTE_SETTINGS) $(HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(TREE_MARGIN)))
+$(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco_tree.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb,$(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(TREE_MARGIN) $(CROSSING_SKEW_MARGIN) $(CROSSING_SWAPS)))
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco.md5
 	$(call run_stage,final_parasitics,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D layout=final --only parasitics --out $(FINAL_SIGNOFF))
 	$(call run_stage,eco_tree,ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/final.odb ECO_OUT=$(FLOW_BUILD)/eco_tree.odb $(ROUTE_OPENROAD) flow/eco_tree.tcl)

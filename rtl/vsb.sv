@@ -135,6 +135,7 @@ module vsb #(
   logic [7:0]   rx_kind;
   logic [255:0] rx_data;
   logic [3:0]   rx_ready;
+  logic [3:0]   rx_lost;
 
   assign csi_valid = {csi3_valid, csi2_valid, csi1_valid, csi0_valid};
   assign csi_sop   = {csi3_sop, csi2_sop, csi1_sop, csi0_sop};
@@ -155,6 +156,7 @@ module vsb #(
       .ent_kind      (rx_kind[2*n +: 2]),
       .ent_data      (rx_data[64*n +: 64]),
       .ent_ready     (rx_ready[n]),
+      .line_lost     (rx_lost[n]),
       .crc_errors    (stat_crc_errors[8*n +: 8]),
       .ecc_corrected (stat_ecc_corrected[8*n +: 8]),
       .ecc_errors    (stat_ecc_errors[8*n +: 8])
@@ -200,6 +202,7 @@ module vsb #(
     .ent_kind      (rx_kind),
     .ent_data      (rx_data),
     .ent_ready     (rx_ready),
+    .rx_lost       (rx_lost),
     .ev_valid      (ev_valid),
     .ev_stream     (ev_stream),
     .ev_kind       (ev_kind),

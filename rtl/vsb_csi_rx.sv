@@ -12,6 +12,7 @@ module vsb_csi_rx (
   output logic [1:0]  ent_kind,
   output logic [63:0] ent_data,
   input  logic        ent_ready,
+  output logic        line_lost,
   output logic [7:0]  crc_errors,
   output logic [7:0]  ecc_corrected,
   output logic [7:0]  ecc_errors
@@ -185,24 +186,14 @@ module vsb_csi_rx (
   // LOST LINES
 
   // A line whose header finds no room for its LINE_START and LINE_END is lost
-  // here. The count rides in bits 15:8 of the next LINE_END, or in a LINE_END of
-  // its own while no line is open, and the pool adds it to DROPPED_LINES.
-  logic       header_lost;
-  logic       report;
-  logic [7:0] lost;
+  // here. The pool counts it in DROPPED_LINES at its next phase cycle, ahead of
+  // the entries that fill our queue.
+  logic header_lost;
 
   assign header_lost = raw_line && !word_eop && !start_line;
-  assign report = lost != 8'd0 && !line_open && !end_pending && !start_line && !send_frame_end && free != 4'd0;
 
-  // Kept through our own reset, since the lines were lost to a counter of the half domain
   always_ff @(posedge clk) begin
-    if (pool_rst) begin
-      lost <= 8'd0;
-    end else if (end_write || report) begin
-      lost <= {7'd0, header_lost};
-    end else if (header_lost && lost != 8'hFF) begin
-      lost <= lost + 8'd1;
-    end
+    line_lost <= header_lost && !rst && !pool_rst;
   end
 
   // PAYLOAD BYTES
@@ -405,22 +396,18 @@ module vsb_csi_rx (
   // FIFO WRITE
 
   logic [65:0] entry_line_end;
-  logic [65:0] entry_report;
   logic [65:0] entry_new;
   logic [65:0] write_first;
   logic [65:0] write_second;
   logic [1:0]  write_count;
 
-  assign entry_line_end = {KIND_LINE_END, 34'd0, pixel_count, lost, 6'd0, end_room, end_good};
-  assign entry_report = {KIND_LINE_END, 48'd0, lost, 8'd0};
+  assign entry_line_end = {KIND_LINE_END, 34'd0, pixel_count, 14'd0, end_room, end_good};
 
   always_comb begin
     if (start_line) begin
       entry_new = {KIND_LINE_START, 17'd0, raw_type, word_count[12:0], line, frame};
-    end else if (frame_end) begin
-      entry_new = {KIND_FRAME_END, 48'd0, frame};
     end else begin
-      entry_new = entry_report;
+      entry_new = {KIND_FRAME_END, 48'd0, frame};
     end
 
     if (payload_word) begin
@@ -430,7 +417,7 @@ module vsb_csi_rx (
     end else begin
       write_first = end_write ? entry_line_end : entry_new;
       write_second = entry_new;
-      write_count = {1'b0, end_write} + {1'b0, start_line | send_frame_end | report};
+      write_count = {1'b0, end_write} + {1'b0, start_line | send_frame_end};
     end
   end
 

@@ -10,6 +10,7 @@ module vsb_pool #(
   input  logic [7:0]   ent_kind,
   input  logic [255:0] ent_data,
   output logic [3:0]   ent_ready,
+  input  logic [3:0]   rx_lost,
   output logic         ev_valid,
   output logic [1:0]   ev_stream,
   output logic [1:0]   ev_kind,
@@ -155,7 +156,7 @@ module vsb_pool #(
     logic [1:0]           read_ptr;
     logic [2:0]           count;
     logic                 take;
-    logic                 report;        // LINE_END outside a line, a lost-line count only
+    logic                 report;        // LINE_END outside a line, discarded
     logic                 cut;
     logic                 push;
     logic                 pop;
@@ -174,8 +175,8 @@ module vsb_pool #(
     logic                 skip;
     logic                 pool_drop;
     logic                 end_drop;
-    logic [7:0]           lost;
-    logic [9:0]           drops_sum;
+    logic                 lost;
+    logic [8:0]           drops_sum;
     logic [7:0]           drops;
 
     // Receiver link
@@ -328,18 +329,19 @@ module vsb_pool #(
 
     // Dropped lines
     // Each loss counts where it is decided, not at its event to the tiler, which can
-    // wait behind a full tile queue. A line that the pool drops and the receiver
-    // then finds bad also stays in CRC_ERRORS.
+    // wait behind a full tile queue. A receiver's header loss is a clk_qtr pulse,
+    // taken in the phase cycle like the receiver's entries. A line that the pool
+    // drops and the receiver then finds bad also stays in CRC_ERRORS.
     assign pool_drop = list_grant[n] && (list_op[n] == OP_START || list_op[n] == OP_GROW) && free_empty;
     assign end_drop = list_grant[n] && list_op[n] == OP_FREE && head_data[1];
-    assign lost = take && ent_kind[2*n +: 2] == LINE_END ? ent_data[64*n + 8 +: 8] : 8'd0;
-    assign drops_sum = {2'd0, drops} + {2'd0, lost} + {9'd0, pool_drop || end_drop};
+    assign lost = phase && rx_lost[n];
+    assign drops_sum = {1'b0, drops} + {8'd0, lost} + {8'd0, pool_drop || end_drop};
 
     always_ff @(posedge clk) begin
       if (rst) begin
         drops <= 8'd0;
       end else begin
-        drops <= drops_sum[9:8] != 2'd0 ? 8'hff : drops_sum[7:0];
+        drops <= drops_sum[8] ? 8'hff : drops_sum[7:0];
       end
     end
 
@@ -351,7 +353,7 @@ module vsb_pool #(
         assert (!(take && cut));
         assert (!push || count != 3'd4);
         assert (!take || ent_kind[2*n +: 2] != DATA || rx_open);
-        assert (!report || ent_data[64*n +: 8] == 8'd0);
+        assert (!report);
         assert (!take || ent_kind[2*n +: 2] != LINE_START || !rx_open);
         assert (!is_start || !in_line || op_done);
         assert (!is_end || in_line);

@@ -91,3 +91,9 @@ min = 4000.0
 [[goal]]
 figure = "bench_max_replay_cycles"  # FIGURE replay_cycles, over every run that prints it
 max = 6.0
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"             # 213.84 x 153.36 um die around the 56%, 1.4:1 core
+min = 32790.0
+max = 32800.0
