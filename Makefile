@@ -20,13 +20,15 @@ ci:
 # SIGN-OFF
 
 # Rebuilds the layout through the ECO stage and the hand-off views, then runs
-# sign-off and the project's own checks. Both run even when the other fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# sign-off, the project's own checks and the run record's reports (timing per
+# clock, worst paths and crossings, pictures). Each runs even when another
+# fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: eco views
 	@mkdir -p $(BUILD)/signoff
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vsb || status=$$?; echo $$status > $(BUILD)/signoff/vsb.status
 	status=0; $(MAKE) --no-print-directory own-checks || status=$$?; echo $$status > $(BUILD)/signoff/own_checks.status
-	@test "$$(cat $(BUILD)/signoff/vsb.status)" = 0 && test "$$(cat $(BUILD)/signoff/own_checks.status)" = 0
+	status=0; $(MAKE) --no-print-directory timing-table timing-paths unit-images || status=$$?; echo $$status > $(BUILD)/signoff/reports.status
+	@for part in vsb own_checks reports; do test "$$(cat $(BUILD)/signoff/$$part.status)" = 0 || { echo "signoff: $$part failed"; exit 1; }; done
 
 clean:
 	rm -rf $(BUILD)/*
