@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan added cases R2.1 to R2.5, and later probes of the design added R3.1 to R3.3. Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. A cover marked open has no test or run yet.
+The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan added cases R2.1 to R2.5, later probes of the design added R3.1 to R3.3, and a reading of the first full pass after run R8 added P1 to P7. Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. A cover marked open has no test or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - A 1,600-byte line spans 7 segments. Eight banks leave 36 free segments with four lines open, 3.07 us at 24 Gbps, short of 4 us.
      - high
      - ``NUM_BANKS = 10``, and the outline, floorplan and IR run are sized for fourteen macros.
-     - R1 (cell counts at 8 and 10 banks) and R2 (outline at 55.3%). Bench ``+test=absorption``: 3,605.0 ns at the worst phase of a sweep, short of the 4,000 ns goal, and open.
+     - R1 (cell counts at 8 and 10 banks) and R2 (outline at 55.3%). Bench ``+test=absorption``: FIGURE absorption_ns as the plan's section "Figures" defines it, from the workload state at aligned and swept phases (runs/absorption_sweep.rst). The plan estimates about 2.1 us for the reference line, so the goal stays open until the bench shows otherwise.
    * - DR3
      - A retry and a new packet start in the same idle cycle: the packet runs to its end first and replay starts 19 to 262 cycles late.
      - high
@@ -45,13 +45,13 @@ The plan was reviewed before design work by readers who had no part in it and wh
    * - DR7
      - One throughput window for all cameras adds their start spread, and reads 15.94 Gbps for a bridge that keeps up.
      - medium
-     - Each camera's rate is taken over its own first leader to last trailer, and the rates are summed.
-     - Bench ``+test=workload`` (FIGURE sustained_gbps 17.91).
+     - Each camera's rate is the payload of its lines after the first over its own first to last trailer, and the rates are summed (P2).
+     - Bench ``+test=workload``: FIGURE sustained_gbps as the plan's section "Figures" defines it, at the reference line and at 1,376-byte lines.
    * - DR8
      - A clock tree at 280 ps passes an insertion target of "at most 350", but the link layer's port budgets assume 350 ps.
      - medium
      - Mean insertion at SS within 30 ps of its target, port registers within sign-off's bar of the mean.
-     - open: no clock tree yet. ``scripts/clock_tree.tcl`` measures mean insertion and skew once it exists.
+     - ``scripts/clock_tree.tcl`` (``make check-clock-tree``) on the routed design. R8: mean insertion at SS 370.7, 411.6 and 405.4 ps (``clk_core``, ``clk_half``, ``clk_qtr``), skew within domains 60.8, 40.5 and 16.6 ps. Port registers within 34 ps of their clock's mean, and signoff's clocks check.
    * - DR9
      - After an even number of ring writes the update toggle is back at 0, and a destination reset leaves the copy at its default while the ring reads back the written value.
      - medium
@@ -60,8 +60,8 @@ The plan was reviewed before design work by readers who had no part in it and wh
    * - DR10
      - The cell ceiling in the limits is three times the planned size, so synthesis could grow far past plan unseen.
      - medium
-     - No change to the ceiling: synthesis settings alone move the count by half. The cell count is reported against 50,000 at every synthesis.
-     - R1, and the README's target table.
+     - No change to the ceiling: synthesis settings alone move the count by half. The cell count is reported against the planned size at every synthesis.
+     - R1, the README's target table, and the plan's section "Size" (P5).
    * - DR11
      - A plain two-bit counter makes ``clk_qtr`` rise where ``clk_half`` falls, which STA with ``-divide_by`` and zero-delay simulation both miss.
      - medium
@@ -71,17 +71,17 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - With eight slots a 1,600-byte line costs four packets, so acknowledges later than about 1.35 us after a packet's end throttle the bridge.
      - medium
      - The specification states the supported round trip, and the workload run acknowledges 1.0 us after each packet.
-     - Bench ``+test=workload`` (acknowledges 1.0 us after each packet, 17.91 Gbps) and ``+test=ready`` (1.6 us, 17.6 Gbps, nothing lost).
+     - The plan's section "Supported line lengths" (about 1.21 us at 17.6 Gbps, 1.35 us at 16 Gbps for the reference line). Bench ``+test=workload`` (acknowledges 1.0 us after each packet) and ``+test=ready`` (1.6 us, nothing lost).
    * - DR13
      - ``LINES_PER_TILE`` of 2 with the reference lines leaves 2.37 us of absorption.
      - medium
      - The tile quota of DR5 limits a tile to one reference line.
-     - Bench ``+test=absorption`` at ``LINES_PER_TILE`` 2: the quota keeps each tile to one line, and absorption is 3,610.1 ns, as at the default.
+     - Bench ``+test=absorption`` at ``LINES_PER_TILE`` 2: the quota keeps each tile to one line, and absorption is 3,610.1 ns, as at the default (taken to the last word of the first dropped line, the end point before P1b).
    * - DR14
      - If the divider's clock pin is balanced with the core registers at 350 ps, the divided clocks start near 485 ps.
      - medium
      - The divider takes ``clk_core`` from the root, ahead of the core tree, and is left out of its balance.
-     - open: no clock tree yet.
+     - ``scripts/clock_tree.tcl`` (``make check-clock-tree``). R8: ``clk_half`` 411.6 ps and ``clk_qtr`` 405.4 ps of insertion at SS, divider included, against 420 ps. Skew at crossing flops 74.8 ps (core/half), 39.4 ps (core/qtr) and 40.9 ps (half/qtr).
    * - DR15
      - A frame whose height is not a multiple of ``LINES_PER_TILE`` leaves its last lines in a tile that never completes.
      - low
@@ -111,12 +111,12 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - The quota is checked only when a line ends, so with two lines to a tile a second long line fills the pool before the tile closes.
      - medium
      - The line start carries the word count, and the tiler closes the open tile at the line start if the new line would pass the quota.
-     - Bench ``+test=absorption`` at ``LINES_PER_TILE`` 2: the tile closes at the line start; absorption 3,610.1 ns, the same shortfall as at the default.
+     - Bench ``+test=absorption`` at ``LINES_PER_TILE`` 2: the tile closes at the line start; absorption 3,610.1 ns, the same shortfall as at the default (end point before P1b).
    * - R2.5
      - Segment rounding of the lines that arrive during a stall cuts absorption below 4 us for short lines at two lines to a tile, and for 1,864-byte lines.
      - medium
-     - No change: the bench measures both cases above 4 us, because the case assumed an empty pool ahead of the stall.
-     - Bench ``+test=absorption_lines``: 800-byte lines at two to a tile 4,027 ns, 1,864-byte lines 5,129 ns.
+     - No change at the time: the bench measured both cases above 4 us, to the last word of the first dropped line. With the end point of P1b the plan estimates about 2.3 us and 2.1 us, and both lie outside the supported set (P1b).
+     - Bench ``+test=absorption_lines``: 800-byte lines at two to a tile 4,027 ns, 1,864-byte lines 5,129 ns, both with the earlier end point.
    * - R3.1
      - A ``clk_core`` register that changes on an edge shared with a divided clock is taken by that domain on the same edge in zero-delay simulation, half a slow cycle earlier than in silicon, where hold delay keeps the old value. RTL, netlist and silicon could then disagree on every core-to-divided transfer.
      - high
@@ -132,3 +132,58 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - high
      - The tiler holds back the pool's line events while its queue is full, so the pool's write queues fill and whole lines are dropped and counted.
      - Bench ``+test=absorption``, in which the queue fills while the retry window is full.
+   * - P1
+     - The bench ran all four cameras at a continuous 6 Gbps from the start and stopped acknowledges 4,880 ns later. That load is above the workload and above what the window carries with acknowledges 1.0 us late (about 20.6 Gbps for 1,600-byte lines), so complete lines already waited in the pool, and the figure (3,605 ns in R8) fell with every microsecond before the stop.
+     - high
+     - The stall starts from the sustained workload, lines at a fixed period and every relative phase, and the cameras go back to back at 6 Gbps only once the window is full. The continuous-peak case is measured and reported beside the figure as a limit of the design.
+     - Bench ``+test=absorption`` at the worst phases of the absorption sweep (runs/absorption_sweep.rst), and sign-off's goal on FIGURE absorption_ns.
+   * - P1a
+     - A camera that sends three lines back to back and then idles 3.2 us also averages 4 Gbps, and four such cameras started together repeat the continuous-peak case. Aligned starts are about 1% of random start seeds, so a sweep of 200 seeds can miss them.
+     - medium
+     - Aligned starts are built directly and swept with the other phases. Bursts of lines are the continuous-peak case of P1, reported as a limit, since a CSI-2 sensor sends each line followed by its blanking at a fixed period.
+     - The absorption sweep's record (runs/absorption_sweep.rst) and the phases that the bench keeps.
+   * - P1b
+     - The interval ended at the last word of the first dropped line, so that line's own data counted as absorbed. With 1,864-byte lines it passed at about 4,533 ns while the lines kept covered about 2,485 ns, and lines of 1,281 to 1,499 bytes fall short under the strict reading because each line takes whole segments.
+     - high
+     - The interval ends at the first ingress word of the earliest line that does not reach the egress intact. The plan derives the supported set with whole segments, the quota and the tiles queued behind the full window: 223 to 256 bytes at ``LINES_PER_TILE`` 8 and 503 to 512 bytes at 4 to 8. The reference line lies outside it (about 2.1 us estimated), a limit of the design, and the goal stays open.
+     - Bench ``+test=absorption`` at the reference lines (``LINES_PER_TILE`` 1 and 8) and at 224-byte lines with ``LINES_PER_TILE`` 8 (runs/absorption_sweep.rst).
+   * - P2
+     - Four cameras offered 16 Gbps and the figure read 17.91 Gbps. A window from each camera's first leader leaves out most of its first line period, so a bridge that keeps up reads about N/(N-1) of the offer and cannot show margin.
+     - medium
+     - Each camera offers 4.4 Gbps, and its rate is the payload after its first line over its first to last trailer, with no line dropped. The sum never reads above the offer.
+     - Bench ``+test=workload`` (FIGURE sustained_gbps).
+   * - P2a
+     - 1,200-byte lines take five segments, so the quota keeps one line to a tile and each line costs four packets. The window then carries 2 x 1,200 B per about 1,245 ns, 15.4 Gbps, and the backlog grows until lines drop, while a figure taken on 1,600-byte lines alone passes.
+     - medium
+     - The plan derives the line lengths and ``LINES_PER_TILE`` settings that carry 17.6 Gbps with acknowledges 1.0 us late and states the rest as limits (1,025 to 1,371 bytes at every setting, among others). The figure also takes 1,376-byte lines at ``LINES_PER_TILE`` 1.
+     - Bench ``+test=workload`` at the reference line and at 1,376-byte lines.
+   * - P2b
+     - A bridge of 15.5 Gbps with a fixed stream priority serves three cameras at 4.4 Gbps and starves the fourth, which reads 3.83 Gbps without a drop while the sum reads 17.0. A backlog growing by 100 B/us drops its first line after about 40 lines, which an 8-line run never reaches.
+     - medium
+     - The run fails if any camera reads below 4.0 Gbps. Its length is stated and long enough that a 1% shortfall drops a line or breaks the latency check, and line latency must not grow over the run beyond a stated bound.
+     - Bench ``+test=workload``, its per-camera and latency checks.
+   * - P3
+     - A line lost at its header while the tile queue is full reached ``DROPPED_LINES`` only when its count, carried in a later ``LINE_END``, left the receiver's queue and the pool's write queue, up to 7.2 us late. About 10% of the swept absorption phases failed the bench's own check on it, and the committed phases passed, so CI did not show it. A bench case at such a phase is kept.
+     - medium
+     - The receiver reports a header loss with a one-cycle ``line_lost`` pulse, and the pool counts it in its next phase cycle. doc/interface.rst states the bounds: 3 ``clk_qtr`` cycles from the ``csi_clk`` edge that samples the header to ``DROPPED_LINES``, and 64 ``clk_ring`` cycles more to a ring read that shows it.
+     - The kept bench case, which fails on the frozen RTL, and the bound checked there and at the worst swept phase.
+   * - P4
+     - DR8 and DR14 still read "open: no clock tree yet" after R7 and R8 had measured both. Lines in a receiver's output queue when that receiver alone is reset were lost without a count, and the specification did not say what the counters show after each reset.
+     - medium
+     - The covers of DR8 and DR14 name the clock-tree check and its R8 figures. doc/interface.rst (section "Status counters") states every counter after each reset alone and the lines that a reset drops without a count.
+     - This table, and the bench's reset runs (``+test=resets``, ``+test=reset_phase``) checking the counters after each reset alone.
+   * - P5
+     - Synthesis counted 59,380 cells at ten banks (R8) against about 50,000 planned, with the bank count set by absorption, and the README compared against the old estimate.
+     - low
+     - The plan's section "Size" corrects the size by unit from a synthesis that keeps the hierarchy (59,855 cells with macros) and says where the estimate was low. Nothing is padded or cut.
+     - The plan's size table and the README's size row.
+   * - P6
+     - The hand-off Liberty views were only read back. ``write_timing_model`` counts a clock port's driving cell into every arc, and no run compared the abstract's port timing with the flat block's, so a wrong view would pass.
+     - medium
+     - The views are written without a driving cell on the clock ports. An own check times a wrapper of the Liberty cell against the flat run at SS and FF in both modes and checks the LEF's pins and sides.
+     - The views check (``scripts/check_views.tcl``) in ``make signoff``, seen to fail on a bad view.
+   * - P7
+     - The committed pictures showed the macros on a field of one colour, so a reader could not judge whether the units sit along the data flow.
+     - low
+     - A picture of the placed cells coloured by unit, with the macros labelled, and one of the clock tree, both from the signed-off database.
+     - runs/units.png and runs/clock_tree.png, and the README.

@@ -445,7 +445,7 @@ Registers
      - ``DROPPED_LINES[n]``
      - R
      - 0
-     - lines of stream n dropped for lack of room or by a reset, saturating at 255
+     - lines of stream n lost for lack of room or dropped by a receiver reset, saturating at 255
    * - 0x14 + n
      - ``CRC_ERRORS[n]``
      - R
@@ -472,9 +472,55 @@ Registers
      - 0
      - acknowledges outside the window, saturating
 
-Other addresses read 0, and writes to them or to read-only registers are ignored. A counter is cleared by the reset of the domain that counts it (``DROPPED_LINES`` by the half domain's, the ``CRC``, ``ECC`` and ``ECC_CORRECTED`` counters by the quarter domain's, ``RETRIES`` and ``ACK_ERRORS`` by the core domain's), and the ring reads the cleared value within 64 ``clk_ring`` cycles. A counter read returns a copy that is at most 64 ``clk_ring`` cycles old.
+Other addresses read 0, and writes to them or to read-only registers are ignored.
 
 A write to ``STREAM_ENABLE`` or ``LINES_PER_TILE`` reaches its domain within 16 ``clk_ring`` cycles. A stream enable takes effect at the stream's next packet start, so a line is never cut. A new ``LINES_PER_TILE`` takes effect for the next tile that opens; the open tile keeps the setting it opened with. After its own reset, a destination domain loads the ring's current configuration before it takes any traffic, so it always agrees with what the ring reads back.
+
+Status counters
+~~~~~~~~~~~~~~~
+
+Each status counter is kept in one domain: ``DROPPED_LINES`` in the half domain, ``CRC_ERRORS``, ``ECC_CORRECTED`` and ``ECC_ERRORS`` in the quarter domain, ``RETRIES`` and ``ACK_ERRORS`` in the core domain. The ring reads a copy, which each domain refreshes on a synchronized request. A counter read returns a copy that is at most 64 ``clk_ring`` cycles old, except while the counting domain is in reset. That domain does not refresh its copy then, and the ring reads the value after the reset within 64 ``clk_ring`` cycles of the domain's release.
+
+A line is counted in ``DROPPED_LINES`` where its loss is decided:
+
+- A line whose header finds the receiver's output queue without room for its line start and line end (the queue stands still while the tile queue is full) is counted at most 3 ``clk_qtr`` cycles (11.3 ns) after the ``csi_clk`` edge that samples its header word.
+- A line that finds no free segment in the pool is counted in the ``clk_half`` cycle in which the segment is refused.
+- A line that is open in the pool when its receiver is reset is counted when the line end that the pool adds for it reaches the head of the stream's write queue. Behind a full tile queue that waits until the queue takes events again.
+
+A ring read therefore shows a line lost at its header if this node executes the read more than 3 ``clk_qtr`` cycles plus 64 ``clk_ring`` cycles (about 651 ns) after the ``csi_clk`` edge that sampled the header word.
+
+What each reset alone leaves in the counters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - ``DROPPED_LINES``
+     - ``CRC_ERRORS``, ``ECC_CORRECTED``, ``ECC_ERRORS``
+     - ``RETRIES``, ``ACK_ERRORS``
+   * - ``rst_qtr_n``
+     - keeps its count, and adds one for a line of the stream that is open in the pool (its line start taken by the pool, its line end not yet)
+     - cleared to 0
+     - kept
+   * - ``rst_half_n``
+     - cleared to 0
+     - kept
+     - kept
+   * - ``rst_core_n``
+     - cleared to 0
+     - cleared to 0
+     - cleared to 0
+   * - ``rst_ring_n``
+     - kept
+     - kept
+     - kept
+
+Some lines that a reset drops are counted nowhere:
+
+- ``rst_qtr_n``. A line whose line start still waits in the receiver's own output queue (eight entries) is discarded with the queue. Lines lost at their header before the receiver sees its reset are counted, and lines sent while the receiver is in reset are neither received nor counted.
+- ``rst_half_n``. The line that each receiver has in progress is dropped without a count, and so is every line lost while the half domain is in reset.
+
+The ring's copies are not reset by ``rst_ring_n``. A read in the first 64 ``clk_ring`` cycles after the ring's release can return a copy taken before the reset (unknown after power-up), and later reads return the counts that the other domains kept.
 
 Resets
 ------
@@ -500,7 +546,7 @@ Every reset port is active low and may be asserted at any time. A domain in rese
      - 4 ``clk_ring`` cycles
      - a frame in progress is lost; ``STREAM_ENABLE`` and ``LINES_PER_TILE`` return to their defaults in every domain
 
-A line that a reset drops is counted in ``DROPPED_LINES`` unless the reset also clears that counter. A line that the pool drops for room and that also fails its CRC is counted in both ``DROPPED_LINES`` and ``CRC_ERRORS``.
+The section "Status counters" gives what each reset alone leaves in the counters, including the lines that a reset drops without a count. A line that the pool drops for room and that also fails its CRC is counted in both ``DROPPED_LINES`` and ``CRC_ERRORS``.
 
 Each domain leaves reset a bounded time after its pin rises, through a two-flop synchronizer and, for the divided clocks, the next edge at which their clock rises:
 

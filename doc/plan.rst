@@ -1,7 +1,7 @@
 Braeburn-VSB plan
 =================
 
-``vsb`` is the four-camera CSI-2 to USB3 bulk bridge of the machine-vision chip. It is one flat ASAP7 block of about 50,000 cells with fourteen fakeram_256x64 macros: ten pool banks and four retry banks. Four receivers unpack RAW8, RAW10 and RAW12 lines into a shared line pool. A tiler groups whole lines into tiles, and a packer sends each tile as USB3 Vision leader, payload and trailer bulk packets, which a retry buffer holds until the link layer acknowledges them. What is seen at the ports and ring registers is in doc/interface.rst. This note is the specification of everything inside.
+``vsb`` is the four-camera CSI-2 to USB3 bulk bridge of the machine-vision chip. It is one flat ASAP7 block of about 60,000 cells (section "Size") with fourteen fakeram_256x64 macros: ten pool banks and four retry banks. Four receivers unpack RAW8, RAW10 and RAW12 lines into a shared line pool. A tiler groups whole lines into tiles, and a packer sends each tile as USB3 Vision leader, payload and trailer bulk packets, which a retry buffer holds until the link layer acknowledges them. What is seen at the ports and ring registers is in doc/interface.rst. This note is the specification of everything inside.
 
 Units
 -----
@@ -93,7 +93,7 @@ The pool holds ``NUM_BANKS`` x 256 words of 64 bits, cut into ``NUM_BANKS * 8`` 
 
 The quota is ``floor((NUM_BANKS * 2048 - 12000) / 1024)``: the pool less the 12,000 bytes that four cameras at 6 Gbps send in 4 us, shared by four open tiles. We build ``NUM_BANKS = 10``.
 
-A camera's 6 Gbps line peak counts every CSI-2 word, header and CRC included, so the bench drives a word in 12 of 17 ``csi_clk`` cycles (32 bits at 265.625 MHz x 12 / 17). The bench measures absorption from the worst phase it finds between the cameras' start and the moment acknowledges stop. In that measurement the cameras run at their peak before the stall as well, faster than an eight-packet window sustains with acknowledges 1.0 us late, so complete lines already wait in the pool when the window fills. It reads 3,605 ns, short of 4 us, while the table above assumes a pool that the egress has drained. From the 16 Gbps workload state, with the cameras at their peak once the window is full, the bench reads 4,267 ns at the worst start it found (bench at commit 6a0470e).
+The line lengths for which the pool absorbs a stalled window, and those that the window carries, are derived in the section "Supported line lengths".
 
 Lists
 ~~~~~
@@ -152,6 +152,135 @@ Egress
 
 The egress register drives ``usb_tx_*``. A second entry beside it takes the word that arrives in a cycle with ``usb_tx_ready`` low. The retry buffer sees a registered ``ready`` that is high while the second entry is empty. ``usb_tx_ready`` drives nothing but the two entries' select and load enables, to keep its path within the 500 ps left after the input delay.
 
+Supported line lengths
+----------------------
+
+We derive here which line lengths the eight-packet window carries at the workload rate and which ones the pool absorbs while the window is stalled, at ``NUM_BANKS = 10``. ``L`` is a line's word count in bytes (1 to 8,191), and ``n`` is the number of lines that a tile really takes: the smaller of ``LINES_PER_TILE`` and the limit that the quota of 8 segments sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segments per line, ``S = ceil(L / 256)``
+     - Lines per tile at most
+   * - 1
+     - 8
+   * - 2
+     - 4
+   * - 3 or 4
+     - 2
+   * - 5 or more
+     - 1
+
+Above 1,024 bytes every setting of ``LINES_PER_TILE`` therefore acts as 1. A camera's 6 Gbps line peak counts every CSI-2 word, header and CRC included, so the bench drives a word in 12 of 17 ``csi_clk`` cycles (32 bits at 265.625 MHz x 12 / 17). A line then lasts ``t_L = ceil((L + 6) / 4) * 5.333 ns`` at the peak, 2,144 ns for the reference line of 1,600 bytes, and its period at 4 Gbps averaged is ``1.5 * t_L``.
+
+These are estimates. The bench figures of the section "Figures" decide.
+
+Throughput
+~~~~~~~~~~
+
+A tile of ``n`` lines costs ``p = 2 + ceil(n * 8 * ceil(L / 8) / 1024)`` packets, since each line is padded to 8 bytes and the payload is cut into packets of 1,024 bytes. At the egress the leader takes 16 words, the trailer 11, and a payload packet of ``b`` bytes ``b / 4 + 3``. A slot is released 1.0 us after its packet's last word, so packet ``i + 8`` cannot start before packet ``i`` has ended and 1.0 us has passed. With a backlog, one turn of the window takes about 1,000 ns plus the longest packet in it (a 1,024-byte payload packet, 259 words or 244 ns) and carries ``8 / p`` tiles:
+
+``C = (8 / p) * n * L * 8 bit / 1,244 ns``
+
+For the reference line ``p = 4`` and ``C = 2 * 1,600 * 8 / 1,244 = 20.6 Gbps``. For 1,200-byte lines it is 15.4 Gbps. We require 17.6 Gbps, 10% above the 16 Gbps workload. The same arithmetic bounds the acknowledge round trip: for the reference line the window carries 17.6 Gbps while acknowledges return within about 1.21 us of a packet's end, and 16 Gbps within about 1.35 us. The packer's and the acknowledge path's few cycles per packet move the edges below by about 4 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LINES_PER_TILE``
+     - Line lengths carried at 17.6 Gbps (bytes)
+   * - 1
+     - 907 to 1,024, 1,372 to 8,191
+   * - 2
+     - 454 to 512, 686 to 1,024, 1,372 to 8,191
+   * - 3
+     - 303 to 336, 458 to 512, 686 to 1,024, 1,372 to 8,191
+   * - 4
+     - 228 to 256, 343 to 512, 686 to 1,024, 1,372 to 8,191
+   * - 5
+     - 182 to 200, 343 to 512, 686 to 1,024, 1,372 to 8,191
+   * - 6
+     - 152 to 168, 229 to 256, 343 to 512, 686 to 1,024, 1,372 to 8,191
+   * - 7
+     - 131 to 144, 196 to 256, 343 to 512, 686 to 1,024, 1,372 to 8,191
+   * - 8
+     - 115 to 128, 172 to 256, 343 to 512, 686 to 1,024, 1,372 to 8,191
+
+No setting carries lines of 1,025 to 1,371 bytes at 17.6 Gbps. The quota keeps them to one line a tile, and four packets then carry two lines a turn (13.2 to 17.6 Gbps, and below 16 Gbps up to about 1,244 bytes). Lines of 513 to 685 bytes (at most two to a tile), of 257 to 342 bytes and of fewer than 115 bytes are not carried at any setting either. These bands are limits of the design. The worst supported case that the workload run measures beside the reference line is 1,376 bytes at ``LINES_PER_TILE`` 1, about 17.7 Gbps of capacity.
+
+Absorption
+~~~~~~~~~~
+
+The stall starts from the sustained workload at exactly 4 Gbps averaged, with acknowledges 1.0 us after each packet, when acknowledges stop. Its start ``T0`` is the cycle in which the eighth unacknowledged packet is committed. From ``T0`` on every camera sends its lines back to back at 6 Gbps, and a camera in its blanking starts its next line at once. The pool absorbs 4 us if every line whose first ingress word comes before ``T0 + 4 us`` reaches the egress intact. Nothing leaves the pool during the stall, and two resources bound it:
+
+- Segments. A line takes ``S`` whole segments. With aligned line starts the stop can fall so that the window fills with the leader of the first of four tiles that completed together. Four tiles (``4 n S`` segments) then wait behind the window, and each camera starts ``k = ceil(4,000 ns / t_L)`` lines within 4 us. They fit only if ``4 S (n + k) <= 80``.
+- Tile queue. It holds eight tiles, and while it is full the tiler takes no line event, so every line that starts then is dropped (lines whose start has already reached the tiler complete). In the aligned case three tiles are queued at ``T0``, the fourth being sent. The first tiles of the stall raise the queue to seven and the next one fills it, so lines that start later than about ``2 n t_L`` after ``T0`` are lost. That needs ``k <= 2 n``.
+
+For the reference line ``S = 7``, ``n = 1``, ``t_L = 2,144 ns`` and ``k = 2``, so the aligned case needs ``4 * 7 * 3 = 84`` segments, four more than the pool holds. The second stall line of one camera finds no segment, and the pool absorbs about 2,144 ns, the time to that line's first word. The 4,267 ns that the bench recorded at commit 6a0470e for the workload state (start seed 27, acknowledges stopped at 14,980 ns, cameras within 270 ns of each other) ran to the last word of the first dropped line. That line's first word came one line time earlier, about 2.1 us after the window filled, as estimated here.
+
+A camera that is late in its line at ``T0`` starts one more line within the 4 us, and with ``n = 1`` that line starts after the tile queue has filled. Such phases fall below the aligned case for most lengths. We estimated the worst phase for each length from a segment-level model of the pool, the tile queue, the packer and the window (not a simulation of the RTL), over aligned starts, 48 sets of random starts and 40 stop times. For the reference line it gives the same 2.1 us as the recorded bench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line length (bytes)
+     - ``LINES_PER_TILE``
+     - Estimated absorption at the worst phase
+   * - 223 to 256
+     - 8
+     - 4,116 to 4,920 ns, supported
+   * - 503 to 512
+     - 4 to 8
+     - 4,403 to 4,501 ns, supported
+   * - 104 to 222
+     - 8
+     - 1.6 to 3.6 us
+   * - 120 to 256
+     - 5 to 7
+     - 1.5 to 4.0 us, below 4 us at every length
+   * - 208 to 256
+     - 4
+     - 1.8 to 2.4 us
+   * - 272 to 336
+     - 3
+     - 1.7 to 2.3 us
+   * - 312 to 502
+     - 4 to 8
+     - 2.2 to 3.8 us
+   * - 408 to 512
+     - 2 and 3
+     - 1.8 to 3.6 us
+   * - 624 to 1,024
+     - 2 to 8
+     - 2.1 to 3.9 us
+   * - 808 to 1,024
+     - 1
+     - 2.1 to 2.8 us
+   * - 1,248 to 1,536
+     - any
+     - 3.1 to 4.0 us, below 4 us at the worst phases
+   * - 1,537 to 2,048
+     - any
+     - 1.8 to 2.7 us (1,600 bytes 2,144 ns, 1,864 bytes 2,083 ns)
+   * - 2,049 to 2,560
+     - any
+     - 1.2 to 2.5 us
+   * - 2,561 to 8,191
+     - any
+     - none: lines already started at ``T0`` are lost
+
+Lengths and settings that the window cannot carry at 16 Gbps have no steady workload state and are left out. The supported set is therefore 223 to 256 bytes at ``LINES_PER_TILE`` 8 and 503 to 512 bytes at 4 to 8, where a tile fills its quota of 8 segments exactly. Its worst case, which the absorption figure takes, is 224 bytes at ``LINES_PER_TILE`` 8. The reference line lies outside it. At ten banks the pool absorbs about 2.1 us of it from the workload state, and this is a limit of the design. The same model needs about 96 segments (twelve banks, or lines that share segments) to absorb 4 us of it at every phase, and eleven banks give about 3.1 us. Both lie outside the architecture's eight to ten banks of whole segments.
+
+Figures
+~~~~~~~
+
+The testbench prints each figure once per run, and sign-off holds the lowest against its goal. Measured values are in the run record.
+
+- ``FIGURE sustained_gbps``. Each camera offers 4.4 Gbps averaged, 10% above 4 Gbps: each line at the 6 Gbps peak followed by its blanking, at a fixed line period. After two warm-up lines the run lasts a stated number of lines, long enough that a backlog growing at 1% of the offer would drop a line or break the latency check, and the bench states that number and the latency bound. No line may be dropped, and a line's latency (its last ingress word to its trailer at the egress) must not grow from the first measured lines to the last by more than the bound. A camera's rate is the payload of its lines after the first over the time from its first measured trailer to its last, and the run fails if any camera reads below 4.0 Gbps. The figure is the sum of the four, so it never reads above the offer. It is taken at the reference line and at 1,376 bytes with ``LINES_PER_TILE`` 1, and the lower reading is the figure.
+- ``FIGURE absorption_ns``. The stall of the section "Absorption", from the commit of the eighth unacknowledged packet to the first ingress word of the earliest line that does not reach the egress intact, checked against the reference model once acknowledges resume. The phases are aligned line starts, built directly, and a sweep of relative phases and stop times whose worst phases the bench keeps. The figure is the worst over the reference lines at ``LINES_PER_TILE`` 1 and 8 and over 224-byte lines at ``LINES_PER_TILE`` 8.
+
+A load above the workload is measured and reported beside the absorption figure as a limit of the design, not as the figure. Four cameras sending lines back to back at 6 Gbps before the stall offer 24 Gbps, above the 16 Gbps workload and above the 20.6 Gbps that the window carries for the reference line with acknowledges 1.0 us late. Complete lines then wait in the pool when the window fills, and the backlog grows with the time spent at the peak before the stall. Run R8 read 3,605 ns for it, with acknowledges stopped 4,880 ns after aligned starts and the interval taken to the last word of the first dropped line, the end point then in use. A camera that sends several lines back to back and then idles also averages 4 Gbps, but a CSI-2 sensor sends each line followed by its blanking at a fixed period, so such bursts are the same continuous-peak case.
+
 Multi-rate links
 ----------------
 
@@ -186,8 +315,8 @@ A signal that goes from a faster to a slower domain must hold for the whole slow
    * - receiver to pool (x4)
      - ``clk_qtr``
      - ``clk_half``
-     - ``valid``, ``kind[1:0]``, ``data[63:0]``
-     - ``ready`` back, under the phase rule
+     - ``valid``, ``kind[1:0]``, ``data[63:0]``, ``line_lost``
+     - ``ready`` back, under the phase rule. ``line_lost`` is a one-cycle pulse without a handshake
    * - pool to packer
      - ``clk_half``
      - ``clk_core``
@@ -220,10 +349,12 @@ Receiver entries, by ``kind``:
      - bits 15:0 frame, 31:16 line, 44:32 word count, 46:45 data type (0 RAW8, 1 RAW10, 2 RAW12)
    * - 2
      - ``LINE_END``
-     - bit 0 good, bit 1 dropped for room (else a CRC or length error), bits 15:8 lines lost at their header for lack of room since the last LINE_END, bits 29:16 pixel count. A LINE_END sent while no line is open carries only that count, which the pool adds to ``DROPPED_LINES``
+     - bit 0 good, bit 1 dropped for room (else a CRC or length error), bits 29:16 pixel count, other bits 0
    * - 3
      - ``FRAME_END``
      - bits 15:0 frame
+
+A line whose header finds fewer than two free places in the receiver's output queue (room for its ``LINE_START`` and ``LINE_END``) is lost at the receiver. The receiver then raises ``line_lost`` for the next ``clk_qtr`` cycle, unless it or the half domain is in reset, and the pool adds it to the stream's ``DROPPED_LINES`` in its next phase cycle, the ``clk_half`` cycle in which it takes receiver entries. The count does not wait behind the queued entries, which can stand still for microseconds while the tile queue is full. A ``LINE_END`` while no line is open cannot occur, and the pool asserts against it.
 
 Pool-to-packer entries: kind 0 is a data word; kind 1 is descriptor 0 (bits 1:0 stream, 17:2 frame, 33:18 first line, 37:34 line count, 50:38 word count, 52:51 data type, 63:53 zero), kind 2 is descriptor 1 (the timestamp), kind 3 is descriptor 2 (bits 13:0 pixel count). The descriptors of a tile come in the order 1, 2, 3, and its data words follow.
 
@@ -237,7 +368,7 @@ Crossings
      - Signals
      - Scheme
    * - ``clk_qtr`` to ``clk_half``
-     - receiver entries
+     - receiver entries, ``line_lost``
      - timed, one ``clk_half`` cycle
    * - ``clk_half`` to ``clk_qtr``
      - receiver ``ready``
@@ -319,6 +450,72 @@ The core sequence is a shift register of the synchronized ``rst_core_n``. On ass
 ``rst_half_n`` and ``rst_qtr_n`` are synchronized on ``clk_core`` and passed on by the sequencer on the next mid-cycle edge that the receiving domain takes on its following edge, as timed crossings. The packer and the receivers also see ``rst_half`` and act on it as doc/interface.rst states, and the pool sees ``rst_qtr``.
 
 During its reset a destination domain's configuration copy follows the ring's register, and afterwards it follows the update toggle, so it never starts from a stale default.
+
+Size
+----
+
+The plan gave about 50,000 cells for the whole block and no figure per unit. Run R8's flat synthesis counted 59,380 cells at ten banks. We split the count by unit with a synthesis that keeps the hierarchy: the steps of ``flow/synth.tcl`` at ``NUM_BANKS = 10``, with the SystemVerilog read as separate modules (``read_slang --keep-hierarchy``) and without ``-flatten``, on the RTL of commit 630cd89, whose receivers count header losses directly. Cells include the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Cells
+     - Flops
+     - Planned
+   * - Receivers (x4)
+     - ``vsb_csi_rx``
+     - 22,307 (5,569 to 5,580 each)
+     - 3,100
+     -
+   * - Pool with crossbar
+     - ``vsb_pool``, ``vsb_pool_xbar``, 10 macros
+     - 16,303
+     - 2,236
+     -
+   * - Tiler
+     - ``vsb_tiler``
+     - 9,059
+     - 1,752
+     -
+   * - Packer
+     - ``vsb_packer``
+     - 4,626
+     - 867
+     -
+   * - Retry buffer
+     - ``vsb_retry``, 4 macros
+     - 5,749
+     - 1,152
+     -
+   * - Egress
+     - ``vsb_egress``
+     - 343
+     - 70
+     -
+   * - Ring node
+     - ``vsb_ring`` and its 8 ``vsb_sync``
+     - 1,363
+     - 351
+     -
+   * - Clocks and resets
+     - ``vsb_clkgen``, ``vsb_rstgen`` and their wrappers
+     - 96
+     - 30
+     -
+   * - Top level
+     - ``vsb`` (scan output buffers, one tie cell)
+     - 9
+     - 0
+     -
+   * - Total
+     -
+     - 59,855
+     - 9,558
+     - about 50,000
+
+Flattened, the same steps count 58,843 cells on this RTL and 59,394 on the frozen RTL of R8 (which counted 59,380), so the direct count of header losses removed about 550 cells. Kept apart, the modules cost another 1,012 cells that the flat run shares across their boundaries. The estimate was low mainly in two places. Each receiver holds an output queue of eight 66-bit entries (528 of its 775 flops) beside its CRC and unpack logic, so the four take 37% of the block. The tiler stores eight queued tile descriptors and four open tiles of 138 bits each in flops (1,752 flops). The bank count is set by absorption and no unit is padded or cut to meet the estimate, so we plan on about 60,000 cells. The outline, which was sized from the first synthesis, is unchanged.
 
 Floorplan
 ---------
