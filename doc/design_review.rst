@@ -146,7 +146,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - The interval ended at the last word of the first dropped line, so that line's own data counted as absorbed. With 1,864-byte lines it passed at about 4,533 ns while the lines kept covered about 2,485 ns, and lines of 1,281 to 1,499 bytes fall short under the strict reading because each line takes whole segments.
      - high
      - The interval ends at the first ingress word of the earliest line that does not reach the egress intact. The plan derives the supported set with whole segments, the quota and the tiles queued behind the full window: 223 to 256 bytes at ``LINES_PER_TILE`` 8 and 503 to 512 bytes at 4 to 8. The reference line lies outside it (about 2.1 us estimated), a limit of the design, and the goal stays open.
-     - Bench ``+test=absorption`` at the reference lines (``LINES_PER_TILE`` 1 and 8) and at 224-byte lines with ``LINES_PER_TILE`` 8 (runs/absorption_sweep.rst).
+     - Bench ``+test=absorption`` at the reference lines (``LINES_PER_TILE`` 1 and 8) and at 248-byte lines with ``LINES_PER_TILE`` 8 (runs/absorption_sweep.rst).
    * - P2
      - Four cameras offered 16 Gbps and the figure read 17.91 Gbps. A window from each camera's first leader leaves out most of its first line period, so a bridge that keeps up reads about N/(N-1) of the offer and cannot show margin.
      - medium

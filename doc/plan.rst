@@ -218,7 +218,7 @@ The stall starts from the sustained workload at exactly 4 Gbps averaged, with ac
 
 For the reference line ``S = 7``, ``n = 1``, ``t_L = 2,144 ns`` and ``k = 2``, so the aligned case needs ``4 * 7 * 3 = 84`` segments, four more than the pool holds. The second stall line of one camera finds no segment, and the pool absorbs about 2,144 ns, the time to that line's first word. The 4,267 ns that the bench recorded at commit 6a0470e for the workload state (start seed 27, acknowledges stopped at 14,980 ns, cameras within 270 ns of each other) ran to the last word of the first dropped line. That line's first word came one line time earlier, about 2.1 us after the window filled, as estimated here.
 
-A camera that is late in its line at ``T0`` starts one more line within the 4 us, and with ``n = 1`` that line starts after the tile queue has filled. Such phases fall below the aligned case for most lengths. We estimated the worst phase for each length from a segment-level model of the pool, the tile queue, the packer and the window (not a simulation of the RTL), over aligned starts, 48 sets of random starts and 40 stop times. For the reference line it gives the same 2.1 us as the recorded bench case.
+A camera that is late in its line at ``T0`` starts one more line within the 4 us, and with ``n = 1`` that line starts after the tile queue has filled. Such phases fall below the aligned case for most lengths. With ``n`` lines to a tile the four cameras' tiles close together only once every ``n`` line periods, so the stop times must span a whole tile cycle. We estimated the worst phase for each length with a segment-level model of the pool, the tile queue, the packer and the window (``model/estimate.py``, ``make estimates``, not a simulation of the RTL), over aligned starts and 48 sets of random starts, each with 40 stop times per two line periods across a whole tile cycle. For the reference line it gives the same 2.1 us as the recorded bench case.
 
 .. list-table::
    :header-rows: 1
@@ -226,50 +226,53 @@ A camera that is late in its line at ``T0`` starts one more line within the 4 us
    * - Line length (bytes)
      - ``LINES_PER_TILE``
      - Estimated absorption at the worst phase
-   * - 223 to 256
+   * - 248 to 256
      - 8
-     - 4,116 to 4,920 ns, supported
+     - 4,056 to 4,187 ns, supported
+   * - 223 to 247
+     - 8
+     - 3,676 to 3,994 ns
    * - 503 to 512
      - 4 to 8
-     - 4,403 to 4,501 ns, supported
+     - 3,766 to 3,823 ns
    * - 104 to 222
      - 8
-     - 1.6 to 3.6 us
+     - 1,587 to 3,613 ns
    * - 120 to 256
      - 5 to 7
-     - 1.5 to 4.0 us, below 4 us at every length
+     - 1,509 to 3,836 ns
    * - 208 to 256
      - 4
-     - 1.8 to 2.4 us
+     - 1,693 to 2,131 ns
    * - 272 to 336
      - 3
-     - 1.7 to 2.3 us
+     - 1,706 to 2,258 ns
    * - 312 to 502
      - 4 to 8
-     - 2.2 to 3.8 us
+     - 2,206 to 3,735 ns
    * - 408 to 512
      - 2 and 3
-     - 1.8 to 3.6 us
+     - 1,756 to 3,477 ns
    * - 624 to 1,024
      - 2 to 8
-     - 2.1 to 3.9 us
+     - 2,139 to 3,586 ns
    * - 808 to 1,024
      - 1
-     - 2.1 to 2.8 us
+     - 2,076 to 2,793 ns
    * - 1,248 to 1,536
      - any
-     - 3.1 to 4.0 us, below 4 us at the worst phases
+     - 2,810 to 4,000 ns, below 4 us at the worst phases
    * - 1,537 to 2,048
      - any
-     - 1.8 to 2.7 us (1,600 bytes 2,144 ns, 1,864 bytes 2,083 ns)
+     - 1,835 to 2,704 ns (1,600 bytes 2,144 ns, 1,864 bytes 2,083 ns)
    * - 2,049 to 2,560
      - any
-     - 1.2 to 2.5 us
+     - 671 to 2,044 ns
    * - 2,561 to 8,191
      - any
      - none: lines already started at ``T0`` are lost
 
-Lengths and settings that the window cannot carry at 16 Gbps have no steady workload state and are left out. The supported set is therefore 223 to 256 bytes at ``LINES_PER_TILE`` 8 and 503 to 512 bytes at 4 to 8, where a tile fills its quota of 8 segments exactly. Its worst case, which the absorption figure takes, is 224 bytes at ``LINES_PER_TILE`` 8. The reference line lies outside it. At ten banks the pool absorbs about 2.1 us of it from the workload state, and this is a limit of the design. The same model needs about 96 segments (twelve banks, or lines that share segments) to absorb 4 us of it at every phase, and eleven banks give about 3.1 us. Both lie outside the architecture's eight to ten banks of whole segments.
+Lengths and settings that the window cannot carry at 16 Gbps have no steady workload state and are left out. The supported set is therefore 247 to 256 bytes at ``LINES_PER_TILE`` 8 (247 bytes takes as many CSI-2 words as 248), where a tile fills its quota of 8 segments exactly and ``4 S (n + k) <= 80`` holds. Its worst case, which the absorption figure takes, is 248 bytes at ``LINES_PER_TILE`` 8, about 4,056 ns. A sweep of stop times over only two line periods misses the tile cycle and reads 224 bytes and 503 to 512 bytes as supported too (4,116 and 4,403 ns). The reference line lies outside the set. At ten banks the pool absorbs about 2.1 us of it from the workload state, and this is a limit of the design. The same model needs about 96 segments (twelve banks, or lines that share segments) to absorb 4 us of it at every phase, and eleven banks give about 3.1 us. Both lie outside the specification's eight to ten banks of whole segments. Every figure of this section is an estimate of the model; a worst phase found by sampling is an upper bound that more sampling can lower.
 
 Figures
 ~~~~~~~
@@ -277,7 +280,7 @@ Figures
 The testbench prints each figure once per run, and sign-off holds the lowest against its goal. Measured values are in the run record.
 
 - ``FIGURE sustained_gbps``. Each camera offers 4.4 Gbps averaged, 10% above 4 Gbps: each line at the 6 Gbps peak followed by its blanking, at a fixed line period. After two warm-up lines the run lasts a stated number of lines, long enough that a backlog growing at 1% of the offer would drop a line or break the latency check, and the bench states that number and the latency bound. No line may be dropped, and a line's latency (its last ingress word to its trailer at the egress) must not grow from the first measured lines to the last by more than the bound. A camera's rate is the payload of its lines after the first over the time from its first measured trailer to its last, and the run fails if any camera reads below 4.0 Gbps. The figure is the sum of the four, so it never reads above the offer. It is taken at the reference line and at 1,376 bytes with ``LINES_PER_TILE`` 1, and the lower reading is the figure.
-- ``FIGURE absorption_ns``. The stall of the section "Absorption", from the commit of the eighth unacknowledged packet to the first ingress word of the earliest line that does not reach the egress intact, checked against the reference model once acknowledges resume. The phases are aligned line starts, built directly, and a sweep of relative phases and stop times whose worst phases the bench keeps. The figure is the worst over the reference lines at ``LINES_PER_TILE`` 1 and 8 and over 224-byte lines at ``LINES_PER_TILE`` 8.
+- ``FIGURE absorption_ns``. The stall of the section "Absorption", from the commit of the eighth unacknowledged packet to the first ingress word of the earliest line that does not reach the egress intact, checked against the reference model once acknowledges resume. The phases are aligned line starts, built directly, and a sweep of relative phases and stop times whose worst phases the bench keeps. The figure is the worst over the reference lines at ``LINES_PER_TILE`` 1 and 8 and over 248-byte lines at ``LINES_PER_TILE`` 8.
 
 A load above the workload is measured and reported beside the absorption figure as a limit of the design, not as the figure. Four cameras sending lines back to back at 6 Gbps before the stall offer 24 Gbps, above the 16 Gbps workload and above the 20.6 Gbps that the window carries for the reference line with acknowledges 1.0 us late. Complete lines then wait in the pool when the window fills, and the backlog grows with the time spent at the peak before the stall. Run R8 read 3,605 ns for it, with acknowledges stopped 4,880 ns after aligned starts and the interval taken to the last word of the first dropped line, the end point then in use. A camera that sends several lines back to back and then idles also averages 4 Gbps, but a CSI-2 sensor sends each line followed by its blanking at a fixed period, so such bursts are the same continuous-peak case.
 

@@ -28,3 +28,13 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.bin
 	fi
 	@grep -A2 "State Space Explored" $@.run | tail -1
 	@mv $@.run $@
+
+ESTIMATE_DIR     ?= build/estimates
+ESTIMATE_WORKERS ?= 2
+ESTIMATE_FLAGS   ?= --whole-tile
+
+# Pool and window estimates, not a check. Stop times span a whole tile cycle;
+# ESTIMATE_FLAGS="--whole-tile --quick" runs the quoted lines only.
+.PHONY: estimates
+estimates:
+	python3 model/estimate.py --output $(ESTIMATE_DIR) --workers $(ESTIMATE_WORKERS) $(ESTIMATE_FLAGS)
