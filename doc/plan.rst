@@ -272,7 +272,7 @@ A camera that is late in its line at ``T0`` starts one more line within the 4 us
      - any
      - none: lines already started at ``T0`` are lost
 
-Lengths and settings that the window cannot carry at 16 Gbps have no steady workload state and are left out. The supported set is therefore 247 to 256 bytes at ``LINES_PER_TILE`` 8 (247 bytes takes as many CSI-2 words as 248), where a tile fills its quota of 8 segments exactly and ``4 S (n + k) <= 80`` holds. Its worst case, which the absorption figure takes, is 248 bytes at ``LINES_PER_TILE`` 8, about 4,056 ns. A sweep of stop times over only two line periods misses the tile cycle and reads 224 bytes and 503 to 512 bytes as supported too (4,116 and 4,403 ns). The reference line lies outside the set. At ten banks the pool absorbs about 2.1 us of it from the workload state, and this is a limit of the design. The same model needs about 96 segments (twelve banks, or lines that share segments) to absorb 4 us of it at every phase, and eleven banks give about 3.1 us. Both lie outside the specification's eight to ten banks of whole segments. Every figure of this section is an estimate of the model; a worst phase found by sampling is an upper bound that more sampling can lower.
+Lengths and settings that the window cannot carry at 16 Gbps have no steady workload state and are left out. The supported set is therefore 247 to 256 bytes at ``LINES_PER_TILE`` 8 (247 bytes takes as many CSI-2 words as 248), where a tile fills its quota of 8 segments exactly and ``4 S (n + k) <= 80`` holds. Its worst case, which the absorption figure takes, is 248 bytes at ``LINES_PER_TILE`` 8, about 4,056 ns. A sweep of stop times over only two line periods misses the tile cycle and reads 224 bytes and 503 to 512 bytes as supported too (4,116 and 4,403 ns). The reference line lies outside the set. At ten banks the pool absorbs about 2.1 us of it from the workload state, and this is a limit of the design. The same model needs about 96 segments (twelve banks, or lines that share segments) to absorb 4 us of it at every phase, and eleven banks give about 3.1 us. Both lie outside the specification's eight to ten banks of whole segments. Every figure of this section is an estimate of the model. A worst phase found by sampling is an upper bound that more sampling can lower.
 
 Figures
 ~~~~~~~
