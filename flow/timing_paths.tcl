@@ -23,7 +23,7 @@ set out $::env(TABLE_OUT)
 # Input pins are listed too, so that a stage's wire delay stands apart from
 # its cell delay.
 foreach clock {clk_core clk_half clk_qtr} {
-  report_checks -path_delay $delay -to [get_clocks $clock] -group_path_count 5 -endpoint_path_count 1 \
+  report_checks -path_delay $delay -path_group $clock -group_path_count 5 -endpoint_path_count 1 \
     -fields {input_pin fanout} -digits 1 > $out.$clock.paths
 }
 
