@@ -158,14 +158,8 @@ proc domain_spread {clock} {
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
-# The leaf buffer that clocks a register pin, and its twin of the next Vt
-proc leaf_twin {pin direction} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  set inst [$driver getInst]
+# A buffer's twin of the next faster (1) or slower (-1) Vt
+proc leaf_twin_of {inst direction} {
   set name [[$inst getMaster] getName]
   set order {_R _L _SL}
   if {![regexp {^BUF.*(_R|_L|_SL)$} $name all flavor]} {
@@ -177,6 +171,20 @@ proc leaf_twin {pin direction} {
   }
   set twin [[ord::get_db] findMaster [regsub "${flavor}\$" $name [lindex $order $index]]]
   if {$twin eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# The leaf buffer that clocks a register pin, and its twin
+proc leaf_twin {pin direction} {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set twin [leaf_twin_of $inst $direction]
+  if {$twin eq ""} {
     return ""
   }
   list $inst $twin
@@ -218,5 +226,41 @@ while {$crossing_swaps < $::env(CROSSING_SWAPS)} {
 }
 utl::info FLW 153 [format "clk_core/clk_half crossing spread %.1f ps, then %.1f ps after %d leaf swaps, between %s and %s" \
   $start $spread $crossing_swaps [get_full_name $late] [get_full_name $early]]
+
+# CORE INSERTION
+# The core tree lands above its 350 ps while the divided trees sit low in
+# their window, and the gap between the two is what the crossing spread is
+# made of. What the leaf swaps left of the crossing margin is spent bringing
+# the core tree down, level by level from its root, each buffer swapped for
+# its faster twin.
+set core_target [lindex [dict get $targets clk_core_tree] 1]
+set core_before [mean_arrival clk_core]
+set core_mean $core_before
+set core_swaps 0
+foreach level [tree_levels [$block findNet clk_core_tree]] {
+  if {$core_mean <= $core_target} break
+  set undo {}
+  foreach inst $level {
+    set twin [leaf_twin_of $inst 1]
+    if {$twin eq ""} continue
+    lappend undo [list $inst [$inst getMaster]]
+    $inst swapMaster $twin
+  }
+  if {![llength $undo]} continue
+  lassign [crossing_spread] new_spread
+  set new_mean [mean_arrival clk_core]
+  if {$new_spread > $limit || $new_mean < $core_target - $window + $skew_margin} {
+    foreach entry $undo {
+      lassign $entry inst master
+      $inst swapMaster $master
+    }
+    break
+  }
+  incr core_swaps [llength $undo]
+  set core_mean $new_mean
+  set spread $new_spread
+}
+utl::info FLW 155 [format "clk_core: mean arrival %.1f ps, then %.1f ps after %d root buffers swapped, crossing spread %.1f ps" \
+  $core_before $core_mean $core_swaps $spread]
 
 write_db $::env(ECO_OUT)
