@@ -136,6 +136,8 @@ module vsb #(
   logic [255:0] rx_data;
   logic [3:0]   rx_ready;
   logic [3:0]   rx_lost;
+  logic [3:0]   rx_lost_room;
+  logic [15:0]  rx_lost_tag;
 
   assign csi_valid = {csi3_valid, csi2_valid, csi1_valid, csi0_valid};
   assign csi_sop   = {csi3_sop, csi2_sop, csi1_sop, csi0_sop};
@@ -157,6 +159,8 @@ module vsb #(
       .ent_data      (rx_data[64*n +: 64]),
       .ent_ready     (rx_ready[n]),
       .line_lost     (rx_lost[n]),
+      .lost_room     (rx_lost_room[n]),
+      .lost_tag      (rx_lost_tag[4*n +: 4]),
       .crc_errors    (stat_crc_errors[8*n +: 8]),
       .ecc_corrected (stat_ecc_corrected[8*n +: 8]),
       .ecc_errors    (stat_ecc_errors[8*n +: 8])
@@ -203,6 +207,8 @@ module vsb #(
     .ent_data      (rx_data),
     .ent_ready     (rx_ready),
     .rx_lost       (rx_lost),
+    .rx_lost_room  (rx_lost_room),
+    .rx_lost_tag   (rx_lost_tag),
     .ev_valid      (ev_valid),
     .ev_stream     (ev_stream),
     .ev_kind       (ev_kind),

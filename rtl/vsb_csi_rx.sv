@@ -13,6 +13,8 @@ module vsb_csi_rx (
   output logic [63:0] ent_data,
   input  logic        ent_ready,
   output logic        line_lost,
+  output logic        lost_room,
+  output logic [3:0]  lost_tag,
   output logic [7:0]  crc_errors,
   output logic [7:0]  ecc_corrected,
   output logic [7:0]  ecc_errors
@@ -186,15 +188,10 @@ module vsb_csi_rx (
   // LOST LINES
 
   // A line whose header finds no room for its LINE_START and LINE_END is lost
-  // here. The pool counts it in DROPPED_LINES at its next phase cycle, ahead of
-  // the entries that fill our queue.
+  // here, and so is a line whose words later find the queue full.
   logic header_lost;
 
   assign header_lost = raw_line && !word_eop && !start_line;
-
-  always_ff @(posedge clk) begin
-    line_lost <= header_lost && !rst && !pool_rst;
-  end
 
   // PAYLOAD BYTES
 
@@ -328,6 +325,27 @@ module vsb_csi_rx (
   assign line_good = payload_word & !room_drop & last_word & word_eop & crc_ok;
   assign line_error = line_done & !room_drop & !line_good;
 
+  // Each loss goes to the pool's DROPPED_LINES at its next phase cycle, ahead of
+  // the entries that fill our queue. A line dropped for room carries the tag of
+  // its LINE_START, so that the pool counts it once if it drops the line too.
+  logic [3:0] line_tag;
+
+  always_ff @(posedge clk) begin
+    line_lost <= (header_lost || room_drop) && !rst && !pool_rst;
+    lost_room <= room_drop;
+    lost_tag <= line_tag;
+  end
+
+  // Tags run on through our own reset, since the pool may still hold lines
+  // tagged before it.
+  always_ff @(posedge clk) begin
+    if (pool_rst) begin
+      line_tag <= 4'd0;
+    end else if (start_line) begin
+      line_tag <= line_tag + 4'd1;
+    end
+  end
+
   // LINE STATE
 
   always_ff @(posedge clk) begin
@@ -405,7 +423,7 @@ module vsb_csi_rx (
 
   always_comb begin
     if (start_line) begin
-      entry_new = {KIND_LINE_START, 17'd0, raw_type, word_count[12:0], line, frame};
+      entry_new = {KIND_LINE_START, 13'd0, line_tag + 4'd1, raw_type, word_count[12:0], line, frame};
     end else begin
       entry_new = {KIND_FRAME_END, 48'd0, frame};
     end

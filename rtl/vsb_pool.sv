@@ -11,6 +11,8 @@ module vsb_pool #(
   input  logic [255:0] ent_data,
   output logic [3:0]   ent_ready,
   input  logic [3:0]   rx_lost,
+  input  logic [3:0]   rx_lost_room,
+  input  logic [15:0]  rx_lost_tag,
   output logic         ev_valid,
   output logic [1:0]   ev_stream,
   output logic [1:0]   ev_kind,
@@ -176,6 +178,11 @@ module vsb_pool #(
     logic                 pool_drop;
     logic                 end_drop;
     logic                 lost;
+    logic                 lost_counted;
+    logic [3:0]           head_tag;      // tag of the line at the queue head
+    logic [3:0]           drop_tag;
+    logic [15:0]          room_mask;     // lines the receiver dropped for room, by tag
+    logic                 drop_counted;
     logic [8:0]           drops_sum;
     logic [7:0]           drops;
 
@@ -192,12 +199,13 @@ module vsb_pool #(
     end
 
     // A receiver reset closes the line it left open with a LINE_END that the
-    // pool drops. The ready rule leaves one entry free for it.
+    // pool drops, marked in bit 2 so that the pool counts it. The ready rule
+    // leaves one entry free for it.
     always_ff @(posedge clk) begin
       if (take) begin
         entry[write_ptr] <= {ent_kind[2*n +: 2], ent_data[64*n +: 64]};
       end else if (cut) begin
-        entry[write_ptr] <= {LINE_END, 64'd2};
+        entry[write_ptr] <= {LINE_END, 64'd6};
       end
     end
 
@@ -256,12 +264,17 @@ module vsb_pool #(
     assign skip = is_data && (!in_line || drop);
     assign pop = xbar_grant[n] || event_grant[n] || skip;
 
-    // The pool's verdict replaces the receiver's in bits 1:0 of a LINE_END
+    // The pool's verdict replaces the receiver's in bits 1:0 of a LINE_END. Tags
+    // and marks stay in the pool.
     always_comb begin
       event_data[n] = head_data;
       if (is_end) begin
         event_data[n][0] = head_data[0] && !drop;
         event_data[n][1] = head_data[1] || drop;
+        event_data[n][2] = 1'b0;
+      end
+      if (is_start) begin
+        event_data[n][50:47] = 4'd0;
       end
     end
 
@@ -329,19 +342,51 @@ module vsb_pool #(
 
     // Dropped lines
     // Each loss counts where it is decided, not at its event to the tiler, which can
-    // wait behind a full tile queue. A receiver's header loss is a clk_qtr pulse,
-    // taken in the phase cycle like the receiver's entries. A line that the pool
-    // drops and the receiver then finds bad also stays in CRC_ERRORS.
-    assign pool_drop = list_grant[n] && (list_op[n] == OP_START || list_op[n] == OP_GROW) && free_empty;
-    assign end_drop = list_grant[n] && list_op[n] == OP_FREE && head_data[1];
+    // wait behind a full tile queue. The receiver's losses (a header without room,
+    // or words without room) are clk_qtr pulses, taken in the phase cycle like its
+    // entries. A line that the receiver drops for room and the pool drops for want
+    // of a segment as well is counted once, by its tag: the pool skips a room pulse
+    // for the head line that it has dropped, and its own drop of a line whose tag
+    // the receiver has marked. A line that the pool drops and the receiver then
+    // finds bad also stays in CRC_ERRORS.
     assign lost = phase && rx_lost[n];
-    assign drops_sum = {1'b0, drops} + {8'd0, lost} + {8'd0, pool_drop || end_drop};
+    assign lost_counted = lost && !(rx_lost_room[n] && in_line && drop && head_tag == rx_lost_tag[4*n +: 4]);
+    assign drop_tag = list_op[n] == OP_START ? head_data[50:47] : head_tag;
+    assign pool_drop = list_grant[n] && (list_op[n] == OP_START || list_op[n] == OP_GROW) && free_empty;
+    assign end_drop = list_grant[n] && list_op[n] == OP_FREE && head_data[2] && !room_mask[head_tag];
+    assign drop_counted = pool_drop && !room_mask[drop_tag]
+                          && !(lost && rx_lost_room[n] && rx_lost_tag[4*n +: 4] == drop_tag);
+    assign drops_sum = {1'b0, drops} + {8'd0, lost_counted} + {8'd0, drop_counted || end_drop};
 
     always_ff @(posedge clk) begin
       if (rst) begin
         drops <= 8'd0;
       end else begin
         drops <= drops_sum[8] ? 8'hff : drops_sum[7:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (list_grant[n] && list_op[n] == OP_START) begin
+        head_tag <= head_data[50:47];
+      end
+    end
+
+    // A mark is cleared when its line's LINE_END leaves the queue, or, for a line
+    // that a receiver reset discarded, when the tag eight lines on is taken.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        room_mask <= 16'd0;
+      end else begin
+        if (event_grant[n] && is_end) begin
+          room_mask[head_tag] <= 1'b0;
+        end
+        if (take && ent_kind[2*n +: 2] == LINE_START) begin
+          room_mask[ent_data[64*n + 47 +: 4] ^ 4'd8] <= 1'b0;
+        end
+        if (lost && rx_lost_room[n]) begin
+          room_mask[rx_lost_tag[4*n +: 4]] <= 1'b1;
+        end
       end
     end
 
