@@ -318,7 +318,7 @@ A signal that goes from a faster to a slower domain must hold for the whole slow
    * - receiver to pool (x4)
      - ``clk_qtr``
      - ``clk_half``
-     - ``valid``, ``kind[1:0]``, ``data[63:0]``, ``line_lost``
+     - ``valid``, ``kind[1:0]``, ``data[63:0]``, ``line_lost``, ``lost_room``, ``lost_tag[3:0]``
      - ``ready`` back, under the phase rule. ``line_lost`` is a one-cycle pulse without a handshake
    * - pool to packer
      - ``clk_half``
@@ -349,7 +349,7 @@ Receiver entries, by ``kind``:
      - eight line bytes, byte 0 in bits 7:0; the last word of a line is padded with zeros
    * - 1
      - ``LINE_START``
-     - bits 15:0 frame, 31:16 line, 44:32 word count, 46:45 data type (0 RAW8, 1 RAW10, 2 RAW12)
+     - bits 15:0 frame, 31:16 line, 44:32 word count, 46:45 data type (0 RAW8, 1 RAW10, 2 RAW12), 50:47 line tag
    * - 2
      - ``LINE_END``
      - bit 0 good, bit 1 dropped for room (else a CRC or length error), bits 29:16 pixel count, other bits 0
@@ -357,7 +357,9 @@ Receiver entries, by ``kind``:
      - ``FRAME_END``
      - bits 15:0 frame
 
-A line whose header finds fewer than two free places in the receiver's output queue (room for its ``LINE_START`` and ``LINE_END``) is lost at the receiver. The receiver then raises ``line_lost`` for the next ``clk_qtr`` cycle, unless it or the half domain is in reset, and the pool adds it to the stream's ``DROPPED_LINES`` in its next phase cycle, the ``clk_half`` cycle in which it takes receiver entries. The count does not wait behind the queued entries, which can stand still for microseconds while the tile queue is full. A ``LINE_END`` while no line is open cannot occur, and the pool asserts against it.
+A line whose header finds fewer than two free places in the receiver's output queue (room for its ``LINE_START`` and ``LINE_END``) is lost at the receiver, and so is a line whose payload words later find the queue full (its ``LINE_END`` then says dropped for room). For either loss the receiver raises ``line_lost`` for the next ``clk_qtr`` cycle, unless it or the half domain is in reset, and the pool adds it to the stream's ``DROPPED_LINES`` in its next phase cycle, the ``clk_half`` cycle in which it takes receiver entries. The count does not wait behind the queued entries, which can stand still for microseconds while the tile queue is full.
+
+A line that the receiver drops for room may also have been dropped by the pool for want of a segment, and it must count once. Every ``LINE_START`` carries a 4-bit line tag, one more than the line before, and a room loss carries its line's tag in ``lost_tag`` with ``lost_room`` set. The pool skips such a pulse when the line at the head of its write queue has that tag and the pool has already dropped it, and it keeps a mark per tag, so that it skips its own later drop of a marked line. A mark is cleared when its line's ``LINE_END`` leaves the queue, or, for a line that a receiver reset discarded, when the tag eight lines later is taken. A ``LINE_END`` that the pool adds at a receiver reset is marked in bit 2 and counted when it reaches the head of the queue, unless its line is marked. The pool clears the tag bits and bit 2 before the events reach the tiler. A ``LINE_END`` while no line is open cannot occur, and the pool asserts against it.
 
 Pool-to-packer entries: kind 0 is a data word; kind 1 is descriptor 0 (bits 1:0 stream, 17:2 frame, 33:18 first line, 37:34 line count, 50:38 word count, 52:51 data type, 63:53 zero), kind 2 is descriptor 1 (the timestamp), kind 3 is descriptor 2 (bits 13:0 pixel count). The descriptors of a tile come in the order 1, 2, 3, and its data words follow.
 
