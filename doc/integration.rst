@@ -1,36 +1,361 @@
 Integration notes
 =================
 
-These notes are for the chip integrator. The ports and their behaviour are in doc/interface.rst, and the block's timing budgets in the constraints under constraints/.
+``vsb`` is handed over as one routed ASAP7 block of 213.84 x 153.36 um with fourteen fakeram_256x64 macros inside. ``make views`` writes its views from the ECO database into ``build/flow/views``, and ``make signoff`` builds them and checks them against the flat block. Figures marked R8 come from run R8 (runs/r8_signoff.rst, bench at commit 6a0470e) and will be replaced by the next run's.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``vsb.gds``
+     - layout of the ECO database
+   * - ``vsb.lef``
+     - abstract: outline, signal and supply pins, obstructions
+   * - ``vsb.v``
+     - netlist, without fill and tap cells
+   * - ``vsb_ss.spef``, ``vsb_tt.spef``, ``vsb_ff.spef``
+     - the extraction of the ECO database under each corner's name. ASAP7 has one set of extraction rules, so the three files are the same, and the same as sign-off's.
+   * - ``vsb_<mode>_<corner>_max.lib``, ``vsb_<mode>_<corner>_min.lib``
+     - Liberty views for the modes ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``: late (max) and early (min) delays
+   * - ``vsb_func.sdc``, ``vsb_shift.sdc``
+     - the constraints that the block was closed with. Their port budgets call SDC procedures that the sign-off tool installs.
+   * - ``vsb_func_resolved.sdc``, ``vsb_shift_resolved.sdc``
+     - the same constraints with those calls resolved: each budget names the register whose clock arrival it counts from, chosen at SS, and every clock is propagated. They stand alone.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each view is written in a session with one corner loaded, so a fast view never takes a slow clock-to-output. There is one view per mode, because the same pin has different arcs in the two: in ``func`` the ``csi*`` inputs are captured on ``clk_qtr`` and timed against ``csi_clk``, and in ``shift`` every flop runs on the test clock on ``clk_core``.
+
+- Read the late view with ``read_liberty -max`` and the early view with ``read_liberty -min`` for each corner. Output delays and clock-tree paths in the views are nominal, and the level above must apply the block's derate of 0.95 early and 1.05 late to the ``vsb`` instance as to any cell. The early view holds the shortest paths, which can be far shorter than the longest ones (160 ps nominal on ``ring_out_valid`` at SS).
+- Setup and hold constraints already hold the block's derates and its clocks' uncertainty above that of the related clock. The level above adds the related clock's own uncertainty.
+- No driving cell's delay is in any arc. The views were written with each input driven by an ideal source at the edge rate that the block was closed with (a BUFx4_ASAP7_75t_R driver), so a slower edge at the level above costs delay that the views do not show.
+- In ``func`` the setup and hold of the ``csi*`` inputs are related to the ``csi_clk`` output pin. The level above must define ``csi_clk`` on the instance's pin, for example ``create_generated_clock -name csi_clk -source [get_pins u_vsb/clk_core] -divide_by 4 [get_pins u_vsb/csi_clk]``, and in ``shift`` with ``-divide_by 1`` from the test clock. OpenSTA warns (STA-1212, timing group from an output port) when it reads these views, as it does for some of the kit's own cells, and keeps the checks.
+- The ``csi*`` margins include the clock reconvergence credit that the capturing registers share with ``csi_clk`` inside the block, which holds when the D-PHY wrappers launch on ``csi_clk``. They are exact for the 5 fF on ``csi_clk`` that the block was closed with. A heavier load delays the wrappers' launch but not the block's capture, and the view does not show that. The ``csi_clk`` arc itself follows the load.
+- The reset inputs carry their path delay and setup time, to be held by the same ``set_max_delay -ignore_clock_latency`` bounds as in the block's constraints.
+
+The views check (``scripts/check_views.tcl``, ``make check-views``, part of ``make signoff``) places one instance of each ``func`` and ``shift`` view at SS and FF in a wrapper whose ports connect straight to it, reads it with the abstract, and times it with the block's clocks and port budgets. The budgets that count from a register's clock arrival become numbers: the register's late arrival for ``-max`` and its early arrival for ``-min``. It compares the worst setup and hold slack of each port group with the flat block's on sign-off's extraction, and fails above 3 ps. A correct view differs from the flat block by at most 1.6 ps on R8's database, because the wrapper's drivers see each pin's capacitance as one lump rather than the port net's resistance and capacitance. A driving cell counted into the clock arcs would add its delay, about 4 to 5 ps at SS, to every arc of that clock, and early paths taken from the late view would show tens of ps, so 3 ps separates both from a correct view. The check also compares the abstract's outline, pins, pin layers and pin edges with the database's die, ports and the floorplan's edges. The views that R8 wrote with ``write_timing_model`` fail it: they have no arcs for the ``csi*`` inputs, and their hold slacks read about 25 ps high at the other ports. ``make check-views-bad`` shifts ``usb_tx_ready``'s setup margin by 50 ps and moves ``usb_tx_valid`` to the south edge in copies of the views, and the check must fail on both.
+
+Outline and pins
+----------------
+
+The die is 213.84 x 153.36 um with its origin at the lower left corner. Signal pins are 0.024 um wide on the routing grid, on M4 at the west and east edges and on M5 at the south edge. The north edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Position (um)
+     - Layer
+   * - west
+     - ``csi0_*``
+     - y 116.0 to 119.3
+     - M4
+   * - west
+     - ``csi1_*``
+     - y 78.7 to 82.0
+     - M4
+   * - west
+     - ``csi_clk``
+     - y 76.7
+     - M4
+   * - west
+     - ``csi2_*``
+     - y 71.4 to 74.7
+     - M4
+   * - west
+     - ``csi3_*``
+     - y 34.0 to 37.3
+     - M4
+   * - east
+     - ``usb_tx_*``, ``usb_tx_ready``, ``usb_ack_*``
+     - y 74.7 to 78.7
+     - M4
+   * - south
+     - ``scan_in[7:0]``, ``scan_en``
+     - x 0.7 to 1.5
+     - M5
+   * - south
+     - ``rst_*``, ``ring_*``, ``scan_out[7:0]``, ``test_mode``, ``clk_ring``
+     - x 122.6 to 125.5
+     - M5
+   * - south
+     - ``clk_core``
+     - x 129.5
+     - M5
+
+The south pins stand only where no macro meets the edge: the west band and the mouth of the channel nearest the middle, where the divider and the root of the clock tree sit above ``clk_core``. The abstract obstructs M1 to M9 from y = 0 to 152.56 um across the whole width, the extent of the block's own shapes. Inside, signals use M1 to M7, and M8 and M9 carry the block's power mesh, so the level above routes no signal over the block and connects power at the M9 straps.
 
 Clocks
 ------
 
-- ``clk_core`` comes straight from the PLL at 1.0625 GHz. The block divides it by 2 and 4 itself, so the chip routes no divided clock to it.
-- ``csi_clk`` is the block's ``clk_qtr`` forwarded to the four D-PHY wrappers at the west edge. The wrappers must launch ``csi*`` on it, 1.7 ns before the next rising edge at the latest. A wrapper that divides the PLL itself would lose phase with the block after every core reset.
-- ``clk_ring`` is asynchronous to everything else. The ring ports are budgeted at 5 ns each way.
-- In scan shift the tester drives a 100 MHz clock on ``clk_core``, and the block hands it to every flop, the divider's included. ``csi_clk`` then carries that test clock to the wrappers, and the shift constraints treat it as a forwarded clock there too.
-- The block's clock trees aim at a mean insertion delay of 350 ps on ``clk_core`` and 420 ps on the divided clocks, so that the link layer's and the wrappers' own trees match ours. The egress and acknowledge budgets of 375 ps assume a link layer clocked 350 ps after the PLL pin.
+- ``clk_core`` comes from the PLL at 941.18 ps. The block divides it by 2 and 4 itself, so the chip routes no divided clock to it.
+- ``clk_ring`` is the 100 MHz configuration ring clock, asynchronous to the PLL clocks.
+- ``csi_clk`` is ``clk_qtr`` forwarded to the four D-PHY wrappers. They must launch ``csi*_valid``, ``csi*_sop``, ``csi*_eop`` and ``csi*_data`` on its rising edge as it reaches them, and the words must reach the block's pins no later than 1,700 ps after the ``csi_clk`` edge at the block's ``csi_clk`` pin and must not change before that edge. A wrapper must not divide the PLL itself, or it loses phase with the block after every core reset. ``csi_clk`` stays low while the divider is held in a core reset.
+- In scan shift the tester drives a 100 MHz clock on ``clk_core``, and the block hands it to every flop and to ``csi_clk``.
+
+Insertion delay is the mean of early and late arrival at the registers, as sign-off reports it (R8). The targets apply at SS. At TT and FF both the block's tree and the link layer's are shorter, and the level above compares them at each corner. The clock-tree check (``scripts/clock_tree.tcl``) measures at SS only, because its corner is fixed in the script, so the TT and FF figures are sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target at SS (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``
+     - 350 +- 30
+     - 370.4
+     - 279.1
+     - 226.3
+   * - ``clk_half``
+     - 420 +- 30
+     - 411.6
+     - 301.3
+     - 238.7
+   * - ``clk_qtr``
+     - 420 +- 30
+     - 405.4
+     - 295.9
+     - 233.6
+   * - ``clk_ring``
+     - none
+     - 358.3
+     - 263.7
+     - 208.5
+   * - ``clk_scan`` (shift)
+     - none
+     - 369.1
+     - 272.5
+     - 217.5
+
+Registers on port paths stand within these distances of their clock's mean arrival (R8 sign-off, limit 5% of the period):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``
+     - 82
+     - 9.2
+     - 5.8
+     - 4.2
+   * - ``clk_half``
+     - 6
+     - 22.2
+     - 16.5
+     - 13.7
+   * - ``clk_qtr``
+     - 145
+     - 9.2
+     - 6.6
+     - 5.3
+   * - ``clk_ring``
+     - 31
+     - 3.0
+     - 2.6
+     - 2.5
+   * - ``clk_scan`` (shift)
+     - 268
+     - 34.3
+     - 24.0
+     - 21.0
+
+Port budgets
+------------
+
+A budget counts from the clock's mean arrival at the block's registers, except the ``csi*`` inputs, which count from ``csi_clk`` at its pin. Input delays are the time outside the block before the pin, output delays the time outside after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` max / min (ps)
+     - ``shift`` max / min (ps)
+   * - ``csi*_valid``, ``_sop``, ``_eop``, ``_data``
+     - ``csi_clk`` / ``clk_scan``
+     - 1,700 / 0
+     - 5,000 / 0
+   * - ``usb_tx_valid``, ``_sop``, ``_eop``, ``_data``
+     - ``clk_core`` / ``clk_scan``
+     - 375 / 0
+     - 5,000 / 0
+   * - ``usb_tx_ready``, ``usb_ack_*``
+     - ``clk_core`` / ``clk_scan``
+     - 375 / 0
+     - 5,000 / 0
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring`` / ``clk_scan``
+     - 5,000 / 0
+     - 5,000 / 0
+   * - ``scan_in*``, ``scan_out*``
+     - ``clk_core`` / ``clk_scan``
+     - 470 / 0
+     - 5,000 / 0
+   * - ``rst_*``
+     - asynchronous
+     - pin to first synchronizer stage within 941 ps (``rst_ring_n`` 10 ns)
+     - 5,000 / 0
+
+Every input is driven by a BUFx4_ASAP7_75t_R and every output loaded with 5 fF. The level above uses ``constraints/vsb_func.sdc`` and ``vsb_shift.sdc`` in a flow that has the sign-off tool, and the resolved copies in the views anywhere else.
+
+Slack at the ports on R8's ECO database and sign-off's extraction, the worst over each group, from the views check (the views agree within 1.6 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` setup SS
+     - ``func`` hold FF
+     - ``shift`` setup SS
+     - ``shift`` hold FF
+   * - ``csi*`` inputs
+     - +1,638.8
+     - +61.6
+     - +4,356.6
+     - +35.5
+   * - ``usb_tx`` outputs
+     - +348.7
+     - +46.9
+     - +4,511.0
+     - +55.1
+   * - ``usb_tx_ready``
+     - +58.3
+     - +30.1
+     - +4,223.6
+     - +21.9
+   * - ``usb_ack`` inputs
+     - +275.9
+     - +29.3
+     - +4,441.2
+     - +21.1
+   * - ``ring_in`` inputs
+     - +4,203.9
+     - +39.0
+     - +4,233.8
+     - +25.6
+   * - ``ring_out`` outputs
+     - +4,362.7
+     - +54.0
+     - +4,327.3
+     - +64.9
+   * - ``scan_in`` inputs
+     - +92.2
+     - +18.3
+     - +4,415.9
+     - +16.6
+   * - ``scan_out`` outputs
+     - +133.1
+     - +73.7
+     - +4,410.8
+     - +49.7
+   * - ``rst_*``
+     - +714.0
+     - no hold check
+     - +4,437.2
+     - +14.9
+
+All figures are in ps. ``usb_tx_ready`` has the least setup slack because it drives the egress skid select and load enables directly (Braeburn-VSB plan, section "Egress").
 
 Resets
 ------
 
-- All four reset pins are active low and asynchronous. Each is synchronized inside. Their minimum low times and release delays are in doc/interface.rst.
-- ``rst_core_n`` also stops the divided clocks and ``csi_clk`` for a few cycles. The wrappers see ``csi_clk`` pause and restart in phase with the block.
-- A core reset empties the retry buffer and restarts sequence numbers at 0. The link layer must be reset with it.
+The four reset pins are active low and asynchronous, and each passes its own two-flop synchronizer. Each may be asserted alone, at any time and in any order. The minimum low time of each pin, what it does to traffic in flight and how long after its release each domain takes traffic again are given in Braeburn-VSB interface, section "Resets". In short, ``rst_core_n`` restarts all three PLL domains together and empties the retry buffer, so the link layer must be reset with it, since sequence numbers restart at 0. ``rst_half_n`` and ``rst_qtr_n`` restart the pool and tiler, or the receivers, alone. ``rst_ring_n`` returns ``STREAM_ENABLE`` and ``LINES_PER_TILE`` to their defaults in every domain, so the ring controller must write them again after it.
 
-Link layer
-----------
-
-- The egress is a valid/ready word stream. The link layer may hold ``usb_tx_ready`` low at any time.
-- Acknowledges carry the next sequence number the link layer expects. With eight packets held at most, acknowledges must return within about 1.35 us of a packet's end to sustain 16 Gbps. Later acknowledges throttle the bridge without losing data.
+After its own reset a destination domain loads the ring's current configuration before it takes any traffic, so a reset of the core, half or quarter domain alone needs no configuration reload.
 
 Configuration ring
 ------------------
 
-The node passes every byte on with one ``clk_ring`` cycle of latency. A frame with hop count 0 is executed here. The ring controller counts hops from its own output.
+The ring node moves one byte per ``clk_ring`` cycle with one cycle of latency. A frame is three bytes (write flag and hop count, address, data), and a frame with hop count 0 is executed by this node. Braeburn-VSB interface, section "Configuration ring", gives the frame format and the register map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Registers
+   * - 0x00, 0x01
+     - ``ID`` (0x56), ``VERSION`` (0x01), read only
+   * - 0x02, 0x03
+     - ``STREAM_ENABLE``, ``LINES_PER_TILE``, read and write
+   * - 0x10 to 0x1F
+     - per stream: ``DROPPED_LINES``, ``CRC_ERRORS``, ``ECC_CORRECTED``, ``ECC_ERRORS``
+   * - 0x20, 0x21
+     - ``RETRIES``, ``ACK_ERRORS``
+
+A write reaches its domain within 16 ``clk_ring`` cycles. The status counters saturate at 255, each is kept in one domain, and a read returns a copy at most 64 ``clk_ring`` cycles old except while the counting domain is in reset. What each reset leaves in the counters is in section "Status counters" of the interface.
 
 Scan
 ----
 
-There are eight chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with ``test_mode`` and ``scan_en`` at 1. The chains use SDFH flops, whose output is inverted, so every chain inverts its data an odd or even number of times according to its length. The chain order and inversion count are written by the flow next to the netlist.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,194 flops each in R8, every flop of the block included. They shift with ``test_mode`` and ``scan_en`` at 1 on a 100 MHz clock on ``clk_core``. In functional mode both pins are held at 0. The chains use SDFH flops, whose output is inverted, and an even length passes the data through uninverted. The flow writes the chain order beside the database (``build/flow/scan_chains.txt``), and ``make check-scan-shift`` gives every pattern back after 1,194 shifts (R8).
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the supply pins. The grid has M1 rails, M5 and M6 straps, M7 straps every 21.6 um, and an M8 and M9 mesh (M8 every 10.8 um, M9 every 25 um) that carries power only (Braeburn-VSB plan, section "Floorplan"). The level above feeds the M9 straps from bumps.
+
+Sign-off assumes bumps every 50 um on each rail, with three feed points 6 um apart along the M9 strap under each (``[power]`` in ``signoff/vsb.toml``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Strap x (um)
+     - Bump rows, centre y (um)
+   * - ``VDD``
+     - 20.91, 70.91, 120.91, 170.91
+     - 15.26, 65.26, 115.26
+   * - ``VSS``
+     - 58.41, 108.41, 158.41, 208.41
+     - 37.06, 87.06, 137.06
+
+Every macro is taken at 2.0 mW, the retry banks' figure, also for the pool banks, whose figure is 1.2 mW. With ideal supplies at those points the static drop is 1.92% (13.4 mV) on ``VDD`` and 2.66% (18.6 mV) on ``VSS`` (R8), against 3% per rail. A drop ahead of the bumps adds to these and comes out of the same 3%. Power at TT with the workload's activity is 68.1 mW, 55.6 mW of it in the macros (R8).
+
+Measured figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Conditions
+     - Value
+     - Run
+   * - Sustained throughput
+     - four cameras offering 4 Gbps each, 1,600-byte lines, acknowledges 1.0 us after each packet, each camera's rate from its first leader
+     - 17.91 Gbps
+     - R8, commit 6a0470e
+   * - Absorption from the workload state
+     - the 16 Gbps workload until the window fills, then four cameras at 6 Gbps, worst of 200 start seeds, to the last word of the first dropped line
+     - 4,267.0 ns
+     - R8, commit 6a0470e
+   * - Absorption, limit case
+     - four cameras at 6 Gbps from aligned starts, acknowledges stopped 4,880 ns later, same end point
+     - 3,605.0 ns
+     - R8, commit 6a0470e
+   * - Replay latency
+     - egress idle, retry at the port to the first replayed word
+     - 3 cycles
+     - R8, commit 6a0470e
+
+The specification asks for 4 us of absorption. The limit case offers 24 Gbps before the stall, above what the window carries, and is kept as a limit of the design (Braeburn-VSB plan, section "Figures", which also defines the figures for the next run).
+
+Estimates
+---------
+
+- The macros have only a typical Liberty view, used at every corner under a derate of 0.90 early and 1.10 late. The slack of paths through them, and the views' arcs where such a path reaches a port, are estimates.
+- The macros' power and the IR drop rest on their Liberty and the 2.0 mW taken for each, and the activity comes from a run without cell delays, so glitch power is left out.
+- The line lengths that the pool absorbs and the window carries are estimates of a model (Braeburn-VSB plan, section "Supported line lengths").
+- The views' output delays above 92 fF of load are extrapolated from their tables.

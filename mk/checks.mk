@@ -4,7 +4,7 @@ CHECKS_THREADS ?= 2
 # The latest stage that the flow has written
 CHECKS_ODB = $(firstword $(wildcard $(addprefix build/flow/,eco.odb final.odb route.odb grt.odb cts.odb)) build/flow/place.odb)
 
-OWN_CHECKS := check-xprop-reset check-scan-shift check-vt-share check-clock-tree
+OWN_CHECKS := check-xprop-reset check-scan-shift check-vt-share check-clock-tree check-views
 
 CLOCK_TREE = CLOCK_ODB=$(1) CLOCK_BUILD=$(CHECKS_BUILD)/clock THREADS=$(CHECKS_THREADS) $(2) \
   openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_tree.tcl
@@ -94,3 +94,18 @@ check-clock-tree:
 # No tree can bring clk_core within 30 ps of 100 ps.
 check-clock-tree-bad:
 	$(call expect_failure,clock_tree_bad,$(call CLOCK_TREE,$(CHECKS_ODB),CLOCK_TARGETS="clk_core 100"),clk_core insertion [0-9.]* ps against 100)
+
+# HAND-OFF VIEWS
+# The Liberty views in a one-instance wrapper against the flat block on
+# sign-off's extraction, and the abstract against the ports and the floorplan.
+VIEWS_CHECK = python3 scripts/check_views.py --views $(FLOW_BUILD)/views --odb $(FLOW_BUILD)/eco.odb \
+  --spef $(BUILD)/signoff/vsb/parasitics --threads $(CHECKS_THREADS)
+
+check-views:
+	$(call run_check,views,$(VIEWS_CHECK) --build $(CHECKS_BUILD)/views)
+
+# A copy of the functional SS views with usb_tx_ready's setup margin 50 ps
+# larger, and an abstract with usb_tx_valid moved to the south edge.
+check-views-bad:
+	$(call expect_failure,views_bad,$(VIEWS_CHECK) --build $(CHECKS_BUILD)/views_bad --runs func:ss \
+	  --shift-arc usb_tx_ready:50 --move-pin usb_tx_valid:south,usb_tx_valid on the south edge.*usb_tx_ready setup slack)

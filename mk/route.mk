@@ -1,6 +1,5 @@
 ROUTE_THREADS ?= 8
 ROUTE_OPENROAD = THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
-VIEWS := $(FLOW_BUILD)/views
 
 # CLOCK TREE
 export CLOCK_LAYERS     := M5-M7
@@ -118,24 +117,6 @@ $(REPORTS)/eco.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/eco.odb
 	$(call run_stage,eco_image_def,IMAGE_ODB=$(FLOW_BUILD)/eco.odb IMAGE_DEF=$(FLOW_BUILD)/eco_image.def $(OPENROAD) flow/image.tcl)
 	$(call run_stage,eco_image,IMAGE_DEF=$(FLOW_BUILD)/eco_image.def IMAGE_PNG=$@ klayout -zz -r flow/image.py)
 
-# HAND-OFF VIEWS
-# Each corner's Liberty comes from a session of its own, and from constraints
-# without set_driving_cell, which write_timing_model would fold into every arc.
-# GDS, abstract, netlist, SPEF and both modes' constraints sit beside them.
-$(VIEWS)/vsb_views.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS)/vsb_%.lib: flow/views.tcl $(VIEWS)/vsb_views.sdc $(FLOW_BUILD)/eco.odb
-	$(call run_stage,views_$*,VIEW_CORNER=$* VIEW_ODB=$(FLOW_BUILD)/eco.odb VIEW_SDC=$(VIEWS)/vsb_views.sdc $(ROUTE_OPENROAD) flow/views.tcl)
-
-$(VIEWS)/vsb.gds: $(FLOW_BUILD)/eco.gds
-	cp $< $@
-
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 # SIGN-OFF TIMING TABLE
 # Setup and hold per clock for every mode and corner, on the ECO database with
 # sign-off's parasitics, for the run records.
@@ -150,14 +131,13 @@ $(REPORTS)/table_%.txt: flow/timing_table.tcl $(FUNC_SDC) $(SHIFT_SDC)
 $(REPORTS)/signoff_timing.txt: $(TABLE_RUNS:%=$(REPORTS)/table_%.txt)
 	cat $^ > $@
 
-.PHONY: cts grt route final gds eco views route-image eco-image timing-table
+.PHONY: cts grt route final gds eco route-image eco-image timing-table
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 gds: $(FLOW_BUILD)/final.gds
 eco: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.gds
-views: $(VIEWS)/vsb_ss.lib $(VIEWS)/vsb_tt.lib $(VIEWS)/vsb_ff.lib $(VIEWS)/vsb.gds $(VIEWS)/vsb_func.sdc $(VIEWS)/vsb_shift.sdc
 route-image: $(REPORTS)/final.png
 eco-image: $(REPORTS)/eco.png
 timing-table: $(REPORTS)/signoff_timing.txt
