@@ -27,7 +27,7 @@ signoff: eco views
 	@mkdir -p $(BUILD)/signoff
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vsb || status=$$?; echo $$status > $(BUILD)/signoff/vsb.status
 	status=0; $(MAKE) --no-print-directory own-checks || status=$$?; echo $$status > $(BUILD)/signoff/own_checks.status
-	status=0; $(MAKE) --no-print-directory timing-table timing-paths unit-images || status=$$?; echo $$status > $(BUILD)/signoff/reports.status
+	status=0; $(MAKE) --no-print-directory timing-table timing-paths clock-corners unit-images || status=$$?; echo $$status > $(BUILD)/signoff/reports.status
 	@for part in vsb own_checks reports; do test "$$(cat $(BUILD)/signoff/$$part.status)" = 0 || { echo "signoff: $$part failed"; exit 1; }; done
 
 clean:

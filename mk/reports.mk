@@ -9,3 +9,15 @@ $(REPORTS)/paths_%.crossings: flow/timing_paths.tcl $(FUNC_SDC)
 
 .PHONY: timing-paths
 timing-paths: $(REPORTS)/paths_ss.crossings $(REPORTS)/paths_ff.crossings
+
+# Clock insertion and skew at TT and FF for the integration notes. The clock
+# tree check judges SS only.
+$(REPORTS)/clock_%.txt: scripts/clock_tree.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	CLOCK_ODB=$(FLOW_BUILD)/eco.odb CLOCK_CORNER=$* CLOCK_BUILD=$(CHECKS_BUILD)/clock_$* THREADS=$(CHECKS_THREADS) \
+	  openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_tree.tcl > $(CHECKS_BUILD)/clock_$*.log 2>&1
+	grep '^clock_tree: ' $(CHECKS_BUILD)/clock_$*.log > $@
+	grep -q 'measured, not judged' $@
+
+.PHONY: clock-corners
+clock-corners: $(REPORTS)/clock_tt.txt $(REPORTS)/clock_ff.txt

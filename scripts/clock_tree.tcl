@@ -1,6 +1,15 @@
 source flow/load.tcl
 read_db $::env(CLOCK_ODB)
-read_timing ss
+# The targets hold at SS. Another corner is measured for the integration notes
+# and judged by nothing.
+set corner ss
+if {[info exists ::env(CLOCK_CORNER)]} {
+  set corner $::env(CLOCK_CORNER)
+}
+define_corners $corner
+foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIB)] {
+  read_liberty $lib
+}
 set_parasitics
 set clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -50,7 +59,7 @@ if {$routed} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-puts "clock_tree: [file tail $::env(CLOCK_ODB)], SS corner, parasitics $parasitics, mean of early and late rise arrivals"
+puts "clock_tree: [file tail $::env(CLOCK_ODB)], [string toupper $corner] corner, parasitics $parasitics, mean of early and late rise arrivals"
 
 # SINKS BY DOMAIN
 # Every edge-triggered clock pin reached by exactly one of the three clocks
@@ -238,6 +247,10 @@ foreach pair {{clk_core clk_half} {clk_core clk_qtr} {clk_half clk_qtr}} {
 }
 
 # RESULT
+if {$corner ne "ss"} {
+  puts "clock_tree: [string toupper $corner] corner measured, not judged"
+  exit 0
+}
 if {[llength $failures]} {
   finish FAIL [join $failures {; }]
 }
