@@ -47,6 +47,7 @@
       "+test=workload +seed=1 +ring_phase_ns=2.7",
       "+test=absorption +seed=4 +ring_phase_ns=6.1",
       "+test=absorption_lines +seed=5 +ring_phase_ns=8.9",
+      "+test=drop_count +seed=13 +ring_phase_ns=2.1",
       "+test=retry +seed=6 +ring_phase_ns=0.4",
       "+test=retry_stress +seed=12 +ring_phase_ns=6.6",
       "+test=ready +seed=49 +ring_phase_ns=3.3",

@@ -1,6 +1,7 @@
 BENCH_BUILD   := build/bench
 BENCH_THREADS ?= 3
 BENCH_JSON    ?= design.json
+BENCH_VFLAGS  ?=
 KIT_VERILOG   := $(FLOW_HOME)/platforms/asap7/verilog
 
 BENCH_RTL   = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['files']))")
@@ -32,7 +33,7 @@ $(BENCH_BUILD)/fakeram_256x64.v: $(KIT_VERILOG)/fakeram_256x64.v
 
 $(BENCH_BUILD)/obj/Vvsb_tb: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_BUILD)/fakeram_256x64.v $(BENCH_JSON)
 	@mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style $(BENCH_VFLAGS) \
 	  --top-module vsb_tb -Mdir $(BENCH_BUILD)/obj \
 	  $(BENCH_FILES) $(BENCH_RTL) $(BENCH_BUILD)/fakeram_256x64.v $(KIT_CELLS) \
 	  > $(BENCH_BUILD)/verilator.log 2>&1 || { tail -40 $(BENCH_BUILD)/verilator.log; exit 1; }
@@ -64,3 +65,44 @@ bench: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
 	  fi; \
 	done < $(BENCH_BUILD)/runs.txt; \
 	exit $$failed
+
+# OUTSIDE CI
+
+.PHONY: bench-long absorption-sweep drop-count-frozen workload-unsupported
+
+# The workload run with 120 measured lines at each line length.
+bench-long: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
+	@mkdir -p $(BENCH_BUILD)/logs
+	$(BENCH_BUILD)/obj/Vvsb_tb +test=workload +seed=1 +ring_phase_ns=2.7 +measured_lines=120 \
+	  +watchdog_ns=2000000 +period_ns=0.9412 > $(BENCH_BUILD)/logs/workload_long.log 2>&1 || true
+	@grep -e 'camera' -e 'Gbps for' -e '^FIGURE' -e 'BENCH' $(BENCH_BUILD)/logs/workload_long.log
+	@[ "$$(grep -v '^- ' $(BENCH_BUILD)/logs/workload_long.log | tail -n 1)" = "BENCH PASS" ]
+
+SWEEP_PHASES ?= 300
+
+# Absorption over aligned starts and random phases at the reference line and the worst supported line.
+absorption-sweep: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
+	python3 scripts/absorption_sweep.py --bench $(BENCH_BUILD)/obj/Vvsb_tb --out $(BENCH_BUILD)/sweep \
+	  --jobs 3 --phases $(SWEEP_PHASES) --set 1600:1 --set 1600:8 --set 248:8
+
+# The lost-line count check of +test=drop_count must fail on the RTL frozen before the
+# receiver counted its header losses.
+FROZEN_COMMIT := 4e6194a
+FROZEN_DIR    := $(BENCH_BUILD)/frozen
+
+drop-count-frozen: $(BENCH_DATA)
+	rm -rf $(FROZEN_DIR)
+	mkdir -p $(FROZEN_DIR)
+	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)
+	python3 -c "import json; d = json.load(open('design.json')); d['files'] = ['$(FROZEN_DIR)/' + f for f in d['files']]; json.dump(d, open('$(FROZEN_DIR)/design.json', 'w'), indent=2)"
+	$(MAKE) BENCH_BUILD=$(FROZEN_DIR)/build BENCH_JSON=$(FROZEN_DIR)/design.json bench-build
+	$(FROZEN_DIR)/build/obj/Vvsb_tb +test=drop_count +seed=13 +ring_phase_ns=2.1 +period_ns=0.9412 \
+	  > $(FROZEN_DIR)/drop_count.log 2>&1 || true
+	grep 'BENCH FAIL.*DROPPED_LINES' $(FROZEN_DIR)/drop_count.log
+
+# The sustained checks must fail on 1,280-byte lines, which the window cannot carry at 17.6 Gbps.
+workload-unsupported: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
+	@mkdir -p $(BENCH_BUILD)/logs
+	$(BENCH_BUILD)/obj/Vvsb_tb +test=workload +seed=1 +ring_phase_ns=2.7 +sustained_kind=12 +period_ns=0.9412 \
+	  > $(BENCH_BUILD)/logs/workload_unsupported.log 2>&1 || true
+	grep 'BENCH FAIL.*worst supported lines' $(BENCH_BUILD)/logs/workload_unsupported.log

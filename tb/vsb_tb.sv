@@ -185,6 +185,7 @@ module vsb_tb;
   real line_first   [MAX_LINES];
   real line_last    [MAX_LINES];
   real line_out     [MAX_LINES];   // leader of its tile at the egress
+  real line_trailer [MAX_LINES];   // trailer of its tile at the egress
   int  sb_lines [4][$];            // numbered lines of each stream not yet resolved
 
   // counter expectations, low and high bounds
@@ -194,15 +195,10 @@ module vsb_tb;
   int  crc_high [4];
   int  corrected_low [4];
   int  corrected_high [4];
+  int  ecc_expect [4];
   int  expect_retries = 0;
   int  expect_ack_errors = 0;
   int  delivered_lines [4];
-
-  // first dropped line after the window filled
-  real first_drop_first = 0.0;
-  real first_drop_last = 0.0;
-  int  first_drop_line = -1;
-  real watch_drops_after = 1.0e12;
 
   localparam int FAULT_NONE  = 0;
   localparam int FAULT_CRC   = 1;
@@ -361,6 +357,17 @@ module vsb_tb;
     crc_high[s]++;
   endfunction
 
+  // Two flipped header bits cannot be corrected, so the packet is dropped up to its eop.
+  function automatic void send_bad_header(int s, int pat, real at);
+    logic [31:0] data;
+    for (int i = 0; i < pat_csi_len[pat]; i++) begin
+      data = lib_csi[pat_csi[pat] + i];
+      if (i == 0) data[13:12] = ~data[13:12];
+      push_word(s, i == 0, i == pat_csi_len[pat] - 1, data, at, -1);
+    end
+    ecc_expect[s]++;
+  endfunction
+
   function automatic void send_frame_end(int s, real at);
     push_word(s, 1'b1, 1'b1, csi_header(DT_FRAME_END, 16'(cur_frame[s])), at, -1);
   endfunction
@@ -379,6 +386,8 @@ module vsb_tb;
     line_fault[id]   = fault;
     line_first[id]   = 0.0;
     line_last[id]    = 0.0;
+    line_out[id]     = 0.0;
+    line_trailer[id] = 0.0;
     line_state[id]   = (fault == FAULT_CRC || fault == FAULT_EARLY) ? LINE_BAD : LINE_GOOD;
     words = pat_csi_len[pat];
     if (fault == FAULT_EARLY) words -= 2;
@@ -495,6 +504,8 @@ module vsb_tb;
   int         new_packets = 0;
   real        window_full_time = 0.0;
   logic       watch_window = 1'b0;
+  real        window_commit_time = 0.0;  // eighth unacknowledged packet committed
+  logic       watch_commit = 1'b0;
 
   typedef struct {
     longint     due;
@@ -665,6 +676,8 @@ module vsb_tb;
     end else begin
       rx_class = 0;
       measure_pending = 1'b0;
+      if (watch_commit && window_commit_time == 0.0 && 5'(seq - oldest) == WINDOW - 1)
+        window_committed(h0_seen_time - 2.0 * period_ns);
       if (seq != sent) fail($sformatf("new packet has sequence number %0d, expected %0d", seq, sent));
       if (held_count() >= WINDOW) fail($sformatf("a new packet started with %0d packets held", held_count()));
     end
@@ -795,6 +808,7 @@ module vsb_tb;
 
   logic        tile_open = 1'b0;
   logic        tile_matched = 1'b0;
+  int          tile_ids [$];
   int          tile_stream;
   logic [31:0] tile_word2;
   logic [31:0] tile_word3;
@@ -845,11 +859,6 @@ module vsb_tb;
       dropped_low[s]++;
       dropped_high[s]++;
       line_state[id] = LINE_DROPPED;
-      if (line_first[id] >= watch_drops_after && (first_drop_line < 0 || line_first[id] < first_drop_first)) begin
-        first_drop_line  = id;
-        first_drop_first = line_first[id];
-        first_drop_last  = line_last[id];
-      end
     end else if (line_state[id] == LINE_MAYBE) begin
       dropped_high[s]++;
       line_state[id] = LINE_DROPPED;
@@ -886,6 +895,7 @@ module vsb_tb;
     tile_zero_fill  = 1'b0;
     tile_cycle      = rx_h0_cycle;
     tile_expect.delete();
+    tile_ids.delete();
     if (stream_first[s] == 0.0) stream_first[s] = h0_seen_time;
     tiles_seen[s]++;
 
@@ -932,6 +942,7 @@ module vsb_tb;
       for (int i = 0; i < pat_pool_len[line_pattern[id]]; i++) tile_expect.push_back(lib_pool[pat_pool[line_pattern[id]] + i]);
       void'(sb_lines[s].pop_front());
       line_resolve(id, 1'b1);
+      tile_ids.push_back(id);
     end
     tile_matched = 1'b1;
 
@@ -1028,6 +1039,8 @@ module vsb_tb;
     logic [31:0] status;
     status = words[6];
     stream_last[s] = $realtime;
+    foreach (tile_ids[k]) line_trailer[tile_ids[k]] = $realtime;
+    tile_ids.delete();
     if (words[2] != TRAILER_MAGIC || words[3] != 32'h00200000 || words[8] != 0)
       fail($sformatf("trailer constant words %08h %08h %08h", words[2], words[3], words[8]));
     if (tile_leader_cut || !tile_matched) begin
@@ -1136,6 +1149,8 @@ module vsb_tb;
   int         ring_reads = 0;
   int         ring_read_value = 0;
   real        ring_read_time = 0.0;
+  real        ring_frame_time = 0.0;   // byte 0 of the last frame driven
+  real        ring_read_begin = 0.0;   // byte 0 of the last read frame driven
   int         ring_writes = 0;
   logic [7:0] reg_stream_enable = 8'h0F;
   logic [7:0] reg_lines = 8'h01;
@@ -1170,6 +1185,7 @@ module vsb_tb;
         if (ring_exp_kind == 1) begin
           ring_read_value = int'(ring_out_data);
           ring_read_time = $realtime;
+          ring_read_begin = ring_frame_time;
           ring_reads++;
         end else if (ring_out_data != ring_exp_data && !(ring_exp_kind == 2 && ring_out_data == ring_exp_other))
           fail($sformatf("ring_out_data %02h, expected %02h", ring_out_data, ring_exp_data));
@@ -1190,6 +1206,7 @@ module vsb_tb;
       case (ring_position)
         0: begin
           ring_byte0 = item[7:0];
+          ring_frame_time = $realtime;
           ring_complete = ring_queue.size() >= 2 && ring_queue[0][8] && ring_queue[1][8];
           if (item[6:0] == 0) ring_exp_data = {item[7], 7'd127};
           else if (item[6:0] != 127) ring_exp_data = {item[7], item[6:0] - 7'd1};
@@ -1290,7 +1307,7 @@ module vsb_tb;
         fail($sformatf("DROPPED_LINES[%0d] and CRC_ERRORS[%0d] read %0d and %0d, expected %0d to %0d and %0d to %0d",
                        s, s, dropped, crc, dropped_low[s], dropped_high[s], crc_low[s], crc_high[s]));
       expect_register(REG_CORRECTED + s, corrected_low[s], corrected_high[s], $sformatf("ECC_CORRECTED[%0d]", s));
-      expect_register(REG_ECC + s, 0, 0, $sformatf("ECC_ERRORS[%0d]", s));
+      expect_register(REG_ECC + s, ecc_expect[s], ecc_expect[s], $sformatf("ECC_ERRORS[%0d]", s));
     end
     if (link_counts) begin
       expect_register(REG_RETRIES, expect_retries, expect_retries, "RETRIES");
@@ -1353,6 +1370,7 @@ module vsb_tb;
       crc_high[s] = 0;
       corrected_low[s] = 0;
       corrected_high[s] = 0;
+      ecc_expect[s] = 0;
     end
     expect_retries = 0;
     expect_ack_errors = 0;
@@ -1429,6 +1447,7 @@ module vsb_tb;
       crc_high[s] = 0;
       corrected_low[s] = 0;
       corrected_high[s] = 0;
+      ecc_expect[s] = 0;
     end
     epoch++;
   endfunction
@@ -1699,207 +1718,419 @@ module vsb_tb;
 
   // WORKLOAD
 
-  task automatic test_workload();
+  // A camera sends each line at its 6 Gbps peak and then blanks until its next line period,
+  // so a period of 8 * WC / rate ns gives that rate averaged over the period.
+  function automatic real line_period_ns(int kind, real gbps);
+    return 8.0 * real'(pat_wc[pattern(kind, 0)]) / gbps;
+  endfunction
+
+  // Each camera offers 4.4 Gbps, 10% above its share of the sustained load. A backlog that
+  // grows at 1% of the offer makes each line wait 1.01% of the line period longer than the
+  // line before it. The run measures enough lines for such a backlog to add twice
+  // LATENCY_JITTER_NS, the spread seen between lines of a steady run, and the latency may
+  // grow by half of what the backlog would add.
+  localparam real OFFER_GBPS        = 4.4;
+  localparam real BACKLOG_STEP      = 0.0101;
+  localparam real LATENCY_JITTER_NS = 150.0;
+  localparam int  WARMUP_LINES      = 2;
+
+  function automatic int measured_lines(real period, int lpt);
     int lines;
-    lines = 8;
-    void'($value$plusargs("lines=%d", lines));
-    power_up();
+    lines = int'($ceil(2.0 * LATENCY_JITTER_NS / (BACKLOG_STEP * period))) + 1;
+    return (lines + lpt - 1) / lpt * lpt;
+  endfunction
+
+  function automatic real latency_bound_ns(real period, int measured);
+    return 0.5 * BACKLOG_STEP * real'(measured - 1) * period;
+  endfunction
+
+  task automatic sustained(int kind, int lpt, string label, output real total);
+    real period;
+    int  measured;
+    int  warmup;
+    int  first_id;
+    real bound;
+    period   = line_period_ns(kind, OFFER_GBPS);
+    measured = measured_lines(period, lpt);
+    void'($value$plusargs("measured_lines=%d", measured));
+    warmup   = (WARMUP_LINES + lpt - 1) / lpt * lpt;
+    bound    = latency_bound_ns(period, measured);
+    if (lpt != lines_per_tile) set_lines_per_tile(lpt);
     ack_delay = ack_cycles(1000.0);
     ready_pct = 100;
     set_duty(PEAK_ON, PEAK_LEN);
     clear_stats();
+    first_id = line_total;
+    note($sformatf("%s: %0d-byte lines every %0.1f ns, LINES_PER_TILE %0d, %0d warm-up and %0d measured lines, latency may grow %0.1f ns",
+                   label, pat_wc[pattern(kind, 0)], period, lpt, warmup, measured, bound));
     for (int s = 0; s < 4; s++)
-      start_traffic(s, LIB_REF, 1, lines, $realtime + 100.0 + real'($urandom_range(3200)), 3200.0);
+      start_traffic(s, kind, 1, warmup + measured, $realtime + 100.0 + real'($urandom_range(int'(period))), period);
     while (traffic_running != 0) @(posedge clk_core);
     drain();
     settle_lines();
-    report_streams("workload");
-    $display("FIGURE sustained_gbps %0.2f", sustained_gbps());
+    report_streams(label);
+
+    total = 0.0;
+    for (int s = 0; s < 4; s++) begin
+      int  ids [$];
+      int  bytes;
+      int  last;
+      logic complete;
+      real first_trailer;
+      real rate;
+      real latency;
+      real first_latency;
+      real low;
+      real high;
+      for (int id = first_id; id < line_total; id++)
+        if (line_stream[id] == s) ids.push_back(id);
+      if (ids.size() != warmup + measured) begin
+        fail($sformatf("%s: camera %0d sent %0d lines, expected %0d", label, s, ids.size(), warmup + measured));
+        continue;
+      end
+      complete = 1'b1;
+      foreach (ids[k])
+        if (line_state[ids[k]] != LINE_DELIVERED) begin
+          fail($sformatf("%s: camera %0d line %0d was dropped", label, s, line_number[ids[k]]));
+          complete = 1'b0;
+        end
+      if (!complete) continue;
+
+      // rate over the lines after the first measured trailer
+      last = ids[ids.size() - 1];
+      first_trailer = line_trailer[ids[warmup]];
+      bytes = 0;
+      for (int k = warmup; k < ids.size(); k++)
+        if (line_trailer[ids[k]] > first_trailer) bytes += pat_wc[line_pattern[ids[k]]];
+      rate = real'(bytes) * 8.0 / (line_trailer[last] - first_trailer);
+      total += rate;
+
+      // The earlier lines of a tile wait for its last, so latency is taken on the last line of each tile.
+      first_latency = -1.0;
+      low = 1.0e9;
+      high = 0.0;
+      for (int k = warmup; k < ids.size(); k++)
+        if (k == ids.size() - 1 || line_trailer[ids[k + 1]] != line_trailer[ids[k]]) begin
+          latency = line_trailer[ids[k]] - line_last[ids[k]];
+          if (first_latency < 0.0) first_latency = latency;
+          if (latency < low) low = latency;
+          if (latency > high) high = latency;
+        end
+      latency = line_trailer[last] - line_last[last];
+      note($sformatf("%s: camera %0d %0.3f Gbps, latency %0.1f ns on the first measured tile and %0.1f ns on the last (%0.1f to %0.1f ns)",
+                     label, s, rate, first_latency, latency, low, high));
+      if (rate < 4.0) fail($sformatf("%s: camera %0d carried %0.3f Gbps, below 4.0", label, s, rate));
+      if (latency - first_latency > bound)
+        fail($sformatf("%s: camera %0d latency grew by %0.1f ns over the run, more than %0.1f ns",
+                       label, s, latency - first_latency, bound));
+    end
+    note($sformatf("%s: %0.2f Gbps for the four cameras", label, total));
+  endtask
+
+  // The reference lines run first, so that this run also gives the activity for power.
+  task automatic test_workload();
+    real reference;
+    real worst_line;
+    int  kind;
+    kind = SUSTAINED_KIND;
+    void'($value$plusargs("sustained_kind=%d", kind));
+    power_up();
+    sustained(LIB_REF, 1, "reference lines", reference);
     check_counters();
+    sustained(kind, SUSTAINED_LPT, "worst supported lines", worst_line);
+    check_counters();
+    $display("FIGURE sustained_gbps %0.2f", worst_line < reference ? worst_line : reference);
   endtask
 
   // ABSORPTION
 
-  real poll_time;
-  real poll_zero_time;
+  // Phase of an absorption run: each camera's first line start, and the stop of the
+  // acknowledges, all from a common base time.
+  real phase_offset [4];
+  real phase_stop_ns;
 
-  // Polls DROPPED_LINES of every stream until one reads nonzero.
-  task automatic poll_drops(real limit_ns);
+  function automatic void set_phase(real first, real second, real third, real fourth, real stop);
+    phase_offset[0] = first;
+    phase_offset[1] = second;
+    phase_offset[2] = third;
+    phase_offset[3] = fourth;
+    phase_stop_ns   = stop;
+  endfunction
+
+  // From the commit of the eighth packet that is not acknowledged, every camera sends its
+  // lines back to back.
+  function automatic void window_committed(real at);
+    window_commit_time = at;
+    no_blanking = 1'b1;
+  endfunction
+
+  function automatic logic window_full_now();
+    return held_count() + int'(rx_in_packet && rx_class == 0) >= WINDOW;
+  endfunction
+
+  // DROPPED_LINES reads while the window is full
+  int  poll_count = 0;
+  int  poll_stream [1024];
+  real poll_begin  [1024];
+  real poll_end    [1024];
+  int  poll_value  [1024];
+
+  task automatic poll_round();
     int value;
-    poll_time = 0.0;
-    poll_zero_time = $realtime;
-    while (poll_time == 0.0 && $realtime < limit_ns) begin
-      real round;
-      round = $realtime;
-      for (int s = 0; s < 4; s++) begin
-        ring_read(REG_DROPPED + s, value);
-        if (value != 0 && poll_time == 0.0) poll_time = ring_read_time;
+    for (int s = 0; s < 4; s++) begin
+      ring_read(REG_DROPPED + s, value);
+      if (poll_count < 1024) begin
+        poll_stream[poll_count] = s;
+        poll_begin[poll_count]  = ring_read_begin;
+        poll_end[poll_count]    = ring_read_time;
+        poll_value[poll_count]  = value;
+        poll_count++;
       end
-      if (poll_time == 0.0) poll_zero_time = round;
     end
   endtask
 
-  // Segments that the lines delivered later held at a given time, their bytes taken to arrive
-  // evenly over each line.
-  function automatic int kept_segments(real at);
-    int total;
-    real bytes;
-    total = 0;
-    for (int id = 0; id < line_total; id++)
-      if (line_state[id] == LINE_DELIVERED && line_first[id] < at && line_out[id] > at) begin
-        bytes = line_last[id] <= at ? real'(pat_wc[line_pattern[id]])
-                : real'(pat_wc[line_pattern[id]]) * (at - line_first[id]) / (line_last[id] - line_first[id]);
-        total += (int'(bytes) + 255) / 256 > 0 ? (int'(bytes) + 255) / 256 : 1;
-      end
-    return total;
+  // A line is counted in DROPPED_LINES where its loss is decided: at its header within 3 clk_qtr
+  // cycles of the csi_clk edge that samples the header, in the pool when a segment is refused,
+  // or in the receiver when its output queue overflows. Each is decided before the line's last
+  // word has passed the receiver's output queue and the pool's write queue (QUEUE_NS), and a
+  // ring read returns a copy at most 64 clk_ring cycles old. A read begun that long after a lost
+  // line's last word must count it, and no read may count a line before its header.
+  localparam real COPY_AGE_NS = 640.0;
+  localparam real QUEUE_NS    = 100.0;
+
+  function automatic real count_bound_ns();
+    return QUEUE_NS + 3.0 * csi_period_ns + COPY_AGE_NS;
   endfunction
 
-  // Four cameras at 6 Gbps, lines back to back, acknowledges stopped so that the window fills.
-  // The cameras start spread_ns apart, and acknowledges stop stop_ns after the first one. A sweep
-  // of both over one line period from the first window fill found the lowest absorption with
-  // aligned cameras and a stop at 4,880 ns. Later stops read lower still, but only because four
-  // cameras at 6 Gbps outrun a window acknowledged 1.0 us late. The pool then holds a backlog
-  // that grows with the time before the stop rather than with its phase.
-  //
-  // With from_workload set, the cameras run the sustained workload instead until the window is
-  // full (a line every 3.2 us from random starts, drawn from start_seed), and only then send their
-  // lines back to back. The pool then holds no backlog when the window fills.
-  task automatic absorb(int kind, int lpt, real stop_ns, string label, output real result,
-                        input logic from_workload = 1'b0, input int start_seed = 1);
-    real spread;
-    real upper;
-    real lower;
-    real starts [4];
-    spread = 0.0;
-    if (from_workload) begin
-      void'($value$plusargs("workload_stop_ns=%f", stop_ns));
-      void'($value$plusargs("start_seed=%d", start_seed));
-    end else begin
-      void'($value$plusargs("spread_ns=%f", spread));
-      void'($value$plusargs("stop_ns=%f", stop_ns));
+  real  drop_delay_worst;
+  logic strict_count = 1'b0;
+
+  function automatic void check_drop_reads(string label, int first_id);
+    drop_delay_worst = 0.0;
+    for (int s = 0; s < 4; s++) begin
+      int  first;
+      int  owed;
+      int  lost;
+      real last;
+      real shown;
+      first = -1;
+      for (int id = first_id; id < line_total; id++)
+        if (line_stream[id] == s && line_state[id] == LINE_DROPPED && (first < 0 || line_first[id] < line_first[first]))
+          first = id;
+      shown = 0.0;
+      for (int k = 0; k < poll_count; k++) begin
+        if (poll_stream[k] != s) continue;
+        owed = 0;
+        lost = 0;
+        for (int id = first_id; id < line_total; id++) begin
+          if (line_stream[id] != s || line_state[id] != LINE_DROPPED) continue;
+          if (line_last[id] - 1.0 + csi_period_ns + count_bound_ns() <= poll_begin[k]) owed++;
+          if (line_first[id] - 1.0 + csi_period_ns <= poll_end[k]) lost++;
+        end
+        if (poll_value[k] < sat(owed) || poll_value[k] > lost) begin
+          fail($sformatf("%s: DROPPED_LINES[%0d] read %0d in a read begun at %0.1f ns, but stream %0d had lost %0d lines by then, %0d of them ending more than %0.1f ns before the read",
+                         label, s, poll_value[k], poll_begin[k], s, lost, owed, count_bound_ns()));
+          break;
+        end
+        if (poll_value[k] != 0 && shown == 0.0) shown = poll_end[k];
+      end
+      if (first < 0) continue;
+      last = line_last[first] - 1.0 + csi_period_ns;
+      note($sformatf("%s: stream %0d first lost line %0d ran %0.1f to %0.1f ns, DROPPED_LINES[%0d] %s",
+                     label, s, line_number[first], line_first[first], line_last[first], s,
+                     shown == 0.0 ? "never read nonzero" : $sformatf("first read nonzero %0.1f ns after its last word", shown - last)));
+      if (shown != 0.0 && shown - last > drop_delay_worst) drop_delay_worst = shown - last;
     end
+  endfunction
+
+  // Sustained workload before the stall: every camera sends a line every 8 * WC / 4 ns, from
+  // phase_offset on. Acknowledges stop phase_stop_ns after the base time, and once the eighth
+  // packet that is not acknowledged is committed, the cameras send back to back. The figure
+  // runs from that commit to the first word of the earliest line that does not reach the host.
+  // With peak set, the cameras send back to back from the start instead.
+  localparam real ABSORB_LIMIT_NS = 12000.0;
+
+  task automatic absorb(int kind, int lpt, string label, output real result, input logic peak = 1'b0);
+    real period;
+    real base;
+    int  lines;
+    int  first_id;
+    int  earliest;
+    period = line_period_ns(kind, 4.0);
     if (lpt != lines_per_tile) set_lines_per_tile(lpt);
     set_duty(PEAK_ON, PEAK_LEN);
     ready_pct = 100;
     ack_delay = ack_cycles(1000.0);
-    first_drop_line = -1;
-    window_full_time = 0.0;
-    watch_window = 1'b0;
+    window_commit_time = 0.0;
+    watch_commit = 1'b0;
     clear_stats();
-    if (from_workload) begin
-      void'($urandom(start_seed));
-      for (int s = 0; s < 4; s++) starts[s] = $realtime + 100.0 + real'($urandom_range(3200));
-      note($sformatf("%s: cameras start at %0.1f, %0.1f, %0.1f and %0.1f ns, acknowledges stop at %0.1f ns",
-                     label, starts[0], starts[1], starts[2], starts[3], $realtime + stop_ns));
-      for (int s = 0; s < 4; s++) start_traffic(s, kind, 1, 24, starts[s], 3200.0);
-    end else begin
-      for (int s = 0; s < 4; s++) start_traffic(s, kind, 1, 14, $realtime + spread * s, 0.0);
-    end
-    wait_ns(stop_ns);
+    first_id = line_total;
 
-    // no more acknowledges
+    // The phase is taken from a csi_clk edge with the cameras' word pattern restarted, so that a
+    // phase of the sweep gives the same figure wherever it runs.
+    @(posedge csi_clk);
+    for (int s = 0; s < 4; s++) cam_phase[s] = 0;
+    base = $realtime + 26.0 * csi_period_ns;
+    lines = int'((phase_stop_ns + 1.5 * (ABSORB_LIMIT_NS + 6000.0)) / period) + 2;
+    if (peak) begin
+      no_blanking = 1'b1;
+      note($sformatf("%s: %0d-byte lines back to back from %0.1f ns, acknowledges stop at %0.1f ns",
+                     label, pat_wc[pattern(kind, 0)], base, base + phase_stop_ns));
+      for (int s = 0; s < 4; s++) start_traffic(s, kind, 1, lines, base, 0.0);
+    end else begin
+      note($sformatf("%s: %0d-byte lines every %0.1f ns from %0.1f + (%0.1f, %0.1f, %0.1f, %0.1f) ns, acknowledges stop at %0.1f ns",
+                     label, pat_wc[pattern(kind, 0)], period, base, phase_offset[0], phase_offset[1],
+                     phase_offset[2], phase_offset[3], base + phase_stop_ns));
+      for (int s = 0; s < 4; s++) start_traffic(s, kind, 1, lines, base + phase_offset[s], period);
+    end
+    wait_ns(base + phase_stop_ns - $realtime);
+
+    // acknowledges stop
     ack_delay = -1;
     ack_queue.delete();
-    watch_drops_after = $realtime;
-    watch_window = 1'b1;
-    if (held_count() == WINDOW) window_full_time = $realtime;
-    while (window_full_time == 0.0 && $realtime < watch_drops_after + 5000.0) @(negedge clk_core);
-    if (window_full_time == 0.0) fail($sformatf("%s: the retry window never filled", label));
-    no_blanking = from_workload;
-    poll_drops(window_full_time + 9000.0);
-    wait_ns(300.0);
+    watch_commit = 1'b1;
+    if (window_full_now()) window_committed($realtime);
+    while (window_commit_time == 0.0 && $realtime < base + phase_stop_ns + 6000.0) @(negedge clk_core);
+    if (window_commit_time == 0.0) fail($sformatf("%s: the retry window never filled", label));
+    poll_count = 0;
+    while ($realtime < window_commit_time + ABSORB_LIMIT_NS) poll_round();
     stop_traffic();
     no_blanking = 1'b0;
+    watch_commit = 1'b0;
 
-    // acknowledges resume and the pool drains
+    // every loss must be counted before the acknowledges resume
+    if (strict_count) begin
+      wait_ns(count_bound_ns());
+      poll_round();
+    end
+
+    // acknowledges resume, and every line kept must reach the host
     ack_delay = FAST_ACK;
     ack_now(sent, 1'b0, 1'b0);
     drain(1500);
     settle_lines();
-    watch_window = 1'b0;
-    watch_drops_after = 1.0e12;
+    check_drop_reads(label, first_id);
 
-    if (first_drop_line < 0) begin
-      result = 9000.0;
-      if (poll_time != 0.0) fail($sformatf("%s: DROPPED_LINES moved but every line arrived", label));
-      note($sformatf("%s: no line dropped within 9000 ns of the window filling", label));
+    earliest = -1;
+    for (int id = first_id; id < line_total; id++)
+      if (line_state[id] == LINE_DROPPED && (earliest < 0 || line_first[id] < line_first[earliest])) earliest = id;
+    if (earliest < 0) begin
+      result = ABSORB_LIMIT_NS;
+      note($sformatf("%s: window full at %0.1f ns, no line lost within %0.1f ns", label, window_commit_time, ABSORB_LIMIT_NS));
     end else begin
-      if (poll_time == 0.0 && first_drop_last < poll_zero_time - 700.0)
-        fail($sformatf("%s: line %0d was dropped by %0.1f ns, but DROPPED_LINES still read 0 at %0.1f ns",
-                       label, first_drop_line, first_drop_last, poll_zero_time));
-      upper = first_drop_last;
-      if (poll_time != 0.0 && poll_time < upper) upper = poll_time;
-      lower = first_drop_first;
-      if (poll_time != 0.0 && poll_zero_time - 640.0 > lower) lower = poll_zero_time - 640.0;
-      result = upper - window_full_time;
-      note($sformatf("%s: window full at %0.1f ns, DROPPED_LINES first nonzero at %0.1f ns, first dropped line %0d ran %0.1f to %0.1f ns",
-                     label, window_full_time, poll_time, first_drop_line, first_drop_first, first_drop_last));
-      note($sformatf("%s: absorption %0.1f ns; the first drop lies %0.1f to %0.1f ns after the window filled",
-                     label, result, lower - window_full_time, upper - window_full_time));
-      note($sformatf("%s: when line %0d ended, the lines kept held %0d of the pool's %0d segments",
-                     label, first_drop_line, kept_segments(first_drop_last), 8 * 10));
+      result = line_first[earliest] - window_commit_time;
+      note($sformatf("%s: window full at %0.1f ns, earliest lost line %0d of stream %0d from %0.1f to %0.1f ns",
+                     label, window_commit_time, line_number[earliest], line_stream[earliest], line_first[earliest],
+                     line_last[earliest]));
+      note($sformatf("%s: absorption %0.1f ns", label, result));
     end
     report_streams(label);
   endtask
 
-  // Worst case of a sweep of the stop over one line period, for start seeds 1 to 200. Seed 27
-  // starts the cameras within 270 ns of each other, and every stop from 14,740 to 15,215 ns gives
-  // its lowest figure. The same figure comes back one to four line periods later, so the pool
-  // holds no growing backlog by then.
-  localparam real WORKLOAD_STOP_NS    = 14980.0;
-  localparam int  WORKLOAD_START_SEED = 27;
+  task automatic restart();
+    pulse_core_reset(64);
+    repeat (CORE_RELEASE + 4) @(posedge clk_core);
+  endtask
 
+  function automatic real lower(real first, real second);
+    return first < second ? first : second;
+  endfunction
+
+  // WORST PHASES
+
+  // Worst phases of the recorded absorption sweep (scripts/absorption_sweep.py): camera offsets
+  // and the stop of acknowledges, in ns from the base time. Aligned starts come first.
   task automatic test_absorption();
-    real early;
-    real reference;
-    real two_lines;
-    real workload_state;
-    real worst;
+    real value;
+    real figure;
     power_up();
-    absorb(LIB_REF, 1, 3000.0, "reference lines, early stop", early);
-    check_counters();
-    pulse_core_reset(64);
-    repeat (CORE_RELEASE + 4) @(posedge clk_core);
-    absorb(LIB_REF, 1, 4880.0, "reference lines", reference);
-    check_counters();
-    pulse_core_reset(64);
-    repeat (CORE_RELEASE + 4) @(posedge clk_core);
-    absorb(LIB_REF, 2, 4880.0, "LINES_PER_TILE 2", two_lines);
-    expect_tiles_of(1, "LINES_PER_TILE 2 with 1,600-byte lines");
-    for (int s = 0; s < 4; s++)
-      if (tile_sizes[s][2] != 0) fail("a tile took two 1,600-byte lines past the quota");
-    check_counters();
-    worst = early < reference ? early : reference;
-    worst = two_lines < worst ? two_lines : worst;
-    $display("FIGURE absorption_ns %0.1f", worst);
+    figure = 1.0e9;
 
-    // stall from the sustained workload, the worst stop and starts of a sweep
-    pulse_core_reset(64);
-    repeat (CORE_RELEASE + 4) @(posedge clk_core);
-    absorb(LIB_REF, 1, WORKLOAD_STOP_NS, "workload state", workload_state, 1'b1, WORKLOAD_START_SEED);
-    if (first_drop_line < 0)
-      note($sformatf("absorption from the workload state: over 9000 ns, window full at %0.1f ns and no line dropped",
-                     window_full_time));
-    else
-      note($sformatf("absorption from the workload state: %0.1f ns, window full at %0.1f ns (the lines kept then held %0d segments), first dropped line %0d of stream %0d ran %0.1f to %0.1f ns",
-                     workload_state, window_full_time, kept_segments(window_full_time), first_drop_line,
-                     line_stream[first_drop_line], first_drop_first, first_drop_last));
+    set_phase(0.0, 0.0, 0.0, 0.0, 14000.0);
+    absorb(LIB_REF, 1, "reference lines, aligned starts", value);
+    figure = lower(figure, value);
     check_counters();
+
+    restart();
+    set_phase(1802.1, 2089.9, 1591.1, 1582.5, 15553.5);
+    absorb(LIB_REF, 1, "reference lines", value);
+    figure = lower(figure, value);
+    check_counters();
+
+    // A tile holds one reference line at any LINES_PER_TILE, since two pass the quota.
+    restart();
+    set_phase(1802.1, 2089.9, 1591.1, 1582.5, 15553.5);
+    absorb(LIB_REF, 8, "reference lines at LINES_PER_TILE 8", value);
+    figure = lower(figure, value);
+    check_counters();
+
+    $display("FIGURE absorption_ns %0.1f", figure);
   endtask
 
   task automatic test_absorption_lines();
-    real short_lines;
-    real long_lines;
+    real value;
+    real figure;
     power_up();
-    absorb(LIB_RAW10_800, 2, 4500.0, "800-byte lines, LINES_PER_TILE 2", short_lines);
+    figure = 1.0e9;
+
+    set_phase(0.0, 0.0, 0.0, 0.0, 9860.0);
+    absorb(ABSORB_KIND, ABSORB_LPT, "worst supported lines, aligned starts", value);
+    figure = lower(figure, value);
     check_counters();
-    pulse_core_reset(64);
-    repeat (CORE_RELEASE + 4) @(posedge clk_core);
+
+    restart();
+    set_phase(382.2, 291.4, 311.7, 494.2, 10509.8);
+    absorb(ABSORB_KIND, ABSORB_LPT, "worst supported lines", value);
+    figure = lower(figure, value);
+    check_counters();
+    $display("FIGURE absorption_ns %0.1f", figure);
+
+    // Four cameras at 6 Gbps from the start offer more than the window carries with
+    // acknowledges 1.0 us late, so the pool already holds a backlog when it fills.
+    restart();
     set_lines_per_tile(1);
-    absorb(LIB_RAW8_1864, 1, 4500.0, "1,864-byte lines", long_lines);
+    set_phase(0.0, 0.0, 0.0, 0.0, 4880.0);
+    absorb(LIB_REF, 1, "continuous peak", value, 1'b1);
     check_counters();
-    note($sformatf("absorption with 800-byte lines at two to a tile: %0.1f ns", short_lines));
-    note($sformatf("absorption with 1,864-byte lines: %0.1f ns", long_lines));
+    note($sformatf("limit of the design: continuous peak from the start, absorption %0.1f ns", value));
+  endtask
+
+  // Every loss must show in DROPPED_LINES while the window is still full, at a phase where the
+  // frozen RTL counted lost lines only once acknowledges resumed, and at the worst phase.
+  task automatic test_drop_count();
+    real value;
+    power_up();
+    strict_count = 1'b1;
+    set_phase(930.0, 633.0, 460.0, 1749.0, 12900.0);
+    absorb(LIB_REF, 1, "late count phase", value);
+    check_counters();
+
+    restart();
+    set_phase(1802.1, 2089.9, 1591.1, 1582.5, 15553.5);
+    absorb(LIB_REF, 1, "worst phase", value);
+    check_counters();
+  endtask
+
+  // One phase for the sweep: +kind, +lpt, +phase=first,second,third,fourth,stop, +peak and +strict_count.
+  task automatic test_absorption_phase();
+    string text;
+    int kind;
+    int lpt;
+    real value;
+    kind = LIB_REF;
+    lpt = 1;
+    text = "0,0,0,0,14980";
+    void'($value$plusargs("kind=%d", kind));
+    void'($value$plusargs("lpt=%d", lpt));
+    void'($value$plusargs("phase=%s", text));
+    if ($sscanf(text, "%f,%f,%f,%f,%f", phase_offset[0], phase_offset[1], phase_offset[2], phase_offset[3],
+                phase_stop_ns) != 5)
+      fail($sformatf("phase %s is not five numbers", text));
+    strict_count = $test$plusargs("strict_count");
+    power_up();
+    absorb(kind, lpt, "sweep", value, $test$plusargs("peak"));
+    check_counters();
+    $display("SWEEP absorption_ns %0.1f window_ns %0.1f drop_delay_ns %0.1f", value, window_commit_time, drop_delay_worst);
   endtask
 
   // RETRIES
@@ -2193,6 +2424,33 @@ module vsb_tb;
     settle_lines();
     check_counters();
 
+    // A line open in the pool when the receivers are reset counts once. The receivers tag their
+    // lines modulo 16, so sixteen rounds cut a line at every tag.
+    set_duty(1, 1);
+    for (int round = 0; round < 16; round++) begin
+      int earlier [4];
+      repeat (70) @(posedge clk_ring);
+      for (int s = 0; s < 4; s++) begin
+        ring_read(REG_DROPPED + s, earlier[s]);
+        send_frame_start(s, $realtime);
+        void'(send_line(s, pattern(LIB_RAW8_1536, round), FAULT_NONE, $realtime));
+      end
+      wait_ns(700.0);
+      pulse_qtr_reset(32);
+      drain(600);
+      settle_lines();
+      repeat (70) @(posedge clk_ring);
+      for (int s = 0; s < 4; s++)
+        check_register(REG_DROPPED + s, sat(earlier[s] + 1), $sformatf("DROPPED_LINES[%0d] after a receiver reset in round %0d", s, round));
+    end
+    set_duty(1, 1, 10);
+
+    // counters after each reset alone
+    counters_after_reset(2, "rst_qtr_n");
+    counters_after_reset(1, "rst_half_n");
+    counters_after_reset(3, "rst_ring_n");
+    counters_after_reset(0, "rst_core_n");
+
     // ring: the defaults return in every domain
     set_lines_per_tile(2);
     set_stream_enable(8'h07);
@@ -2217,6 +2475,83 @@ module vsb_tb;
     expect_tiles_of(1, "after the ring reset");
     if (delivered_lines[3] != 4) fail("stream 3 is not enabled again after the ring reset");
     settle_lines();
+    check_counters();
+  endtask
+
+  // Every counter is raised from idle: a corrupted, a corrected and an uncorrectable header
+  // line per stream, lines lost behind a full tile queue, a retry and an acknowledge outside
+  // the window.
+  task automatic raise_counters();
+    set_duty(1, 1);
+    ack_delay = -1;
+    for (int s = 0; s < 4; s++) begin
+      send_frame_start(s, $realtime);
+      void'(send_line(s, pattern(LIB_RAW8_24, s), FAULT_CRC, $realtime));
+      void'(send_line(s, pattern(LIB_RAW8_24, s + 1), FAULT_ECC1, $realtime));
+      send_bad_header(s, pattern(LIB_RAW8_24, s + 2), $realtime);
+      for (int l = 0; l < 10; l++)
+        void'(send_line(s, pattern(LIB_RAW8_24, l + s), FAULT_NONE, $realtime + 100.0 * l));
+      send_frame_end(s, $realtime + 1600.0);
+    end
+    while (!cameras_idle()) @(posedge clk_core);
+    wait_ns(1000.0);
+    ack_delay = FAST_ACK;
+    ack_now(sent, 1'b0, 1'b1);
+    drain(1000);
+    settle_lines();
+    ack_now(sent, 1'b1, 1'b1);
+    ack_now(sent + 5, 1'b0, 1'b1);
+    repeat (20) next_cycle();
+    set_duty(1, 1, 10);
+  endtask
+
+  // Each counter either keeps its count across a reset or reads 0 after it.
+  task automatic counters_after_reset(int which, string label);
+    int  dropped [4];
+    int  crc [4];
+    int  corrected [4];
+    int  ecc [4];
+    int  retries;
+    int  ack_errors;
+    logic keep_dropped;
+    logic keep_receiver;
+    logic keep_link;
+    raise_counters();
+    repeat (70) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++) begin
+      ring_read(REG_DROPPED + s, dropped[s]);
+      ring_read(REG_CRC + s, crc[s]);
+      ring_read(REG_CORRECTED + s, corrected[s]);
+      ring_read(REG_ECC + s, ecc[s]);
+      if (dropped[s] == 0 || crc[s] == 0 || corrected[s] == 0 || ecc[s] == 0)
+        fail($sformatf("before %s: stream %0d counters read %0d %0d %0d %0d, every one should be raised",
+                       label, s, dropped[s], crc[s], corrected[s], ecc[s]));
+    end
+    ring_read(REG_RETRIES, retries);
+    ring_read(REG_ACK_ERRORS, ack_errors);
+    if (retries == 0 || ack_errors == 0) fail($sformatf("before %s: RETRIES %0d, ACK_ERRORS %0d", label, retries, ack_errors));
+
+    case (which)
+      0: pulse_core_reset(64);
+      1: pulse_half_reset(16);
+      2: pulse_qtr_reset(32);
+      default: begin
+        pulse_ring_reset(4);
+        config_changed();
+      end
+    endcase
+    keep_dropped  = which == 2 || which == 3;
+    keep_receiver = which == 1 || which == 3;
+    keep_link     = which != 0;
+    repeat (RING_RELEASE + 70) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++) begin
+      check_register(REG_DROPPED + s, keep_dropped ? dropped[s] : 0, $sformatf("DROPPED_LINES[%0d] after %s alone", s, label));
+      check_register(REG_CRC + s, keep_receiver ? crc[s] : 0, $sformatf("CRC_ERRORS[%0d] after %s alone", s, label));
+      check_register(REG_CORRECTED + s, keep_receiver ? corrected[s] : 0, $sformatf("ECC_CORRECTED[%0d] after %s alone", s, label));
+      check_register(REG_ECC + s, keep_receiver ? ecc[s] : 0, $sformatf("ECC_ERRORS[%0d] after %s alone", s, label));
+    end
+    check_register(REG_RETRIES, keep_link ? retries : 0, $sformatf("RETRIES after %s alone", label));
+    check_register(REG_ACK_ERRORS, keep_link ? ack_errors : 0, $sformatf("ACK_ERRORS after %s alone", label));
     check_counters();
   endtask
 
@@ -2646,6 +2981,8 @@ module vsb_tb;
       "workload":         test_workload();
       "absorption":       test_absorption();
       "absorption_lines": test_absorption_lines();
+      "absorption_phase": test_absorption_phase();
+      "drop_count":       test_drop_count();
       "retry":            test_retry();
       "retry_stress":     test_retry_stress();
       "ready":            test_ready();
@@ -2661,10 +2998,15 @@ module vsb_tb;
 
   function automatic real run_budget_ns();
     case (test)
-      "retry":       return 150000.0;
-      "absorption":  return 150000.0;
-      "reset_phase": return 120000.0;
-      default:       return 100000.0;
+      "retry":            return 150000.0;
+      "workload":         return 250000.0;
+      "absorption":       return 300000.0;
+      "absorption_lines": return 200000.0;
+      "absorption_phase": return 150000.0;
+      "drop_count":       return 150000.0;
+      "resets":           return 200000.0;
+      "reset_phase":      return 120000.0;
+      default:            return 100000.0;
     endcase
   endfunction
 
@@ -2704,7 +3046,10 @@ module vsb_tb;
         forever #5.0 clk_ring = ~clk_ring;
       end
       begin
-        #(run_budget_ns());
+        real budget;
+        budget = run_budget_ns();
+        void'($value$plusargs("watchdog_ns=%f", budget));
+        #(budget);
         fail("watchdog: the run did not finish in time");
         $display("BENCH FAIL: watchdog");
         $finish;

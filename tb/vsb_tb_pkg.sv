@@ -31,7 +31,16 @@ package vsb_tb_pkg;
   localparam int LIB_RAW8_1536 = 10;
   localparam int LIB_RAW8_4096 = 11;
   localparam int LIB_RAW8_1280 = 12;
-  localparam int LIB_KINDS    = 13;
+  localparam int LIB_RAW8_224 = 13;
+  localparam int LIB_RAW8_1376 = 14;
+  localparam int LIB_RAW8_248 = 15;
+  localparam int LIB_KINDS    = 16;
+
+  // worst lines of the supported set
+  localparam int SUSTAINED_KIND = LIB_RAW8_1376;
+  localparam int SUSTAINED_LPT  = 1;
+  localparam int ABSORB_KIND    = LIB_RAW8_248;
+  localparam int ABSORB_LPT     = 8;
 
   // line states on the scoreboard
   localparam int LINE_GOOD      = 0;   // must reach the host unless dropped for room
