@@ -46,6 +46,10 @@ reason = "the flops become scan flops after the floorplan and are stitched into 
 # strap under each bump.
 [power]
 mode = "func"
+# The workload run's reference lines after their two warm-up lines. Its second
+# part, the worst supported line, is left out of the power figure.
+from_ns = 6000
+to_ns = 45000
 macro_mw.fakeram_256x64 = 2.0   # the retry figure, taken for the pool banks too
 sources.VDD = [["M9", 20.910, 9.260], ["M9", 20.910, 15.260], ["M9", 20.910, 21.260], ["M9", 70.910, 9.260], ["M9", 70.910, 15.260], ["M9", 70.910, 21.260], ["M9", 120.910, 9.260], ["M9", 120.910, 15.260], ["M9", 120.910, 21.260], ["M9", 170.910, 9.260], ["M9", 170.910, 15.260], ["M9", 170.910, 21.260], ["M9", 20.910, 59.260], ["M9", 20.910, 65.260], ["M9", 20.910, 71.260], ["M9", 70.910, 59.260], ["M9", 70.910, 65.260], ["M9", 70.910, 71.260], ["M9", 120.910, 59.260], ["M9", 120.910, 65.260], ["M9", 120.910, 71.260], ["M9", 170.910, 59.260], ["M9", 170.910, 65.260], ["M9", 170.910, 71.260], ["M9", 20.910, 109.260], ["M9", 20.910, 115.260], ["M9", 20.910, 121.260], ["M9", 70.910, 109.260], ["M9", 70.910, 115.260], ["M9", 70.910, 121.260], ["M9", 120.910, 109.260], ["M9", 120.910, 115.260], ["M9", 120.910, 121.260], ["M9", 170.910, 109.260], ["M9", 170.910, 115.260], ["M9", 170.910, 121.260]]
 sources.VSS = [["M9", 58.410, 31.060], ["M9", 58.410, 37.060], ["M9", 58.410, 43.060], ["M9", 108.410, 31.060], ["M9", 108.410, 37.060], ["M9", 108.410, 43.060], ["M9", 158.410, 31.060], ["M9", 158.410, 37.060], ["M9", 158.410, 43.060], ["M9", 208.410, 31.060], ["M9", 208.410, 37.060], ["M9", 208.410, 43.060], ["M9", 58.410, 81.060], ["M9", 58.410, 87.060], ["M9", 58.410, 93.060], ["M9", 108.410, 81.060], ["M9", 108.410, 87.060], ["M9", 108.410, 93.060], ["M9", 158.410, 81.060], ["M9", 158.410, 87.060], ["M9", 158.410, 93.060], ["M9", 208.410, 81.060], ["M9", 208.410, 87.060], ["M9", 208.410, 93.060], ["M9", 58.410, 131.060], ["M9", 58.410, 137.060], ["M9", 58.410, 143.060], ["M9", 108.410, 131.060], ["M9", 108.410, 137.060], ["M9", 108.410, 143.060], ["M9", 158.410, 131.060], ["M9", 158.410, 137.060], ["M9", 158.410, 143.060], ["M9", 208.410, 131.060], ["M9", 208.410, 137.060], ["M9", 208.410, 143.060]]
