@@ -2,6 +2,8 @@ source flow/load.tcl
 source flow/summary.tcl
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
+set repair $::env(ECO_REPAIR)
+set round [expr {$repair eq "setup" ? "${mode}_${corner}_setup" : "${mode}_${corner}"}]
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
@@ -25,7 +27,7 @@ set ::clock_tree_built 1
 read_constraints [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
-timing_summary $reports/eco_${mode}_${corner}_before.txt
+timing_summary $reports/eco_${round}_before.txt
 
 # REPAIR
 # Every cell is noted first, so that only new, resized or moved cells lose
@@ -36,7 +38,15 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-if {$corner eq "ss"} {
+
+if {$repair eq "setup"} {
+  # Setup has a round of its own, by sizing, Vt and pin swaps alone, so that
+  # every net keeps its extracted wires. A new net has none until it is
+  # routed: buffers and clones put in by this repair, or by the slew repair
+  # ahead of it, were judged on bare pins, and R9's round closed a reset path
+  # 27 ps better than it routed.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning
+} elseif {$repair eq "slew"} {
   # scan_en and test_mode are held by case analysis in both modes, so their
   # nets are repaired with it lifted. The margin covers the nets that this
   # round routes anew and judges only by estimate.
@@ -44,14 +54,17 @@ if {$corner eq "ss"} {
   unset_case_analysis $test_ports
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   set_case_analysis 0 $test_ports
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
 # Unchanged cells are locked while the new ones are legalized around them.
+# A new cell keeps a site free on either side, since one that abuts an old
+# cell can cover that cell's only pin access point (DRT-1231 on a scan enable
+# pin in R9's shift round).
 set changed 0
+set new_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&
@@ -61,7 +74,11 @@ foreach inst [$block getInsts] {
     }
   } else {
     incr changed
+    lappend new_cells $name
   }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -91,10 +108,48 @@ foreach net [dict values $rerouted] {
 utl::info FLW 131 "$changed new or resized cells, [dict size $rerouted] nets rerouted"
 # A few new cells in a crowded spot can leave the incremental route a little
 # congested, which the detailed router then absorbs.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_${mode}_${corner}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_${round}_congestion.rpt
 
-detailed_route -output_drc $reports/eco_${mode}_${corner}_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# Should an old pin still lose its access point, its net's wires go too and
+# the route runs once more.
+proc route_round {} {
+  global reports round
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_${round}_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  set pins [lmap {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]
+  if {![llength $pins]} {
+    utl::error FLW 133 "detailed route failed: $message"
+  }
+  return $pins
+}
+
+set blocked [route_round]
+if {[llength $blocked]} {
+  foreach pin $blocked {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 134 "no pin $pin in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 135 "$pin had no access point, net [$net getName] routed again"
+  }
+  if {[llength [route_round]]} {
+    utl::error FLW 136 "pins still without access points after a second route"
+  }
+}
 if {![design_is_routed]} {
   utl::error FLW 132 "nets are left unrouted"
 }
@@ -112,4 +167,4 @@ write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $out.v
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out.spef
 read_spef $out.spef
-timing_summary $reports/eco_${mode}_${corner}.txt
+timing_summary $reports/eco_${round}.txt

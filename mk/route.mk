@@ -27,16 +27,12 @@ export LAYER_ADJUSTMENT := 0.25
 export SLEW_MARGIN      := 20
 export CAP_MARGIN       := 10
 export ECO_SLEW_MARGIN  := 10
-# R8 closed at +8.2 ps of setup and +3.2 ps of hold from margins of 0 and 5 ps.
-# A block's hold reads 4 to 6 ps worse in flat timing at the level above, and
-# its slowest paths are the first to move when the level above is extracted,
-# so the ECO leaves 10 ps of each.
+# R8 closed at +8.2 ps of setup from a margin of 0. The setup round now
+# leaves 10 ps. Hold keeps R8's 5 ps: in R9 a 10 ps margin took 709 hold
+# buffers in the functional round and 1,033 in scan shift, and the shift
+# round's router then found a scan enable pin without an access point.
 export ECO_SETUP_MARGIN := 10
-export ECO_HOLD_MARGIN  := 10
-# In scan shift a 10 ps margin took 1,033 hold buffers on top of the functional
-# round's 709, and the ECO's router then found a scan enable pin without an
-# access point (DRT-1231, R9). Shift keeps R8's 5 ps.
-export ECO_SHIFT_HOLD_MARGIN := 5
+export ECO_HOLD_MARGIN  := 5
 # Each tree is brought this far inside the low end of its insertion window.
 export TREE_MARGIN      := 12
 # Leaf swaps at the clk_core/clk_half crossing keep each domain's skew and
@@ -95,20 +91,20 @@ $(REPORTS)/final.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/final.odb
 	$(call run_stage,final_image,IMAGE_DEF=$(FLOW_BUILD)/final_image.def IMAGE_PNG=$@ klayout -zz -r flow/image.py)
 
 # ECO
-# Rounds on the final database: a divided or core tree that landed below its
-# insertion window is slowed from its root (no wiring changes), then setup,
-# electrical and slow-corner hold repair on sign-off's own slow-corner
-# extraction, then hold at the fast corner in each mode. Each round routes what it touched, and the fixed database is left beside
+# Rounds on the final database: the tree step (Vt swaps, no wiring changes),
+# then setup by sizing on sign-off's own slow-corner extraction, then slew,
+# capacitance and slow-corner hold, then hold at the fast corner in each mode. Each round routes what it touched, and the fixed database is left beside
 # the final one. The hand-off views and sign-off are taken from it.
 FINAL_SIGNOFF := $(BUILD)/signoff/final
 ECO = $(ROUTE_OPENROAD) flow/eco.tcl
-$(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco_tree.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb,$(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(TREE_MARGIN) $(CROSSING_SKEW_MARGIN) $(CROSSING_SWAPS)))
+$(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco_tree.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb,$(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(TREE_MARGIN) $(CROSSING_SKEW_MARGIN) $(CROSSING_SWAPS)))
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco.md5
 	$(call run_stage,final_parasitics,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D layout=final --only parasitics --out $(FINAL_SIGNOFF))
 	$(call run_stage,eco_tree,ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/final.odb ECO_OUT=$(FLOW_BUILD)/eco_tree.odb $(ROUTE_OPENROAD) flow/eco_tree.tcl)
-	$(call run_stage,eco_func_ss,ECO_CORNER=ss ECO_MODE=func ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/eco_tree.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
-	$(call run_stage,eco_func_ff,ECO_CORNER=ff ECO_MODE=func ECO_SPEF=$(FLOW_BUILD)/eco_setup.spef ECO_IN=$(FLOW_BUILD)/eco_setup.odb ECO_OUT=$(FLOW_BUILD)/eco_hold.odb $(ECO))
-	$(call run_stage,eco_shift_ff,ECO_CORNER=ff ECO_MODE=shift ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) ECO_SPEF=$(FLOW_BUILD)/eco_hold.spef ECO_IN=$(FLOW_BUILD)/eco_hold.odb ECO_OUT=$@ $(ECO))
+	$(call run_stage,eco_func_ss_setup,ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=setup ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/eco_tree.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
+	$(call run_stage,eco_func_ss,ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=slew ECO_SPEF=$(FLOW_BUILD)/eco_setup.spef ECO_IN=$(FLOW_BUILD)/eco_setup.odb ECO_OUT=$(FLOW_BUILD)/eco_slew.odb $(ECO))
+	$(call run_stage,eco_func_ff,ECO_CORNER=ff ECO_MODE=func ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_slew.spef ECO_IN=$(FLOW_BUILD)/eco_slew.odb ECO_OUT=$(FLOW_BUILD)/eco_hold.odb $(ECO))
+	$(call run_stage,eco_shift_ff,ECO_CORNER=ff ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_hold.spef ECO_IN=$(FLOW_BUILD)/eco_hold.odb ECO_OUT=$@ $(ECO))
 
 $(FLOW_BUILD)/eco.gds: flow/gds.py $(FLOW_BUILD)/eco.odb
 	$(call run_stage,eco_gds,GDS_DEF=$(FLOW_BUILD)/eco.def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)
