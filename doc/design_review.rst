@@ -21,7 +21,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - A 1,600-byte line spans 7 segments. Eight banks leave 36 free segments with four lines open, 3.07 us at 24 Gbps, short of 4 us.
      - high
      - ``NUM_BANKS = 10``, and the outline, floorplan and IR run are sized for fourteen macros.
-     - R1 (cell counts at 8 and 10 banks) and R2 (outline at 55.3%). Bench ``+test=absorption``: FIGURE absorption_ns as the plan's section "Figures" defines it, from the workload state at aligned and swept phases (runs/absorption_sweep.rst). The plan estimates about 2.1 us for the reference line, so the goal stays open until the bench shows otherwise.
+     - R1 (cell counts at 8 and 10 banks) and R2 (outline at 55.3%). Bench ``+test=absorption``: FIGURE absorption_ns as the plan's section "Figures" defines it, from the workload state at aligned and swept phases (runs/absorption_sweep.rst). The bench reads 2,140.8 ns at the reference line and 4,098.5 ns at the worst supported line (248 bytes, ``LINES_PER_TILE`` 8), bench of commit 442d118. Ten banks, the most the specification accepts, do not absorb 4 us of the reference line from the workload state, and the goal stays open in signoff/pending.
    * - DR3
      - A retry and a new packet start in the same idle cycle: the packet runs to its end first and replay starts 19 to 262 cycles late.
      - high
@@ -46,7 +46,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - One throughput window for all cameras adds their start spread, and reads 15.94 Gbps for a bridge that keeps up.
      - medium
      - Each camera's rate is the payload of its lines after the first over its own first to last trailer, and the rates are summed (P2).
-     - Bench ``+test=workload``: FIGURE sustained_gbps as the plan's section "Figures" defines it, at the reference line and at 1,376-byte lines.
+     - Bench ``+test=workload``: FIGURE sustained_gbps as the plan's section "Figures" defines it, 17.60 Gbps at the reference line and 17.58 Gbps at 1,376-byte lines, every camera at 4.39 Gbps or more (bench of commit 442d118).
    * - DR8
      - A clock tree at 280 ps passes an insertion target of "at most 350", but the link layer's port budgets assume 350 ps.
      - medium
@@ -165,7 +165,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
    * - P3
      - A line lost at its header while the tile queue is full reached ``DROPPED_LINES`` only when its count, carried in a later ``LINE_END``, left the receiver's queue and the pool's write queue, up to 7.2 us late. About 10% of the swept absorption phases failed the bench's own check on it, and the committed phases passed, so CI did not show it. A bench case at such a phase is kept.
      - medium
-     - The receiver reports a header loss with a one-cycle ``line_lost`` pulse, and the pool counts it in its next phase cycle. doc/interface.rst states the bounds: 3 ``clk_qtr`` cycles from the ``csi_clk`` edge that samples the header to ``DROPPED_LINES``, and 64 ``clk_ring`` cycles more to a ring read that shows it.
+     - The receiver reports a header loss, and a line that it drops for room, with a one-cycle ``line_lost`` pulse, and the pool counts it in its next phase cycle. A line tag keeps a line dropped both for room and for want of a segment to one count. doc/interface.rst states the bounds: 3 ``clk_qtr`` cycles from the ``csi_clk`` edge that samples the word at which the line was lost to ``DROPPED_LINES``, and 64 ``clk_ring`` cycles more to a ring read that shows it. The room losses were found by the same bench check after the first change (commit 630cd89) and fixed in cbcce70.
      - The kept bench case, which fails on the frozen RTL, and the bound checked there and at the worst swept phase.
    * - P4
      - DR8 and DR14 still read "open: no clock tree yet" after R7 and R8 had measured both. Lines in a receiver's output queue when that receiver alone is reset were lost without a count, and the specification did not say what the counters show after each reset.
