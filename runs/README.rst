@@ -93,5 +93,14 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 0
      - 63,793 placed (59,380 synthesized)
      - 9,219.3
+   * - R9
+     - make signoff from a clean clone of 630cd89, stopped in the ECO's scan shift round (DRT-1231)
+     - -12.9 / +5.0 / +133.8 after the ECO's setup round (SS, func, flow's extraction)
+     - -136.6
+     - +10.1 (func, FF)
+     - 0
+     - 0 (router)
+     - 62,521 at global route (58,843 synthesized)
+     - not recorded
 
-Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst. runs/signoff.csv holds the figures that R8's sign-off run recorded.
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R8's sign-off run recorded.
