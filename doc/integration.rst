@@ -326,31 +326,28 @@ Every macro is taken at 2.0 mW, the retry banks' figure, also for the pool banks
 Measured figures
 ----------------
 
+The bench of commit 442d118 gave these on the RTL of cbcce70, with the definitions of Braeburn-VSB plan, section "Figures". They are RTL figures and do not change with the layout.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Conditions
      - Value
-     - Run
    * - Sustained throughput
-     - four cameras offering 4 Gbps each, 1,600-byte lines, acknowledges 1.0 us after each packet, each camera's rate from its first leader
-     - 17.91 Gbps
-     - R8, commit 6a0470e
-   * - Absorption from the workload state
-     - the 16 Gbps workload until the window fills, then four cameras at 6 Gbps, worst of 200 start seeds, to the last word of the first dropped line
-     - 4,267.0 ns
-     - R8, commit 6a0470e
+     - four cameras offering 4.4 Gbps each at a fixed line period, acknowledges 1.0 us after each packet, 12 or 13 measured lines after two warm-up lines, each camera's rate over its own first to last measured trailer, no line dropped
+     - 17.60 Gbps with 1,600-byte lines, 17.58 Gbps with 1,376-byte lines (the figure), every camera at 4.388 Gbps or more
+   * - Absorption
+     - from the 4 Gbps workload at the worst phase of a sweep, acknowledges stopped, then every camera back to back at 6 Gbps; from the commit of the eighth unacknowledged packet to the first word of the earliest line not delivered intact
+     - 2,140.8 ns with 1,600-byte lines (the figure), 4,098.5 ns with 248-byte lines at ``LINES_PER_TILE`` 8
    * - Absorption, limit case
-     - four cameras at 6 Gbps from aligned starts, acknowledges stopped 4,880 ns later, same end point
-     - 3,605.0 ns
-     - R8, commit 6a0470e
+     - four cameras back to back at 6 Gbps from aligned starts, acknowledges stopped 4,880 ns later, same end point
+     - 3,484.9 ns
    * - Replay latency
      - egress idle, retry at the port to the first replayed word
      - 3 cycles
-     - R8, commit 6a0470e
 
-The specification asks for 4 us of absorption. The limit case offers 24 Gbps before the stall, above what the window carries, and is kept as a limit of the design (Braeburn-VSB plan, section "Figures", which also defines the figures for the next run).
+The specification asks for 4 us of absorption, and the block misses it with the reference line: ten banks of whole segments hold about 2.1 us of four cameras at 6 Gbps once the window is full (Braeburn-VSB plan, section "Supported line lengths", which also lists the line lengths that the block carries at the workload and those for which absorption holds). The limit case offers 24 Gbps before the stall, above what the window carries, and is a limit of the design.
 
 Estimates
 ---------
