@@ -30,11 +30,18 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLO
 timing_summary $reports/eco_${round}_before.txt
 
 # REPAIR
-# Every cell is noted first, so that only new, resized or moved cells lose
-# their wires afterwards.
+# Every cell is noted first, with the net on each of its pins, so that only
+# new, resized, moved or pin-swapped cells lose their wires afterwards.
+proc pin_nets {inst} {
+  lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }
+}
+
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
 }
 remove_fillers
 global_route -start_incremental
@@ -87,12 +94,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets on a new, resized or moved cell are routed again.
+# Nets on a new, resized, moved or pin-swapped cell are routed again. A pin
+# swap keeps the cell and its place, so only its nets tell (R11's setup round
+# swapped one cell's pins and left its wires on the old pins).
 set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq
-      [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+      [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
