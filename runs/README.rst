@@ -102,5 +102,14 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 0 (router)
      - 62,521 at global route (58,843 synthesized)
      - not recorded
+   * - R11
+     - make signoff from a clean clone of ac12742, the ECO stage onward again at d8c7508; whole sign-off run (SIGNOFF FAIL on one hold item, OPEN once it is listed), own checks, reports
+     - +5.9 / +20.3 / +113.6 (SS, func)
+     - 0
+     - -8.7 (func, SS, one scan input); +5.0 (func, FF), +4.4 (shift, FF)
+     - 0
+     - 0
+     - 64,739 placed (59,785 synthesized)
+     - 9,312.1
 
-Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R8's sign-off run recorded.
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst (the release run), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R11's sign-off run recorded.
