@@ -302,6 +302,8 @@ The views check **failed**: its flat timing of the block in scan shift at SS did
 
 The pictures (``make unit-images``, ``make eco-image``) are runs/final.png, runs/units.png and runs/clock_tree.png.
 
+The target ended with ``signoff: vsb failed`` and ``own checks failed: check-views``; the reports (``timing-table``, ``timing-paths``, ``clock-corners``, ``unit-images``) all ran. ``make clock-corners`` gives the mean insertion of clk_core, clk_half and clk_qtr as 274.5, 289.2 and 295.1 ps at TT and 222.4, 226.7 and 230.8 ps at FF.
+
 Not run
 ~~~~~~~
 

@@ -2,60 +2,68 @@
 
 `vsb` is the four-camera CSI-2 to USB3 bulk bridge of a machine-vision chip, one flat ASAP7 block at 1.0625 GHz. Four receivers check header ECC and payload CRC-16 and unpack RAW8, RAW10 and RAW12 lines into a 20 KB line pool of ten fakeram_256x64 banks. A tiler groups whole lines into tiles, and a packer sends each tile as USB3 Vision leader, 1,024-byte payload and trailer packets with CRC-32. A retry buffer of four more banks holds every packet until the link layer acknowledges it and replays from any retry. The block runs on three phase-related clocks divided on the block (1.0625 GHz, 531.25 MHz, 265.625 MHz), a 100 MHz configuration ring clock, and a scan shift mode.
 
-![Routed layout, run R8](runs/final.png)
+| Routed layout | Cells by unit | Clock tree |
+|---|---|---|
+| ![Routed layout, run R11](runs/final.png) | ![Placed cells by unit, run R11](runs/units.png) | ![Clock tree, run R11](runs/clock_tree.png) |
 
-Routed layout of run R8 after the ECO stage (runs/r8_signoff.rst): pool banks in mirrored pairs along the north and south edges, retry banks the east-most pair on each edge, logic in the middle band and the east column.
+Run R11's ECO database (runs/r11_signoff.rst): pool banks in mirrored pairs along the north and south edges, retry banks the east-most pair on each edge, receivers in the west band, pool and crossbar in the middle, tiler, packer, retry buffer and egress toward the east edge.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**: sign-off says SIGNOFF OPEN, with the absorption goal as its one open item. `make signoff` rebuilt the layout from a clean clone of commit 5890f6d to GDS (run R7), and ran the ECO stage, the views, sign-off and the own checks again at commits fa94c03 to 6a0470e (run R8). In R8, 27 sign-off checks pass, timing among them in both modes at every corner, and every own check passes. Figures below are R8's unless a row says otherwise, and runs/signoff.csv holds R8's recorded figures.
+Release 1.0 is the commit whose message begins "Release 1.0", and this README's figures are run R11's (runs/r11_signoff.rst): `make signoff` from a clean clone of commit ac12742 into an empty build folder, whose ECO stage, views, sign-off, own checks and reports ran again at d8c7508 after a fix to the ECO (the content stamps kept synthesis to the final database). The commits after d8c7508 change only documents, run records and signoff/pending; commit aa935e5 adds the hold miss below to the pending list, which turns R11's SIGNOFF FAIL into SIGNOFF OPEN in a second sign-off run on the same database (runs/r11_signoff.rst).
 
-RTL freeze is declared at commit 4e6194a, whose RTL is unchanged since 8ea2d8c. The outline is fixed with it: a die of 213.84 x 153.36 um (32,794.5 um2) around a core of 209.52 x 149.04 um (31,226.9 um2, aspect 1.406), filled to 55.6% at the floorplan. From here an RTL change needs a reason from a report, a review or a failing test.
+The block is **not signed off**. Three items are open in signoff/pending: the absorption goal, which the architecture's ten banks cannot meet at the reference line; one hold miss of 8.7 ps at SS on a scan input in the functional mode; and the views check, whose flat timing in scan shift timed out on R11's database. Every other sign-off check passes, and every other own check. The hand-off views are in `build/flow/views` after `make views` (doc/integration.rst).
+
+## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func | WNS >= 0 at SS | +8.2 ps at SS (TNS 0); +174.1 ps at TT, +219.7 ps at FF | R8 sign-off, `make timing-table` |
-| Hold, func | >= 0 | +11.5 ps at SS, +7.6 ps at TT, +5.0 ps at FF | R8 sign-off |
-| Setup and hold, shift | >= 0 | setup +4,223.6 ps at SS, hold +3.2 ps at FF | R8 sign-off |
-| Sustained throughput, four cameras | >= 16 Gbps | 17.91 Gbps | bench `+test=workload` |
-| Retry absorption, four cameras at 6 Gbps | >= 4,000 ns | 3,605.0 ns (missed); 4,267.0 ns from the workload state | bench `+test=absorption`, commit 6a0470e |
+| Setup, func | WNS >= 0 at SS | +5.9 ps at SS (TNS 0); +200.5 ps at TT, +243.8 ps at FF | R11 sign-off |
+| Hold, func | >= 0 | **-8.7 ps at SS on 1 of 20,042 endpoints** (scan_in[0] in the functional mode, signoff/pending); +7.8 ps at TT, +5.0 ps at FF | R11 sign-off |
+| Setup and hold, shift | >= 0 | setup +4,205.1 ps at SS; hold +5.9 / +5.7 / +4.4 ps at SS / TT / FF | R11 sign-off |
+| Sustained throughput, four cameras | >= 16 Gbps | 17.58 Gbps (1,376-byte lines; 17.60 with 1,600-byte lines), every camera at 4.388 Gbps or more, 4.4 Gbps offered each | bench `+test=workload`, commit 442d118 |
+| Retry absorption, four cameras at 6 Gbps | >= 4,000 ns | **2,140.8 ns (missed, signoff/pending)** at the reference line; 4,098.5 ns at 248-byte lines; limit case 3,484.9 ns | bench `+test=absorption`, `+test=absorption_lines`, commit 442d118 |
 | Replay latency | <= 6 cycles | 3 cycles | bench `+test=retry` |
-| Planned size | about 50,000 cells | 59,380 synthesized (53,396 logic), 63,793 placed | R8 sign-off |
-| Utilization | 56% at the floorplan | 55.6% at the floorplan, 61.5% routed | R3, R8 |
-| Outline | 1.4:1, wider than tall | 209.52 x 149.04 um core, 213.84 x 153.36 um die, 1.406 | R3 |
-| SLVT share | <= 32% of cells | 4.5% of 63,793 cells | R8 `check-vt-share` |
-| Scan | 8 chains, every flop | 8 chains of 1,194 flops, each shifted back exactly | R8 `check-scan-shift` |
-| Reset outputs known (four-state) | no unknown control output | passes | R8 `check-xprop-reset` |
-| Insertion at SS, mean | 350 / 420 / 420 ps, within 30 ps | clk_core 370.7, clk_half 411.6, clk_qtr 405.4 ps | R8 `check-clock-tree` |
-| Skew within a domain | <= 80 ps | 60.8 / 40.5 / 16.6 ps | R8 `check-clock-tree` |
-| Skew at crossing flops | <= 80 ps | core/half 74.8, core/qtr 39.4, half/qtr 40.9 ps | R8 `check-clock-tree` |
-| Static IR drop | <= 3% per rail | 1.92% VDD, 2.66% VSS; power 68.1 mW at TT | R8 sign-off |
-| DRC, LVS, routing | clean | 0 violations, LVS clean, 0 router violations | R8 sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% and 99.2%; 29 of 30 and 19 of 20 | R8 sign-off, CI |
+| Planned size | about 60,000 cells (plan, section "Size", corrected from 50,000) | 59,785 synthesized (53,828 logic), 64,739 placed | R11 sign-off |
+| Utilization | 56% at the floorplan | 55.6% at the floorplan, 61.8% routed | R3, R11 |
+| Outline | 1.4:1, wider than tall, fixed at RTL freeze | 213.84 x 153.36 um die (32,794.5 um2), 209.52 x 149.04 um core, 1.406 | R11 sign-off goal `die_area_um2` |
+| SLVT share | <= 32% of cells | 4.6% of 64,739 cells | R11 `check-vt-share` |
+| Scan | every flop in a chain | 8 chains of 1,204 or 1,205 flops, 9,636 flops, each shifted back exactly | R11 `check-scan-shift` |
+| Reset outputs known (four-state) | no unknown control output | passes | R11 `check-xprop-reset` |
+| Insertion at SS, mean | 350 / 420 / 420 ps (our window 30 ps) | clk_core 364.4, clk_half 401.9, clk_qtr 408.4 ps | R11 `check-clock-tree` |
+| Skew within a domain | <= 80 ps | 22.1 / 48.3 / 31.0 ps | R11 `check-clock-tree` |
+| Skew at crossing flops | <= 80 ps | core/half 67.3, core/qtr 56.8, half/qtr 46.7 ps | R11 `check-clock-tree` |
+| Static IR drop | <= 3% per rail | 1.92% VDD, 2.68% VSS; power 68.8 mW at TT on the reference lines | R11 sign-off |
+| DRC, LVS, routing | clean | 0 violations, LVS clean, 0 opens and 0 shorts | R11 sign-off |
+| Hand-off views against the flat block | within 3 ps per port group | **failed in R11**: the flat timing in scan shift at SS did not finish within the check's 900 s; the functional views agree within 1.2 ps at SS and FF, and the abstract matches the ports and sides (signoff/pending) | R11 `check-views` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% and 99.2%; 28 of 30 and 18 of 20 | R11 sign-off, CI |
 
 ## Open items and known weaknesses
 
-- Absorption reads 3,605.0 ns against the 4,000 ns goal, at the worst phase of a sweep with the cameras at exactly 6.00 Gbps (signoff/pending). In that measurement the cameras run at their peak before the stall too, faster than eight packets in flight sustain with acknowledges 1.0 us late, so complete lines already wait in the pool when the window fills. The plan's estimate, which gave 4.44 us, assumed a drained pool. From the 16 Gbps workload state, with the cameras at their peak only once the window is full, the same run reads 4,267.0 ns at the worst of 200 start seeds (a note in the log, not the goal's figure; commit 6a0470e). Reaching 4 us from such a backlog would need lines to share segments or a larger pool, both changes of the architecture. The bench's earlier figure, 3,986.5 ns, came from 6.07 Gbps and a narrower sweep.
-- Lines that a receiver loses at its header behind a full tile queue reach `DROPPED_LINES` only when its report leaves the pool's write queue. In sweeps of the absorption run that was up to 7.2 us after the loss (about 10% of the workload-state sweep's phases fail the bench's check on it; the committed phases pass). The interface bounds the age of a counter copy, not this delay, so it needs a decision in the specification or an RTL change.
-- Two mutants survive, and both are equivalent at the ports: the pool's `in_line` update (the queue's order already implies it) and the ring's update toggle (a constant toggle reloads the copies every cycle, still within the stated 16 `clk_ring` cycles).
-- Lines still in a receiver's output queue when that receiver alone is reset are lost without a count.
-- The leader timestamp lags the line's arrival while the tile queue is full (the interface states this).
-- The sustained-throughput figure starts each camera's window at its first leader, after its first line has arrived, so a bridge that only just keeps up reads about N/(N-1) high for N lines.
-- The phase rule on internal links is checked by RTL assertions, which the bench runs turn on after the power-up reset; signoff's bench builds do not report them separately.
-- Paths through the SRAMs rest on their typical-only Liberty under a 10% derate, so their slack is an estimate.
-- Not run on R8: the Murphi retry models (`make model`, whose files have not changed since they last passed). The hand-off views were only read back by OpenROAD (the abstract is 213.84 x 153.36 um with 226 signal and 2 supply pins, and each corner's Liberty has the same 226 bits), not used in a timing run at a level above.
+- **Absorption goal, open** (signoff/pending): 2,140.8 ns against 4,000 ns at the reference line, from the sustained workload state at the worst of 316 swept phases (runs/absorption_sweep.rst). A 1,600-byte line takes seven whole segments, four tiles of the stall's start wait behind the full retry window, and each camera starts two more lines within 4 us, 84 segments against the pool's 80. Ten banks are the most the specification accepts, so 4 us at the reference line needs lines that share segments or a larger pool, both changes of the architecture. The worst line of the supported absorption set (248 bytes at `LINES_PER_TILE` 8) reads 4,098.5 ns. The continuous-peak case (four cameras back to back at 6 Gbps before the stall) reads 3,484.9 ns and is a stated limit.
+- **Line lengths are limited** (Braeburn-VSB plan, section "Supported line lengths"): lines of 1,025 to 1,371 bytes, 513 to 685, 257 to 342 and below 115 bytes are not carried at 17.6 Gbps at any `LINES_PER_TILE`, and absorption holds only for 247 to 256 bytes at `LINES_PER_TILE` 8. The bands come from a model (`make estimates`) and the bench measures their worst cases only.
+- **Two RTL changes after the freeze at 4e6194a**, each for a failing bench case: 630cd89 counts a header loss at the receiver, and cbcce70 counts a line dropped for room there too, with a line tag so that a line also dropped by the pool counts once. The bench case `+test=drop_count` fails on the frozen RTL (`make drop-count-frozen`).
+- **Counters**: a line whose line start still waits in a receiver's own queue when that receiver alone is reset is discarded without a count, and a line open in the pool at that reset is counted only when its line end reaches the head of the pool's write queue, which waits while the tile queue is full (Braeburn-VSB interface, section "Status counters"). The bench checks the cut lines exactly and the discarded ones only within bounds. The ring's counter copies are not reset by `rst_ring_n`.
+- **Clock tree targets pull against each other**: the specification's 350 ps on `clk_core` and 420 ps on the divided clocks put the two trees 70 ps apart, which leaves 10 ps of the 80 ps crossing skew for both trees' spread. The flow keeps `clk_core` high in its window and the divided clocks low, and the ECO's tree step swaps leaves at the crossing to bring the spread down. In R11 `clk_core` reads 364.4 ps (R8: 370.7) and the core/half crossing 67.3 ps (R8: 74.8).
+- **Thin margins**: hold is closed to 5 ps in the ECO rounds, and a block's hold reads 4 to 6 ps worse in flat timing at a level above. A 10 ps hold margin (run R9) took 1,742 hold buffers and its router stopped on a pin without an access point. R11 closed at +5.9 ps of setup at SS, hold +5.0 ps at FF in the functional mode and +4.4 ps in scan shift.
+- **Mutants**: 28 of 30 and 18 of 20 are caught. Survivor 27 (the line tag's top bit inverted in the pool's room marks) shows only when a line dropped for room is also refused a segment at a tag of 8 or more, and no bench case builds that yet. Survivors 30 (the pool's `in_line` update), 96 (the `report` guard against a line end outside a line, which the RTL asserts cannot occur) and 100 (the ring's update toggle) are equivalent at the ports.
+- **Estimates**: paths through the SRAMs rest on their typical-only Liberty under a 10% derate, and the macros' power on 2.0 mW each, so those slacks, the power and the IR drop are estimates.
+- **Views**: the Liberty views are written by the flow's own script from the routed block (flow/views.tcl), since `write_timing_model` left out the `csi*` arcs and served one delay for setup and hold. The views check holds each port group within 3 ps of the flat block; on R11 its flat timing in scan shift at SS did not finish in 900 s (on R8 it took about a minute), so the shift views of R11 are unchecked. The views have not been used by a level above.
+- **Scan input hold**: the one hold miss (-8.7 ps at SS, `scan_in[0]` to a `clk_half` flop in the functional mode) has a known fix that was not run: a last slow-corner hold round after the scan shift round.
+- **ECO pin access**: the ECO keeps a free site beside each new cell and routes a net once more when one of its pins loses its access point (DRT-1231 stopped R9). The retry path has not been needed since, so it is untried on a real failure.
+- The leader timestamp lags a line's arrival while the tile queue is full (Braeburn-VSB interface states it). The phase rule on internal links is checked by RTL assertions in the bench runs; sign-off's bench builds do not report them separately.
 
 ## Test command
 
 `make ci` is what CI runs (`.ci/run` installs what it needs first). It runs `signoff run signoff/vsb.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its stage checks seen to fail on bad inputs, `signoff run --early` on the placed database, and the floorplan and scan check with its bad input. It ends with a line `ci: N passed, N failed`.
 
-Other targets: `make bench` (every testbench run in Verilator), `make cases` (regenerate the test cases from the reference model), `make model` (the Murphi retry models, outside CI, needs the Debian package rumur), `make flow-place`, `make flow-banks` (cell counts at 8 and 10 banks), `make own-checks`, and for the back end `make cts`, `make route`, `make final`, `make eco`, `make views` (GDS, LEF, Liberty per corner, netlist, SPEF and both modes' SDC in build/flow/views) and `make timing-table`.
+`make signoff` rebuilds everything from a clean checkout: synthesis to GDS, the ECO stage, the hand-off views, then the whole `signoff run`, the own checks (`make own-checks`: scan shift through every chain, four-state reset, SLVT share, clock insertion and skew, and the views against the flat block) and the run record's reports (`make timing-table timing-paths clock-corners unit-images`). Each part runs even when another fails, and the target fails where any of them fails. It takes about three hours on 10 threads (R11: 48 minutes to the final database, 47 for the ECO stage, then views, sign-off, own checks and reports) and runs outside CI. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, the ECO stage and the views included, then runs the whole `signoff run` and the own checks (`make own-checks`: scan shift through every chain, four-state reset, SLVT share, insertion and skew), and fails where any of them fails. It takes about two hours on 8 threads and runs outside CI.
+Other targets: `make bench` (every testbench run in Verilator), `make bench-long` (the sustained runs over 120 lines), `make absorption-sweep` (the phase sweep of runs/absorption_sweep.rst), `make drop-count-frozen` (the counter-delay case on the frozen RTL, which must fail), `make cases` (test cases from the reference model), `make estimates` (the plan's pool and window estimates), `make model` (the Murphi retry models, needs the Debian package rumur), `make flow-place`, `make own-checks`, `make own-checks-bad` (each own check on its bad input), and for the back end `make cts`, `make route`, `make final`, `make eco`, `make views`, `make timing-table`, `make timing-paths`, `make clock-corners` and `make unit-images`.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Murphi models use rumur. Only SIGNOFF PASS from `signoff` counts as signed off.
+The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout (with its Python module) and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Murphi models use rumur. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Layout of the repository
 
@@ -63,11 +71,11 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/, tests/ | testbench, its case files (tests/cases, generated by model/), and the own checks' benches |
-| model/ | Python reference model |
+| model/ | Python reference model, and the pool and window estimate model |
 | murphi/ | retry protocol models |
 | constraints/ | SDC for the func and shift modes |
 | flow/, mk/ | Yosys and OpenROAD scripts, one per stage, and their make targets |
-| scripts/ | CI driver and the project's own checks |
+| scripts/ | CI driver, the project's own checks and the absorption sweep |
 | signoff/ | sign-off configuration, the locked limits, the pending list |
 | doc/ | specification (plan.rst), interface, design review, integration notes |
-| runs/ | run table, run records, layout picture |
+| runs/ | run table, run records, layout pictures |
