@@ -3,7 +3,12 @@ source flow/summary.tcl
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 set repair $::env(ECO_REPAIR)
-set round [expr {$repair eq "setup" ? "${mode}_${corner}_setup" : "${mode}_${corner}"}]
+# A round is named by its mode and corner, and by its repair where that corner
+# has more than one round: the setup round and the last hold round at SS.
+set round [expr {$repair eq "setup" || ($repair eq "hold" && $corner ne "ff") ?
+  "${mode}_${corner}_$repair" : "${mode}_${corner}"}]
+# A hold round at a corner that also binds setup reports both checks.
+set both_checks [expr {$repair eq "hold" && $corner ne "ff"}]
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
@@ -27,7 +32,7 @@ set ::clock_tree_built 1
 read_constraints [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
-timing_summary $reports/eco_${round}_before.txt
+timing_summary $reports/eco_${round}_before.txt $both_checks
 
 # REPAIR
 # Every cell is noted first, with the net on each of its pins, so that only
@@ -176,4 +181,4 @@ write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $out.v
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out.spef
 read_spef $out.spef
-timing_summary $reports/eco_${round}.txt
+timing_summary $reports/eco_${round}.txt $both_checks

@@ -93,8 +93,13 @@ $(REPORTS)/final.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/final.odb
 # ECO
 # Rounds on the final database: the tree step (Vt swaps, no wiring changes),
 # then setup by sizing on sign-off's own slow-corner extraction, then slew,
-# capacitance and slow-corner hold, then hold at the fast corner in each mode. Each round routes what it touched, and the fixed database is left beside
-# the final one. The hand-off views and sign-off are taken from it.
+# capacitance and slow-corner hold, then hold at the fast corner in each mode,
+# and last hold at the slow corner in the functional mode once more. A port's
+# budget counts from a clk_core register, so at SS, where clk_half's flops are
+# clocked furthest behind it, a scan input binds hold (R11: -8.7 ps on
+# scan_in[0], left after the earlier SS round). Each round routes what it
+# touched, and the fixed database is left beside the final one. The hand-off
+# views and sign-off are taken from it.
 FINAL_SIGNOFF := $(BUILD)/signoff/final
 ECO = $(ROUTE_OPENROAD) flow/eco.tcl
 $(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco_tree.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb,$(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(TREE_MARGIN) $(CROSSING_SKEW_MARGIN) $(CROSSING_SWAPS)))
@@ -104,7 +109,8 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco.md5
 	$(call run_stage,eco_func_ss_setup,ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=setup ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/eco_tree.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
 	$(call run_stage,eco_func_ss,ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=slew ECO_SPEF=$(FLOW_BUILD)/eco_setup.spef ECO_IN=$(FLOW_BUILD)/eco_setup.odb ECO_OUT=$(FLOW_BUILD)/eco_slew.odb $(ECO))
 	$(call run_stage,eco_func_ff,ECO_CORNER=ff ECO_MODE=func ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_slew.spef ECO_IN=$(FLOW_BUILD)/eco_slew.odb ECO_OUT=$(FLOW_BUILD)/eco_hold.odb $(ECO))
-	$(call run_stage,eco_shift_ff,ECO_CORNER=ff ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_hold.spef ECO_IN=$(FLOW_BUILD)/eco_hold.odb ECO_OUT=$@ $(ECO))
+	$(call run_stage,eco_shift_ff,ECO_CORNER=ff ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_hold.spef ECO_IN=$(FLOW_BUILD)/eco_hold.odb ECO_OUT=$(FLOW_BUILD)/eco_shift.odb $(ECO))
+	$(call run_stage,eco_func_ss_hold,ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_shift.spef ECO_IN=$(FLOW_BUILD)/eco_shift.odb ECO_OUT=$@ $(ECO))
 
 $(FLOW_BUILD)/eco.gds: flow/gds.py $(FLOW_BUILD)/eco.odb
 	$(call run_stage,eco_gds,GDS_DEF=$(FLOW_BUILD)/eco.def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)

@@ -18,6 +18,9 @@ set groups {
 # Worst setup and hold slack over the paths from an input group or into an
 # output group, or "none" where the group has no such path. The paths go to a
 # report beside the figures.
+# Each port's slack comes from the timing graph and only the worst port's path
+# is traced. A search from a whole group of inputs never ended in scan shift on
+# R11's database, where every input counts from a register's clock pin.
 proc group_slacks {channel report} {
   close [open $report w]
   foreach {group patterns} $::groups {
@@ -25,26 +28,39 @@ proc group_slacks {channel report} {
     set direction [get_property [lindex $ports 0] direction]
     set line "group $group"
     foreach delay {max min} {
-      if {$direction eq "input"} {
-        set paths [find_timing_paths -from $ports -path_delay $delay -group_path_count 1]
-      } else {
-        set paths [find_timing_paths -to $ports -path_delay $delay -group_path_count 1]
-      }
-      if {[llength $paths]} {
-        # One path comes back for each path group, so the worst is sought.
-        set path [lindex $paths 0]
-        foreach other $paths {
-          if {[$other slack] < [$path slack]} {
-            set path $other
-          }
+      set worst ""
+      foreach port $ports {
+        set slack [get_property $port slack_$delay]
+        if {$slack ne "" && abs($slack) < 1e20 && ($worst eq "" || $slack < [lindex $worst 1])} {
+          set worst [list $port $slack]
         }
-        sta::redirect_file_append_begin $report
-        sta::report_path_end $path
-        sta::redirect_file_end
-        append line [format " %s %.1f %s" $delay [sta::time_sta_ui [$path slack]] [get_full_name [[$path path] pin]]]
-      } else {
-        append line " $delay none -"
       }
+      if {$worst eq ""} {
+        append line " $delay none -"
+        continue
+      }
+      set port [lindex $worst 0]
+      if {$direction eq "input"} {
+        set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+      } else {
+        set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
+      }
+      if {![llength $paths]} {
+        utl::error FLW 171 "no $delay path at [get_full_name $port], slack [lindex $worst 1]"
+      }
+      set path [lindex $paths 0]
+      foreach other $paths {
+        if {[$other slack] < [$path slack]} {
+          set path $other
+        }
+      }
+      if {abs([sta::time_sta_ui [$path slack]] - [lindex $worst 1]) > 0.05} {
+        utl::error FLW 172 "[get_full_name $port]: path slack [sta::time_sta_ui [$path slack]], pin slack [lindex $worst 1]"
+      }
+      sta::redirect_file_append_begin $report
+      sta::report_path_end $path
+      sta::redirect_file_end
+      append line [format " %s %.1f %s" $delay [sta::time_sta_ui [$path slack]] [get_full_name [[$path path] pin]]]
     }
     puts $channel $line
   }
