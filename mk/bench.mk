@@ -68,7 +68,7 @@ bench: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
 
 # OUTSIDE CI
 
-.PHONY: bench-long absorption-sweep drop-count-frozen workload-unsupported
+.PHONY: bench-long absorption-sweep drop-count-frozen workload-unsupported room-mark-mutant
 
 # The workload run with 120 measured lines at each line length.
 bench-long: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
@@ -106,3 +106,20 @@ workload-unsupported: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
 	$(BENCH_BUILD)/obj/Vvsb_tb +test=workload +seed=1 +ring_phase_ns=2.7 +sustained_kind=12 +period_ns=0.9412 \
 	  > $(BENCH_BUILD)/logs/workload_unsupported.log 2>&1 || true
 	grep 'BENCH FAIL.*worst supported lines' $(BENCH_BUILD)/logs/workload_unsupported.log
+
+# The room-loss rounds must fail on a copy of the RTL in which stream 1 clears the mark of the
+# line's own tag, rather than the tag eight lines back, when it takes a line start.
+ROOM_MUTANT_DIR := $(BENCH_BUILD)/room_mutant
+
+room-mark-mutant: $(BENCH_DATA)
+	rm -rf $(ROOM_MUTANT_DIR)
+	mkdir -p $(ROOM_MUTANT_DIR)
+	cp -r rtl $(ROOM_MUTANT_DIR)/rtl
+	sed -i "s/room_mask\[ent_data\[64\*n + 47 +: 4\] ^ 4'd8\]/room_mask[{ent_data[64*n + 50] ^ (n == 1), ent_data[64*n + 47 +: 3]} ^ 4'd8]/" \
+	  $(ROOM_MUTANT_DIR)/rtl/vsb_pool.sv
+	grep -q 'ent_data\[64\*n + 50\] ^ (n == 1)' $(ROOM_MUTANT_DIR)/rtl/vsb_pool.sv
+	python3 -c "import json; d = json.load(open('design.json')); d['files'] = ['$(ROOM_MUTANT_DIR)/' + f for f in d['files']]; json.dump(d, open('$(ROOM_MUTANT_DIR)/design.json', 'w'), indent=2)"
+	$(MAKE) BENCH_BUILD=$(ROOM_MUTANT_DIR)/build BENCH_JSON=$(ROOM_MUTANT_DIR)/design.json bench-build
+	$(ROOM_MUTANT_DIR)/build/obj/Vvsb_tb +test=directed +seed=11 +ring_phase_ns=5.5 +period_ns=0.9412 \
+	  > $(ROOM_MUTANT_DIR)/directed.log 2>&1 || true
+	grep 'BENCH FAIL.*DROPPED_LINES\[1\]' $(ROOM_MUTANT_DIR)/directed.log

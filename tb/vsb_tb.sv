@@ -2798,6 +2798,7 @@ module vsb_tb;
     power_up();
     ack_delay = FAST_ACK;
     ready_pct = 100;
+    room_drops(ROOM_ROUNDS);
     set_duty(1, 1, 10);
 
     // four lines to a tile with line 1 dropped
@@ -2973,6 +2974,87 @@ module vsb_tb;
         fail($sformatf("stream %0d lost %0d lines while the pool was full", s, dropped_high[s] - fill_dropped[s] - (s == 0)));
   endtask
 
+  // ROOM LOSSES IN A FULL POOL
+
+  // A line that overflows its receiver's queue while its LINE_START still waits there, and
+  // that the pool later drops for want of a segment, counts once. Each round leaves no free
+  // segment and seven queued tiles, and camera 1 then sends lines A and B of 24 bytes and C of
+  // 60 bytes. The start of A closes the open tile and fills the tile queue, so B and C back up
+  // behind the end of A and C overflows. Once acknowledges resume, B can take the one segment
+  // that the packer returns, and C finds none. The receiver tags its lines modulo 16 and camera 1
+  // starts five lines a round, so C falls on a new tag in each of sixteen rounds.
+  localparam int ROOM_ROUNDS = 16;
+
+  function automatic string fate(int id);
+    return line_state[id] == LINE_DELIVERED ? "delivered" : "lost";
+  endfunction
+
+  task automatic room_drops(int rounds);
+    int started;
+    int first_id;
+    int a;
+    int b;
+    int c;
+    set_lines_per_tile(8);
+    started = 0;
+    for (int round = 0; round < rounds; round++) begin
+      first_id = line_total;
+      fill_pool(6);
+      started += 2;
+
+      // tiles of one, one and four segments
+      for (int k = 0; k < 3; k++) begin
+        send_frame_start(0, $realtime);
+        for (int l = 0; l < (k == 2 ? 4 : 1); l++)
+          void'(send_line(0, pattern(LIB_RAW8_24, round + l), FAULT_NONE, $realtime));
+        send_frame_end(0, $realtime);
+      end
+      while (!cameras_idle()) @(posedge clk_core);
+      wait_ns(300.0);
+
+      a = send_line(1, pattern(LIB_RAW8_24, round), FAULT_NONE, $realtime);
+      b = send_line(1, pattern(LIB_RAW8_24, round + 1), FAULT_NONE, $realtime);
+      c = send_line(1, pattern(LIB_RAW8_60, round), FAULT_NONE, $realtime);
+      started += 3;
+      while (!cameras_idle()) @(posedge clk_core);
+      wait_ns(300.0);
+
+      // The frame ends follow the release, since a full receiver would drop them.
+      ack_delay = FAST_ACK;
+      ack_now(sent, 1'b0, 1'b1);
+      watch_window = 1'b0;
+      wait_ns(2000.0);
+      send_frame_end(1, $realtime);
+      send_frame_end(2, $realtime);
+      drain(1000);
+      settle_lines();
+
+      note($sformatf("round %0d: line C at tag %0d, lines A, B and C %s, %s and %s", round, started % 16,
+                     fate(a), fate(b), fate(c)));
+      if (line_state[a] == LINE_DELIVERED || line_state[c] == LINE_DELIVERED)
+        fail($sformatf("round %0d: line A or C reached the host, so the pool was not full", round));
+      for (int id = first_id; id < line_total; id++)
+        if (line_stream[id] != 1 && line_state[id] != LINE_DELIVERED)
+          fail($sformatf("round %0d: stream %0d line %0d was lost", round, line_stream[id], line_number[id]));
+      repeat (70) @(posedge clk_ring);
+      for (int s = 0; s < 4; s++)
+        check_register(REG_DROPPED + s, sat(dropped_high[s]), $sformatf("DROPPED_LINES[%0d] after round %0d", s, round));
+    end
+    set_lines_per_tile(1);
+    set_duty(1, 1, 10);
+  endtask
+
+  task automatic test_room_drops();
+    int rounds;
+    rounds = ROOM_ROUNDS;
+    void'($value$plusargs("rounds=%d", rounds));
+    power_up();
+    ack_delay = FAST_ACK;
+    ready_pct = 100;
+    room_drops(rounds);
+    check_counters();
+  endtask
+
   // DISPATCH
 
   task automatic run_test();
@@ -2990,6 +3072,7 @@ module vsb_tb;
       "reset_phase":      test_reset_phase();
       "ring":             test_ring();
       "directed":         test_directed();
+      "room_drops":       test_room_drops();
       default:            fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -3006,6 +3089,8 @@ module vsb_tb;
       "drop_count":       return 150000.0;
       "resets":           return 200000.0;
       "reset_phase":      return 120000.0;
+      "directed":         return 400000.0;
+      "room_drops":       return 300000.0;
       default:            return 100000.0;
     endcase
   endfunction
