@@ -111,5 +111,14 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 0
      - 64,739 placed (59,785 synthesized)
      - 9,312.1
+   * - R12
+     - make signoff from a clean clone of 23a41c5 into an empty build folder, one run: ECO with a last slow-corner hold round, views, whole sign-off run (SIGNOFF OPEN, the absorption goal only), every own check passing, reports
+     - +5.9 / +20.3 / +113.6 (SS, func)
+     - 0
+     - +7.3 (func, SS); +5.0 (func, FF), +4.4 (shift, FF)
+     - 0
+     - 0
+     - 64,740 placed (59,785 synthesized)
+     - 9,312.1
 
-Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst (the release run), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R11's sign-off run recorded.
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst, r12_signoff.rst (the release run), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R12's sign-off run recorded.
