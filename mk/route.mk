@@ -28,11 +28,16 @@ export SLEW_MARGIN      := 20
 export CAP_MARGIN       := 10
 export ECO_SLEW_MARGIN  := 10
 # R8 closed at +8.2 ps of setup from a margin of 0. The setup round now
-# leaves 10 ps. Hold keeps R8's 5 ps: in R9 a 10 ps margin took 709 hold
-# buffers in the functional round and 1,033 in scan shift, and the shift
-# round's router then found a scan enable pin without an access point.
+# leaves 10 ps. Hold inside a block reads 4 to 6 ps worse once it is timed
+# flat at the level above, so the block keeps at least 6 ps of hold at every
+# corner and mode. With a 5 ps margin R12 signed off at +4.4 ps (shift, FF)
+# and +5.0 ps (func, FF), so the hold rounds now leave 8 ps. In R9 a 10 ps
+# margin took 709 hold buffers in the functional round and 1,033 in scan
+# shift, and the shift round's router then found a scan enable pin without an
+# access point; new cells now keep a free site on either side, and a pin left
+# without access has its net routed again.
 export ECO_SETUP_MARGIN := 10
-export ECO_HOLD_MARGIN  := 5
+export ECO_HOLD_MARGIN  := 8
 # Each tree is brought this far inside the low end of its insertion window.
 export TREE_MARGIN      := 12
 # Leaf swaps at the clk_core/clk_half crossing keep each domain's skew and
@@ -94,10 +99,12 @@ $(REPORTS)/final.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/final.odb
 # Rounds on the final database: the tree step (Vt swaps, no wiring changes),
 # then setup by sizing on sign-off's own slow-corner extraction, then slew,
 # capacitance and slow-corner hold, then hold at the fast corner in each mode,
-# and last hold at the slow corner in the functional mode once more. A port's
-# budget counts from a clk_core register, so at SS, where clk_half's flops are
-# clocked furthest behind it, a scan input binds hold (R11: -8.7 ps on
-# scan_in[0], left after the earlier SS round). Each round routes what it
+# and last hold at the slow corner, in the functional mode once more and then
+# in scan shift. A port's budget counts from a clk_core register, so at SS,
+# where clk_half's flops are clocked furthest behind it, a scan input binds
+# hold (R11: -8.7 ps on scan_in[0], left after the earlier SS round). In scan
+# shift at SS the ring's snapshot registers bound hold (R12: +5.9 ps), which
+# no fast-corner round judges. Each round routes what it
 # touched, and the fixed database is left beside the final one. The hand-off
 # views and sign-off are taken from it.
 FINAL_SIGNOFF := $(BUILD)/signoff/final
@@ -110,7 +117,8 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco.md5
 	$(call run_stage,eco_func_ss,ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=slew ECO_SPEF=$(FLOW_BUILD)/eco_setup.spef ECO_IN=$(FLOW_BUILD)/eco_setup.odb ECO_OUT=$(FLOW_BUILD)/eco_slew.odb $(ECO))
 	$(call run_stage,eco_func_ff,ECO_CORNER=ff ECO_MODE=func ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_slew.spef ECO_IN=$(FLOW_BUILD)/eco_slew.odb ECO_OUT=$(FLOW_BUILD)/eco_hold.odb $(ECO))
 	$(call run_stage,eco_shift_ff,ECO_CORNER=ff ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_hold.spef ECO_IN=$(FLOW_BUILD)/eco_hold.odb ECO_OUT=$(FLOW_BUILD)/eco_shift.odb $(ECO))
-	$(call run_stage,eco_func_ss_hold,ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_shift.spef ECO_IN=$(FLOW_BUILD)/eco_shift.odb ECO_OUT=$@ $(ECO))
+	$(call run_stage,eco_func_ss_hold,ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_shift.spef ECO_IN=$(FLOW_BUILD)/eco_shift.odb ECO_OUT=$(FLOW_BUILD)/eco_ss_hold.odb $(ECO))
+	$(call run_stage,eco_shift_ss_hold,ECO_CORNER=ss ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_ss_hold.spef ECO_IN=$(FLOW_BUILD)/eco_ss_hold.odb ECO_OUT=$@ $(ECO))
 
 $(FLOW_BUILD)/eco.gds: flow/gds.py $(FLOW_BUILD)/eco.odb
 	$(call run_stage,eco_gds,GDS_DEF=$(FLOW_BUILD)/eco.def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)
