@@ -292,7 +292,9 @@ Own checks
    views: PASS, 70 slacks in 4 runs within 3 ps of the flat block, abstract as the ports and the floorplan's edges
    own checks: all passed
 
-The views check compared 70 slacks in the four runs (func and shift at SS and FF). The largest difference between a view and the flat block was 1.2 ps. Its bad input was not run again on this commit; the script is R12's, and it failed there on all three faults.
+The views check compared 70 slacks in the four runs (func and shift at SS and FF). The largest difference between a view and the flat block was 1.2 ps. Its bad input (``make check-views-bad``, usb_tx_ready's setup margin moved by 50 ps and usb_tx_valid moved to the south edge in copies) was run on R13's views in the same clone after the target and failed on all three faults, as it must::
+
+   views: FAIL, 3 faults (tolerance 3 ps): abstract pin usb_tx_valid differs from the port; abstract pin usb_tx_valid on the south edge, its group's is east; func SS usb_tx_ready setup slack -25.6 ps in the view, +23.4 flat, off by -49.0
 
 ``usb_tx_ready``'s setup at SS fell from +50.4 to +23.4 ps. Hold repair added delay to its path at FF (hold there rose from +11.5 to +22.2 ps). It is the port whose path the specification keeps to the skid select and its enable, and it still meets its 375 ps budget.
 
@@ -301,7 +303,6 @@ The pictures are runs/final.png (``make eco-image``, run in the same clone after
 Not run
 ~~~~~~~
 
-- The Murphi retry models were not run again on this commit. Their sources have not changed since they passed.
-- The views check's bad input was not run again (above).
+- The Murphi retry models are not part of ``make signoff``. They were run in the same clone after the target (``make model``) and passed: 1,730,880 states in 19 s and 188,060 states in 130 s.
 - The views were not used at a level above.
 - No ECO was needed after sign-off.
