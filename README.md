@@ -10,7 +10,7 @@ Run R13's ECO database (runs/r13_signoff.rst): pool banks in mirrored pairs alon
 
 ## Release 1.2
 
-Release 1.2 is the commit whose message begins "Release 1.2", and this README's figures are run R13's (runs/r13_signoff.rst): one `make signoff` from a clean clone of commit b58360a into an empty build folder, without a restart. The commits after b58360a change only documents, run records, runs/signoff.csv and the pictures. Release 1.2 replaces release 1.1 (run R12, runs/r12_signoff.rst), whose ECO closed hold to 5 ps and signed off at +4.4 ps in scan shift at FF; R13's ECO closes it to 8 ps. Release 1.0 (run R11) left a hold miss and a views check that timed out.
+Release 1.2 is the commit whose message begins "Release 1.2", and this README's figures are run R13's (runs/r13_signoff.rst): one `make signoff` from a clean clone of commit b58360a into an empty build folder, without a restart. The commits after b58360a change only documents, run records, runs/signoff.csv and the pictures. Release 1.2 replaces release 1.1 (run R12, runs/r12_signoff.rst), whose ECO repaired hold to a 5 ps margin and signed off at +4.4 ps in scan shift at FF; R13's ECO repairs to 8 ps and signs off at +5.8 ps there. Release 1.0 (run R11) left a hold miss and a views check that timed out.
 
 The block is **not signed off**. Sign-off gives SIGNOFF OPEN with one item open in signoff/pending: the absorption goal, which the architecture's ten banks cannot meet at the reference line. Every other sign-off check passes (27 in all), and every own check passes, the views check included. The hand-off views are in `build/flow/views` after `make views` (doc/integration.rst).
 
