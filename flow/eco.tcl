@@ -3,10 +3,7 @@ source flow/summary.tcl
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 set repair $::env(ECO_REPAIR)
-# A round is named by its mode and corner, and by its repair where that corner
-# has more than one round: the setup round and the last hold round at SS.
-set round [expr {$repair eq "setup" || ($repair eq "hold" && $corner ne "ff") ?
-  "${mode}_${corner}_$repair" : "${mode}_${corner}"}]
+set round $::env(ECO_ROUND)
 # A hold round at a corner that also binds setup reports both checks.
 set both_checks [expr {$repair eq "hold" && $corner ne "ff"}]
 read_db $::env(ECO_IN)
@@ -124,61 +121,29 @@ utl::info FLW 131 "$changed new or resized cells, [dict size $rerouted] nets rer
 # congested, which the detailed router then absorbs.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_${round}_congestion.rpt
 
-# Should an old pin still lose its access point, its net's wires go too and
-# the route runs once more.
-proc route_round {} {
-  global reports round
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_${round}_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    return {}
-  }
-  set pins [lmap {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]
-  if {![llength $pins]} {
-    utl::error FLW 133 "detailed route failed: $message"
-  }
-  return $pins
-}
-
-set blocked [route_round]
-if {[llength $blocked]} {
-  foreach pin $blocked {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 134 "no pin $pin in the database"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::warn FLW 135 "$pin had no access point, net [$net getName] routed again"
-  }
-  if {[llength [route_round]]} {
-    utl::error FLW 136 "pins still without access points after a second route"
-  }
-}
-if {![design_is_routed]} {
-  utl::error FLW 132 "nets are left unrouted"
-}
-
-# FILL AND DATABASE
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# DETAILED ROUTE
+# The router runs in sessions of its own, since a second route in the session
+# that met DRT-1231 kept R13's 103 violations, which a new session cleared. A
+# session that leaves violations or a pin without access writes its database
+# for the next one and exits with code 3.
 set out [file rootname $::env(ECO_OUT)]
-write_db $out.odb
-write_def $out.def
-write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $out.v
-
-# EXTRACTED TIMING
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out.spef
-read_spef $out.spef
-timing_summary $reports/eco_${round}.txt $both_checks
+write_db ${out}_grt.odb
+set ::env(ECO_BOTH_CHECKS) $both_checks
+set route_in ${out}_grt.odb
+for {set session 1} {1} {incr session} {
+  set ::env(ECO_ROUTE_IN) $route_in
+  set ::env(ECO_ROUTE_SESSION) $session
+  set failed [catch {exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit \
+    flow/eco_route.tcl >@ stdout 2>@ stderr} message options]
+  if {!$failed} {
+    break
+  }
+  set status [dict get $options -errorcode]
+  if {[lindex $status 0] ne "CHILDSTATUS" || [lindex $status 2] != 3} {
+    utl::error FLW 133 "routing session $session failed: $message"
+  }
+  if {$session >= $::env(ECO_ROUTE_SESSIONS)} {
+    utl::error FLW 136 "routing not clean after $session sessions"
+  }
+  set route_in ${out}_retry.odb
+}

@@ -99,26 +99,46 @@ $(REPORTS)/final.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/final.odb
 # Rounds on the final database: the tree step (Vt swaps, no wiring changes),
 # then setup by sizing on sign-off's own slow-corner extraction, then slew,
 # capacitance and slow-corner hold, then hold at the fast corner in each mode,
-# and last hold at the slow corner, in the functional mode once more and then
-# in scan shift. A port's budget counts from a clk_core register, so at SS,
-# where clk_half's flops are clocked furthest behind it, a scan input binds
-# hold (R11: -8.7 ps on scan_in[0], left after the earlier SS round). In scan
-# shift at SS the ring's snapshot registers bound hold (R12: +5.9 ps), which
-# no fast-corner round judges. Each round routes what it
-# touched, and the fixed database is left beside the final one. The hand-off
-# views and sign-off are taken from it.
+# then hold at the slow corner, in the functional mode once more and then in
+# scan shift, and last hold at the fast corner in scan shift once more. A
+# port's budget counts from a clk_core register, so at SS, where clk_half's
+# flops are clocked furthest behind it, a scan input binds hold (R11: -8.7 ps
+# on scan_in[0], left after the earlier SS round). In scan shift at SS the
+# ring's snapshot registers bound hold (R12: +5.9 ps), which no fast-corner
+# round judges. The first shift round at FF read 8.0 ps on its estimates and
+# 5.8 ps once its 1,325 nets were routed (R13), so the last round repairs
+# scan shift at FF on finished wiring. Each round routes what it touched, and
+# the fixed database is left beside the final one. The hand-off views and
+# sign-off are taken from it.
 FINAL_SIGNOFF := $(BUILD)/signoff/final
 ECO = $(ROUTE_OPENROAD) flow/eco.tcl
-$(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco_tree.tcl flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb,$(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(TREE_MARGIN) $(CROSSING_SKEW_MARGIN) $(CROSSING_SWAPS)))
+export ECO_ROUTE_SESSIONS := 3
+$(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco_tree.tcl flow/eco.tcl flow/eco_route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb,$(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(TREE_MARGIN) $(CROSSING_SKEW_MARGIN) $(CROSSING_SWAPS) $(ECO_ROUTE_SESSIONS)))
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco.md5
 	$(call run_stage,final_parasitics,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D layout=final --only parasitics --out $(FINAL_SIGNOFF))
 	$(call run_stage,eco_tree,ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/final.odb ECO_OUT=$(FLOW_BUILD)/eco_tree.odb $(ROUTE_OPENROAD) flow/eco_tree.tcl)
-	$(call run_stage,eco_func_ss_setup,ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=setup ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/eco_tree.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
-	$(call run_stage,eco_func_ss,ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=slew ECO_SPEF=$(FLOW_BUILD)/eco_setup.spef ECO_IN=$(FLOW_BUILD)/eco_setup.odb ECO_OUT=$(FLOW_BUILD)/eco_slew.odb $(ECO))
-	$(call run_stage,eco_func_ff,ECO_CORNER=ff ECO_MODE=func ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_slew.spef ECO_IN=$(FLOW_BUILD)/eco_slew.odb ECO_OUT=$(FLOW_BUILD)/eco_hold.odb $(ECO))
-	$(call run_stage,eco_shift_ff,ECO_CORNER=ff ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_hold.spef ECO_IN=$(FLOW_BUILD)/eco_hold.odb ECO_OUT=$(FLOW_BUILD)/eco_shift.odb $(ECO))
-	$(call run_stage,eco_func_ss_hold,ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_shift.spef ECO_IN=$(FLOW_BUILD)/eco_shift.odb ECO_OUT=$(FLOW_BUILD)/eco_ss_hold.odb $(ECO))
-	$(call run_stage,eco_shift_ss_hold,ECO_CORNER=ss ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_ss_hold.spef ECO_IN=$(FLOW_BUILD)/eco_ss_hold.odb ECO_OUT=$@ $(ECO))
+	$(call run_stage,eco_func_ss_setup,ECO_ROUND=func_ss_setup ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=setup ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/eco_tree.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
+	$(call run_stage,eco_func_ss,ECO_ROUND=func_ss ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=slew ECO_SPEF=$(FLOW_BUILD)/eco_setup.spef ECO_IN=$(FLOW_BUILD)/eco_setup.odb ECO_OUT=$(FLOW_BUILD)/eco_slew.odb $(ECO))
+	$(call run_stage,eco_func_ff,ECO_ROUND=func_ff ECO_CORNER=ff ECO_MODE=func ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_slew.spef ECO_IN=$(FLOW_BUILD)/eco_slew.odb ECO_OUT=$(FLOW_BUILD)/eco_hold.odb $(ECO))
+	$(call run_stage,eco_shift_ff,ECO_ROUND=shift_ff ECO_CORNER=ff ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_hold.spef ECO_IN=$(FLOW_BUILD)/eco_hold.odb ECO_OUT=$(FLOW_BUILD)/eco_shift.odb $(ECO))
+	$(call run_stage,eco_func_ss_hold,ECO_ROUND=func_ss_hold ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_shift.spef ECO_IN=$(FLOW_BUILD)/eco_shift.odb ECO_OUT=$(FLOW_BUILD)/eco_ss_hold.odb $(ECO))
+	$(call run_stage,eco_shift_ss_hold,ECO_ROUND=shift_ss_hold ECO_CORNER=ss ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_ss_hold.spef ECO_IN=$(FLOW_BUILD)/eco_ss_hold.odb ECO_OUT=$(FLOW_BUILD)/eco_shift_ss.odb $(ECO))
+	$(call run_stage,eco_shift_ff_last,ECO_ROUND=shift_ff_last ECO_CORNER=ff ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_shift_ss.spef ECO_IN=$(FLOW_BUILD)/eco_shift_ss.odb ECO_OUT=$@ $(ECO))
+
+# An ECO route cut short after its first pass must leave violations, which
+# the routing session must refuse (exit 3, FLW-0143) without writing a
+# database. It takes the last round's database before detailed routing.
+ECO_ROUTE_BAD := $(BUILD)/eco_route_bad
+eco-route-bad: $(FLOW_BUILD)/eco.odb
+	rm -rf $(ECO_ROUTE_BAD)
+	mkdir -p $(ECO_ROUTE_BAD)
+	@status=0; REPORTS=$(ECO_ROUTE_BAD) ROUTE_ITERATIONS=1 ECO_ROUND=route_bad ECO_ROUTE_SESSION=1 \
+	  ECO_ROUTE_IN=$(FLOW_BUILD)/eco_grt.odb ECO_OUT=$(ECO_ROUTE_BAD)/eco.odb ECO_CORNER=ff ECO_MODE=shift ECO_BOTH_CHECKS=0 \
+	  $(ROUTE_OPENROAD) flow/eco_route.tcl > $(ECO_ROUTE_BAD)/route.log 2>&1 || status=$$?; \
+	grep "FLW-0143" $(ECO_ROUTE_BAD)/route.log || true; \
+	if [ $$status -ne 3 ] || ! grep -q "FLW-0143" $(ECO_ROUTE_BAD)/route.log || [ -e $(ECO_ROUTE_BAD)/eco.odb ]; then \
+	  echo "eco-route-bad: the route check did not refuse a route cut short (exit $$status)"; exit 1; fi; \
+	echo "eco-route-bad: the route check refused a route cut short"
 
 $(FLOW_BUILD)/eco.gds: flow/gds.py $(FLOW_BUILD)/eco.odb
 	$(call run_stage,eco_gds,GDS_DEF=$(FLOW_BUILD)/eco.def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py)
@@ -141,7 +161,7 @@ $(REPORTS)/table_%.txt: flow/timing_table.tcl $(FUNC_SDC) $(SHIFT_SDC)
 $(REPORTS)/signoff_timing.txt: $(TABLE_RUNS:%=$(REPORTS)/table_%.txt)
 	cat $^ > $@
 
-.PHONY: cts grt route final gds eco route-image eco-image timing-table
+.PHONY: cts grt route final gds eco eco-route-bad route-image eco-image timing-table
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
