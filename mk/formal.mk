@@ -1,0 +1,58 @@
+PROOF_BUILD   := build/proofs
+PROOF_TIMEOUT ?= 1800
+
+# sby runs from formal/, so its work folders are given relative to it
+PROOF_WORK := ../$(PROOF_BUILD)
+
+.PHONY: mutant-proofs mutant-proofs-bad ring-update-settled proof-mutants
+
+# MUTATED RTL
+
+proof-mutants:
+	@mkdir -p $(PROOF_BUILD)/mutants
+	for name in in_line push skip read_ptr; do \
+	  python3 formal/mutate.py $$name --out $(PROOF_BUILD)/mutants/$$name/vsb_pool_mutant.sv; \
+	done
+	for name in update execute; do \
+	  python3 formal/mutate.py $$name --out $(PROOF_BUILD)/mutants/$$name/vsb_ring_mutant.sv; \
+	done
+
+# RUNS
+
+# Each line names the sby file, the task and the status that the run must end with.
+# A time-out, an error or any other status fails the target.
+define run_proofs
+	@failed=0; \
+	while read -r file task expected; do \
+	  start=$$(date +%s); \
+	  status=0; \
+	  (cd formal && timeout $(PROOF_TIMEOUT) sby -f -d $(PROOF_WORK)/$$task $$file $$task) \
+	    > $(PROOF_BUILD)/$$task.log 2>&1 || status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  result=$$(cut -d ' ' -f 1 $(PROOF_BUILD)/$$task/status 2>/dev/null || echo ERROR); \
+	  if [ $$status -eq 124 ]; then result=TIMEOUT; fi; \
+	  detail=$$(grep -m 1 -o -e 'successful proof by k-induction' -e 'failed assertion.*' -e 'returned [A-Z]* for induction' \
+	    $(PROOF_BUILD)/$$task/logfile.txt 2>/dev/null || true); \
+	  if [ "$$result" = "$$expected" ]; then mark=pass; else mark=FAIL; failed=1; fi; \
+	  printf '%-4s  %-14s %-8s %5d s  %s\n' "$$mark" "$$task" "$$result" "$$seconds" "$$detail" | tee -a $(PROOF_BUILD)/$(1).txt; \
+	done < <(printf '%s\n' $(2)); \
+	exit $$failed
+endef
+
+# Mutants 30 and 96 must be proven equivalent. Mutant 100 is not equivalent, so
+# its miter must end in a counterexample; the bench's ring run catches it.
+mutant-proofs: proof-mutants
+	@rm -f $(PROOF_BUILD)/proofs.txt
+	$(call run_proofs,proofs,"pool.sby push PASS" "pool.sby in_line PASS" "ring.sby update FAIL")
+
+mutant-proofs-bad: proof-mutants
+	@rm -f $(PROOF_BUILD)/bad.txt
+	$(call run_proofs,bad,"pool.sby push_bad FAIL" "pool.sby in_line_bad FAIL" "ring.sby update_bad FAIL")
+
+# The ring's update mutant under the block's own clocks and resets: a bounded search
+# that must end in a counterexample once every reset has ended. It takes about half an
+# hour to reach the counterexample at step 136.
+ring-update-settled: PROOF_TIMEOUT := 2700
+ring-update-settled: proof-mutants
+	@rm -f $(PROOF_BUILD)/settled.txt
+	$(call run_proofs,settled,"ring.sby update_settled FAIL")

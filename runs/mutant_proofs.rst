@@ -1,0 +1,157 @@
+Mutant equivalence proofs
+=========================
+
+Three mutants of the R13 sign-off survived the bench, and until now were held equivalent at the ports by reasoning alone. We checked each one with a miter in SymbiYosys on the RTL of commit b75094e: the original module and a copy with the mutation, driven by the same inputs, with every output compared in every cycle from reset. Two of the three are proven equivalent by k-induction. The third, mutant 100, is not equivalent: the solver finds a counterexample at the ring's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change, as sign-off states it
+     - Miter
+     - Result
+   * - 30
+     - ``rtl/vsb_pool.sv:290``: the value of ``in_line`` after ``if (list_grant[n])`` stuck at 1, stream 1 only
+     - ``vsb_pool``
+     - equivalent, proven
+   * - 96
+     - ``rtl/vsb_pool.sv:193``: ``!report`` stuck at 1 in ``push``, stream 1 only
+     - ``vsb_pool``
+     - equivalent, proven
+   * - 100
+     - ``rtl/vsb_ring.sv:96``: ``update`` inverted
+     - ``vsb_ring``
+     - not equivalent, counterexample
+
+Method
+------
+
+``formal/mutate.py`` writes a copy of ``vsb_pool`` or ``vsb_ring``, renamed with the suffix ``_mutant``, with one change. A change that sign-off made to one generate instance is limited to that stream by a condition on the generate index (``n == 1``). We read sign-off's mutated netlist for each change. For mutant 100 it inverts the flop's output for every reader, the flop's own hold path included, so the copy does the same (``update_flop <= update`` in the idle branch, ``update = !update_flop``).
+
+The miters are ``formal/pool_miter.sv`` and ``formal/ring_miter.sv``, run by ``formal/pool.sby`` and ``formal/ring.sby``:
+
+- Reset is asserted in the first cycle. In the pool both copies start from the same arbitrary state: the equality of every register is assumed in the first cycle and asserted in every later one. In the ring every flop of both copies powers up at 0 (``zinit -all``), and every clock is a free input (``multiclock on``).
+- The pool macros are black boxes (``formal/fakeram_256x64_box.v``). Their read data is free in every cycle and the same for both copies. That is sound because the miter also asserts that both copies drive every macro alike: ``ce`` always, ``we`` and ``addr`` when ``ce`` is high, ``wdata`` when ``ce`` and ``we`` are high.
+- Undefined values, which the pool produces when a segment number above 79 indexes the segment base table, are tied to 0 in both copies. Left free, they differ between the copies in the first cycle from a power-up state with such a chain entry.
+- The RTL's own assertions are removed from both copies, and with them the registers that only they read (``reset_seen``, the wait counters and the segment ownership shadow). Only the assertions listed below are used, as assumptions.
+- The engine is ``smtbmc yices`` (Yices 2.7.0, SBY v0.68, Yosys 0.69). Each proof is k-induction with an induction length of 1, and the base case and the induction step run as two processes.
+
+The equality of every pool register is itself the strengthening invariant for mutant 96. For mutant 30 it covers every register except stream 1's ``in_line``, and further invariants of the original, all proven as assertions, hold the rest:
+
+- the mutant's ``in_line`` is high wherever the original's is, and ``drop`` implies ``in_line``;
+- the write queue holds at most 4 entries, ``write_ptr`` equals ``read_ptr`` plus the count, a full queue has no line open on the receiver side, and ``ent_ready`` in a phase cycle implies at most 2 entries;
+- ``op_done`` is only set while a line start or a line end is at the head, and with a line start there only when ``in_line`` is high;
+- walking the queue from its head, starting from ``in_line``, finds no data word outside a line and ends in the state of ``rx_open``.
+
+Assumptions
+-----------
+
+Each assumption is an assertion of the pool that the bench checks in every run. The first two are assumed for stream 1 only, from the second cycle and while ``rst`` is low, as the RTL asserts them, and no formal proof of the receiver covers them. The third holds from the second cycle on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Assumption
+     - Guarantee
+   * - 96
+     - no line end is taken outside a line (``!report``)
+     - the receiver closes only the line that it opened; pool assertion ``assert (!report)``
+   * - 30
+     - no data word is taken outside a line (``!take || ent_kind != DATA || rx_open``)
+     - the receiver sends data only inside a line; the pool's assertion of that expression
+   * - 30
+     - ``qtr_phase`` toggles in every cycle
+     - the divider in ``vsb_clkgen`` (``qtr_mid``); pool assertion ``assert (phase == qtr_phase)``
+
+Without the last one the ready flag goes stale over several phase cycles and the write queue overflows, in both copies alike, which breaks the queue walk. The proof of 96 needs neither this nor any invariant beyond the register equality. The ring miter makes no assumption on its data inputs.
+
+Results
+-------
+
+``make mutant-proofs``, ``make mutant-proofs-bad`` and ``make ring-update-settled`` were run on b75094e, with three solver processes at a time at most. Times are wall clock for the whole sby run, which is how the targets report them. As first written, ``make mutant-proofs`` expected all three to pass and failed on mutant 100. The target now expects 100's miter to end in a counterexample, since the bench's ring run catches it (``make ring-update-mutant``); it was not run again after that change. The output of the run:
+
+.. code-block:: text
+
+   pass  push           PASS       847 s  returned pass for induction
+   pass  in_line        PASS      1494 s  returned pass for induction
+   FAIL  update         FAIL         1 s  failed assertion ring_miter._witness_.check_assert_ring_miter_sv_146_378 at ring_miter.sv:146.7-146.68 step 5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Mode
+     - Depth
+     - Status
+     - Time
+     - Result line
+   * - ``push`` (96)
+     - prove
+     - 1
+     - PASS
+     - 847 s
+     - successful proof by k-induction
+   * - ``in_line`` (30)
+     - prove
+     - 1
+     - PASS
+     - 1,494 s
+     - successful proof by k-induction
+   * - ``update`` (100)
+     - prove
+     - 20
+     - FAIL
+     - 1 s
+     - failed assertion ``cfg_lines_per_tile`` at step 5 (base case)
+   * - ``update_settled`` (100)
+     - bmc
+     - 240
+     - FAIL
+     - 2,022 s
+     - failed assertion ``cfg_stream_enable`` at step 136
+
+A first run of ``update_settled`` under the general 1,800 s limit timed out with the proofs sharing the machine, so the target now allows 2,700 s. An earlier run of the same files alone took 1,695 s.
+
+The bad inputs are nearby mutants that the R13 bench caught, run on the same miter and assumptions. A bounded run of depth 10 stands in for the pool's base case, since a base case of depth 1 only covers the reset cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Mutation (R13 number)
+     - Status
+     - Time
+     - Counterexample
+   * - ``push_bad``
+     - ``read_ptr[0]`` stuck at 0 for every reader, stream 0 (108)
+     - FAIL
+     - 7 s
+     - step 0: a macro's ``wdata`` differs
+   * - ``in_line_bad``
+     - ``!in_line || drop`` stuck at 0 in ``skip``, stream 0 (101)
+     - FAIL
+     - 207 s
+     - step 3: stream 0's queue count differs
+   * - ``update_bad``
+     - ``ring_in_valid && position == 2'd2`` inverted in ``execute_byte`` (7)
+     - FAIL
+     - 1 s
+     - step 3: ``ring_out_data`` differs
+
+Mutant 100
+----------
+
+The reasoning held that the readers of the update toggle look only for its changes, so its polarity could not matter. That misses the hold path: with the output inverted for every reader, an idle clock cycle loads ``!update`` and a configuration write loads ``update``, so the flag toggles in every idle ``clk_ring`` cycle and stands still in the write's own cycle. Each domain then copies ``STREAM_ENABLE`` and ``LINES_PER_TILE`` about every ``clk_ring`` cycle, and a new value lands on a different cycle than in the original.
+
+The proof's own counterexample (``update``, free clocks) comes from the power-up state. The mutant's flag reads 1 from power-up where the original's reads 0, so at step 5 the mutant's ``clk_half`` copy sees a change and takes the reset value of ``LINES_PER_TILE`` before the original's copy does. To show the difference in normal operation, ``update_settled`` (``make ring-update-settled``) ties the clocks to the block's: the divided clocks rise with ``clk_core``, ``clk_ring`` keeps each level for at least 5 ``clk_core`` cycles, and every reset is held for the first four ``clk_ring`` cycles and never again. Ports are compared once the resets have ended. The trace writes ``STREAM_ENABLE`` from 0xF to 0xB at step 132. The mutant's ``clk_qtr`` copy takes the new value at step 136, two ``clk_core`` cycles after the ring register changed, because the toggle of the idle cycle before had just come through the synchronizer. The original's copy waits for its own toggle to pass the two-flop synchronizer.
+
+Both behaviours keep the interface's rule that a write reaches its domain within 16 ``clk_ring`` cycles, and the bench does not time the copy, which is why the mutant survives. The mutant still differs at the ring's ports, and a packet start in that window is accepted by one and refused by the other. It also takes a multi-bit register from another clock domain in the cycle after it changed, which the toggle protocol exists to prevent. It should be counted as a miss of the bench, not as equivalent.
+
+Not covered
+-----------
+
+- The assumptions rest on assertions that the bench checks in simulation. The receiver is not proven to keep them.
+- Two bad inputs fail away from the ports. ``push_bad`` fails in the reset cycle, from the shared power-up state. ``in_line_bad`` fails on the equality of an internal register, after a data word outside a line on stream 0, where the miter assumes nothing, so its trace is not the failure that the bench sees (the words of a dropped line not skipped).
+- The difference of mutant 100 at the block's ports was not run. It rests on the reading above.
+- The proof of 30 took 1,494 s while other solver runs shared the machine, and 1,159 s in an earlier run of the same files alone, against the 20 minutes that we allowed per proof. The induction step takes nearly all of it.
