@@ -474,7 +474,7 @@ Registers
 
 Other addresses read 0, and writes to them or to read-only registers are ignored.
 
-A write to ``STREAM_ENABLE`` or ``LINES_PER_TILE`` reaches its domain within 16 ``clk_ring`` cycles. A stream enable takes effect at the stream's next packet start, so a line is never cut. A new ``LINES_PER_TILE`` takes effect for the next tile that opens; the open tile keeps the setting it opened with. After its own reset, a destination domain loads the ring's current configuration before it takes any traffic, so it always agrees with what the ring reads back.
+A write to ``STREAM_ENABLE`` or ``LINES_PER_TILE`` reaches its domain within 16 ``clk_ring`` cycles. It never takes effect before its update has passed the domain's two-flop synchronizer, that is, not before 2 cycles of the destination clock (``clk_qtr`` for ``STREAM_ENABLE``, ``clk_half`` for ``LINES_PER_TILE``) after the ``clk_ring`` edge that samples byte 2 of the frame. A packet header that ``csi_clk`` samples less than 2 ``clk_qtr`` cycles (7.5 ns) after that edge is handled with the old stream enable. A stream enable takes effect at the stream's next packet start, so a line is never cut. A new ``LINES_PER_TILE`` takes effect for the next tile that opens; the open tile keeps the setting it opened with. After its own reset, a destination domain loads the ring's current configuration before it takes any traffic, so it always agrees with what the ring reads back.
 
 Status counters
 ~~~~~~~~~~~~~~~

@@ -68,7 +68,7 @@ bench: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
 
 # OUTSIDE CI
 
-.PHONY: bench-long absorption-sweep drop-count-frozen workload-unsupported room-mark-mutant
+.PHONY: bench-long absorption-sweep drop-count-frozen workload-unsupported room-mark-mutant ring-update-mutant
 
 # The workload run with 120 measured lines at each line length.
 bench-long: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
@@ -123,3 +123,26 @@ room-mark-mutant: $(BENCH_DATA)
 	$(ROOM_MUTANT_DIR)/build/obj/Vvsb_tb +test=directed +seed=11 +ring_phase_ns=5.5 +period_ns=0.9412 \
 	  > $(ROOM_MUTANT_DIR)/directed.log 2>&1 || true
 	grep 'BENCH FAIL.*DROPPED_LINES\[1\]' $(ROOM_MUTANT_DIR)/directed.log
+
+# The write timing case of +test=ring must fail on a copy of the RTL in which the output of the
+# ring's update flop is inverted for every reader, its own hold path included. The update flag
+# then toggles in every idle clk_ring cycle, and a receiver can take a new STREAM_ENABLE within
+# 2 clk_qtr cycles of the write.
+RING_MUTANT_DIR := build/bench_ring/update_mutant
+
+ring-update-mutant: $(BENCH_DATA)
+	rm -rf $(RING_MUTANT_DIR)
+	mkdir -p $(RING_MUTANT_DIR)
+	cp -r rtl $(RING_MUTANT_DIR)/rtl
+	sed -i -e "s/^  logic       update;$$/  logic       update;\n  logic       update_flop;\n\n  assign update = !update_flop;/" \
+	  -e "s/^      update <= 1'b0;$$/      update_flop <= 1'b0;/" \
+	  -e "s/^      update <= !update;$$/      update_flop <= !update;\n    end else begin\n      update_flop <= update;/" \
+	  $(RING_MUTANT_DIR)/rtl/vsb_ring.sv
+	[ "$$(grep -c -e 'assign update = !update_flop;' -e 'update_flop <= 1.b0;' -e 'update_flop <= !update;' -e 'update_flop <= update;' \
+	  $(RING_MUTANT_DIR)/rtl/vsb_ring.sv)" = 4 ]
+	! grep -q '^ *update <=' $(RING_MUTANT_DIR)/rtl/vsb_ring.sv
+	python3 -c "import json; d = json.load(open('design.json')); d['files'] = ['$(RING_MUTANT_DIR)/' + f for f in d['files']]; json.dump(d, open('$(RING_MUTANT_DIR)/design.json', 'w'), indent=2)"
+	$(MAKE) BENCH_BUILD=$(RING_MUTANT_DIR)/build BENCH_JSON=$(RING_MUTANT_DIR)/design.json bench-build
+	$(RING_MUTANT_DIR)/build/obj/Vvsb_tb +test=ring +seed=10 +ring_phase_ns=9.7 +period_ns=0.9412 \
+	  > $(RING_MUTANT_DIR)/ring.log 2>&1 || true
+	grep 'BENCH FAIL.*STREAM_ENABLE write of' $(RING_MUTANT_DIR)/ring.log

@@ -2685,6 +2685,106 @@ module vsb_tb;
       if (!stream_on[s] && tiles_seen[s] != 0) fail($sformatf("%s: disabled stream %0d sent tiles", label, s));
   endtask
 
+  // WRITE TIMING
+
+  // A STREAM_ENABLE write reaches the receivers within 16 clk_ring cycles of the clk_ring edge
+  // that stores it, and never before its update has passed the two-flop synchronizer, so a
+  // header that csi_clk samples less than 2 clk_qtr cycles after that edge sees the old setting.
+  localparam real WRITE_LATEST_NS = 160.0;
+  localparam int  WRITE_STEPS     = 8;
+
+  real csi_last_rise = 0.0;
+
+  always @(posedge csi_clk) csi_last_rise = $realtime;
+
+  function automatic real csi_rise_after(real at);
+    return csi_last_rise + ($floor((at - csi_last_rise) / csi_period_ns) + 1.0) * csi_period_ns;
+  endfunction
+
+  // Byte 0 is driven 2 ns after the edge at which the frame is queued, so byte 2 is stored
+  // 30 ns after it. The frame waits for an edge that puts the store the given lead before a
+  // csi_clk rise.
+  task automatic timed_enable_write(int value, real lead_low, real lead_high, output real stored);
+    real lead;
+    ring_idle();
+    for (int i = 0; i < 64; i++) begin
+      @(posedge clk_ring);
+      stored = $realtime + 30.0;
+      lead = csi_rise_after(stored) - stored;
+      if (lead >= lead_low && lead < lead_high) begin
+        ring_frame(1'b1, 0, REG_STREAM_ENABLE, value);
+        return;
+      end
+    end
+    fail($sformatf("no clk_ring edge gives a lead of %0.3f to %0.3f ns before csi_clk", lead_low, lead_high));
+  endtask
+
+  // Streams 1 to 3 start a line at the first three csi_clk rises after the store, stream 0 at
+  // the first rise past the latest bound. Each line is judged here, not by the scoreboard.
+  task automatic timed_enable_case(int value, real lead_low, real lead_high);
+    real stored;
+    real sampled;
+    real offset;
+    int ids [4];
+    logic enabled_before;
+    logic enabled_after;
+    logic taken;
+    string results;
+    timed_enable_write(value, lead_low, lead_high, stored);
+    for (int s = 0; s < 4; s++) begin
+      if (s == 0) sampled = csi_rise_after(stored + WRITE_LATEST_NS);
+      else sampled = csi_rise_after(stored) + real'(s - 1) * csi_period_ns;
+      ids[s] = send_line(s, pattern(LIB_RAW8_24, s), FAULT_NONE, sampled - csi_period_ns + 0.5);
+      line_state[ids[s]] = LINE_MAYBE;
+    end
+    drain(1000);
+
+    results = "";
+    for (int s = 0; s < 4; s++) begin
+      offset = line_first[ids[s]] - 1.0 + csi_period_ns - stored;
+      enabled_before = !value[s];
+      enabled_after = value[s];
+      taken = line_state[ids[s]] == LINE_DELIVERED;
+      results = {results, $sformatf(" %0.3f ns %s", offset, taken ? "taken" : "refused")};
+      if ((offset < 2.0 * csi_period_ns && taken != enabled_before) || (offset > WRITE_LATEST_NS && taken != enabled_after))
+        fail($sformatf("STREAM_ENABLE write of %02h: stream %0d line sampled %0.3f ns after the storing clk_ring edge was %s",
+                       value, s, offset, taken ? "taken" : "refused"));
+
+      // a refused line leaves the scoreboard and the receiver's line count
+      if (!taken) begin
+        line_state[ids[s]] = LINE_BAD;
+        for (int i = 0; i < sb_lines[s].size(); i++)
+          if (sb_lines[s][i] == ids[s]) begin
+            sb_lines[s].delete(i);
+            break;
+          end
+        next_line[s]--;
+      end
+    end
+    note($sformatf("STREAM_ENABLE %02h stored at %0.3f ns, lines at%s", value, stored, results));
+  endtask
+
+  // The lead of the store before the next csi_clk rise is swept in eighths of a clk_qtr cycle,
+  // keeping 50 ps clear of a rise, where the synchronizer's first flop may take either value.
+  task automatic ring_write_timing();
+    real lead_low;
+    real lead_high;
+    set_duty(1, 1, 0);
+    for (int step = 0; step < WRITE_STEPS; step++) begin
+      lead_low  = real'(step) * csi_period_ns / real'(WRITE_STEPS);
+      lead_high = real'(step + 1) * csi_period_ns / real'(WRITE_STEPS);
+      if (step == 0) lead_low = 0.05;
+      if (step == WRITE_STEPS - 1) lead_high = csi_period_ns - 0.05;
+      for (int s = 0; s < 4; s++) send_frame_start(s, $realtime);
+      while (!cameras_idle()) @(posedge clk_core);
+      timed_enable_case(8'h00, lead_low, lead_high);
+      timed_enable_case(8'h0F, lead_low, lead_high);
+      for (int s = 0; s < 4; s++) send_frame_end(s, $realtime);
+    end
+    drain(1000);
+    config_changed();
+  endtask
+
   task automatic test_ring();
     int value;
     power_up();
@@ -2785,6 +2885,9 @@ module vsb_tb;
     burst(LIB_RAW8_60, 2, $realtime);
     drain(500);
     if (delivered_lines[1] != 2) fail("stream 1 is not enabled again");
+
+    // write timing at the receivers
+    ring_write_timing();
     settle_lines();
     check_counters();
   endtask
