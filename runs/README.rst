@@ -129,5 +129,14 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 0
      - 65,218 placed (59,785 synthesized)
      - 9,347.0
+   * - R14
+     - make signoff from a clean clone of b75094e into an empty build folder, one run: ECO rounds routing in sessions of their own and a last scan shift hold round at FF, views, whole sign-off run (SIGNOFF OPEN, the absorption goal only), every own check passing, reports
+     - +5.9 / +21.1 / +113.9 (SS, func)
+     - 0
+     - +10.4 (func, SS), +9.2 (shift, SS); +7.3 (func, FF), +6.3 (shift, FF)
+     - 0
+     - 0
+     - 65,225 placed (59,785 synthesized)
+     - 9,347.5
 
-Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst, r12_signoff.rst (release 1.1), r13_signoff.rst (release 1.2), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R13's sign-off run recorded.
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst, r12_signoff.rst (release 1.1), r13_signoff.rst (release 1.2), r14_signoff.rst (release 1.3), mutant_proofs.rst (the surviving mutants' miters), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R14's sign-off run recorded.

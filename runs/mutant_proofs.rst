@@ -69,13 +69,21 @@ Without the last one the ready flag goes stale over several phase cycles and the
 Results
 -------
 
-``make mutant-proofs``, ``make mutant-proofs-bad`` and ``make ring-update-settled`` were run on b75094e, with three solver processes at a time at most. Times are wall clock for the whole sby run, which is how the targets report them. As first written, ``make mutant-proofs`` expected all three to pass and failed on mutant 100. The target now expects 100's miter to end in a counterexample, since the bench's ring run catches it (``make ring-update-mutant``); it was not run again after that change. The output of the run:
+``make mutant-proofs``, ``make mutant-proofs-bad`` and ``make ring-update-settled`` were run on b75094e, with three solver processes at a time at most. Times are wall clock for the whole sby run, which is how the targets report them. As first written, ``make mutant-proofs`` expected all three to pass and failed on mutant 100, with this output:
 
 .. code-block:: text
 
    pass  push           PASS       847 s  returned pass for induction
    pass  in_line        PASS      1494 s  returned pass for induction
    FAIL  update         FAIL         1 s  failed assertion ring_miter._witness_.check_assert_ring_miter_sv_146_378 at ring_miter.sv:146.7-146.68 step 5
+
+The target now expects 100's miter to end in a counterexample, since 100 is not equivalent and the bench's ring run catches it (``make ring-update-mutant``). Run again on commit 807dcad, while a layout run used 10 other cores, it passed (exit status 0):
+
+.. code-block:: text
+
+   pass  push           PASS       799 s  successful proof by k-induction
+   pass  in_line        PASS      1365 s  successful proof by k-induction
+   pass  update         FAIL         1 s  failed assertion ring_miter._witness_.check_assert_ring_miter_sv_146_378 at ring_miter.sv:146.7-146.68 step 5
 
 .. list-table::
    :header-rows: 1

@@ -4,13 +4,13 @@
 
 | Routed layout | Cells by unit | Clock tree |
 |---|---|---|
-| ![Routed layout, run R13](runs/final.png) | ![Placed cells by unit, run R13](runs/units.png) | ![Clock tree, run R13](runs/clock_tree.png) |
+| ![Routed layout, run R14](runs/final.png) | ![Placed cells by unit, run R14](runs/units.png) | ![Clock tree, run R14](runs/clock_tree.png) |
 
-Run R13's ECO database (runs/r13_signoff.rst): pool banks in mirrored pairs along the north and south edges, retry banks the east-most pair on each edge, receivers in the west band, pool and crossbar in the middle, tiler, packer, retry buffer and egress toward the east edge.
+Run R14's ECO database (runs/r14_signoff.rst): pool banks in mirrored pairs along the north and south edges, retry banks the east-most pair on each edge, receivers in the west band, pool and crossbar in the middle, tiler, packer, retry buffer and egress toward the east edge.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit whose message begins "Release 1.2", and this README's figures are run R13's (runs/r13_signoff.rst): one `make signoff` from a clean clone of commit b58360a into an empty build folder, without a restart. The commits after b58360a change only documents, run records, runs/signoff.csv and the pictures. Release 1.2 replaces release 1.1 (run R12, runs/r12_signoff.rst), whose ECO repaired hold to a 5 ps margin and signed off at +4.4 ps in scan shift at FF; R13's ECO repairs to 8 ps and signs off at +5.8 ps there. Release 1.0 (run R11) left a hold miss and a views check that timed out.
+Release 1.3 is commit b75094e, and this README's layout figures are run R14's (runs/r14_signoff.rst): one `make signoff` from a clean clone of b75094e into an empty build folder, without a restart. The commits after it add the mutant miters (formal/) and the ring run's write timing case, and change documents, run records, runs/signoff.csv and the pictures; none of them is an input of the layout. The mutant figures of the table come from CI on commit 807dcad, which has that bench case. Release 1.3 replaces release 1.2 (run R13, runs/r13_signoff.rst): its ECO rounds now route in sessions of their own and fail on violations left, and a last round repairs hold in scan shift at FF, which R13 signed off at +5.8 ps and R14 at +6.3 ps. Releases 1.1 (R12) and 1.0 (R11) came before.
 
 The block is **not signed off**. Sign-off gives SIGNOFF OPEN with one item open in signoff/pending: the absorption goal, which the architecture's ten banks cannot meet at the reference line. Every other sign-off check passes (27 in all), and every own check passes, the views check included. The hand-off views are in `build/flow/views` after `make views` (doc/integration.rst).
 
@@ -18,25 +18,25 @@ The block is **not signed off**. Sign-off gives SIGNOFF OPEN with one item open 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func | WNS >= 0 at SS | +5.5 ps at SS (TNS 0); +183.0 ps at TT, +244.1 ps at FF | R13 sign-off |
-| Hold, func | >= 0 | +10.3 ps at SS, +10.0 ps at TT, +7.4 ps at FF | R13 sign-off |
-| Setup and hold, shift | >= 0 | setup +4,177.9 ps at SS; hold +9.2 / +11.3 / +5.8 ps at SS / TT / FF | R13 sign-off |
+| Setup, func | WNS >= 0 at SS | +5.9 ps at SS (TNS 0); +183.0 ps at TT, +244.4 ps at FF | R14 sign-off |
+| Hold, func | >= 0 | +10.4 ps at SS, +10.0 ps at TT, +7.3 ps at FF | R14 sign-off |
+| Setup and hold, shift | >= 0 | setup +4,177.2 ps at SS; hold +9.2 / +11.3 / +6.3 ps at SS / TT / FF | R14 sign-off |
 | Sustained throughput, four cameras | >= 16 Gbps | 17.58 Gbps (1,376-byte lines; 17.60 with 1,600-byte lines), every camera at 4.388 Gbps or more, 4.4 Gbps offered each | bench `+test=workload`, commit 442d118 |
 | Retry absorption, four cameras at 6 Gbps | >= 4,000 ns | **2,140.8 ns (missed, signoff/pending)** at the reference line; 4,098.5 ns at 248-byte lines; limit case 3,484.9 ns | bench `+test=absorption`, `+test=absorption_lines`, commit 442d118 |
 | Replay latency | <= 6 cycles | 3 cycles | bench `+test=retry` |
-| Planned size | about 60,000 cells (plan, section "Size", corrected from 50,000) | 59,785 synthesized (53,828 logic), 65,218 placed | R13 sign-off |
-| Utilization | 56% at the floorplan | 55.6% at the floorplan, 61.9% routed | R3, R13 |
-| Outline | 1.4:1, wider than tall, fixed at RTL freeze | 213.84 x 153.36 um die (32,794.5 um2), 209.52 x 149.04 um core, 1.406 | R13 sign-off goal `die_area_um2` |
-| SLVT share | <= 32% of cells | 4.5% of 65,218 cells | R13 `check-vt-share` |
-| Scan | every flop in a chain | 8 chains of 1,204 or 1,205 flops, 9,636 flops, each shifted back exactly | R13 `check-scan-shift` |
-| Reset outputs known (four-state) | no unknown control output | passes | R13 `check-xprop-reset` |
-| Insertion at SS, mean | 350 / 420 / 420 ps (our window 30 ps) | clk_core 364.5, clk_half 402.1, clk_qtr 408.4 ps | R13 `check-clock-tree` |
-| Skew within a domain | <= 80 ps | 22.2 / 48.4 / 31.0 ps | R13 `check-clock-tree` |
-| Skew at crossing flops | <= 80 ps | core/half 67.5, core/qtr 56.8, half/qtr 46.7 ps | R13 `check-clock-tree` |
-| Static IR drop | <= 3% per rail | 1.92% VDD, 2.68% VSS; power 68.8 mW at TT on the reference lines | R13 sign-off |
-| DRC, LVS, routing | clean | 0 violations, LVS clean, 0 opens and 0 shorts | R13 sign-off |
-| Hand-off views against the flat block | within 3 ps per port group | 70 slacks in func and shift at SS and FF, at most 1.2 ps apart; the abstract matches the ports, sides and layers | R13 `check-views` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% and 99.2%; 29 of 30 and 18 of 20 | R13 sign-off, CI |
+| Planned size | about 60,000 cells (plan, section "Size", corrected from 50,000) | 59,785 synthesized (53,828 logic), 65,225 placed | R14 sign-off |
+| Utilization | 56% at the floorplan | 55.6% at the floorplan, 61.9% routed | R3, R14 |
+| Outline | 1.4:1, wider than tall, fixed at RTL freeze | 213.84 x 153.36 um die (32,794.5 um2), 209.52 x 149.04 um core, 1.406 | R14 sign-off goal `die_area_um2` |
+| SLVT share | <= 32% of cells | 4.5% of 65,225 cells | R14 `check-vt-share` |
+| Scan | every flop in a chain | 8 chains of 1,204 or 1,205 flops, 9,636 flops, each shifted back exactly | R14 `check-scan-shift` |
+| Reset outputs known (four-state) | no unknown control output | passes | R14 `check-xprop-reset` |
+| Insertion at SS, mean | 350 / 420 / 420 ps (our window 30 ps) | clk_core 364.5, clk_half 402.0, clk_qtr 408.4 ps | R14 `check-clock-tree` |
+| Skew within a domain | <= 80 ps | 22.2 / 48.4 / 31.0 ps | R14 `check-clock-tree` |
+| Skew at crossing flops | <= 80 ps | core/half 67.4, core/qtr 56.8, half/qtr 46.7 ps | R14 `check-clock-tree` |
+| Static IR drop | <= 3% per rail | 1.92% VDD, 2.68% VSS; power 68.8 mW at TT on the reference lines | R14 sign-off |
+| DRC, LVS, routing | clean | 0 violations, LVS clean, 0 opens and 0 shorts | R14 sign-off |
+| Hand-off views against the flat block | within 3 ps per port group | 70 slacks in func and shift at SS and FF, at most 1.2 ps apart; the abstract matches the ports, sides and layers | R14 `check-views` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% and 99.2%; 29 of 30 and 19 of 20 | R14 sign-off (coverage), CI on 807dcad (mutants) |
 
 ## Open items and known weaknesses
 
@@ -44,25 +44,25 @@ The block is **not signed off**. Sign-off gives SIGNOFF OPEN with one item open 
 - **Line lengths are limited** (Braeburn-VSB plan, section "Supported line lengths"): lines of 1,025 to 1,371 bytes, 513 to 685, 257 to 342 and below 115 bytes are not carried at 17.6 Gbps at any `LINES_PER_TILE`, and absorption holds only for 247 to 256 bytes at `LINES_PER_TILE` 8. The bands come from a model (`make estimates`) and the bench measures their worst cases only.
 - **Two RTL changes after the freeze at 4e6194a**, each for a failing bench case: 630cd89 counts a header loss at the receiver, and cbcce70 counts a line dropped for room there too, with a line tag so that a line also dropped by the pool counts once. The bench case `+test=drop_count` fails on the frozen RTL (`make drop-count-frozen`).
 - **Counters**: a line whose line start still waits in a receiver's own queue when that receiver alone is reset is discarded without a count, and a line open in the pool at that reset is counted only when its line end reaches the head of the pool's write queue, which waits while the tile queue is full (Braeburn-VSB interface, section "Status counters"). The bench checks the cut lines exactly and the discarded ones only within bounds. The ring's counter copies are not reset by `rst_ring_n`.
-- **Clock tree targets pull against each other**: the specification's 350 ps on `clk_core` and 420 ps on the divided clocks put the two trees 70 ps apart, which leaves 10 ps of the 80 ps crossing skew for both trees' spread. The flow keeps `clk_core` high in its window and the divided clocks low, and the ECO's tree step swaps leaves at the crossing to bring the spread down. In R13 `clk_core` reads 364.5 ps (R8: 370.7) and the core/half crossing 67.5 ps (R8: 74.8).
-- **Thin margins**: a block's hold reads 4 to 6 ps worse in flat timing at a level above, so the ECO's hold rounds now leave 8 ps (R12: 5). R13 signed off at +5.5 ps of setup at SS, and hold of at least +9.2 ps at SS, +10.0 ps at TT and +7.4 ps at FF, except scan shift at FF: **+5.8 ps, 0.2 ps under the 6 ps the block aims to keep**. That round read 8.0 ps on its estimates, and routing the 1,325 nets of its 412 new buffers took 2.2 ps of it; no later round repairs hold at FF on the finished wiring. The hold buffers cost `usb_tx_ready`'s setup at SS 27 ps (+50.4 to +23.4 ps). The ECO's slow-corner hold repair judges a path on the wires of the round before, and a round then routes every net of a changed cell again: in R11 that left `scan_in[0]` 8.7 ps short at SS, and in R13 7.6 ps before the last functional round repaired it (runs/r13_signoff.rst). The last two rounds repair hold at SS on the finished wiring, but nothing checks hold at SS between the other rounds.
-- **Mutants**: 29 of 30 and 18 of 20 are caught (R13 sign-off). The directed run's room-loss rounds catch mutant 27 (the line tag's top bit inverted in the pool's room marks), and `make room-mark-mutant` shows them failing on a copy of the RTL with that change. Three survivors are equivalent at the ports by reasoning, not by proof: 30 raises the pool's `in_line` early only while a line start waits for its list grant, when nothing that reads it can see a data word; 96 removes the guard against a line end outside a line, which no legal input produces and an RTL assertion rules out; 100 inverts the ring's update toggle, whose readers look only for its changes.
+- **Clock tree targets pull against each other**: the specification's 350 ps on `clk_core` and 420 ps on the divided clocks put the two trees 70 ps apart, which leaves 10 ps of the 80 ps crossing skew for both trees' spread. The flow keeps `clk_core` high in its window and the divided clocks low, and the ECO's tree step swaps leaves at the crossing to bring the spread down. In R14 `clk_core` reads 364.5 ps (R8: 370.7) and the core/half crossing 67.4 ps (R8: 74.8).
+- **Thin margins**: a block's hold reads 4 to 6 ps worse in flat timing at a level above, so the ECO's hold rounds leave 8 ps (R12: 5). R14 signed off at +5.9 ps of setup at SS, and hold of at least +9.2 ps at SS, +10.0 ps at TT and +6.3 ps at FF. Routing a hold round's new nets takes up to 2.2 ps of its 8 ps: R13's shift round at FF read 8.0 ps on its estimates and 5.8 ps once routed, so R14 has a last round at FF in scan shift on the finished wiring, which read 8.0 ps on its estimates and 6.3 ps routed. Nothing repairs hold after that round, and the functional FF hold (+7.3 ps) is left as the earlier rounds made it. The hold buffers cost `usb_tx_ready`'s setup at SS 28 ps (+50.4 ps in R12, +22.5 ps in R14). The ECO's slow-corner hold repair judges a path on the wires of the round before, and a round then routes every net of a changed cell again: in R11 that left `scan_in[0]` 8.7 ps short at SS, and in R14 8.5 ps before the last functional SS round repaired it (runs/r14_signoff.rst). The SS rounds repair hold on the finished wiring of the rounds before them. No round repairs hold at SS after the last FF round, which added 7 buffers, and sign-off reads +10.4 ps (func) and +9.2 ps (shift) there.
+- **Mutants**: 29 of 30 and 19 of 20 are caught (CI on commit 807dcad; R14 sign-off, on the bench before that commit, caught 29 of 30 and 18 of 20). The directed run's room-loss rounds catch mutant 27 (the line tag's top bit inverted in the pool's room marks), and `make room-mark-mutant` shows them failing on a copy of the RTL with that change. Mutant 100 (the ring's update flop inverted for every reader) was held equivalent by reasoning until a formal miter showed it is not: its toggle moves in every idle `clk_ring` cycle, so a domain can take a new `STREAM_ENABLE` before the update has passed the synchronizer (runs/mutant_proofs.rst). The ring run now times writes against the receivers and catches it, and `make ring-update-mutant` shows that run failing on a copy of the RTL with the change. The two survivors left, 30 and 96, are proven equivalent at the pool's ports by k-induction (`make mutant-proofs`), under two assumptions that are pool assertions checked only in simulation: no data word and no line end arrive outside a line.
 - **Estimates**: paths through the SRAMs rest on their typical-only Liberty under a 10% derate, and the macros' power on 2.0 mW each, so those slacks, the power and the IR drop are estimates.
 - **Views**: the Liberty views are written by the flow's own script from the routed block (flow/views.tcl), since `write_timing_model` left out the `csi*` arcs and served one delay for setup and hold. The views check holds each port group within 3 ps of the flat block, in both modes at SS and FF. It reads each port's slack from the timing graph, since a path search from a whole group of inputs never ended in scan shift on R11's database, and it traces only the worst port's path. The views have not been used by a level above.
-- **ECO pin access**: the ECO keeps a free site beside each new cell and routes a net once more when one of its pins loses its access point (DRT-1231 stopped R9). In R13's functional FF round a flop's scan input lost its access to hold buffers in the rows above and below, which the padding does not cover. The retry ran the router again in the same session, and that route stayed at 103 violations. A round does not fail on violations that its router leaves: the next round's router, in a new session, cleared them, and sign-off's DRC and routing checks read 0. Had the last round met this, only sign-off would have caught it.
+- **ECO pin access**: the ECO keeps a free site to either side of each new cell, but not in the rows above and below. In R13 and R14 hold buffers there took the only access point of a pool flop's scan pin, and the router stopped (DRT-1231), in R14 in the functional FF round and again in the last round. Each round now routes in an OpenROAD session of its own. A session that meets a pin without access or ends with violations removes that pin's net wires, saves its database and leaves the route to a new session, three at most, and the round fails after that (`make eco-route-bad` shows a route cut short refused). In R14 both rounds routed clean in their second session. The cause, new cells that crowd an old pin from the rows above and below, is not removed.
 - The leader timestamp lags a line's arrival while the tile queue is full (Braeburn-VSB interface states it). The phase rule on internal links is checked by RTL assertions in the bench runs; sign-off's bench builds do not report them separately.
 
 ## Test command
 
 `make ci` is what CI runs (`.ci/run` installs what it needs first). It runs `signoff run signoff/vsb.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its stage checks seen to fail on bad inputs, `signoff run --early` on the placed database, and the floorplan and scan check with its bad input. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis to GDS, the ECO stage, the hand-off views, then the whole `signoff run`, the own checks (`make own-checks`: scan shift through every chain, four-state reset, SLVT share, clock insertion and skew, and the views against the flat block) and the run record's reports (`make timing-table timing-paths clock-corners unit-images`). Each part runs even when another fails, and the target fails where any of them fails. It takes two and a half to three and a half hours on 10 threads (R12 alone on the machine: 46 minutes to the final database, 57 for the ECO stage, 12 for the views, 14 for sign-off, 8 for the own checks and 11 for the reports; R13, which shared the machine for its first 95 minutes and has more hold buffers: 57, 99, 12, 19, 13 and 13) and runs outside CI. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+`make signoff` rebuilds everything from a clean checkout: synthesis to GDS, the ECO stage, the hand-off views, then the whole `signoff run`, the own checks (`make own-checks`: scan shift through every chain, four-state reset, SLVT share, clock insertion and skew, and the views against the flat block) and the run record's reports (`make timing-table timing-paths clock-corners unit-images`). Each part runs even when another fails, and the target fails where any of them fails. It takes two and a half to four hours on 10 threads (R12 alone on the machine: 46 minutes to the final database, 57 for the ECO stage, 12 for the views, 14 for sign-off, 8 for the own checks and 11 for the reports; R13, which shared the machine for its first 95 minutes and has more hold buffers: 57, 99, 12, 19, 13 and 13; R14, with two routing sessions in two of its rounds and a seventh round: 53, 132, 14, 18, 11 and 14) and runs outside CI. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
-Other targets: `make bench` (every testbench run in Verilator), `make bench-long` (the sustained runs over 120 lines), `make absorption-sweep` (the phase sweep of runs/absorption_sweep.rst), `make drop-count-frozen` (the counter-delay case on the frozen RTL, which must fail), `make room-mark-mutant` (the room-loss rounds on a copy of the RTL with sign-off's mutant 27, which must fail), `make cases` (test cases from the reference model), `make estimates` (the plan's pool and window estimates), `make model` (the Murphi retry models, needs the Debian package rumur), `make flow-place`, `make own-checks`, `make own-checks-bad` (each own check on its bad input), and for the back end `make cts`, `make route`, `make final`, `make eco`, `make views`, `make timing-table`, `make timing-paths`, `make clock-corners` and `make unit-images`.
+Other targets: `make bench` (every testbench run in Verilator), `make bench-long` (the sustained runs over 120 lines), `make absorption-sweep` (the phase sweep of runs/absorption_sweep.rst), `make drop-count-frozen` (the counter-delay case on the frozen RTL, which must fail), `make room-mark-mutant` (the room-loss rounds on a copy of the RTL with sign-off's mutant 27, which must fail), `make ring-update-mutant` (the ring run on a copy of the RTL with sign-off's mutant 100, which must fail), `make mutant-proofs` (SymbiYosys miters: mutants 30 and 96 proven equivalent, 100's counterexample found), `make mutant-proofs-bad` (each miter on a nearby mutant, which must fail), `make cases` (test cases from the reference model), `make estimates` (the plan's pool and window estimates), `make model` (the Murphi retry models, needs the Debian package rumur), `make flow-place`, `make own-checks`, `make own-checks-bad` (each own check on its bad input), and for the back end `make cts`, `make route`, `make final`, `make eco`, `make eco-route-bad` (an ECO route cut short, which the route check must refuse), `make views`, `make timing-table`, `make timing-paths`, `make clock-corners` and `make unit-images`.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout (with its Python module) and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Murphi models use rumur. Only SIGNOFF PASS from `signoff` counts as signed off.
+The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout (with its Python module) and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Murphi models use rumur, and the mutant proofs SymbiYosys with Yices. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Layout of the repository
 
@@ -72,6 +72,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | tb/, tests/ | testbench, its case files (tests/cases, generated by model/), and the own checks' benches |
 | model/ | Python reference model, and the pool and window estimate model |
 | murphi/ | retry protocol models |
+| formal/ | SymbiYosys miters of the surviving mutants |
 | constraints/ | SDC for the func and shift modes |
 | flow/, mk/ | Yosys and OpenROAD scripts, one per stage, and their make targets |
 | scripts/ | CI driver, the project's own checks and the absorption sweep |
