@@ -69,9 +69,8 @@ if {$repair eq "setup"} {
 }
 
 # Unchanged cells are locked while the new ones are legalized around them.
-# A new cell keeps a site free on either side, since one that abuts an old
-# cell can cover that cell's only pin access point (DRT-1231 on a scan enable
-# pin in R9's shift round).
+# A new cell keeps a site free on either side, so that it cannot cover an
+# abutting old cell's pin access points.
 set changed 0
 set new_cells {}
 foreach inst [$block getInsts] {
@@ -111,6 +110,64 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# WIRES CUT OVER THEIR OWN PINS
+# The router stores a wire that crossed the edge of one of its worker boxes
+# as two pieces that end on that gcell line. Where the line runs through a pin
+# of the same net, a later worker on the side without the pin's access points
+# finds the pin through that end and stops with DRT-1231 (R13 and R14, on the
+# SI and SE pins of untouched scan flops). Such nets are routed again, so that
+# no stored wire ends there.
+set grid [$block getGCellGrid]
+set lines_x {}
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
+}
+set lines_y {}
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set cut_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $rerouted [$net getName]]} continue
+
+  # path points on a gcell line
+  set ends {}
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+        lappend ends [$decoder getLayer] $x $y
+      }
+    }
+  }
+  if {![llength $ends]} continue
+
+  # an end within half a wire width of a pin shape counts
+  set cut 0
+  foreach iterm [$net getITerms] {
+    foreach shape [$iterm getGeometries] {
+      lassign $shape pin_layer rect
+      foreach {layer x y} $ends {
+        set reach [expr {[$layer getWidth] / 2}]
+        if {$layer eq $pin_layer &&
+            $x >= [$rect xMin] - $reach && $x <= [$rect xMax] + $reach &&
+            $y >= [$rect yMin] - $reach && $y <= [$rect yMax] + $reach} {
+          set cut 1
+        }
+      }
+    }
+  }
+  if {$cut} {
+    dict set rerouted [$net getName] $net
+    incr cut_nets
+  }
+}
+utl::info FLW 137 "$cut_nets nets with a wire cut on a gcell line over their own pin"
+
 foreach net [dict values $rerouted] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -125,7 +125,8 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco.md5
 	$(call run_stage,eco_shift_ss_hold,ECO_ROUND=shift_ss_hold ECO_CORNER=ss ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_ss_hold.spef ECO_IN=$(FLOW_BUILD)/eco_ss_hold.odb ECO_OUT=$(FLOW_BUILD)/eco_shift_ss.odb $(ECO))
 	$(call run_stage,eco_shift_ff_last,ECO_ROUND=shift_ff_last ECO_CORNER=ff ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_shift_ss.spef ECO_IN=$(FLOW_BUILD)/eco_shift_ss.odb ECO_OUT=$@ $(ECO))
 
-# An ECO route cut short after its first pass must leave violations, which
+# An ECO route cut short after two passes (the router runs iterations 0 to
+# ROUTE_ITERATIONS) must leave violations, which
 # the routing session must refuse (exit 3, FLW-0143) without writing a
 # database. It takes the last round's database before detailed routing.
 ECO_ROUTE_BAD := $(BUILD)/eco_route_bad
