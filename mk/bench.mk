@@ -79,11 +79,15 @@ bench-long: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
 	@[ "$$(grep -v '^- ' $(BENCH_BUILD)/logs/workload_long.log | tail -n 1)" = "BENCH PASS" ]
 
 SWEEP_PHASES ?= 300
+SWEEP_JOBS   ?= 3
+SWEEP_SEED   ?= 1
 
-# Absorption over aligned starts and random phases at the reference line and the worst supported line.
+# The absorption figure and the 4,000 ns hold over aligned starts and random phases, at the
+# reference line and the worst supported line. Lines lost in a hold are results. The target
+# fails only if a phase did not measure.
 absorption-sweep: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
 	python3 scripts/absorption_sweep.py --bench $(BENCH_BUILD)/obj/Vvsb_tb --out $(BENCH_BUILD)/sweep \
-	  --jobs 3 --phases $(SWEEP_PHASES) --set 1600:1 --set 1600:8 --set 248:8
+	  --jobs $(SWEEP_JOBS) --phases $(SWEEP_PHASES) --seed $(SWEEP_SEED) --set 1600:1 --set 1600:8 --set 248:8
 
 # The lost-line count check of +test=drop_count must fail on the RTL frozen before the
 # receiver counted its header losses.

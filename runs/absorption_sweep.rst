@@ -1,117 +1,167 @@
 Absorption sweep
 ================
 
-The absorption figure is now taken from the sustained workload state, as the plan's section "Figures" defines it. Every camera sends a line at its 6 Gbps peak and then blanks, at a fixed period that gives exactly 4 Gbps (3,200 ns for the 1,600-byte reference line), with acknowledges 1.0 us after each packet's end. Acknowledges then stop. From the commit of the eighth packet that is not acknowledged, every camera sends its lines back to back at 6 Gbps. The interval ends at the first ingress word of the earliest line that does not reach the egress intact, which the bench finds by checking every line against the reference model after acknowledges resume.
+The absorption figure starts from the sustained workload state, as the plan's section "Figures" defines it. Every camera sends a line at its 6 Gbps peak and then blanks, at a fixed period that gives exactly 4 Gbps (3,200 ns for the 1,600-byte reference line), with acknowledges 1.0 us after each packet's end. Acknowledges then stop. From the commit of the eighth packet that is not acknowledged (``T0``), every camera sends its lines back to back at 6 Gbps.
 
-A phase is the start of each camera within one line period and the time at which acknowledges stop. ``scripts/absorption_sweep.py`` runs the bench once per phase (``+test=absorption_phase``), three at a time, and collects the figure of each run. We ran it with ``make absorption-sweep SWEEP_PHASES=300`` (random seed 1) on the RTL of commit cbcce70 with the bench of the landing that adds this record, and once before on the RTL of commit 630cd89. Both gave the same worst, median and best figures, since the later RTL change touches only the lost-line counts. The simulator was built with ``-O0`` to save compile time, and the bench runs reproduce the sweep's figures to 0.1 ns.
+The figure now ends at the first ingress word that the block refuses while the stall lasts (12 us at most). The ports do not show where that happens, so the bench watches the three points inside the block where a stall makes it refuse ingress:
 
-For each setting the sweep takes:
+- ``rx_header``, a line start that finds no room in the receiver's output queue for its LINE_START and LINE_END (``header_lost``);
+- ``rx_word``, a payload word that finds that queue full (``room_drop``);
+- ``pool_segment``, a segment request that finds the pool's free list empty (``pool_drop``).
 
-- aligned starts (every camera at offset 0), with 16 stop times per line period across a whole tile cycle, since tiles of ``n`` lines close together only once every ``n`` line periods;
-- 300 random phases, each camera's offset uniform over one line period and the stop uniform over one tile cycle, after a warm-up of four line periods and at least 8 us.
+Each event is mapped back to the refused ingress word and timed by the ``csi_clk`` edge that sampled it. The receiver events are exact. A pool event is mapped through the stream's write grants since the line start to the 64-bit word that needed the segment, and then to the ingress word that holds its first byte. That is exact for RAW8 and at most one ingress word early for RAW10 and RAW12, where the pixel group of that byte can start in the word before. Every run also checks that the lines the monitor saw refused are exactly the lines that never reached the host. The start of the earliest line that the endless stall loses, the end point used up to release 1.3, is still printed as a note.
+
+At every phase the bench also runs the hold, after a restart. Acknowledges stay stopped for exactly 4,000 ns from ``T0`` (to the next ``clk_core`` cycle). Then every packet sent is acknowledged, and each later packet 1.0 us after its last word. Each camera finishes its line in progress at 6 Gbps and starts its next line one workload line period after the start of that line, and keeps that period. The cameras run until every line begun before the release has left the egress and for two tile cycles more, then close the frame, and the block drains. Every line must reach the egress intact against the reference model and ``DROPPED_LINES`` must read 0 on every stream.
+
+What was run
+------------
+
+``scripts/absorption_sweep.py`` runs ``+test=absorption_phase`` once per phase, which prints the figure, the first refusal, the old end point and the hold's result. We ran::
+
+   make absorption-sweep BENCH_BUILD=build/bench_abs SWEEP_JOBS=6 SWEEP_PHASES=14000
+
+on the RTL of commit fd6cbb2, unchanged, with the bench of the landing that adds this record, built with Verilator's default options. The 42,160 phases took 48.5 minutes on six jobs (about 0.4 s each). Every phase measured, so the target passed. For each setting the sweep takes aligned starts with 16 stop times per line period across a whole tile cycle (16 stops for the reference line, 128 for 248-byte lines at ``LINES_PER_TILE`` 8), and 14,000 random phases, each camera's offset uniform over one line period and the stop uniform over one tile cycle. The random seed is 1, as in the sweep of release 1.3, so its 300 phases are among these.
 
 Results
 -------
 
-.. list-table::
+.. list-table:: Before: RTL fd6cbb2
    :header-rows: 1
 
-   * - Lines
-     - ``LINES_PER_TILE``
-     - Phases
-     - Worst (ns)
-     - Median (ns)
-     - Best (ns)
-     - Below 4,000 ns
-     - Worst aligned (ns)
-   * - 1,600 bytes RAW10
-     - 1
-     - 316
-     - 2,140.8
-     - 4,289.5
-     - 4,312.2
-     - 102
-     - 2,154.0
-   * - 1,600 bytes RAW10
-     - 8
-     - 316
-     - 2,140.8
-     - 4,289.5
-     - 4,312.2
-     - 102
-     - 2,154.0
-   * - 248 bytes RAW8
-     - 8
-     - 428
-     - 4,098.5
-     - 4,772.9
-     - 5,457.6
+   * -
+     - 1,600 bytes, ``LINES_PER_TILE`` 1
+     - 1,600 bytes, ``LINES_PER_TILE`` 8
+     - 248 bytes, ``LINES_PER_TILE`` 8
+   * - Phases
+     - 14,016
+     - 14,016
+     - 14,128
+   * - Figure, worst (ns)
+     - 4,191.6
+     - 4,191.6
+     - 4,105.0
+   * - Figure, median (ns)
+     - 4,912.6
+     - 4,912.6
+     - 4,782.7
+   * - Figure, best (ns)
+     - 5,833.1
+     - 5,833.1
+     - 5,484.8
+   * - Figure below 4,000 ns
      - 0
-     - 4,115.5
+     - 0
+     - 0
+   * - Worst aligned (ns)
+     - 4,204.8
+     - 4,204.8
+     - 4,122.0
+   * - Refused first at the worst figure
+     - ``pool_segment``, stream 2 line 6
+     - ``pool_segment``, stream 2 line 6
+     - ``pool_segment``, stream 1 line 36
+   * - Holds losing a line
+     - 1,650
+     - 1,650
+     - 6
+   * - Worst failing hold, first lost line
+     - stream 3 line 6, from 2,156.8 ns, 4 lines lost
+     - stream 3 line 6, from 2,156.8 ns, 4 lines lost
+     - stream 1 line 32, from 4,267.8 ns, 3 lines lost
+   * - Refused first at the worst failing hold
+     - ``pool_segment`` at 4,204.8 ns
+     - ``pool_segment`` at 4,204.8 ns
+     - ``rx_word`` at 4,361.9 ns
+   * - Old end point, worst (ns)
+     - 2,140.8
+     - 2,140.8
+     - 4,098.5
 
-The quota lets a tile take only one 1,600-byte line, so ``LINES_PER_TILE`` 8 behaves as 1 and reads the same at every phase. The worst phases are committed in the bench, as offsets and stop in ns from the base time:
+Times of a hold are from ``T0``. The worst failing hold is the one whose first lost line starts earliest, and on a tie the one that loses most lines. The quota lets a tile take only one 1,600-byte line, so ``LINES_PER_TILE`` 8 reads the same as 1 at every phase.
+
+With the new end point the figure is above 4 us at every phase swept, and the bench prints ``FIGURE absorption_ns 4191.6``. At the reference line the first refusal is always a ``pool_segment`` or an ``rx_word`` (5,567 and 8,449 phases), never a line start. At the worst phase the line that the old end point counted, which starts 2,140.8 ns after ``T0``, is refused only at its seventh segment, 4,191.6 ns after ``T0``.
+
+The hold does not follow the figure. At the reference line 1,650 phases (11.8%) lose lines, although their figures read 4,191.6 to 5,051.9 ns. There are two causes:
+
+- At 1,648 phases a line starts 1.3 to 2.0 us after the release and its words find the receiver's queue full 94 to 113 ns later. The queue stands behind the pool's line events, which the full tile queue holds back while it drains at the window's pace. This is the case of the review of release 1.3 (P9), with the line start at 1,343.7 ns after the release that it estimated at 1,344 ns.
+- At the aligned stops 14,000 and 14,200 ns all four streams ask for the seventh segment of lines that started 2,156.8 ns after ``T0`` in the same few cycles, about 222 ns after the release (the refused word itself was sampled 204.8 ns after it). By then the packer has returned three segments (57, 121 and 191 ns after the acknowledge), so streams 0 to 2 take them and stream 3 finds the free list empty. The next segment comes back 34 ns later. This is the mechanism of P13, here at the reference line. The return times come from a probe of the pool's free list in one run, not from the sweep.
+
+The worst supported line meets the figure at every phase, but 6 of its 14,128 holds lose 1 to 3 lines. In each the first refusal is an ``rx_word`` 94 to 113 ns after a line start 268 to 2,247 ns after the release, the signature of the first cause. The monitor does not watch the tile queue itself, so that cause is inferred from where the line was refused.
+
+The old end point reads 2,140.8 ns at the reference line and would have put 4,829 phases below 4 us. At 248 bytes it reads 4,098.5 ns, 6.5 ns below the figure. There the refused segment is the lost line's first, so the two end points differ only by one ingress word and by the old one's use of the time a word is driven rather than the edge that samples it.
+
+Committed phases
+----------------
+
+The worst phases are committed in the bench as offsets and stop in ns from the base time. Every run takes the figure and then the hold.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Lines
+     - Setting
      - Phase
      - Figure (ns)
+     - Hold
    * - ``+test=absorption``
-     - 1,600 bytes, aligned
+     - 1,600 bytes at 1 and at 8, aligned (worst aligned and worst failing hold)
      - 0, 0, 0, 0, stop 14,000
-     - 2,154.0
+     - 4,204.8
+     - loses 4 lines
    * - ``+test=absorption``
-     - 1,600 bytes, at 1 and 8
+     - 1,600 bytes at 1 and at 8 (worst figure)
      - 1,802.1, 2,089.9, 1,591.1, 1,582.5, stop 15,553.5
-     - 2,140.8
+     - 4,191.6
+     - loses 2 lines
    * - ``+test=absorption_lines``
-     - 248 bytes, aligned
+     - 248 bytes at 8, aligned (worst aligned)
      - 0, 0, 0, 0, stop 9,860
-     - 4,115.5
+     - 4,122.0
+     - pass
    * - ``+test=absorption_lines``
-     - 248 bytes
+     - 248 bytes at 8 (worst figure)
      - 382.2, 291.4, 311.7, 494.2, stop 10,509.8
-     - 4,098.5
+     - 4,105.0
+     - pass
+   * - ``+test=absorption_lines``
+     - 248 bytes at 8 (worst failing hold)
+     - 243.7, 260.8, 312.1, 230.3, stop 10,034.7
+     - 4,542.6
+     - loses 3 lines
 
-The bench prints ``FIGURE absorption_ns 2140.8`` and ``FIGURE absorption_ns 4098.5``, so the figure is 2,140.8 ns, short of the 4 us goal. At the worst phases the earliest line lost is the next line that a camera starts after the window fills, about 2.1 us later, and the plan's estimate model gives about 2.1 us for the reference line as well. The reference line lies outside the specification's supported set for absorption. The worst supported line, 248 bytes at ``LINES_PER_TILE`` 8, meets the goal at every phase swept.
+On this RTL both absorption runs therefore fail, as the hold must make them fail. ``+test=absorption`` prints ``FIGURE absorption_ns 4191.6`` and ``+test=absorption_lines`` prints ``FIGURE absorption_ns 4105.0``. The continuous-peak case stays in ``+test=absorption_lines`` as a limit of the design, without a hold. It now reads 3,491.4 ns, where the old end point read 3,484.9 ns.
 
-The continuous-peak case (all four cameras back to back at 6 Gbps from the start, acknowledges stopped at 4,880 ns) stays in ``+test=absorption_lines`` as a limit of the design. It reads 3,484.9 ns with the new end point, where R8 read 3,605.0 ns at the last word of the first dropped line.
+Some lines of the logs, from the worst reference phase and the worst failing hold at 248 bytes::
+
+   LOG 37104.0 ns: sweep: window full at 16800.4 ns, first refused word at pool_segment stream 2 line 6, sampled at 20992.1 ns
+   LOG 37104.0 ns: sweep: endless stall loses line 6 of stream 2 from 2140.8 ns
+   BENCH FAIL at 78441.490 ns (core cycle 83342): sweep hold: 4000 ns hold loses 2 lines, the first line 7 of stream 2 from 5343.7 ns after T0, first refused at rx_word stream 2 line 7 5456.6 ns after T0, DROPPED_LINES read 0 1 1 0
+   SWEEP absorption_ns 4542.6 window_ns 10565.1 drop_delay_ns 80.7 refused rx_word stream 0 line 33 old_ns 4434.4 hold lost 3 stream 1 line 32 at_ns 4267.8 refused rx_word at_ns 4361.9
+
+With ``+debug`` the bench lists each refusal. At the worst reference phase the endless stall refuses, in order::
+
+   LOG 21009.9 ns: refusal pool_segment, stream 2 line 6 word 384 sampled at 20992.1 ns
+   LOG 21415.6 ns: refusal rx_word, stream 0 line 7 word 19 sampled at 21413.7 ns
+   LOG 21506.9 ns: refusal pool_segment, stream 1 line 6 word 384 sampled at 21489.0 ns
+   LOG 23459.9 ns: refusal rx_header, stream 0 line 8 word 0 sampled at 23458.0 ns
+
+Word 384 carries byte 1,535, the start of the RAW10 group that holds byte 1,536, the first byte of the seventh segment.
 
 Lost-line counts
 ----------------
 
-Each absorption run also reads ``DROPPED_LINES`` of every stream throughout the stall. A read begun more than 751.3 ns after a lost line's last word (100 ns for the receiver's output queue and the pool's write queue, 11.3 ns of counter delay and 640 ns of copy age) must count that line, and no read may count more lines than have lost their header by then. ``+test=drop_count`` adds one read after the cameras stop and before acknowledges resume, at a phase where the frozen RTL counted its lost lines only after acknowledges resumed, and at the worst phase above. The sweep makes that extra read at every phase.
+Each absorption run also reads ``DROPPED_LINES`` of every stream throughout the stall. A read begun more than 751.3 ns after a lost line's last word (100 ns for the receiver's output queue and the pool's write queue, 11.3 ns of counter delay and 640 ns of copy age) must count that line, and no read may count more lines than have lost their header by then. ``+test=drop_count`` adds one read after the cameras stop and before acknowledges resume, at a phase where the frozen RTL counted its lost lines only after acknowledges resumed, and at the worst phase of release 1.3. The sweep makes that extra read at every phase, and all 42,160 passed it.
 
-On commit 630cd89, which counts a header loss at the receiver, every phase of the sweep failed the extra read by one line per stream::
+On commit 630cd89, which counted only header losses at the receiver, every phase of the sweep of release 1.3 failed the extra read by one line per stream::
 
    BENCH FAIL at 33575.428 ns (core cycle 35673): late count phase: DROPPED_LINES[0] read 3 in a read begun at 27359.1 ns, but stream 0 had lost 4 lines by then, 4 of them ending more than 751.3 ns before the read
 
-The missing line was the first that each stream lost. Its header found room in the receiver, but its words then met a queue that stood still behind the full tile queue, and the receiver dropped it for room. That drop reached the counter only when its line end left the pool's write queue after acknowledges resumed. The header losses of the following lines were counted within a few ns, which kept the reads during the stall at or above the lines owed, so only the final read showed the gap. With commit cbcce70, in which the receiver also counts its drops for room, all 1,060 phases pass and so does ``+test=drop_count``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``+test=drop_count``
-     - RTL 4e6194a (frozen)
-     - RTL 630cd89
-     - RTL cbcce70
-   * - Reads during the stall
-     - fail, e.g. ``DROPPED_LINES[3]`` reads 0 with one line owed
-     - pass
-     - pass
-   * - Read before acknowledges resume
-     - not judged, since the check stops at a stream's first failing read
-     - fail, one line short on each stream
-     - pass
-
-``make drop-count-frozen`` builds the bench on the frozen RTL and passes only if the check fails there.
+The missing line was the first that each stream lost. Its header found room in the receiver, but its words then met a queue that stood still behind the full tile queue, and the receiver dropped it for room. That drop reached the counter only when its line end left the pool's write queue after acknowledges resumed. Commit cbcce70, in which the receiver also counts its drops for room, passes. ``make drop-count-frozen`` builds the bench on the frozen RTL and passes only if the check fails there, and it still does with this bench.
 
 Sustained workload
 ------------------
 
-``+test=workload`` now offers 4.4 Gbps on each camera, each line at 6 Gbps followed by its blanking, with acknowledges 1.0 us after each packet. A backlog growing at 1% of the offer makes each line wait 1.01% of the line period longer than the one before. The bench measures ``ceil(2 x 150 ns / (0.0101 x period)) + 1`` lines after two warm-up lines, so that such a backlog adds twice the 150 ns spread of a steady run, and it fails a camera whose latency grows by more than half of that. The reference line runs first, since power takes its activity from this run.
+``+test=workload`` offers 4.4 Gbps on each camera, each line at 6 Gbps followed by its blanking, with acknowledges 1.0 us after each packet. A backlog growing at 1% of the offer makes each line wait 1.01% of the line period longer than the one before. The bench measures ``ceil(2 x 150 ns / (0.0101 x period)) + 1`` lines after two warm-up lines, so that such a backlog adds twice the 150 ns spread of a steady run, and it fails a camera whose latency grows by more than half of that. The reference line runs first, since power takes its activity from this run.
 
 .. list-table::
    :header-rows: 1
@@ -132,10 +182,13 @@ Sustained workload
      - 4.400, 4.388, 4.402, 4.388
      - 17.58
 
-``FIGURE sustained_gbps`` is the lower sum, 17.58. ``make bench-long`` repeats the run with 120 measured lines outside CI. The reference line stays at 17.60 Gbps with its latency within 439 to 896 ns. At 1,376 bytes it reads 17.57 Gbps, and the latency of cameras 1 and 2 grows by about 690 ns over the 120 lines, within the 1,503 ns that the check then allows. That is a backlog of about 0.2% of the offer, so 1,376 bytes carries the offer with a little less than 10% margin. ``make workload-unsupported`` runs the same checks on 1,280-byte lines, which the window cannot carry, and passes only if they fail (the latency of three cameras grows by about 2.3 us in 13 lines).
+``FIGURE sustained_gbps`` is the lower sum, 17.58, unchanged by this bench. ``make bench-long`` repeats the run with 120 measured lines outside CI, and ``make workload-unsupported`` runs the same checks on 1,280-byte lines, which the window cannot carry, and passes only if they fail.
 
 Not run
 -------
 
-- The sweep samples phases. A worse phase can exist between the ones sampled.
-- The bench cannot tell a line lost at its header from one dropped for room after its header, so the bound is checked from a lost line's last word and not from its header.
+- The sweep samples phases, and a worse phase for the figure or the hold can lie between the ones sampled.
+- Only 248 bytes of the supported set (247 to 256 bytes at ``LINES_PER_TILE`` 8) was swept.
+- The continuous-peak case has no hold, since it is a limit of the design and not the workload.
+- The hold ends two tile cycles after the backlog has left the egress. A loss later than that would not be seen.
+- A pool refusal of RAW10 or RAW12 can be timed up to one ingress word early, 3.8 to 7.5 ns at 6 Gbps.

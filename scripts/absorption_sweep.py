@@ -10,12 +10,24 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 QUOTA_SEGMENTS = 8
+GOAL_NS = 4000.0
 
 # Line kinds of the bench's case library, by payload bytes
 KINDS = {1600: 0, 1288: 1, 800: 2, 1864: 3, 256: 8, 2048: 9, 1536: 10, 1280: 12, 224: 13, 1376: 14, 248: 15}
 
-RESULT = re.compile(r"^SWEEP absorption_ns (\S+) window_ns (\S+) drop_delay_ns (\S+)")
-EARLIEST = re.compile(r"earliest lost line (\d+) of stream (\d+)")
+RESULT = re.compile(
+    r"^SWEEP absorption_ns (?P<figure>\S+) window_ns (?P<window>\S+) drop_delay_ns (?P<delay>\S+)"
+    r" refused (?:none|(?P<point>\S+) stream (?P<stream>\d+) line (?P<line>\d+))"
+    r" old_ns (?P<old>\S+)"
+    r" hold (?:pass|none|lost (?P<lost>\d+) stream (?P<lost_stream>\d+) line (?P<lost_line>\d+) at_ns (?P<lost_ns>\S+)"
+    r" refused (?P<hold_point>\S+) at_ns (?P<hold_refused_ns>\S+))$")
+
+# A lost line in the hold is a result of the phase, not a failure of the run.
+HOLD_RESULT = re.compile(r"BENCH FAIL at .*: sweep hold: 4000 ns hold loses \d+ lines")
+
+FIELDS = ["line_bytes", "lpt", "kind", "phase", "absorption_ns", "refused", "refused_stream", "refused_line",
+          "old_ns", "hold", "hold_lost", "hold_stream", "hold_line", "hold_lost_ns", "hold_refused",
+          "hold_refused_ns", "verdict", "first_failure"]
 
 
 # Tiles of n lines close together once every n line periods, so the stop times cover n periods.
@@ -43,26 +55,105 @@ def run_phase(bench, folder, number, line_bytes, lpt, kind, offsets, stop):
             f"+lpt={lpt}", f"+phase={text}", "+strict_count", "+period_ns=0.9412"]
     log = folder / f"phase_{line_bytes}_{lpt}_{number}.log"
     try:
-        output = subprocess.run(args, capture_output=True, text=True, timeout=120).stdout
+        completed = subprocess.run(args, capture_output=True, text=True, timeout=120)
+        output = completed.stdout + completed.stderr
+        if completed.returncode != 0:
+            output += f"\nBENCH FAIL: exit status {completed.returncode}\n"
     except subprocess.TimeoutExpired:
         output = "BENCH FAIL: time-out\n"
     log.write_text(output)
-    row = {"line_bytes": line_bytes, "lpt": lpt, "kind": kind, "phase": text, "absorption_ns": "",
-           "drop_delay_ns": "", "earliest_stream": "", "verdict": "FAIL", "first_failure": ""}
+
+    row = {name: "" for name in FIELDS}
+    row.update({"line_bytes": line_bytes, "lpt": lpt, "kind": kind, "phase": text, "verdict": "FAIL"})
+    other_failure = False
     for line in output.splitlines():
         match = RESULT.match(line)
         if match:
-            row["absorption_ns"] = match.group(1)
-            row["drop_delay_ns"] = match.group(3)
-        match = EARLIEST.search(line)
-        if match:
-            row["earliest_stream"] = match.group(2)
-        if line.startswith("BENCH FAIL at") and not row["first_failure"]:
-            row["first_failure"] = line.split(": ", 1)[-1]
+            row["absorption_ns"] = match["figure"]
+            row["refused"] = match["point"] or "none"
+            row["refused_stream"] = match["stream"] or ""
+            row["refused_line"] = match["line"] or ""
+            row["old_ns"] = match["old"]
+            row["hold"] = "lost" if match["lost"] else "pass"
+            row["hold_lost"] = match["lost"] or "0"
+            row["hold_stream"] = match["lost_stream"] or ""
+            row["hold_line"] = match["lost_line"] or ""
+            row["hold_lost_ns"] = match["lost_ns"] or ""
+            row["hold_refused"] = match["hold_point"] or ""
+            row["hold_refused_ns"] = match["hold_refused_ns"] or ""
+        elif line.startswith("SWEEP"):
+            other_failure = True
+            row["first_failure"] = row["first_failure"] or f"unparsed: {line}"
+        if line.startswith("BENCH FAIL") and not HOLD_RESULT.match(line) and not line.startswith("BENCH FAIL: "):
+            other_failure = True
+            row["first_failure"] = row["first_failure"] or line.split(": ", 1)[-1]
+        if line.startswith("BENCH FAIL: ") and not re.match(r"BENCH FAIL: \d+ errors$", line):
+            other_failure = True
+            row["first_failure"] = row["first_failure"] or line
+
+    # The phase measured if the run finished, printed its SWEEP line, and failed only on the hold.
     lines = [line for line in output.splitlines() if not line.startswith("- ")]
-    if lines and lines[-1] == "BENCH PASS" and row["absorption_ns"]:
-        row["verdict"] = "pass"
+    finished = bool(lines) and (lines[-1] == "BENCH PASS" or re.match(r"BENCH FAIL: \d+ errors$", lines[-1]))
+    if row["absorption_ns"] and finished and not other_failure:
+        row["verdict"] = "measured"
+    elif not row["first_failure"]:
+        row["first_failure"] = "no SWEEP line" if not row["absorption_ns"] else "run did not finish"
     return row
+
+
+def where(row):
+    return f"{row['kind']} phase {row['phase']}"
+
+
+def refusal(row):
+    if row["refused"] == "none":
+        return "nothing refused"
+    return f"{row['refused']} of stream {row['refused_stream']} line {row['refused_line']}"
+
+
+def hold_text(row):
+    return (f"lost {row['hold_lost']} lines, the first line {row['hold_line']} of stream {row['hold_stream']} "
+            f"from {row['hold_lost_ns']} ns after T0, refused first at {row['hold_refused']} "
+            f"{row['hold_refused_ns']} ns after T0")
+
+
+def report(rows, line_bytes, lpt):
+    mine = [row for row in rows if row["line_bytes"] == line_bytes and row["lpt"] == lpt]
+    measured = [row for row in mine if row["verdict"] == "measured"]
+    broken = [row for row in mine if row["verdict"] != "measured"]
+    print(f"{line_bytes} bytes, LINES_PER_TILE {lpt}: {len(mine)} phases, {len(measured)} measured, "
+          f"{len(broken)} did not measure")
+    for row in broken[:5]:
+        print(f"  NOT MEASURED at {where(row)}: {row['first_failure']}")
+    if not measured:
+        return
+
+    ordered = sorted(measured, key=lambda row: float(row["absorption_ns"]))
+    values = [float(row["absorption_ns"]) for row in ordered]
+    below = sum(1 for value in values if value < GOAL_NS)
+    print(f"  figure: worst {values[0]:.1f} ns, median {statistics.median(values):.1f} ns, best {values[-1]:.1f} ns, "
+          f"{below} below {GOAL_NS:.0f} ns")
+    for row in ordered[:3]:
+        print(f"  {float(row['absorption_ns']):.1f} ns at {where(row)}, refused first at {refusal(row)}, "
+              f"endless stall loses its first line from {row['old_ns']} ns")
+    aligned = [row for row in ordered if row["kind"] == "aligned"]
+    if aligned:
+        print(f"  aligned starts: worst {float(aligned[0]['absorption_ns']):.1f} ns at stop "
+              f"{aligned[0]['phase'].split(',')[-1]} over {len(aligned)} stops")
+
+    # The worst failing hold loses its first line earliest after T0, and the most lines on a tie.
+    failing = [row for row in measured if row["hold"] == "lost"]
+    print(f"  holds losing a line: {len(failing)} of {len(measured)}")
+    if failing:
+        failing.sort(key=lambda row: (float(row["hold_lost_ns"]), -int(row["hold_lost"])))
+        print(f"  worst failing hold at {where(failing[0])}: {hold_text(failing[0])}")
+        points = {}
+        for row in failing:
+            points[row["hold_refused"]] = points.get(row["hold_refused"], 0) + 1
+        print("  first refusal of the failing holds: " +
+              ", ".join(f"{point} {count}" for point, count in sorted(points.items())))
+        for row in failing[:5]:
+            print(f"  HOLD LOST LINES at {where(row)}: {hold_text(row)}")
 
 
 def main():
@@ -89,32 +180,13 @@ def main():
         rows = list(pool.map(lambda item: run_phase(*item), work))
 
     with open(folder / "phases.csv", "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
+        writer = csv.DictWriter(handle, fieldnames=FIELDS)
         writer.writeheader()
         writer.writerows(rows)
 
-    # Every phase counts toward the figure, failing ones too, as long as they measured one.
-    status = 0
     for line_bytes, lpt in settings:
-        mine = [row for row in rows if row["line_bytes"] == line_bytes and row["lpt"] == lpt]
-        measured = sorted(((float(row["absorption_ns"]), row) for row in mine if row["absorption_ns"]),
-                          key=lambda pair: pair[0])
-        failed = [row for row in mine if row["verdict"] != "pass"]
-        print(f"{line_bytes} bytes, LINES_PER_TILE {lpt}: {len(mine)} phases, {len(measured)} measured, "
-              f"{len(failed)} failed")
-        if len(measured) != len(mine):
-            status = 1
-        if measured:
-            values = [value for value, _ in measured]
-            print(f"  worst {values[0]:.1f} ns, median {statistics.median(values):.1f} ns, best {values[-1]:.1f} ns")
-            for value, row in measured[:3]:
-                print(f"  {value:.1f} ns at {row['kind']} phase {row['phase']} ({row['verdict']})")
-            aligned = [value for value, row in measured if row["kind"] == "aligned"]
-            if aligned:
-                print(f"  aligned starts: worst {min(aligned):.1f} ns over {len(aligned)} stops")
-        for row in failed[:5]:
-            print(f"  FAIL at {row['kind']} phase {row['phase']}: {row['first_failure']}")
-    return status
+        report(rows, line_bytes, lpt)
+    return 0 if all(row["verdict"] == "measured" for row in rows) else 1
 
 
 if __name__ == "__main__":

@@ -173,7 +173,7 @@ module vsb_tb;
 
   // LINE TABLE
 
-  localparam int MAX_LINES = 4096;
+  localparam int MAX_LINES = 16384;
 
   int  line_total = 0;
   int  line_stream  [MAX_LINES];
@@ -227,6 +227,7 @@ module vsb_tb;
   logic      stream_on    [4];     // the receiver takes this stream's packets
   int        frame_counter = 100;
   logic      no_blanking = 1'b0;  // each line starts as soon as the last one ends
+  real       cam_resume   [4];     // start of the next line after a hold, 0 for none
 
   initial
     for (int s = 0; s < 4; s++) begin
@@ -238,6 +239,7 @@ module vsb_tb;
       cur_frame[s]    = 0;
       next_line[s]    = 0;
       stream_on[s]    = 1'b1;
+      cam_resume[s]   = 0.0;
     end
 
   function automatic void camera_cycle(int s);
@@ -251,6 +253,7 @@ module vsb_tb;
       if (word.sop && $realtime < word.not_before && !no_blanking) go = 1'b0;
       if (go && cam_gap_pct[s] > 0 && $urandom_range(99) < cam_gap_pct[s]) go = 1'b0;
     end
+    watch_camera(s, go, word);
     if (!go) begin
       csi_valid[s] = 1'b0;
       csi_sop[s]   = 1'($urandom);
@@ -388,6 +391,8 @@ module vsb_tb;
     line_last[id]    = 0.0;
     line_out[id]     = 0.0;
     line_trailer[id] = 0.0;
+    line_base[id]    = -1;
+    line_refused[id] = POINT_NONE;
     line_state[id]   = (fault == FAULT_CRC || fault == FAULT_EARLY) ? LINE_BAD : LINE_GOOD;
     words = pat_csi_len[pat];
     if (fault == FAULT_EARLY) words -= 2;
@@ -1512,6 +1517,10 @@ module vsb_tb;
         if (traffic_stop[s]) break;
         fault = FAULT_NONE;
         if (fault_pct > 0 && $urandom_range(99) < fault_pct) fault = $urandom_range(3);
+        if (cam_resume[s] > 0.0) begin
+          at = cam_resume[s];
+          cam_resume[s] = 0.0;
+        end
         void'(send_line(s, pattern(kind, variant + f * lines + l + 3 * s), fault, at));
         at += line_period_ns;
       end
@@ -1943,20 +1952,176 @@ module vsb_tb;
     end
   endfunction
 
+  // REFUSAL MONITOR
+
+  // The ports do not show where the block refuses ingress, so this section watches the three
+  // points where a stall makes it do so, and maps each event back to the refused ingress word,
+  // timed by the csi_clk edge that sampled it. The receiver events are exact, since the refused
+  // word sits in the receiver's input register. A pool event names the 64-bit word that needed
+  // the segment (the stream's write grants since its line start) and maps to the ingress word
+  // holding that word's first byte. That is exact for RAW8. For RAW10 and RAW12 it is the word
+  // holding the first byte of the pixel group, at most one ingress word early.
+  localparam int POINT_NONE    = -1;
+  localparam int POINT_HEADER  = 0;   // receiver: line start without room (header_lost)
+  localparam int POINT_WORD    = 1;   // receiver: payload word without room (room_drop)
+  localparam int POINT_SEGMENT = 2;   // pool: segment request with the free list empty (pool_drop)
+
+  logic watch_on = 1'b0;
+  logic watch_first = 1'b0;         // events may still set the first refusal
+  real  watch_time [4][$];          // sampling edge of every line word since the watch began
+  int   line_base    [MAX_LINES];   // index of the line's header in watch_time
+  int   line_refused [MAX_LINES];   // point of the line's first refusal
+  int   driven_line   [4];
+  int   driven_index  [4];
+  int   sampled_line  [4];
+  int   sampled_index [4];
+  int   rx_started [4][$];          // lines whose LINE_START the receiver queued
+  int   pool_line  [4];
+  int   pool_words [4];             // written for the pool's current line
+  int   wait_line  [4];             // pool refusal of a word not sampled yet
+  int   wait_index [4];
+  int   refusal_point;
+  int   refusal_line;
+  real  refusal_time;
+
+  function automatic string point_name(int point);
+    case (point)
+      POINT_HEADER:  return "rx_header";
+      POINT_WORD:    return "rx_word";
+      POINT_SEGMENT: return "pool_segment";
+      default:       return "none";
+    endcase
+  endfunction
+
+  function automatic void watch_start();
+    watch_on      = 1'b1;
+    watch_first   = 1'b1;
+    refusal_point = POINT_NONE;
+    refusal_line  = -1;
+    refusal_time  = 0.0;
+    for (int s = 0; s < 4; s++) begin
+      watch_time[s].delete();
+      rx_started[s].delete();
+      driven_line[s]  = -1;
+      sampled_line[s] = -1;
+      pool_line[s]    = -1;
+      wait_line[s]    = -1;
+    end
+  endfunction
+
+  // The word driven in the last camera cycle has just been sampled.
+  function automatic void watch_camera(int s, logic go, csi_word_t word);
+    sampled_line[s]  = driven_line[s];
+    sampled_index[s] = driven_index[s];
+    driven_line[s]   = -1;
+    if (!watch_on || !go || word.line < 0) return;
+    if (word.sop) line_base[word.line] = watch_time[s].size();
+    if (line_base[word.line] < 0) return;
+    driven_line[s]  = word.line;
+    driven_index[s] = watch_time[s].size() - line_base[word.line];
+    watch_time[s].push_back($realtime - 1.0 + csi_period_ns);
+    if (wait_line[s] == word.line && wait_index[s] == driven_index[s]) begin
+      wait_line[s] = -1;
+      refused(POINT_SEGMENT, s, word.line, driven_index[s]);
+    end
+  endfunction
+
+  function automatic int ingress_word(int id, int pool_word);
+    int first_byte;
+    if (id < 0) return 0;
+    first_byte = 8 * pool_word;
+    case (pat_type[line_pattern[id]])
+      8'h2B:   first_byte = first_byte / 5 * 5;
+      8'h2C:   first_byte = first_byte / 3 * 3;
+      default: first_byte = first_byte;
+    endcase
+    return 1 + first_byte / 4;
+  endfunction
+
+  function automatic void refused(int point, int s, int id, int index);
+    real at;
+    if (id < 0 || line_base[id] < 0) begin
+      fail($sformatf("refusal monitor: %s on stream %0d matches no line sent", point_name(point), s));
+      return;
+    end
+    if (line_base[id] + index >= watch_time[s].size()) begin
+      wait_line[s]  = id;
+      wait_index[s] = index;
+      return;
+    end
+    at = watch_time[s][line_base[id] + index];
+    if (debug) note($sformatf("refusal %s, stream %0d line %0d word %0d sampled at %0.1f ns",
+                              point_name(point), s, line_number[id], index, at));
+    if (line_refused[id] == POINT_NONE) line_refused[id] = point;
+    if (watch_first && (refusal_point == POINT_NONE || at < refusal_time)) begin
+      refusal_point = point;
+      refusal_line  = id;
+      refusal_time  = at;
+    end
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : g_watch
+    always @(negedge csi_clk)
+      if (watch_on) begin
+        if ((dut.g_rx[n].u_rx.start_line || dut.g_rx[n].u_rx.header_lost) && (sampled_line[n] < 0 || sampled_index[n] != 0))
+          fail($sformatf("refusal monitor: receiver %0d took a line start that the bench did not send", n));
+        if (dut.g_rx[n].u_rx.start_line) rx_started[n].push_back(sampled_line[n]);
+        if (dut.g_rx[n].u_rx.header_lost) refused(POINT_HEADER, n, sampled_line[n], 0);
+        if (dut.g_rx[n].u_rx.room_drop) refused(POINT_WORD, n, sampled_line[n], sampled_index[n]);
+      end
+
+    always @(negedge dut.clk_half)
+      if (watch_on) begin
+        if (dut.u_pool.list_grant[n] && dut.u_pool.list_op[n] == 2'd0) begin
+          pool_line[n]  = rx_started[n].size() > 0 ? rx_started[n].pop_front() : -1;
+          pool_words[n] = 0;
+        end
+        if (dut.u_pool.g_stream[n].pool_drop)
+          refused(POINT_SEGMENT, n, pool_line[n], ingress_word(pool_line[n], pool_words[n]));
+        if (dut.u_pool.xbar_grant[n]) pool_words[n]++;
+      end
+  end
+
+  // Every lost line must have been refused, and no refused line may reach the host.
+  function automatic void watch_check(string label, int first_id);
+    int wrong;
+    int example;
+    wrong = 0;
+    example = -1;
+    for (int id = first_id; id < line_total; id++)
+      if ((line_state[id] == LINE_DROPPED) != (line_refused[id] != POINT_NONE)) begin
+        wrong++;
+        if (example < 0) example = id;
+      end
+    if (wrong > 0)
+      fail($sformatf("%s: refusal monitor disagrees with the host on %0d lines, first stream %0d line %0d (%s, refused at %s)",
+                     label, wrong, line_stream[example], line_number[example],
+                     line_state[example] == LINE_DROPPED ? "lost" : "not lost", point_name(line_refused[example])));
+  endfunction
+
+  function automatic string refusal_text();
+    if (refusal_point == POINT_NONE) return "none";
+    return $sformatf("%s stream %0d line %0d", point_name(refusal_point), line_stream[refusal_line],
+                     line_number[refusal_line]);
+  endfunction
+
+  // STALL
+
   // Sustained workload before the stall: every camera sends a line every 8 * WC / 4 ns, from
   // phase_offset on. Acknowledges stop phase_stop_ns after the base time, and once the eighth
-  // packet that is not acknowledged is committed, the cameras send back to back. The figure
-  // runs from that commit to the first word of the earliest line that does not reach the host.
+  // packet that is not acknowledged is committed (T0), the cameras send back to back.
   // With peak set, the cameras send back to back from the start instead.
-  localparam real ABSORB_LIMIT_NS = 12000.0;
+  localparam real ABSORB_LIMIT_NS  = 12000.0;
+  localparam real HOLD_NS          = 4000.0;
+  localparam real BACKLOG_LIMIT_NS = 200000.0;
 
-  task automatic absorb(int kind, int lpt, string label, output real result, input logic peak = 1'b0);
-    real period;
+  real stall_period;
+  int  stall_first;                 // first line of the run
+
+  task automatic stall(int kind, int lpt, string label, real span_ns, logic peak);
     real base;
     int  lines;
-    int  first_id;
-    int  earliest;
-    period = line_period_ns(kind, 4.0);
+    stall_period = line_period_ns(kind, 4.0);
     if (lpt != lines_per_tile) set_lines_per_tile(lpt);
     set_duty(PEAK_ON, PEAK_LEN);
     ready_pct = 100;
@@ -1964,14 +2129,15 @@ module vsb_tb;
     window_commit_time = 0.0;
     watch_commit = 1'b0;
     clear_stats();
-    first_id = line_total;
+    stall_first = line_total;
 
     // The phase is taken from a csi_clk edge with the cameras' word pattern restarted, so that a
     // phase of the sweep gives the same figure wherever it runs.
     @(posedge csi_clk);
     for (int s = 0; s < 4; s++) cam_phase[s] = 0;
+    watch_start();
     base = $realtime + 26.0 * csi_period_ns;
-    lines = int'((phase_stop_ns + 1.5 * (ABSORB_LIMIT_NS + 6000.0)) / period) + 2;
+    lines = int'((phase_stop_ns + 1.5 * span_ns) / stall_period) + 2;
     if (peak) begin
       no_blanking = 1'b1;
       note($sformatf("%s: %0d-byte lines back to back from %0.1f ns, acknowledges stop at %0.1f ns",
@@ -1979,9 +2145,9 @@ module vsb_tb;
       for (int s = 0; s < 4; s++) start_traffic(s, kind, 1, lines, base, 0.0);
     end else begin
       note($sformatf("%s: %0d-byte lines every %0.1f ns from %0.1f + (%0.1f, %0.1f, %0.1f, %0.1f) ns, acknowledges stop at %0.1f ns",
-                     label, pat_wc[pattern(kind, 0)], period, base, phase_offset[0], phase_offset[1],
+                     label, pat_wc[pattern(kind, 0)], stall_period, base, phase_offset[0], phase_offset[1],
                      phase_offset[2], phase_offset[3], base + phase_stop_ns));
-      for (int s = 0; s < 4; s++) start_traffic(s, kind, 1, lines, base + phase_offset[s], period);
+      for (int s = 0; s < 4; s++) start_traffic(s, kind, 1, lines, base + phase_offset[s], stall_period);
     end
     wait_ns(base + phase_stop_ns - $realtime);
 
@@ -1992,8 +2158,23 @@ module vsb_tb;
     if (window_full_now()) window_committed($realtime);
     while (window_commit_time == 0.0 && $realtime < base + phase_stop_ns + 6000.0) @(negedge clk_core);
     if (window_commit_time == 0.0) fail($sformatf("%s: the retry window never filled", label));
+  endtask
+
+  // ABSORPTION FIGURE
+
+  // The stall lasts ABSORB_LIMIT_NS, and the figure runs from T0 to the sampling edge of the first
+  // ingress word that the block refuses during it. The start of the earliest line lost, the end
+  // point of earlier releases, is still printed, measured from T0 to its header's drive time as
+  // it was then.
+  string figure_refused;
+  string figure_old;
+
+  task automatic absorb(int kind, int lpt, string label, output real result, input logic peak = 1'b0);
+    int earliest;
+    stall(kind, lpt, label, ABSORB_LIMIT_NS + 6000.0, peak);
     poll_count = 0;
     while ($realtime < window_commit_time + ABSORB_LIMIT_NS) poll_round();
+    watch_first = 1'b0;
     stop_traffic();
     no_blanking = 1'b0;
     watch_commit = 1'b0;
@@ -2009,20 +2190,130 @@ module vsb_tb;
     ack_now(sent, 1'b0, 1'b0);
     drain(1500);
     settle_lines();
-    check_drop_reads(label, first_id);
+    watch_on = 1'b0;
+    check_drop_reads(label, stall_first);
+    watch_check(label, stall_first);
+
+    figure_refused = refusal_text();
+    if (refusal_point == POINT_NONE) begin
+      result = ABSORB_LIMIT_NS;
+      note($sformatf("%s: window full at %0.1f ns, nothing refused within %0.1f ns", label, window_commit_time, ABSORB_LIMIT_NS));
+    end else begin
+      result = refusal_time - window_commit_time;
+      note($sformatf("%s: window full at %0.1f ns, first refused word at %s, sampled at %0.1f ns",
+                     label, window_commit_time, figure_refused, refusal_time));
+      note($sformatf("%s: absorption %0.1f ns", label, result));
+    end
 
     earliest = -1;
-    for (int id = first_id; id < line_total; id++)
+    for (int id = stall_first; id < line_total; id++)
       if (line_state[id] == LINE_DROPPED && (earliest < 0 || line_first[id] < line_first[earliest])) earliest = id;
-    if (earliest < 0) begin
-      result = ABSORB_LIMIT_NS;
-      note($sformatf("%s: window full at %0.1f ns, no line lost within %0.1f ns", label, window_commit_time, ABSORB_LIMIT_NS));
+    figure_old = "none";
+    if (earliest >= 0) begin
+      figure_old = $sformatf("%0.1f", line_first[earliest] - window_commit_time);
+      note($sformatf("%s: endless stall loses line %0d of stream %0d from %s ns", label, line_number[earliest],
+                     line_stream[earliest], figure_old));
+    end
+    report_streams(label);
+  endtask
+
+  // HOLD CHECK
+
+  // After the hold every camera finishes its line in progress at the peak and starts its next
+  // line one workload line period after the start of that line, then keeps that period.
+  function automatic void resume_period(int s);
+    real latest;
+    real next;
+    latest = 0.0;
+    for (int id = stall_first; id < line_total; id++)
+      if (line_stream[id] == s && line_first[id] > latest) latest = line_first[id];
+    next = latest + stall_period;
+    if (cam_queue[s].size() > 0 && cam_queue[s][0].sop) begin
+      cam_queue[s][0].not_before = next;
+      cam_resume[s] = next + stall_period;
     end else begin
-      result = line_first[earliest] - window_commit_time;
-      note($sformatf("%s: window full at %0.1f ns, earliest lost line %0d of stream %0d from %0.1f to %0.1f ns",
-                     label, window_commit_time, line_number[earliest], line_stream[earliest], line_first[earliest],
-                     line_last[earliest]));
-      note($sformatf("%s: absorption %0.1f ns", label, result));
+      cam_resume[s] = next;
+    end
+  endfunction
+
+  function automatic logic backlog_left(real since);
+    for (int s = 0; s < 4; s++)
+      if (sb_lines[s].size() > 0 && line_first[sb_lines[s][0]] < since) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int tile_lines(int kind, int lpt);
+    int fit;
+    fit = QUOTA_SEGMENTS / segments(pat_wc[pattern(kind, 0)]);
+    return lpt < fit ? lpt : fit > 0 ? fit : 1;
+  endfunction
+
+  // Acknowledges stay stopped for exactly HOLD_NS from T0 (to the next clk_core cycle). Then every
+  // packet sent is acknowledged, and each later packet 1.0 us after its last word. The cameras
+  // keep their line period until every line begun before the release has left the egress, and
+  // for two tile cycles after that, and then the block drains. No line may be lost.
+  string hold_result;
+
+  task automatic hold(int kind, int lpt, string label, output int lost);
+    real   release_time;
+    int    first;
+    int    value;
+    int    counted;
+    string counts;
+    stall(kind, lpt, label, HOLD_NS + BACKLOG_LIMIT_NS, 1'b0);
+    wait_ns(window_commit_time + HOLD_NS - $realtime);
+
+    // held acknowledges return
+    ack_delay = ack_cycles(1000.0);
+    ack_now(sent, 1'b0, 1'b0);
+    release_time = $realtime;
+    watch_commit = 1'b0;
+    no_blanking = 1'b0;
+    for (int s = 0; s < 4; s++) resume_period(s);
+
+    while (backlog_left(release_time) && $realtime < release_time + BACKLOG_LIMIT_NS) @(posedge clk_core);
+    if (backlog_left(release_time))
+      fail($sformatf("%s: lines begun before the release still wait %0.1f ns after it", label, BACKLOG_LIMIT_NS));
+    note($sformatf("%s: hold released at %0.1f ns, backlog gone %0.1f ns later", label, release_time, $realtime - release_time));
+    wait_ns(2.0 * real'(tile_lines(kind, lpt)) * stall_period);
+    stop_traffic();
+
+    // the frame end closes the open tiles
+    for (int s = 0; s < 4; s++) send_frame_end(s, $realtime);
+    drain();
+    settle_lines();
+    watch_on = 1'b0;
+    watch_check(label, stall_first);
+
+    // one verdict for the hold, so that failing holds leave room for the other checks
+    repeat (70) @(posedge clk_ring);
+    counts = "";
+    counted = 0;
+    for (int s = 0; s < 4; s++) begin
+      ring_read(REG_DROPPED + s, value);
+      counts = {counts, $sformatf(" %0d", value)};
+      counted += value;
+    end
+    lost = 0;
+    first = -1;
+    for (int id = stall_first; id < line_total; id++)
+      if (line_state[id] == LINE_DROPPED) begin
+        lost++;
+        if (first < 0 || line_first[id] < line_first[first]) first = id;
+      end
+    hold_result = "pass";
+    if (lost == 0 && counted == 0) begin
+      note($sformatf("%s: %0.0f ns hold loses no line", label, HOLD_NS));
+    end else if (lost == 0) begin
+      fail($sformatf("%s: no line lost in the %0.0f ns hold, but DROPPED_LINES read%s", label, HOLD_NS, counts));
+    end else begin
+      hold_result = $sformatf("lost %0d stream %0d line %0d at_ns %0.1f refused %s at_ns %0.1f", lost,
+                              line_stream[first], line_number[first], line_first[first] - 1.0 + csi_period_ns - window_commit_time,
+                              point_name(refusal_point), refusal_time - window_commit_time);
+      fail($sformatf("%s: %0.0f ns hold loses %0d lines, the first line %0d of stream %0d from %0.1f ns after T0, first refused at %s %0.1f ns after T0, DROPPED_LINES read%s",
+                     label, HOLD_NS, lost, line_number[first], line_stream[first],
+                     line_first[first] - 1.0 + csi_period_ns - window_commit_time, refusal_text(),
+                     refusal_time - window_commit_time, counts));
     end
     report_streams(label);
   endtask
@@ -2036,53 +2327,70 @@ module vsb_tb;
     return first < second ? first : second;
   endfunction
 
-  // WORST PHASES
+  // COMMITTED PHASES
 
-  // Worst phases of the recorded absorption sweep (scripts/absorption_sweep.py): camera offsets
-  // and the stop of acknowledges, in ns from the base time. Aligned starts come first.
-  task automatic test_absorption();
+  // Worst phases of the recorded absorption sweep (scripts/absorption_sweep.py), for the figure
+  // and for the hold, as camera offsets and the stop of acknowledges in ns from the base time.
+  // Aligned starts are built directly. Each phase runs the endless stall for the figure, then
+  // the hold after a restart.
+  localparam int PLAN_MAX = 8;
+
+  int    plan_count = 0;
+  int    plan_kind  [PLAN_MAX];
+  int    plan_lpt   [PLAN_MAX];
+  string plan_label [PLAN_MAX];
+  real   plan_phase [PLAN_MAX][5];
+
+  function automatic void plan(int kind, int lpt, string label, real first, real second, real third, real fourth,
+                               real stop);
+    plan_kind[plan_count]     = kind;
+    plan_lpt[plan_count]      = lpt;
+    plan_label[plan_count]    = label;
+    plan_phase[plan_count][0] = first;
+    plan_phase[plan_count][1] = second;
+    plan_phase[plan_count][2] = third;
+    plan_phase[plan_count][3] = fourth;
+    plan_phase[plan_count][4] = stop;
+    plan_count++;
+  endfunction
+
+  // Each task is inlined at every call, so the phases run from one loop to keep the build short.
+  task automatic run_plan(output real figure);
     real value;
+    int  lost;
+    figure = 1.0e9;
+    for (int k = 0; k < plan_count; k++) begin
+      if (k > 0) restart();
+      set_phase(plan_phase[k][0], plan_phase[k][1], plan_phase[k][2], plan_phase[k][3], plan_phase[k][4]);
+      absorb(plan_kind[k], plan_lpt[k], plan_label[k], value);
+      figure = lower(figure, value);
+      check_counters();
+      restart();
+      hold(plan_kind[k], plan_lpt[k], $sformatf("%s, hold", plan_label[k]), lost);
+      check_counters();
+    end
+  endtask
+
+  // A tile holds one reference line at any LINES_PER_TILE, since two pass the quota.
+  task automatic test_absorption();
     real figure;
     power_up();
-    figure = 1.0e9;
-
-    set_phase(0.0, 0.0, 0.0, 0.0, 14000.0);
-    absorb(LIB_REF, 1, "reference lines, aligned starts", value);
-    figure = lower(figure, value);
-    check_counters();
-
-    restart();
-    set_phase(1802.1, 2089.9, 1591.1, 1582.5, 15553.5);
-    absorb(LIB_REF, 1, "reference lines", value);
-    figure = lower(figure, value);
-    check_counters();
-
-    // A tile holds one reference line at any LINES_PER_TILE, since two pass the quota.
-    restart();
-    set_phase(1802.1, 2089.9, 1591.1, 1582.5, 15553.5);
-    absorb(LIB_REF, 8, "reference lines at LINES_PER_TILE 8", value);
-    figure = lower(figure, value);
-    check_counters();
-
+    plan(LIB_REF, 1, "reference lines, aligned starts", 0.0, 0.0, 0.0, 0.0, 14000.0);
+    plan(LIB_REF, 1, "reference lines", 1802.1, 2089.9, 1591.1, 1582.5, 15553.5);
+    plan(LIB_REF, 8, "reference lines at LINES_PER_TILE 8, aligned starts", 0.0, 0.0, 0.0, 0.0, 14000.0);
+    plan(LIB_REF, 8, "reference lines at LINES_PER_TILE 8", 1802.1, 2089.9, 1591.1, 1582.5, 15553.5);
+    run_plan(figure);
     $display("FIGURE absorption_ns %0.1f", figure);
   endtask
 
   task automatic test_absorption_lines();
-    real value;
     real figure;
+    real value;
     power_up();
-    figure = 1.0e9;
-
-    set_phase(0.0, 0.0, 0.0, 0.0, 9860.0);
-    absorb(ABSORB_KIND, ABSORB_LPT, "worst supported lines, aligned starts", value);
-    figure = lower(figure, value);
-    check_counters();
-
-    restart();
-    set_phase(382.2, 291.4, 311.7, 494.2, 10509.8);
-    absorb(ABSORB_KIND, ABSORB_LPT, "worst supported lines", value);
-    figure = lower(figure, value);
-    check_counters();
+    plan(ABSORB_KIND, ABSORB_LPT, "worst supported lines, aligned starts", 0.0, 0.0, 0.0, 0.0, 9860.0);
+    plan(ABSORB_KIND, ABSORB_LPT, "worst supported lines", 382.2, 291.4, 311.7, 494.2, 10509.8);
+    plan(ABSORB_KIND, ABSORB_LPT, "worst supported lines, worst hold", 243.7, 260.8, 312.1, 230.3, 10034.7);
+    run_plan(figure);
     $display("FIGURE absorption_ns %0.1f", figure);
 
     // Four cameras at 6 Gbps from the start offer more than the window carries with
@@ -2112,11 +2420,14 @@ module vsb_tb;
   endtask
 
   // One phase for the sweep: +kind, +lpt, +phase=first,second,third,fourth,stop, +peak and +strict_count.
+  // The hold runs after a restart, except with +peak.
   task automatic test_absorption_phase();
     string text;
     int kind;
     int lpt;
     real value;
+    real window;
+    int lost;
     kind = LIB_REF;
     lpt = 1;
     text = "0,0,0,0,14980";
@@ -2130,7 +2441,15 @@ module vsb_tb;
     power_up();
     absorb(kind, lpt, "sweep", value, $test$plusargs("peak"));
     check_counters();
-    $display("SWEEP absorption_ns %0.1f window_ns %0.1f drop_delay_ns %0.1f", value, window_commit_time, drop_delay_worst);
+    window = window_commit_time;
+    hold_result = "none";
+    if (!$test$plusargs("peak")) begin
+      restart();
+      hold(kind, lpt, "sweep hold", lost);
+      check_counters();
+    end
+    $display("SWEEP absorption_ns %0.1f window_ns %0.1f drop_delay_ns %0.1f refused %s old_ns %s hold %s",
+             value, window, drop_delay_worst, figure_refused, figure_old, hold_result);
   endtask
 
   // RETRIES
@@ -3186,9 +3505,9 @@ module vsb_tb;
     case (test)
       "retry":            return 150000.0;
       "workload":         return 250000.0;
-      "absorption":       return 300000.0;
-      "absorption_lines": return 200000.0;
-      "absorption_phase": return 150000.0;
+      "absorption":       return 800000.0;
+      "absorption_lines": return 600000.0;
+      "absorption_phase": return 400000.0;
       "drop_count":       return 150000.0;
       "resets":           return 200000.0;
       "reset_phase":      return 120000.0;
