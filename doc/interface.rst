@@ -352,11 +352,11 @@ Tile rules
 The lines of a tile are consecutive lines of one frame of one stream, with one data type and one word count. A tile is closed and queued when:
 
 - it holds ``LINES_PER_TILE`` lines;
-- the next line of the stream would break the rule above (another frame, a line number that does not follow, another data type or word count), or would take the tile past its quota of segments;
+- the next line of the stream would break the rule above (another frame, a line number that does not follow, another data type or word count), or would take the tile past its quota;
 - a frame end arrives on the stream;
 - the receivers' domain is reset.
 
-The quota is ``floor((NUM_BANKS * 2048 - 12000) / 1024)`` segments of 256 bytes: 8 at ten banks, 6 at nine, 4 at eight. A line takes ``ceil(WC / 256)`` segments. A tile always takes its first line, whatever its size. A line that is dropped never enters a tile, and the tile that was open before it closes as soon as the drop is known.
+The quota is ``floor((NUM_BANKS * 2048 - 12000) / 1024)`` segments of 256 bytes, counted in 64-bit words: 256 words at ten banks, 192 at nine, 128 at eight. A line takes ``ceil(WC / 8)`` words, since the lines of a stream follow one another in the pool word by word, so a tile of ``n`` lines fits while ``n * ceil(WC / 8)`` stays within the quota. A tile always takes its first line, whatever its size. A line that is dropped never enters a tile, and the tile that was open before it closes as soon as the drop is known.
 
 Acknowledge and replay
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -98,7 +98,18 @@ The line lengths for which the pool absorbs a stalled window, and those that the
 Lists
 ~~~~~
 
-One next-pointer table of ``NUM_BANKS * 8`` entries holds every list: the free list and one list per stream. Every line starts at a new segment. Per stream the pool keeps the head and the current segment of the line being written, and the last segment of the last good line. A good line end links that last segment to the new line's head, so the lines of a stream form one chain, and a tile is a run of that chain that starts at its first line's head. A dropped line's segments are spliced onto the free list as one chain. The list manager makes one table operation per ``clk_half`` cycle (allocate, link, free a chain, free one returned segment), chosen round robin among the waiting requests.
+One next-pointer table of ``NUM_BANKS * 8`` entries holds every list: the free list and one chain per stream. The lines of a stream follow one another in its chain word by word. A line starts at the next 64-bit word after its stream's last kept line, inside that line's last segment while the segment has room, and takes a new segment from the free list each time it reaches a segment's end. The macros have no write mask, so a line never starts inside a word that an earlier line holds. That costs at most 7 bytes a line, the same as the tile's 8-byte line padding.
+
+Per stream the pool keeps:
+
+- the write point: segment, word, bank and row of the next word;
+- the keep point: the write point just after the last kept line, in that line's last segment;
+- the line's first word, which goes to the tiler with the line start;
+- the first segment that the line alone uses, if it has one.
+
+A good line end makes the write point the keep point. If the line began in a new segment, the line end also links the last kept segment to it; a line that began inside the kept segment is already in the chain. A dropped line (a bad line end, or no free segment for its next word) moves the write point back to the keep point and splices the segments that it alone used onto the free list as one chain. A line that never left the kept segment gives nothing back. The next line then writes over the dropped line's words.
+
+The list manager makes one table operation per ``clk_half`` cycle (allocate, link, free a chain, free one returned segment), chosen round robin among the waiting requests. A line start inside the kept segment takes its cycle but changes no entry.
 
 Crossbar
 ~~~~~~~~
@@ -108,12 +119,18 @@ Five requesters share the banks: the four write queues and the read engine. Each
 Read engine
 ~~~~~~~~~~~
 
-The read engine takes the tile at the head of the tile queue and sends the packer, over the link of the section "Multi-rate links", three descriptor entries and then ``line_count * ceil(WC / 8)`` data entries. It walks the chain: a line's words run through its segments, and the next line starts at the next segment. Each data entry carries its segment number and a flag on the segment's last word read for this tile. It sends an entry only with a credit in hand.
+The read engine takes the tile at the head of the tile queue and sends the packer, over the link of the section "Multi-rate links", three descriptor entries and then ``line_count * ceil(WC / 8)`` data entries. It starts at the tile's first word, which the pool recorded at the first line's start, and walks the chain, following the next pointer after each segment's word 31. The lines of a tile lie word after word, so a line end does not move the walk to a new segment. It sends an entry only with a credit in hand.
+
+Each data entry carries its segment number, and the entry of a segment's word 31 carries the return flag, so a segment goes back to the free list once its last word has been read for the egress. Every other word of it has been read by then, or was written by a dropped line and then written over, since a stream's lines are read in order. The segment that holds a stream's next write word has not had its last word written, so it is never returned, and a tile that ends inside a segment leaves that segment to the stream's next tile.
 
 Tiler
 -----
 
-The tiler keeps one open tile per stream, with its frame, first line, line count, word count, data type, pixel count, segment count, head segment and timestamp. At a line start it applies the tile rules: if the line does not fit the open tile, the open tile is closed and queued (if it holds a complete line), and the line opens a new one. At a good line end the line is added, and the tile closes when it reaches ``LINES_PER_TILE`` lines (clamped to 1 to 8). A frame end or a reset of the quarter domain closes every affected open tile. The tile queue holds eight tiles. The 64-bit timestamp counts ``clk_half`` cycles and is sampled when a line start reaches the tiler.
+The tiler keeps one open tile per stream, with its frame, first line, line count, word count, data type, pixel count, first word and timestamp. The first word is the segment, word, bank and row at which the tile's first line starts in the pool (30 bits at ten banks). At a line start it applies the tile rules: if the line does not fit the open tile, the open tile is closed and queued (if it holds a complete line), and the line opens a new one. At a good line end the line is added, and the tile closes when it reaches ``LINES_PER_TILE`` lines (clamped to 1 to 8) or when one more line would take it past the quota. A frame end or a reset of the quarter domain closes every affected open tile. The 64-bit timestamp counts ``clk_half`` cycles and is sampled when a line start reaches the tiler.
+
+The quota counts 64-bit words, since lines no longer round up to whole segments: a tile takes a further line only while its lines' ``n * ceil(WC / 8)`` words stay within ``QUOTA * 32``, 256 words (2,048 bytes) at ten banks. A tile therefore spans at most nine segments, the ninth only when it starts inside a segment that an earlier tile of its stream ends in.
+
+The tile queue holds eleven tiles. While it is full the tiler takes no line event, so the pool holds its events back and the receivers' queues fill behind them. The depth is derived in the section "Absorption".
 
 Packer
 ------
@@ -155,20 +172,28 @@ The egress register drives ``usb_tx_*``. A second entry beside it takes the word
 Supported line lengths
 ----------------------
 
-We derive here which line lengths the eight-packet window carries at the workload rate and which ones the pool absorbs while the window is stalled, at ``NUM_BANKS = 10``. ``L`` is a line's word count in bytes (1 to 8,191), and ``n`` is the number of lines that a tile really takes: the smaller of ``LINES_PER_TILE`` and the limit that the quota of 8 segments sets.
+We derive here which line lengths the eight-packet window carries at the workload rate and which ones the pool absorbs while the window is stalled, at ``NUM_BANKS = 10``. ``L`` is a line's word count in bytes (1 to 8,191), ``W = ceil(L / 8)`` its 64-bit words in the pool, and ``n`` the number of lines that a tile really takes: the smaller of ``LINES_PER_TILE`` and the limit that the quota of 256 words sets.
 
 .. list-table::
    :header-rows: 1
 
-   * - Segments per line, ``S = ceil(L / 256)``
-     - Lines per tile at most
-   * - 1
+   * - Line length ``L`` (bytes)
+     - Lines per tile at most, ``floor(256 / W)`` up to 8
+   * - 1 to 256
      - 8
-   * - 2
+   * - 257 to 288
+     - 7
+   * - 289 to 336
+     - 6
+   * - 337 to 408
+     - 5
+   * - 409 to 512
      - 4
-   * - 3 or 4
+   * - 513 to 680
+     - 3
+   * - 681 to 1,024
      - 2
-   * - 5 or more
+   * - 1,025 or more
      - 1
 
 Above 1,024 bytes every setting of ``LINES_PER_TILE`` therefore acts as 1. A camera's 6 Gbps line peak counts every CSI-2 word, header and CRC included, so the bench drives a word in 12 of 17 ``csi_clk`` cycles (32 bits at 265.625 MHz x 12 / 17). A line then lasts ``t_L = ceil((L + 6) / 4) * 5.333 ns`` at the peak, 2,144 ns for the reference line of 1,600 bytes, and its period at 4 Gbps averaged is ``1.5 * t_L``.
@@ -211,14 +236,70 @@ No setting carries lines of 1,025 to 1,371 bytes at 17.6 Gbps. The quota keeps t
 Absorption
 ~~~~~~~~~~
 
-The stall starts from the sustained workload at exactly 4 Gbps averaged, with acknowledges 1.0 us after each packet, when acknowledges stop. Its start ``T0`` is the cycle in which the eighth unacknowledged packet is committed. From ``T0`` on every camera sends its lines back to back at 6 Gbps, and a camera in its blanking starts its next line at once. The pool absorbs 4 us if every line whose first ingress word comes before ``T0 + 4 us`` reaches the egress intact. Nothing leaves the pool during the stall, and two resources bound it:
+The stall starts from the sustained workload at exactly 4 Gbps averaged, with acknowledges 1.0 us after each packet, when acknowledges stop. Its start ``T0`` is the cycle in which the eighth unacknowledged packet is committed. From ``T0`` on every camera sends its lines back to back at 6 Gbps, and a camera in its blanking starts its next line at once. The figure runs from ``T0`` to the first ingress word that the block refuses or discards: a payload word that finds no room, or a line start dropped because a queue is full.
 
-- Segments. A line takes ``S`` whole segments. With aligned line starts the stop can fall so that the window fills with the leader of the first of four tiles that completed together. Four tiles (``4 n S`` segments) then wait behind the window, and each camera starts ``k = ceil(4,000 ns / t_L)`` lines within 4 us. They fit only if ``4 S (n + k) <= 80``.
-- Tile queue. It holds eight tiles, and while it is full the tiler takes no line event, so every line that starts then is dropped (lines whose start has already reached the tiler complete). In the aligned case three tiles are queued at ``T0``, the fourth being sent. The first tiles of the stall raise the queue to seven and the next one fills it, so lines that start later than about ``2 n t_L`` after ``T0`` are lost. That needs ``k <= 2 n``.
+A 4 us hold is judged on its own. Acknowledges are held for exactly 4,000 ns from ``T0`` and then returned, each camera finishes its line in progress at 6 Gbps and goes back to its line period, and every line must reach the egress intact. The figure can read above what such a hold survives, for two reasons. The pool frees its first segments only some tens of ns after the acknowledges return, one segment about every 60 ns while the first tile's payload streams out. A full tile queue empties only at the window's pace, about two tiles per 1.35 us.
 
-For the reference line ``S = 7``, ``n = 1``, ``t_L = 2,144 ns`` and ``k = 2``, so the aligned case needs ``4 * 7 * 3 = 84`` segments, four more than the pool holds. The second stall line of one camera finds no segment, and the pool absorbs about 2,144 ns, the time to that line's first word. The 4,267 ns that the bench recorded at commit 6a0470e for the workload state (start seed 27, acknowledges stopped at 14,980 ns, cameras within 270 ns of each other) ran to the last word of the first dropped line. That line's first word came one line time earlier, about 2.1 us after the window filled, as estimated here.
+Nothing leaves the pool during the stall, and three resources bound it:
 
-A camera that is late in its line at ``T0`` starts one more line within the 4 us, and with ``n = 1`` that line starts after the tile queue has filled. Such phases fall below the aligned case for most lengths. With ``n`` lines to a tile the four cameras' tiles close together only once every ``n`` line periods, so the stop times must span a whole tile cycle. We estimated the worst phase for each length with a segment-level model of the pool, the tile queue, the packer and the window (``model/estimate.py``, ``make estimates``, not a simulation of the RTL), over aligned starts and 48 sets of random starts, each with 40 stop times per two line periods across a whole tile cycle. For the reference line it gives the same 2.1 us as the recorded bench case.
+- Pool bytes. At ``T0`` the lines in progress and the complete tiles queued behind the window already wait in the pool, about four reference lines (6,400 bytes) at the worst phase. The stall adds 12,000 bytes in 4 us.
+- Segment rounding. A line that starts at a new segment rounds up to whole segments, 192 bytes at the reference line and about 2,300 bytes over the dozen lines of a hold. Lines that follow one another word by word lose at most 7 bytes each, and each stream holds one partly written segment, at most 4 x 255 bytes in all.
+- Tile queue. While it is full the tiler takes no line event, and the receivers' and write queues overflow about 0.1 us later, so line starts are dropped although the pool still has room. It must not be full at a line start at the reference line, from the window's filling through the drain after a 4 us hold.
+
+The budget at the reference line, with lines packed word by word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bytes
+   * - Lines waiting at ``T0``, worst phase
+     - 6,400
+   * - Four cameras at 6 Gbps for 4 us
+     - 12,000
+   * - One partly written segment per stream, at most
+     - 1,020
+   * - One free segment per stream at the hold's end
+     - 1,024
+   * - Total, against 20,480 at ten banks
+     - 20,444
+
+The free segment per stream covers the tens of ns between the acknowledges' return and the first freed segment, as the design review's case P13 shows. The line padding costs nothing at the reference line, whose 1,600 bytes are a multiple of 8.
+
+We checked the resources with a model of the pool, the tile queue, the packer and the window (``model/estimate.py``, ``make estimates``, not a simulation of the RTL). At each phase it runs the endless stall for the figure and the 4,000 ns hold, and names what refused first. At the reference line it swept aligned starts and 1,000 sets of random starts, each with 40 stop times per two line periods, 40,040 phases in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lists and tile queue
+     - Figure, worst / median / best (ns)
+     - Holds that lose a line
+     - Refused first at the worst figure
+     - Losses in the holds, by cause
+   * - whole segments, 8 tiles (release 1.3)
+     - 4,203 / 4,981 / 5,869
+     - 6,626
+     - segment rounding
+     - tile queue 6,620, segment rounding 6
+   * - whole segments, 11 tiles
+     - 4,203 / 5,160 / 5,869
+     - 6
+     - segment rounding
+     - segment rounding 6
+   * - shared segments, 8 tiles
+     - 4,288 / 5,038 / 6,091
+     - 6,626
+     - tile queue
+     - tile queue 6,626
+   * - shared segments, 11 tiles (the design)
+     - 4,469 / 5,749 / 6,392
+     - 0
+     - pool bytes
+     - none
+
+No figure reads below 4,000 ns under any of the four, but with release 1.3's lists and queue 6,626 holds lose a line. At 6,620 of those phases a line starts after the hold while the tile queue is still full, as in the design review's case P9. The other six are aligned starts, where a segment request fails at ``T0 + 4,203 ns`` because the first tile read after the hold frees its first segment only some tens of ns after the acknowledges return (P13). Aligned starts are rare among random start sets, so we also drew 1,000 start sets within 100 ns of each other: with whole segments and 11 tiles 1,450 of those 40,040 holds lose a line for segment rounding, and with shared segments and 11 tiles none does. Both resources refused first, so the design changes both, and no sampled hold then loses a line. The earliest line that an endless stall loses, where the figure ended up to release 1.3, starts 2,144 ns after ``T0`` with whole segments and 2,505 ns with shared segments, but its first refused word comes after 4 us.
+
+With an unbounded queue the largest number of tiles queued at a line start, from the window's filling through the drain after the hold, is 9 under either list rule, at about 1,030 of the 40,040 phases. Ten entries are the least that is never full at a line start, and we build eleven. The queue grows with the hold's length, and the spare entry keeps it from filling for holds up to 4,500 ns (at most 10 queued over 12,040 phases), where the pool already runs out of bytes at 15 phases. It also covers a read engine that takes its next tile later than the model does, since the RTL takes it only once the last words of the tile before it are in the packer. Each entry costs 155 flops, and the floorplan is then 57.8% full at the frozen outline, within two points of its 56% target.
 
 .. list-table::
    :header-rows: 1
@@ -280,9 +361,9 @@ Figures
 The testbench prints each figure once per run, and sign-off holds the lowest against its goal. Measured values are in the run record.
 
 - ``FIGURE sustained_gbps``. Each camera offers 4.4 Gbps averaged, 10% above 4 Gbps: each line at the 6 Gbps peak followed by its blanking, at a fixed line period. After two warm-up lines the run lasts a stated number of lines, long enough that a backlog growing at 1% of the offer would drop a line or break the latency check, and the bench states that number and the latency bound. No line may be dropped, and a line's latency (its last ingress word to its trailer at the egress) must not grow from the first measured lines to the last by more than the bound. A camera's rate is the payload of its lines after the first over the time from its first measured trailer to its last, and the run fails if any camera reads below 4.0 Gbps. The figure is the sum of the four, so it never reads above the offer. It is taken at the reference line and at 1,376 bytes with ``LINES_PER_TILE`` 1, and the lower reading is the figure.
-- ``FIGURE absorption_ns``. The stall of the section "Absorption", from the commit of the eighth unacknowledged packet to the first ingress word of the earliest line that does not reach the egress intact, checked against the reference model once acknowledges resume. The phases are aligned line starts, built directly, and a sweep of relative phases and stop times whose worst phases the bench keeps. The figure is the worst over the reference lines at ``LINES_PER_TILE`` 1 and 8 and over 248-byte lines at ``LINES_PER_TILE`` 8.
+- ``FIGURE absorption_ns``. The stall of the section "Absorption", from the commit of the eighth unacknowledged packet (``T0``) to the first ingress word that the block refuses or discards while the stall lasts: a payload word that finds no room, or a line start dropped because a queue is full. The bench finds that word with a monitor of the three points where the block refuses ingress (a receiver line start without room, a receiver payload word without room, and a pool segment request that finds the free list empty), timed by the ``csi_clk`` edge that sampled the word. The start of the earliest line that the endless stall loses, the end point up to release 1.3, is printed beside it as a note. At each of its absorption phases the bench also holds the window full for exactly 4,000 ns from ``T0`` and then acknowledges every packet sent, and each later packet 1.0 us after its last word. Each camera finishes its line in progress at 6 Gbps and starts its next line one workload line period after the start of that line, and keeps that period until every line begun before the release has left the egress and for two tile cycles after. Every line must then reach the egress intact and ``DROPPED_LINES`` must read 0 on every stream, whatever the figure reads. The phases are aligned line starts, built directly, and a sweep of relative phases and stop times whose worst phases for the figure and for the hold the bench keeps. The figure is the worst over the reference lines at ``LINES_PER_TILE`` 1 and 8 and over 248-byte lines at ``LINES_PER_TILE`` 8.
 
-A load above the workload is measured and reported beside the absorption figure as a limit of the design, not as the figure. Four cameras sending lines back to back at 6 Gbps before the stall offer 24 Gbps, above the 16 Gbps workload and above the 20.6 Gbps that the window carries for the reference line with acknowledges 1.0 us late. Complete lines then wait in the pool when the window fills, and the backlog grows with the time spent at the peak before the stall. Run R8 read 3,605 ns for it, with acknowledges stopped 4,880 ns after aligned starts and the interval taken to the last word of the first dropped line, the end point then in use. A camera that sends several lines back to back and then idles also averages 4 Gbps, but a CSI-2 sensor sends each line followed by its blanking at a fixed period, so such bursts are the same continuous-peak case.
+A load above the workload is measured and reported beside the absorption figure as a limit of the design, not as the figure. Four cameras sending lines back to back at 6 Gbps before the stall offer 24 Gbps, above the 16 Gbps workload and above the 20.6 Gbps that the window carries for the reference line with acknowledges 1.0 us late. Complete lines then wait in the pool when the window fills, and the backlog grows with the time spent at the peak before the stall. Run R8 read 3,605 ns for it, with acknowledges stopped 4,880 ns after aligned starts and the interval taken to the last word of the first dropped line, the end point then in use. Its first refused word now comes 3,491.4 ns after ``T0``. A camera that sends several lines back to back and then idles also averages 4 Gbps, but a CSI-2 sensor sends each line followed by its blanking at a fixed period, so such bursts are the same continuous-peak case.
 
 Multi-rate links
 ----------------

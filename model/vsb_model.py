@@ -212,8 +212,9 @@ class Receiver:
 # TILER
 
 
-def segments(word_count):
-    return -(-word_count // SEGMENT_BYTES)
+# Lines follow one another in the pool word by word, so the quota counts 64-bit words.
+def pool_words(word_count):
+    return -(-word_count // 8)
 
 
 def tiles(events, lines_per_tile):
@@ -230,7 +231,7 @@ def tiles(events, lines_per_tile):
         if tile:
             follows = (frame == tile["frame"] and line == tile["first"] + len(tile["lines"])
                        and raw == tile["raw"] and wc == tile["wc"])
-            if not follows or (len(tile["lines"]) + 1) * segments(wc) > QUOTA_SEGMENTS:
+            if not follows or (len(tile["lines"]) + 1) * pool_words(wc) > QUOTA_SEGMENTS * SEGMENT_BYTES // 8:
                 result.append(tile)
                 tile = None
         if tile is None:
