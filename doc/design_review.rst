@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan added cases R2.1 to R2.5, later probes of the design added R3.1 to R3.3, and a reading of the first full pass after run R8 added P1 to P7. Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. A cover marked open has no test or run yet.
+The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan added cases R2.1 to R2.5, later probes of the design added R3.1 to R3.3, a reading of the first full pass after run R8 added P1 to P7, and a reading of release 1.3 (run R14) added P8 to P13. The change that followed P8 to P13, lines that share segments and a deeper tile queue, was read again by a reader who had only the requirements and the amended plan, which added S1 onwards. Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. A cover marked open has no test or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,78 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - low
      - A picture of the placed cells coloured by unit, with the macros labelled, and one of the clock tree, both from the signed-off database.
      - runs/units.png and runs/clock_tree.png, and the README.
+   * - P8
+     - At the aligned reference-line phase the line that the figure counted as lost started about 2,150 ns after the window filled, but its words found no room only near 4.2 us, at its seventh segment, after a 4 us hold would have ended. The end point then in use asked the pool to keep every line begun within 4 us to its end, up to about 6.1 us of a camera's data.
+     - high
+     - The figure runs to the first ingress word that the block refuses or discards, and the bench also holds the window full for exactly 4,000 ns at each absorption phase and checks every line after the drain. The start of the line that an endless stall loses is printed as a note.
+     - Bench ``+test=absorption`` and ``+test=absorption_lines`` (figure and hold at each committed phase), and the sweep record runs/absorption_sweep.rst with both readings.
+   * - P9
+     - Reference line, ``LINES_PER_TILE`` 1, eight-entry tile queue. Aligned lines end at T0 and three tiles wait. The stall's tiles and the second lines, which end 288 ns after the hold, fill the queue, which empties only at the window's pace and stays full until about 2,033 ns after the hold. Lines that start 1,344 ns after the hold overflow the receiver and write queues about 0.11 us later, and four lines are lost with at least 14 segments free.
+     - high
+     - The tile queue is never full at a line start at the reference line, from the window's filling through the drain after a 4 us hold. The model's largest occupancy at a line start is 9 over 40,040 phases, and the queue holds eleven.
+     - The 4,000 ns hold at every phase of the sweep, and the committed hold phases in the bench.
+   * - P10
+     - With shared segments, line 10 ends at byte 191 of segment 46 and its tile is read. Line 11 starts at byte 192, fills 47 to 52 and fails its CRC. Every byte of 46 has been read or dropped, so 46 would return too while line 12 starts in it.
+     - high
+     - A segment returns only once its word 31 has been read for the egress, so the segment that holds a stream's next write word never returns. A dropped line moves the write point back to the word after the last kept line and returns only the segments that it alone used.
+     - Bench case of a line dropped right after a line whose tile has been read, in one segment, and the pool's assertion that no returned segment holds a stream's next write word.
+   * - P11
+     - fakeram_256x64 has no write mask. With 247-byte lines the next line would start in the last byte of the previous line's last word and overwrite bytes 240 to 246 of a line still queued.
+     - high
+     - A line starts at the next 64-bit word, at most 7 bytes a line, which matches the tile's 8-byte line padding.
+     - Bench runs of 247- and 248-byte lines whose neighbours meet at a word boundary, against the reference model.
+   * - P12
+     - A line descriptor kept in the pool takes two words. A 248-byte line then takes 264 bytes, a camera's eleventh stall line finds no segment at about 3,413 ns, and the quota allows four lines a tile, which carries about 17.0 Gbps.
+     - medium
+     - Descriptors stay in the tiler.
+     - None needed. The plan's section "Tiler" states the descriptor store.
+   * - P13
+     - 248-byte lines, ``LINES_PER_TILE`` 8, aligned, shared segments: every stream reaches 20 segments at T0 + 4,048 ns, so the figure reads about 4.16 us. In a 4,000 ns hold each stream needs a new segment 48 ns after the hold, but the first tile read frees segments one per 60 ns from about 18 ns after it, and the fourth stream loses a line.
+     - high
+     - The plan no longer claims that a hold shorter than the figure loses nothing. The budget leaves each stream a free segment at the hold's end, and the direct hold check decides.
+     - The 4,000 ns hold at the worst phases of the reference line and of the supported set.
+   * - S1
+     - One stream of 1,600-byte lines at ``LINES_PER_TILE`` 1. Every fourth line ends at word 31 of its segment X, whose return comes when that line's tile is read. The next line starts in a new segment Y, and a line end that always linked the last kept segment would write X's pointer while X is on the free list, losing the rest of the list and handing Y out twice.
+     - high
+     - The link is made only while the last kept segment is held: a flag per stream is set at each good line end and cleared when that segment's return arrives. The plan's section "Lists" states it.
+     - Bench ``+test=workload`` at the reference line, where every fourth line ends at word 31, with the pool's free-list assertions. Bench runs of 248-byte lines (every 32nd line).
+   * - S2
+     - Eight-byte lines at ``LINES_PER_TILE`` 3 span words 30 and 31 of X and word 0 of Y, which a line start took. The tile's read follows X's pointer about five cycles after the tile is queued, while the link, waiting in the round robin behind three streams and a return, could come later.
+     - medium
+     - A line end reaches the tiler only after its link has been written. The pool already waits for the link's grant before it passes the line end on, and the plan now states it.
+     - Bench case of short lines across a segment end with the other streams allocating in the same cycles.
+   * - S3
+     - The byte budget left out each stream's partly read head segment (up to 248 bytes). At aligned reference-line starts with each stream's oldest line at word 24, the byte sum came to 21,212 of 20,480.
+     - medium
+     - The budget is counted per stream in whole segments: 598 words, 19 segments, at that phase, so four segments stay free at the hold's end.
+     - The 4,000 ns hold at aligned starts and over the sweep.
+   * - S4
+     - Four open tiles at the quota, each starting at word 24 of a segment that the previous tile ended in, leave 11,520 bytes (11,264 at the worst offsets) against the stall's 12,000, so the quota's stated reason no longer held.
+     - medium
+     - The claim is corrected in the plan. The quota stays at 8 segments, counted as 256 words, since the tile rules stay as they are, and the absorption budget and the model count the head segments.
+     - The hold check at 248-byte lines and ``LINES_PER_TILE`` 8 over the sweep.
+   * - S5
+     - With one free segment, a stream's next segment, another stream's line start and a returned segment meet in one cycle. Which line is refused was not stated.
+     - medium
+     - doc/interface.rst states that which stream gets the last segment is free, that a returned segment counts as free only once the pool has taken it back, and that the refused line counts on its own stream.
+     - Bench case that drains the pool to one segment and checks that exactly one of two lines is dropped and counted.
+   * - S6
+     - A line that the pool dropped for want of a segment and whose receiver is then reset would, by the interface's wording, be counted again when the pool's added line end reaches the queue head.
+     - medium
+     - The pool makes no list operation for a dropped line's end, so it counts the line once, and doc/interface.rst now says so.
+     - Bench reset case with the pool full, reading ``DROPPED_LINES`` after the release.
+   * - S7
+     - The plan gave the tile record's first word as 30 bits.
+     - low
+     - 24 bits: segment 7, word 5, bank 4 and row 8.
+     - None needed.
+   * - S8
+     - The section "Size" still described eight queued tile records of 138 bits.
+     - low
+     - The section gives the new flat count and notes that its split by unit is of release 1.3.
+     - The plan's size table and the run record of the rebuild.
+   * - S9
+     - Two sentences said too much: every tile spans at most nine segments, and a dropped line frees the line's segments.
+     - low
+     - Reworded: the bound holds for tiles of two or more lines, and a dropped line gives back the segments that it alone used.
+     - None needed.

@@ -57,7 +57,7 @@ Units
 Data flow
 ---------
 
-A receiver turns each CSI-2 line into pool entries: a line start, the line's pixel bytes in 64-bit words, and a line end that says whether the line was good. It hands them to the pool over a valid/ready link (``clk_qtr`` to ``clk_half``). The pool writes the words into the segments of the stream's list and passes line starts and line ends to the tiler in order, behind the line's last word. A line end that reports a bad line, or a line that runs out of segments, frees the line's segments at once, so a descriptor never reaches the tiler for a line whose data is not all in the pool.
+A receiver turns each CSI-2 line into pool entries: a line start, the line's pixel bytes in 64-bit words, and a line end that says whether the line was good. It hands them to the pool over a valid/ready link (``clk_qtr`` to ``clk_half``). The pool writes the words into the segments of the stream's list and passes line starts and line ends to the tiler in order, behind the line's last word. A line end that reports a bad line, or a line that runs out of segments, gives back at once the segments that the line alone used, so a descriptor never reaches the tiler for a line whose data is not all in the pool.
 
 The tiler opens a tile at the first line of a stream and closes it by the tile rules of doc/interface.rst. Closed tiles wait in a queue. The pool's read engine takes one tile at a time, walks its segments and sends the packer a tile descriptor and then the tile's words (``clk_half`` to ``clk_core``) against credits. The packer returns each segment once it has taken the segment's last word, and the pool puts it back on the free list.
 
@@ -91,7 +91,7 @@ The pool holds ``NUM_BANKS`` x 256 words of 64 bits, cut into ``NUM_BANKS * 8`` 
      - 20,480
      - 8
 
-The quota is ``floor((NUM_BANKS * 2048 - 12000) / 1024)``: the pool less the 12,000 bytes that four cameras at 6 Gbps send in 4 us, shared by four open tiles. We build ``NUM_BANKS = 10``.
+The quota is ``floor((NUM_BANKS * 2048 - 12000) / 1024)``: the pool less the 12,000 bytes that four cameras at 6 Gbps send in 4 us, shared by four open tiles. Since lines share segments, a tile at the quota can also hold part of the segment that its stream's previous tile ends in, so four tiles at the quota leave 11,264 bytes rather than 12,000 at the worst word offsets. The quota is kept, as the tile rules are, and the absorption budget in the section "Absorption" counts those segments. We build ``NUM_BANKS = 10``.
 
 The line lengths for which the pool absorbs a stalled window, and those that the window carries, are derived in the section "Supported line lengths".
 
@@ -107,9 +107,9 @@ Per stream the pool keeps:
 - the line's first word, which goes to the tiler with the line start;
 - the first segment that the line alone uses, if it has one.
 
-A good line end makes the write point the keep point. If the line began in a new segment, the line end also links the last kept segment to it; a line that began inside the kept segment is already in the chain. A dropped line (a bad line end, or no free segment for its next word) moves the write point back to the keep point and splices the segments that it alone used onto the free list as one chain. A line that never left the kept segment gives nothing back. The next line then writes over the dropped line's words.
+A good line end makes the write point the keep point. If the line began in a new segment, the line end also links the last kept segment to it, but only while that segment is still held. A kept line that ends at word 31 leaves its segment to be returned by the tile that reads that word, and once the return has arrived the next line's end links nothing, since that line's tile starts at its own first word. A line that shares a tile with the line before it always finds the segment held, because a tile is read only after its last line end. A line that began inside the kept segment is already in the chain. A line end reaches the tiler only after its link is written, so the read engine never follows a link that is still waiting. A dropped line (a bad line end, or no free segment for its next word) moves the write point back to the keep point and splices the segments that it alone used onto the free list as one chain. A line that never left the kept segment gives nothing back. The next line then writes over the dropped line's words.
 
-The list manager makes one table operation per ``clk_half`` cycle (allocate, link, free a chain, free one returned segment), chosen round robin among the waiting requests. A line start inside the kept segment takes its cycle but changes no entry.
+The list manager makes one table operation per ``clk_half`` cycle (allocate, link, free a chain, free one returned segment), chosen round robin among the five requesters (four streams and the returned segments). A line start inside the kept segment takes its cycle but changes no entry. A request is refused only when the free list is empty in the cycle that it is served, even if a returned segment waits for its turn, so which of several streams gets the last free segment depends on the round robin's state.
 
 Crossbar
 ~~~~~~~~
@@ -126,9 +126,9 @@ Each data entry carries its segment number, and the entry of a segment's word 31
 Tiler
 -----
 
-The tiler keeps one open tile per stream, with its frame, first line, line count, word count, data type, pixel count, first word and timestamp. The first word is the segment, word, bank and row at which the tile's first line starts in the pool (30 bits at ten banks). At a line start it applies the tile rules: if the line does not fit the open tile, the open tile is closed and queued (if it holds a complete line), and the line opens a new one. At a good line end the line is added, and the tile closes when it reaches ``LINES_PER_TILE`` lines (clamped to 1 to 8) or when one more line would take it past the quota. A frame end or a reset of the quarter domain closes every affected open tile. The 64-bit timestamp counts ``clk_half`` cycles and is sampled when a line start reaches the tiler.
+The tiler keeps one open tile per stream, with its frame, first line, line count, word count, data type, pixel count, first word and timestamp. The first word is the segment, word, bank and row at which the tile's first line starts in the pool (24 bits: 7, 5, 4 and 8). At a line start it applies the tile rules: if the line does not fit the open tile, the open tile is closed and queued (if it holds a complete line), and the line opens a new one. At a good line end the line is added, and the tile closes when it reaches ``LINES_PER_TILE`` lines (clamped to 1 to 8) or when one more line would take it past the quota. A frame end or a reset of the quarter domain closes every affected open tile. The 64-bit timestamp counts ``clk_half`` cycles and is sampled when a line start reaches the tiler.
 
-The quota counts 64-bit words, since lines no longer round up to whole segments: a tile takes a further line only while its lines' ``n * ceil(WC / 8)`` words stay within ``QUOTA * 32``, 256 words (2,048 bytes) at ten banks. A tile therefore spans at most nine segments, the ninth only when it starts inside a segment that an earlier tile of its stream ends in.
+The quota counts 64-bit words, since lines no longer round up to whole segments: a tile takes a further line only while its lines' ``n * ceil(WC / 8)`` words stay within ``QUOTA * 32``, 256 words (2,048 bytes) at ten banks. A tile of two or more lines therefore spans at most nine segments, the ninth only when it starts inside a segment that an earlier tile of its stream ends in. A tile of one long line spans as many as the line needs, up to 33.
 
 The tile queue holds eleven tiles. While it is full the tiler takes no line event, so the pool holds its events back and the receivers' queues fill behind them. The depth is derived in the section "Absorption".
 
@@ -246,25 +246,23 @@ Nothing leaves the pool during the stall, and three resources bound it:
 - Segment rounding. A line that starts at a new segment rounds up to whole segments, 192 bytes at the reference line and about 2,300 bytes over the dozen lines of a hold. Lines that follow one another word by word lose at most 7 bytes each, and each stream holds one partly written segment, at most 4 x 255 bytes in all.
 - Tile queue. While it is full the tiler takes no line event, and the receivers' and write queues overflow about 0.1 us later, so line starts are dropped although the pool still has room. It must not be full at a line start at the reference line, from the window's filling through the drain after a 4 us hold.
 
-The budget at the reference line, with lines packed word by word:
+The budget is counted per stream in whole segments, since a stream's words run from a partly read segment at its head, whose first words belong to a line already sent, to a partly written one at its tail. A sum of bytes over the pool does not show where the write points stand. At the aligned reference-line phase with the worst head, the oldest waiting line of each stream starts at word 24 of a segment:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Bytes
-   * - Lines waiting at ``T0``, worst phase
-     - 6,400
-   * - Four cameras at 6 Gbps for 4 us
-     - 12,000
-   * - One partly written segment per stream, at most
-     - 1,020
-   * - One free segment per stream at the hold's end
-     - 1,024
-   * - Total, against 20,480 at ten banks
-     - 20,444
+   * - Per stream
+     - 64-bit words
+   * - Head of the first segment, already sent
+     - 24
+   * - The line waiting at ``T0``
+     - 200
+   * - The stall, 4 us at 6 Gbps
+     - 374
+   * - Total
+     - 598, in 19 segments
 
-The free segment per stream covers the tens of ns between the acknowledges' return and the first freed segment, as the design review's case P13 shows. The line padding costs nothing at the reference line, whose 1,600 bytes are a multiple of 8.
+Four streams then hold 76 segments, and four stay free at the hold's end, one per stream. They cover the tens of ns between the acknowledges' return and the first freed segment, as the design review's case P13 shows. With every line at a new segment the same phase needs 7 segments a line, and the hold loses a line. The line padding costs nothing at the reference line, whose 1,600 bytes are a multiple of 8.
 
 We checked the resources with a model of the pool, the tile queue, the packer and the window (``model/estimate.py``, ``make estimates``, not a simulation of the RTL). At each phase it runs the endless stall for the figure and the 4,000 ns hold, and names what refused first. At the reference line it swept aligned starts and 1,000 sets of random starts, each with 40 stop times per two line periods, 40,040 phases in all:
 
@@ -602,6 +600,8 @@ The plan gave about 50,000 cells for the whole block and no figure per unit. Run
      - about 50,000
 
 Flattened, the same steps count 58,843 cells on this RTL and 59,394 on the frozen RTL of R8 (which counted 59,380), so the direct count of header losses removed about 550 cells. Kept apart, the modules cost another 1,012 cells that the flat run shares across their boundaries. The estimate was low mainly in two places. Each receiver holds an output queue of eight 66-bit entries (528 of its 775 flops) beside its CRC and unpack logic, so the four take 37% of the block. The tiler stores eight queued tile descriptors and four open tiles of 138 bits each in flops (1,752 flops). The bank count is set by absorption and no unit is padded or cut to meet the estimate, so we plan on about 60,000 cells. The outline, which was sized from the first synthesis, is unchanged.
+
+The split above is of release 1.3's RTL. With lines that share segments and a ten-entry tile queue, the flat synthesis of run R15 counts 63,547 cells and 10,370 flops, against 59,799 and 9,636 in R14. The growth is mostly in the tiler: two more queue entries and a 24-bit first word in every tile record, 2,170 flops of records in all. The pool's per-stream keep points add about 250 flops. At the frozen outline the floorplan is then 57.4% full.
 
 Floorplan
 ---------
