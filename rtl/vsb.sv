@@ -173,7 +173,7 @@ module vsb #(
   logic [1:0]  ev_stream;
   logic [1:0]  ev_kind;
   logic [63:0] ev_data;
-  logic [6:0]  ev_head;
+  logic [23:0] ev_head;   // segment, word, bank and row
   logic        ev_ready;
   logic        tile_valid;
   logic        tile_ready;
@@ -185,7 +185,7 @@ module vsb #(
   logic [1:0]  tile_dt;
   logic [13:0] tile_pixels;
   logic [63:0] tile_ts;
-  logic [6:0]  tile_head;
+  logic [23:0] tile_head;
   logic        lk_valid;
   logic [1:0]  lk_kind;
   logic [63:0] lk_data;

@@ -1,6 +1,7 @@
 // Line pool: write queues, segment lists, bank crossbar and tile read engine.
 module vsb_pool #(
-  parameter int NUM_BANKS = 10
+  parameter int NUM_BANKS = 10,
+  parameter int HEAD_BITS = 24   // segment, word, bank and row of a line's first word
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -17,7 +18,7 @@ module vsb_pool #(
   output logic [1:0]   ev_stream,
   output logic [1:0]   ev_kind,
   output logic [63:0]  ev_data,
-  output logic [6:0]   ev_head,
+  output logic [HEAD_BITS-1:0] ev_head,
   input  logic         ev_ready,
   input  logic         tile_valid,
   output logic         tile_ready,
@@ -29,7 +30,7 @@ module vsb_pool #(
   input  logic [1:0]   tile_dt,
   input  logic [13:0]  tile_pixels,
   input  logic [63:0]  tile_ts,
-  input  logic [6:0]   tile_head,
+  input  logic [HEAD_BITS-1:0] tile_head,
   output logic         lk_valid,
   output logic [1:0]   lk_kind,
   output logic [63:0]  lk_data,
@@ -54,7 +55,7 @@ module vsb_pool #(
   localparam logic [1:0] FRAME_END  = 2'd3;
 
   // List operations
-  localparam logic [1:0] OP_START = 2'd0;   // first segment of a line
+  localparam logic [1:0] OP_START = 2'd0;   // line start
   localparam logic [1:0] OP_GROW  = 2'd1;   // next segment of a line
   localparam logic [1:0] OP_LINK  = 2'd2;   // good line joins the stream's chain
   localparam logic [1:0] OP_FREE  = 2'd3;   // chain back to the free list
@@ -67,12 +68,21 @@ module vsb_pool #(
   // SEGMENT BASE TABLE
 
   logic [NUM_BANKS-1:0] base_bank [SEGMENTS];
+  logic [3:0]           base_index [SEGMENTS];
   logic [7:0]           base_row [SEGMENTS];
 
   for (genvar s = 0; s < SEGMENTS; s++) begin : g_base
     assign base_bank[s] = NUM_BANKS'(1) << ((32 * s) % NUM_BANKS);
+    assign base_index[s] = 4'((32 * s) % NUM_BANKS);
     assign base_row[s] = 8'((32 * s) / NUM_BANKS);
   end
+
+  function automatic logic [3:0] bank_index(logic [NUM_BANKS-1:0] one_hot);
+    bank_index = 4'd0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_index = bank_index | (one_hot[b] ? 4'(b) : 4'd0);
+    end
+  endfunction
 
   // ASSERTION GUARD
 
@@ -130,9 +140,14 @@ module vsb_pool #(
   logic [4:0]             list_grant;
   logic [1:0]             list_op [STREAMS];
   logic [6:0]             line_head [STREAMS];
+  logic [HEAD_BITS-1:0]   line_start [STREAMS];
   logic [6:0]             line_cur [STREAMS];
   logic [6:0]             last_good [STREAMS];
   logic [STREAMS-1:0]     link_valid;
+  logic [STREAMS-1:0]     line_shared;
+  logic [STREAMS-1:0]     own_any;
+  logic [6:0]             own_head [STREAMS];
+  logic [STREAMS-1:0]     write_room;
   logic [6:0]             return_head;
 
   logic [4:0]             xbar_valid;
@@ -174,6 +189,11 @@ module vsb_pool #(
     logic [5:0]           seg_words;     // 32 when the segment is full
     logic [NUM_BANKS-1:0] bank;
     logic [7:0]           row;
+    logic [5:0]           keep_words;    // write point after the last kept line
+    logic [NUM_BANKS-1:0] keep_bank;
+    logic [7:0]           keep_row;
+    logic                 alloc_mine;
+    logic                 rewind;
     logic                 skip;
     logic                 pool_drop;
     logic                 end_drop;
@@ -279,30 +299,49 @@ module vsb_pool #(
     end
 
     // Line state
+    // A line starts at the next word after its stream's last kept line, in that
+    // line's segment while it has room. A dropped line winds the write point back
+    // to the word after the last kept line and gives back only its own segments.
+    assign write_room[n] = !seg_words[5];
+    assign alloc_mine = !free_empty && (list_op[n] == OP_GROW || (list_op[n] == OP_START && seg_words[5]));
+    assign rewind = (list_op[n] == OP_GROW && free_empty) || list_op[n] == OP_FREE;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         in_line <= 1'b0;
         drop <= 1'b0;
         op_done <= 1'b0;
-        seg_words <= 6'd0;
+        seg_words <= 6'd32;
+        keep_words <= 6'd32;
+        line_shared[n] <= 1'b0;
+        own_any[n] <= 1'b0;
         link_valid[n] <= 1'b0;
       end else begin
         if (list_grant[n]) begin
           case (list_op[n])
             OP_START: begin
               in_line <= 1'b1;
-              drop <= free_empty;
+              drop <= seg_words[5] && free_empty;
               op_done <= 1'b1;
+              line_shared[n] <= !seg_words[5];
+              own_any[n] <= alloc_mine;
             end
             OP_GROW: begin
               drop <= free_empty;
+              own_any[n] <= own_any[n] || alloc_mine;
+            end
+            OP_LINK: begin
+              op_done <= 1'b1;
+              keep_words <= seg_words;
             end
             default: begin
               op_done <= 1'b1;
             end
           endcase
-          if (!free_empty && (list_op[n] == OP_START || list_op[n] == OP_GROW)) begin
+          if (alloc_mine) begin
             seg_words <= 6'd0;
+          end else if (rewind) begin
+            seg_words <= keep_words;
           end
         end else if (xbar_grant[n]) begin
           seg_words <= seg_words + 6'd1;
@@ -324,19 +363,34 @@ module vsb_pool #(
 
     // Segment and bank of the next word
     always_ff @(posedge clk) begin
-      if (list_grant[n] && !free_empty && (list_op[n] == OP_START || list_op[n] == OP_GROW)) begin
+      if (list_grant[n] && alloc_mine) begin
         line_cur[n] <= free_head;
         bank <= free_bank;
         row <= free_row;
+      end else if (list_grant[n] && rewind) begin
+        line_cur[n] <= last_good[n];
+        bank <= keep_bank;
+        row <= keep_row;
       end else if (xbar_grant[n]) begin
         bank <= {bank[NUM_BANKS-2:0], bank[NUM_BANKS-1]};
         row <= row + {7'd0, bank[NUM_BANKS-1]};
       end
       if (list_grant[n] && list_op[n] == OP_START) begin
-        line_head[n] <= free_head;
+        if (seg_words[5]) begin
+          line_head[n] <= free_head;
+          line_start[n] <= {free_head, 5'd0, base_index[free_head[SEG_BITS-1:0]], free_row};
+        end else begin
+          line_head[n] <= line_cur[n];
+          line_start[n] <= {line_cur[n], seg_words[4:0], bank_index(bank), row};
+        end
+      end
+      if (list_grant[n] && alloc_mine && (list_op[n] == OP_START || !own_any[n])) begin
+        own_head[n] <= free_head;
       end
       if (list_grant[n] && list_op[n] == OP_LINK) begin
         last_good[n] <= line_cur[n];
+        keep_bank <= bank;
+        keep_row <= row;
       end
     end
 
@@ -352,7 +406,7 @@ module vsb_pool #(
     assign lost = phase && rx_lost[n];
     assign lost_counted = lost && !(rx_lost_room[n] && in_line && drop && head_tag == rx_lost_tag[4*n +: 4]);
     assign drop_tag = list_op[n] == OP_START ? head_data[50:47] : head_tag;
-    assign pool_drop = list_grant[n] && (list_op[n] == OP_START || list_op[n] == OP_GROW) && free_empty;
+    assign pool_drop = list_grant[n] && free_empty && (list_op[n] == OP_GROW || (list_op[n] == OP_START && seg_words[5]));
     assign end_drop = list_grant[n] && list_op[n] == OP_FREE && head_data[2] && !room_mask[head_tag];
     assign drop_counted = pool_drop && !room_mask[drop_tag]
                           && !(lost && rx_lost_room[n] && rx_lost_tag[4*n +: 4] == drop_tag);
@@ -446,7 +500,7 @@ module vsb_pool #(
       ev_stream <= event_pick;
       ev_kind <= head_kind[event_pick];
       ev_data <= event_data[event_pick];
-      ev_head <= line_head[event_pick];
+      ev_head <= line_start[event_pick];
     end
   end
 
@@ -493,9 +547,6 @@ module vsb_pool #(
   logic [4:0] list_masked;
   logic [2:0] list_pick;
   logic       list_any;
-  logic [1:0] op;
-  logic [6:0] op_head;
-  logic [6:0] op_cur;
   logic       alloc;
   logic       chain;
   logic [6:0] chain_head;
@@ -546,42 +597,81 @@ module vsb_pool #(
     end
   end
 
-  assign op = list_pick == 3'(RETURNS) ? OP_FREE : list_op[list_pick[1:0]];
-  assign op_head = list_pick == 3'(RETURNS) ? return_head : line_head[list_pick[1:0]];
-  assign op_cur = list_pick == 3'(RETURNS) ? return_head : line_cur[list_pick[1:0]];
+  // Each requester's operation is worked out ahead of the grant, which then
+  // selects one by AND-OR. Encoding the grant and decoding the operation after
+  // it made the table write clk_half's longest path.
+  logic [4:0] want_alloc;        // takes the free list's head
+  logic [4:0] want_write;        // writes a table entry
+  logic [4:0] write_needs_free;  // ... only while the free list has a segment
+  logic [4:0] want_chain;        // gives a chain back
+  logic [4:0] chain_if_empty;    // ... only when the free list is empty
+  logic [6:0] want_addr [5];
+  logic [6:0] want_data [5];
+  logic [6:0] want_head [5];
+  logic [6:0] want_tail [5];
 
   // A line that finds the free list empty gives its own chain back in the same
-  // operation. The list is empty, so that takes no table write.
+  // operation. The list is empty, so that takes no table write. A line that
+  // started in its stream's last kept segment joins the chain there as it grows,
+  // so its line end links nothing.
   always_comb begin
-    alloc = 1'b0;
-    chain = 1'b0;
-    chain_head = op_head;
-    chain_tail = op_cur;
-    table_write = 1'b0;
-    table_addr = op_cur;
-    table_data = free_head;
-    if (list_any) begin
-      case (op)
+    for (int n = 0; n < STREAMS; n++) begin
+      want_alloc[n] = 1'b0;
+      want_write[n] = 1'b0;
+      write_needs_free[n] = 1'b1;
+      want_chain[n] = 1'b0;
+      chain_if_empty[n] = 1'b0;
+      want_addr[n] = line_cur[n];
+      want_data[n] = free_head;
+      want_head[n] = own_head[n];
+      want_tail[n] = line_cur[n];
+      case (list_op[n])
         OP_START: begin
-          alloc = !free_empty;
+          want_alloc[n] = !write_room[n];
         end
         OP_GROW: begin
-          alloc = !free_empty;
-          chain = free_empty;
-          table_write = !free_empty;
+          want_alloc[n] = 1'b1;
+          want_write[n] = 1'b1;
+          chain_if_empty[n] = own_any[n];
         end
         OP_LINK: begin
-          table_write = link_valid[list_pick[1:0]];
-          table_addr = last_good[list_pick[1:0]];
-          table_data = op_head;
+          want_write[n] = link_valid[n] && !line_shared[n];
+          write_needs_free[n] = 1'b0;
+          want_addr[n] = last_good[n];
+          want_data[n] = line_head[n];
         end
         default: begin
-          chain = 1'b1;
-          table_write = !free_empty;
-          table_addr = free_tail;
-          table_data = op_head;
+          want_write[n] = own_any[n];
+          want_chain[n] = own_any[n];
+          want_addr[n] = free_tail;
+          want_data[n] = own_head[n];
         end
       endcase
+    end
+    want_alloc[RETURNS] = 1'b0;
+    want_write[RETURNS] = 1'b1;
+    write_needs_free[RETURNS] = 1'b1;
+    want_chain[RETURNS] = 1'b1;
+    chain_if_empty[RETURNS] = 1'b0;
+    want_addr[RETURNS] = free_tail;
+    want_data[RETURNS] = return_head;
+    want_head[RETURNS] = return_head;
+    want_tail[RETURNS] = return_head;
+  end
+
+  always_comb begin
+    alloc = !free_empty && (list_grant & want_alloc) != 5'd0;
+    chain = (list_grant & (want_chain | (chain_if_empty & {5{free_empty}}))) != 5'd0;
+    table_write = (list_grant & want_write & (~write_needs_free | {5{!free_empty}})) != 5'd0;
+    table_addr = 7'd0;
+    table_data = 7'd0;
+    chain_head = 7'd0;
+    chain_tail = 7'd0;
+    for (int r = 0; r < 5; r++) begin
+      table_addr = table_addr | (list_grant[r] ? want_addr[r] : 7'd0);
+      table_data = table_data | (list_grant[r] ? want_data[r] : 7'd0);
+      chain_head = chain_head | (list_grant[r] ? want_head[r] : 7'd0);
+      chain_tail = chain_tail | (list_grant[r] ? want_tail[r] : 7'd0);
     end
   end
 
@@ -632,6 +722,10 @@ module vsb_pool #(
   logic [6:0]           step_seg;
   logic [NUM_BANKS-1:0] step_bank;
   logic [7:0]           step_row;
+  logic [6:0]           tile_seg;
+  logic [4:0]           tile_word;
+  logic [3:0]           tile_bank;
+  logic [7:0]           tile_row;
   logic                 d_valid;
   logic [6:0]           d_seg;
   logic                 d_last;
@@ -639,7 +733,9 @@ module vsb_pool #(
 
   assign tile_words = 11'(({1'b0, tile_wc} + 14'd7) >> 3);
 
-  assign read_last = read_offset == 5'd31 || words_left == 11'd1;
+  // The lines of a tile follow one another word by word, so only a segment's
+  // last word is returned, never the segment that a tile ends in.
+  assign read_last = read_offset == 5'd31;
   assign xbar_valid[READER] = read_state == READ_DATA && credits != 4'd0 && !(read_last && held[2]);
   assign xbar_bank[NUM_BANKS*READER +: NUM_BANKS] = read_bank;
   assign xbar_row[8*READER +: 8] = read_row;
@@ -649,8 +745,9 @@ module vsb_pool #(
   assign tile_ready = desc_send && desc_index == 2'd2;
   assign spend = desc_send || read_grant;
 
-  // A new tile starts at its head, a new segment at the chain's next one
-  assign step_seg = read_state == READ_DESC ? tile_head : next_seg[read_seg];
+  // A tile starts at its first line's word, a new segment at the chain's next one
+  assign {tile_seg, tile_word, tile_bank, tile_row} = tile_head;
+  assign step_seg = next_seg[read_seg];
   assign step_bank = base_bank[step_seg[SEG_BITS-1:0]];
   assign step_row = base_row[step_seg[SEG_BITS-1:0]];
 
@@ -687,10 +784,10 @@ module vsb_pool #(
 
   always_ff @(posedge clk) begin
     if (tile_ready) begin
-      read_seg <= step_seg;
-      read_offset <= 5'd0;
-      read_bank <= step_bank;
-      read_row <= step_row;
+      read_seg <= tile_seg;
+      read_offset <= tile_word;
+      read_bank <= NUM_BANKS'(1) << tile_bank;
+      read_row <= tile_row;
       line_words <= tile_words;
       words_left <= tile_words;
       lines_left <= tile_count;
@@ -805,7 +902,7 @@ module vsb_pool #(
           seg_line[list_pick[1:0]] <= '0;
         end
       end
-      if (list_any && op == OP_LINK) begin
+      if (list_any && list_pick != 3'(RETURNS) && list_op[list_pick[1:0]] == OP_LINK) begin
         seg_line[list_pick[1:0]] <= '0;
       end
     end
@@ -823,6 +920,9 @@ module vsb_pool #(
       assert (!return_valid || return_count != 3'(RETURN_DEPTH));
       assert (held <= 3'(RETURN_DEPTH));
       assert (!(desc_send && d_valid));
+      for (int n = 0; n < STREAMS; n++) begin
+        assert (!(list_grant[RETURNS] && write_room[n] && return_head == line_cur[n]));
+      end
       assert (!tile_ready || (tile_count != 4'd0 && tile_wc != 13'd0));
     end
   end

@@ -1,6 +1,7 @@
 // Tiler: one open tile per stream, the tile rules, the timestamp and the tile queue.
 module vsb_tiler #(
-  parameter int NUM_BANKS = 10
+  parameter int NUM_BANKS = 10,
+  parameter int HEAD_BITS = 24
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -10,7 +11,7 @@ module vsb_tiler #(
   input  logic [1:0]  ev_stream,
   input  logic [1:0]  ev_kind,
   input  logic [63:0] ev_data,
-  input  logic [6:0]  ev_head,
+  input  logic [HEAD_BITS-1:0] ev_head,
   output logic        ev_ready,
   output logic        tile_valid,
   input  logic        tile_ready,
@@ -22,13 +23,15 @@ module vsb_tiler #(
   output logic [1:0]  tile_dt,
   output logic [13:0] tile_pixels,
   output logic [63:0] tile_ts,
-  output logic [6:0]  tile_head
+  output logic [HEAD_BITS-1:0] tile_head
 );
 
   localparam int QUOTA = (NUM_BANKS * 2048 - 12000) / 1024;   // segments
   localparam int STREAMS = 4;
-  localparam int DEPTH = 8;
-  localparam int TILE_BITS = 138;
+  localparam int DEPTH = 11;
+  localparam int PTR_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int TILE_BITS = 131 + HEAD_BITS;
 
   localparam logic [1:0] LINE_START = 2'd1;
   localparam logic [1:0] LINE_END   = 2'd2;
@@ -87,7 +90,7 @@ module vsb_tiler #(
   logic [15:0] ev_line;
   logic [12:0] ev_wc;
   logic [1:0]  ev_dt;
-  logic [5:0]  line_segs;
+  logic [10:0] line_words;
   logic [3:0]  quota_lines;
   logic [3:0]  setting;
   logic [3:0]  open_limit;
@@ -96,7 +99,7 @@ module vsb_tiler #(
   assign ev_line = ev_data[31:16];
   assign ev_wc = ev_data[44:32];
   assign ev_dt = ev_data[46:45];
-  assign line_segs = 6'(({1'b0, ev_wc} + 14'd255) >> 8);
+  assign line_words = 11'(({1'b0, ev_wc} + 14'd7) >> 3);
 
   always_ff @(posedge clk) begin
     if (reset_seen && !rst && ev_valid && ev_kind == LINE_START) begin
@@ -106,11 +109,12 @@ module vsb_tiler #(
 
   // The quota is applied at the good LINE_END. A tile closes once another line of
   // its WC would not fit, which is the cut that the rule makes at the next
-  // LINE_START, only earlier.
+  // LINE_START, only earlier. Lines follow one another word by word, so the
+  // quota counts their 64-bit words.
   always_comb begin
     quota_lines = 4'd1;
     for (int k = 2; k <= 8; k++) begin
-      if (32'(line_segs) <= QUOTA / k) begin
+      if (32'(line_words) <= QUOTA * 32 / k) begin
         quota_lines = 4'(k);
       end
     end
@@ -154,7 +158,7 @@ module vsb_tiler #(
     logic [12:0] wc;
     logic [1:0]  dt;
     logic [13:0] pixels;
-    logic [6:0]  head;
+    logic [HEAD_BITS-1:0] head;
     logic [63:0] ts;
 
     assign mine = ev_valid && ev_ready && ev_stream == 2'(n);
@@ -263,15 +267,15 @@ module vsb_tiler #(
 
   // TILE QUEUE
 
-  logic [TILE_BITS-1:0] tiles [DEPTH];
-  logic [2:0]           write_ptr;
-  logic [2:0]           read_ptr;
-  logic [3:0]           count;
-  logic                 pop;
+  logic [TILE_BITS-1:0]  tiles [DEPTH];
+  logic [PTR_BITS-1:0]   write_ptr;
+  logic [PTR_BITS-1:0]   read_ptr;
+  logic [COUNT_BITS-1:0] count;
+  logic                  pop;
 
-  assign queue_full = count == 4'(DEPTH);
+  assign queue_full = count == COUNT_BITS'(DEPTH);
   assign ev_ready = !queue_full;
-  assign tile_valid = count != 4'd0;
+  assign tile_valid = count != '0;
   assign pop = tile_valid && tile_ready;
   assign {tile_stream, tile_frame, tile_line, tile_count, tile_wc, tile_dt, tile_pixels, tile_ts, tile_head} = tiles[read_ptr];
 
@@ -283,17 +287,17 @@ module vsb_tiler #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr <= 3'd0;
-      read_ptr <= 3'd0;
-      count <= 4'd0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 3'd1;
+        write_ptr <= write_ptr == PTR_BITS'(DEPTH - 1) ? '0 : write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 3'd1;
+        read_ptr <= read_ptr == PTR_BITS'(DEPTH - 1) ? '0 : read_ptr + 1'b1;
       end
-      count <= count + {3'd0, push} - {3'd0, pop};
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
