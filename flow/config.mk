@@ -37,8 +37,12 @@ export DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* 
                           DFFLQ* DFFASR* DHL* DLL*
 
 # FLOORPLAN
+# The core was sized at RTL freeze for 56% utilization by the first synthesis,
+# 1.4:1 on the macro grid, and keeps that size through later RTL changes.
 export UTILIZATION  := 0.56
 export ASPECT       := 1.4
+export CORE_WIDTH   := 209.52
+export CORE_HEIGHT  := 149.04
 export CORE_MARGIN  := 2.16
 export MACRO_GRID   := 2.16
 export CHANNEL      := 14.04

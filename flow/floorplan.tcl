@@ -7,9 +7,9 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # OUTLINE
-# Cells and macros fill the target share of a core of the given aspect ratio.
-# Both sides are rounded up to the macro grid, which is a whole number of rows,
-# sites and M4 and M5 tracks, so macros flush with the core edge sit on track.
+# The core keeps the size fixed at RTL freeze. Both sides are whole multiples of
+# the macro grid, which is a whole number of rows, sites and M4 and M5 tracks, so
+# macros flush with the core edge sit on track.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,9 +22,13 @@ foreach inst [$block getInsts] {
   }
 }
 set grid $::env(MACRO_GRID)
-set core_target [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
-set height [expr {ceil(sqrt($core_target / $::env(ASPECT)) / $grid) * $grid}]
-set width [expr {ceil($height * $::env(ASPECT) / $grid) * $grid}]
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
+foreach side [list $width $height] {
+  if {abs($side / $grid - round($side / $grid)) > 1e-6} {
+    utl::error FLW 14 "core side $side um is not a multiple of the $grid um macro grid"
+  }
+}
 set margin $::env(CORE_MARGIN)
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 

@@ -50,6 +50,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::error FLW 54 "chain $chain has no flop to end on"
   }
   set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+
+  # The scan inputs are timed against clk_core as well, so no chain starts on a
+  # ring flop either (R15's chain 6 began at u_ring.execute, 51 ps over the
+  # crossing's bound after the tree).
+  set start 0
+  while {$start < [llength $order] - 1 && [[[lindex $order $start] findITerm CLK] getNet] eq $ring_clock} {
+    incr start
+  }
+  if {$start == [llength $order] - 1} {
+    utl::error FLW 55 "chain $chain has no flop to start on"
+  }
+  set order [concat [list [lindex $order $start]] [lreplace $order $start $start]]
   lappend orders $order
 }
 

@@ -1,5 +1,5 @@
-R15: pin access in the ECO rounds
-=================================
+Pin access in the ECO rounds: two of R14's rounds run again
+===========================================================
 
 In R13 and R14 the ECO's detailed router stopped in its second optimization iteration on a pin of an untouched scan flop:
 
