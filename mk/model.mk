@@ -33,8 +33,10 @@ ESTIMATE_DIR     ?= build/estimates
 ESTIMATE_WORKERS ?= 2
 ESTIMATE_FLAGS   ?= --whole-tile
 
-# Pool and window estimates, not a check. Stop times span a whole tile cycle;
-# ESTIMATE_FLAGS="--whole-tile --quick" runs the quoted lines only.
+# Pool and window estimates, not a check. Stop times span a whole tile cycle.
+# The defaults model the current RTL. ESTIMATE_FLAGS="--whole-tile --narrow
+# --shared-segments --tile-queue-depth 11" models the lists and queue that the
+# plan keeps, and "--whole-tile --quick" runs the quoted lines only.
 .PHONY: estimates
 estimates:
 	python3 model/estimate.py --output $(ESTIMATE_DIR) --workers $(ESTIMATE_WORKERS) $(ESTIMATE_FLAGS)

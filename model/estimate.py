@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import heapq
 import math
 import random
 import sys
 import time
+from collections import Counter, deque, namedtuple
 from multiprocessing import Pool
 from pathlib import Path
 
@@ -38,10 +40,14 @@ WORKLOAD_GBPS = 16.0
 REQUIRED_GBPS = 17.6
 ABSORPTION_GOAL_NS = 4000.0
 CAPACITY_TILES = 24
-STALL_HORIZON_NS = 6000.0
+HOLD_NS = 4000.0
+STALL_HORIZON_NS = 10000.0                      # line starts of an endless stall
+DRAIN_LIMIT_NS = 60000.0                        # after the hold, to empty the tile queue
 FIRST_STOP_NS = 12000.0                         # after the warm-up
 LINES_AFTER_STOP_NS = 30000.0                   # enough tiles for the window to fill
 RANDOM_PHASE_SETS = 48
+REFERENCE_PHASE_SETS = 1000
+REFERENCE_LINE = 1600
 STOP_TIMES = 40
 
 # LINE AND TILE SIZES
@@ -63,9 +69,16 @@ def padded(length):
     return (length + 7) // 8 * 8
 
 
+# With shared segments the tiler counts the quota in 64-bit words, else in whole segments a line.
+word_quota = False
+
+
 def lines_per_tile(length, setting):
-    quota_lines = max(1, min(MAX_LINES_PER_TILE, QUOTA_SEGMENTS // segments_per_line(length)))
-    return min(setting, quota_lines)
+    if word_quota:
+        quota_lines = QUOTA_SEGMENTS * SEGMENT_BYTES // padded(length)
+    else:
+        quota_lines = QUOTA_SEGMENTS // segments_per_line(length)
+    return min(setting, max(1, min(MAX_LINES_PER_TILE, quota_lines)))
 
 
 def tile_packets(length, lines):
@@ -106,179 +119,420 @@ def turn_estimate(length, lines):
 
 # STALL MODEL
 
+# Event kinds, in the order in which they run at one instant
+READ = 0
+RELEASE = 1
+CLOSE = 2
+ALLOCATE = 3
+END = 4
+START = 5
+COMMIT = 6
+CAMERA = 7
+
+# Packet kinds
+LEADER = 0
+PAYLOAD = 1
+LAST_PAYLOAD = 2
+TRAILER = 3
+
+# Camera modes
+WORKLOAD = 0
+BACK_TO_BACK = 1
+RESUMED = 2
+
 
 class Line:
-    __slots__ = ("camera", "start", "end", "allocations", "held", "failed")
+    __slots__ = ("camera", "start", "address", "packed", "failed")
 
-    def __init__(self, camera, start, length):
+    def __init__(self, camera, start):
         self.camera = camera
         self.start = start
-        self.end = start + csi_words(length) * PEAK_WORD_NS + INGRESS_NS
-        self.allocations = [start + word_end(SEGMENT_BYTES * segment) + INGRESS_NS
-                            for segment in range(segments_per_line(length))]
-        self.held = 0
+        self.address = None           # in the stream's own segment space
+        self.packed = 0               # the same with every line packed to 8 bytes
         self.failed = False
 
 
-def fill_window(tiles, packets, stop):
-    acks = []
-    last_end = 0.0
-    last_start = 0.0
-    for tile_index, tile in enumerate(tiles):
-        for packet_index, words in enumerate(packets):
-            start = last_end + PACKET_GAP_CYCLES * CORE_NS
-            if packet_index == 0:
-                start = max(start, tile[0])
-            if len(acks) >= WINDOW_PACKETS:
-                ack = acks[-WINDOW_PACKETS]
-                if ack is None:
-                    return last_start, tile_index, packet_index
-                start = max(start, ack + ACK_CYCLES * CORE_NS)
-            end = start + words * CORE_NS
-            acks.append(end + ACK_NS if end + ACK_NS < stop else None)
-            last_end = end
-            last_start = start
-    return None
+class Stall:
+    def __init__(self, length, lines, phases, stop, shared, depth, hold):
+        self.length = length
+        self.lines = lines
+        self.stop = stop
+        self.depth = depth
+        self.hold = hold                   # ns, 0 for an endless stall
+        self.line_time = csi_words(length) * PEAK_WORD_NS
+        self.period = csi_words(length) * AVERAGE_WORD_NS
+        self.padded = padded(length)
+        self.footprint = self.padded if shared else segments_per_line(length) * SEGMENT_BYTES
 
+        self.events = []
+        self.order = 0
+        self.now = 0.0
+        self.finish = stop + LINES_AFTER_STOP_NS
 
-def stall(length, lines, phases, stop):
-    words = csi_words(length)
-    period = AVERAGE_WORD_NS * words
-    line_time = words * PEAK_WORD_NS
-    segments = segments_per_line(length)
-    tile_bytes = padded(length)
-    packets = tile_packets(length, lines)
+        # pool, per stream
+        self.free = POOL_SEGMENTS
+        self.kept_end = [0] * CAMERAS
+        self.packed_end = [0] * CAMERAS
+        self.packed_read = [0] * CAMERAS
+        self.allocated = [0] * CAMERAS     # segments below this index were allocated
+        self.returned = [0] * CAMERAS      # segments below this index are back
+        self.writing = [None] * CAMERAS
 
-    # workload lines and tiles
-    count = int((stop + LINES_AFTER_STOP_NS) / period) + 2
-    workload = [[Line(camera, phases[camera] + index * period, length) for index in range(count)]
-                for camera in range(CAMERAS)]
-    tiles = []
-    for camera in range(CAMERAS):
-        for first in range(0, count - lines + 1, lines):
-            group = workload[camera][first:first + lines]
-            tiles.append((group[-1].end + TILE_CLOSE_CYCLES * CORE_NS, camera, first, group))
-    tiles.sort(key=lambda tile: tile[:3])
-    tile_of = {}
-    for tile_index, tile in enumerate(tiles):
-        for position, line in enumerate(tile[3]):
-            tile_of[id(line)] = (tile_index, position)
+        # tiler
+        self.open_tiles = [[] for _ in range(CAMERAS)]
+        self.queue = deque()
+        self.waiting = deque()             # closed tiles held back by a full queue
+        self.largest_queue = 0
 
-    # window full
-    filled = fill_window(tiles, packets, stop)
-    if filled is None:
-        return None
-    t0, current, next_packet = filled
+        # read engine, packer and window
+        self.reading = False
+        self.sequence = deque()
+        self.last_end = -1.0e9
+        self.acks = []
+        self.wake = None
+        self.released = False
 
-    # segments held at T0
-    # The tile being sent frees each segment once committed payload packets cover it.
-    payload_packets = len(packets) - 2
-    sent = min(max(next_packet - 1, 0), payload_packets)
-    freed = min(sent * PAYLOAD_BYTES, lines * tile_bytes)
-    held = 0
-    for camera in range(CAMERAS):
-        for line in workload[camera]:
-            if line.start > t0:
-                continue
-            place = tile_of.get(id(line))
-            if place and place[0] < current:
-                line.held = 0
-            elif place and place[0] == current:
-                base = place[1] * tile_bytes
-                line.held = sum(1 for segment in range(segments)
-                                if base + min(SEGMENT_BYTES * (segment + 1), tile_bytes) > freed)
+        # cameras
+        self.mode = WORKLOAD
+        self.generation = [0] * CAMERAS
+        self.last_start = [None] * CAMERAS
+
+        # results
+        self.t0 = None
+        self.held_at_t0 = 0
+        self.queued_at_t0 = 0
+        self.drained = None
+        self.losses = []
+        self.earliest_lost = None
+        for camera in range(CAMERAS):
+            self.schedule(phases[camera], CAMERA, camera, 0)
+
+    def schedule(self, instant, kind, first=None, second=None, third=None):
+        self.order += 1
+        heapq.heappush(self.events, (instant, kind, self.order, first, second, third))
+
+    def run(self):
+        events = self.events
+        while events:
+            instant, kind, _, first, second, third = heapq.heappop(events)
+            if instant > self.finish:
+                break
+            self.now = instant
+            if kind == READ:
+                self.read(first, second, third)
+            elif kind == ALLOCATE:
+                self.allocate(first, second, third)
+            elif kind == START:
+                self.line_start(first)
+            elif kind == END:
+                self.line_end(first)
+            elif kind == CLOSE:
+                self.close(first)
+            elif kind == COMMIT:
+                self.egress()
+            elif kind == CAMERA:
+                self.camera(first, second)
             else:
-                line.held = sum(1 for instant in line.allocations if instant <= t0)
-            held += line.held
+                self.release()
+        return self
 
-    # tiles queued at T0
-    # With only the trailer left to send, the read engine has already taken the next ready tile.
-    ready = sum(1 for tile in tiles if tile[0] <= t0)
-    taken = current + 1
-    if next_packet >= len(packets) - 1 and taken < ready:
-        taken += 1
-    queued = max(ready - taken, 0)
-    queued_at_t0 = queued
+    # CAMERAS
 
-    # lines during the stall
-    open_lines = [0] * CAMERAS
-    stalled = []
-    for camera in range(CAMERAS):
-        open_lines[camera] = sum(1 for line in workload[camera] if line.end <= t0) % lines
-        in_progress = [line for line in workload[camera] if line.start <= t0 < line.end]
-        next_start = t0
-        if in_progress:
-            stalled.append(in_progress[0])
-            next_start = in_progress[0].start + line_time
-        while next_start < t0 + STALL_HORIZON_NS:
-            stalled.append(Line(camera, next_start, length))
-            next_start += line_time
+    def camera(self, camera, generation):
+        if generation != self.generation[camera]:
+            return
+        if self.t0 is not None and not self.hold and self.now >= self.t0 + STALL_HORIZON_NS:
+            return
+        line = Line(camera, self.now)
+        self.last_start[camera] = self.now
+        self.schedule(self.now + INGRESS_NS, START, line)
+        self.schedule(self.now + self.line_time + INGRESS_NS, END, line)
+        step = self.line_time if self.mode == BACK_TO_BACK else self.period
+        self.schedule(self.now + step, CAMERA, camera, generation)
 
-    # events in time order
-    START = 0
-    ALLOCATE = 1
-    END = 2
-    events = []
-    for order, line in enumerate(stalled):
-        for segment, instant in enumerate(line.allocations):
-            if instant > t0:
-                events.append((instant, ALLOCATE, line.camera, order, segment, line))
-        if line.start > t0:
-            events.append((line.start, START, line.camera, order, 0, line))
-        events.append((line.end, END, line.camera, order, 0, line))
-    events.sort(key=lambda event: event[:5])
+    def restart_cameras(self, step):
+        for camera in range(CAMERAS):
+            self.generation[camera] += 1
+            last = self.last_start[camera]
+            following = last + step if last is not None else self.now
+            if self.mode == BACK_TO_BACK and last is not None and last + self.line_time <= self.now:
+                following = self.now
+            self.schedule(max(following, self.now), CAMERA, camera, self.generation[camera])
 
-    free = POOL_SEGMENTS - held
-    queue_full = queued >= TILE_QUEUE_DEPTH
-    for _, kind, camera, _, _, line in events:
+    def begin_stall(self, instant):
+        self.t0 = instant
+        self.held_at_t0 = POOL_SEGMENTS - self.free
+        self.queued_at_t0 = len(self.queue)
+        self.mode = BACK_TO_BACK
+        self.restart_cameras(self.line_time)
+        if self.hold:
+            self.schedule(instant + self.hold, RELEASE)
+            self.finish = instant + self.hold + DRAIN_LIMIT_NS
+        else:
+            self.finish = instant + STALL_HORIZON_NS + self.line_time + INGRESS_NS
+
+    def release(self):
+        index = len(self.acks) - 1
+        while index >= 0 and self.acks[index] is None:
+            self.acks[index] = self.now
+            index -= 1
+        self.released = True
+        self.mode = RESUMED
+        self.restart_cameras(self.period)
+        self.egress()
+
+    # POOL
+
+    def line_start(self, line):
+        camera = line.camera
+        occupancy = len(self.queue)
+        self.largest_queue = max(self.largest_queue, occupancy)
+        if occupancy >= self.depth:
+            self.lose(line, line.start, "tile queue")
+            return
+
+        # Each segment is taken when the first word that lies in it arrives.
+        address = self.kept_end[camera]
+        line.address = address
+        line.packed = self.packed_end[camera]
+        self.writing[camera] = line
+        last_segment = (address + self.length - 1) // SEGMENT_BYTES
+        for segment in range(self.allocated[camera], last_segment + 1):
+            byte = max(segment * SEGMENT_BYTES - address, 0)
+            self.schedule(line.start + word_end(byte) + INGRESS_NS, ALLOCATE, line, segment, byte)
+
+    def allocate(self, line, segment, byte):
         if line.failed:
-            continue
-        if kind == START:
-            if queue_full:
-                line.failed = True
-        elif kind == ALLOCATE:
-            if free == 0:
-                line.failed = True
-                free += line.held
-                line.held = 0
-            else:
-                free -= 1
-                line.held += 1
-        elif not queue_full:
-            open_lines[camera] += 1
-            if open_lines[camera] == lines:
-                open_lines[camera] = 0
-                queued += 1
-                queue_full = queued >= TILE_QUEUE_DEPTH
+            return
+        if self.free > 0:
+            self.free -= 1
+            self.allocated[line.camera] = segment + 1
+            return
+        cause = "segment rounding" if self.packed_segments(line, byte) <= POOL_SEGMENTS else "pool bytes"
+        self.lose(line, line.start + word_end(byte), cause)
 
-    # A line that started before T0 and is lost gives a negative figure.
-    lost = [line.start for line in stalled if line.failed]
-    end = min(lost) if lost else t0 + STALL_HORIZON_NS
-    return end - t0, t0, held, queued_at_t0
+    # Segments in use if every line had been packed to 8 bytes after the one before in its stream,
+    # as shared segments place them. A refusal that these would still cover is one of rounding.
+    def packed_segments(self, refused, byte):
+        total = 0
+        for camera in range(CAMERAS):
+            top = self.packed_end[camera]
+            line = self.writing[camera]
+            if line is refused:
+                top += byte + 8
+            elif line is not None:
+                # A word that completes at this instant counts, as it does for the allocation.
+                words = int((self.now - INGRESS_NS - line.start) / PEAK_WORD_NS + 1.0e-6)
+                top += padded(min(max(4 * words - CSI_HEADER_BYTES, 0), self.length))
+            total += (top + SEGMENT_BYTES - 1) // SEGMENT_BYTES - self.packed_read[camera] // SEGMENT_BYTES
+        return total
+
+    def line_end(self, line):
+        if line.failed:
+            return
+        camera = line.camera
+        self.kept_end[camera] = line.address + self.footprint
+        self.packed_end[camera] += self.padded
+        self.writing[camera] = None
+        self.open_tiles[camera].append(line)
+        if len(self.open_tiles[camera]) == self.lines:
+            self.close_open_tile(camera)
+
+    def lose(self, line, instant, cause):
+        line.failed = True
+        self.losses.append((instant, cause, line.start))
+        if self.earliest_lost is None or line.start < self.earliest_lost:
+            self.earliest_lost = line.start
+            if self.t0 is not None and not self.hold:
+                self.finish = min(self.finish, line.start + self.line_time + INGRESS_NS + 1.0)
+
+        # A dropped line gives back the segments that it alone used.
+        camera = line.camera
+        if line.address is not None:
+            top = (self.kept_end[camera] + SEGMENT_BYTES - 1) // SEGMENT_BYTES
+            self.free += self.allocated[camera] - top
+            self.allocated[camera] = top
+            self.writing[camera] = None
+        if self.open_tiles[camera]:
+            self.close_open_tile(camera)
+
+    def read(self, camera, address, packed):
+        segment = address // SEGMENT_BYTES
+        if segment > self.returned[camera]:
+            self.free += segment - self.returned[camera]
+            self.returned[camera] = segment
+        self.packed_read[camera] = max(self.packed_read[camera], packed)
+
+    # TILER
+
+    def close_open_tile(self, camera):
+        tile = self.open_tiles[camera]
+        self.open_tiles[camera] = []
+        self.schedule(self.now + TILE_CLOSE_CYCLES * CORE_NS, CLOSE, tile)
+
+    def close(self, tile):
+        # The egress moves after every tile that closes at this instant is queued.
+        if len(self.queue) < self.depth:
+            self.queue.append(tile)
+            self.take()
+            self.schedule(self.now, COMMIT)
+        else:
+            self.waiting.append(tile)
+
+    # READ ENGINE AND WINDOW
+
+    # The read engine takes the next tile when the last payload packet of the one before is
+    # committed. The RTL takes it somewhat later, once that packet's last words are in the packer.
+    def take(self):
+        if self.reading or not self.queue:
+            return
+        tile = self.queue.popleft()
+        if self.waiting:
+            self.queue.append(self.waiting.popleft())
+        self.reading = True
+        payload = len(tile) * self.padded
+        self.sequence.append((LEADER_WORDS, LEADER, tile, 0, 0, self.now))
+        for low in range(0, payload, PAYLOAD_BYTES):
+            high = min(low + PAYLOAD_BYTES, payload)
+            kind = LAST_PAYLOAD if high == payload else PAYLOAD
+            self.sequence.append(((high - low) // 4 + PAYLOAD_HEADER_WORDS, kind, tile, low, high, 0.0))
+        self.sequence.append((TRAILER_WORDS, TRAILER, tile, 0, 0, 0.0))
+
+    def egress(self):
+        while self.sequence:
+            words, kind, tile, low, high, available = self.sequence[0]
+            begin = max(self.last_end + PACKET_GAP_CYCLES * CORE_NS, available)
+            if len(self.acks) >= WINDOW_PACKETS:
+                ack = self.acks[-WINDOW_PACKETS]
+                if ack is None:
+                    return
+                begin = max(begin, ack + ACK_CYCLES * CORE_NS)
+            if begin > self.now + 1.0e-6:
+                if self.wake != begin:
+                    self.wake = begin
+                    self.schedule(begin, COMMIT)
+                return
+            self.sequence.popleft()
+            self.commit(max(begin, self.now), words, kind, tile, low, high)
+
+    def commit(self, begin, words, kind, tile, low, high):
+        end = begin + words * CORE_NS
+        self.last_end = end
+        if self.released or end + ACK_NS < self.stop:
+            self.acks.append(end + ACK_NS)
+        else:
+            self.acks.append(None)
+        if kind == PAYLOAD or kind == LAST_PAYLOAD:
+            self.send_payload(begin, tile, low, high)
+        if kind == LAST_PAYLOAD:
+            self.reading = False
+            self.take()
+        if self.t0 is None and len(self.acks) >= WINDOW_PACKETS and self.acks[-WINDOW_PACKETS] is None:
+            self.begin_stall(begin)
+        if self.released and self.drained is None and not self.sequence and not self.queue:
+            self.drained = begin
+            self.finish = min(self.finish, begin + self.line_time + INGRESS_NS + 1.0)
+
+    # Each segment returns once the egress has sent its last byte of this tile. A whole-segment
+    # line also gives back its last, partly used segment with its last byte.
+    def send_payload(self, begin, tile, low, high):
+        size = self.padded
+        for index, line in enumerate(tile):
+            line_low = index * size
+            if line_low + size <= low or line_low >= high:
+                continue
+            first = max(low - line_low, 0)
+            last = min(high - line_low, size)
+            address = line.address
+            for boundary in range((address + first) // SEGMENT_BYTES + 1, (address + last) // SEGMENT_BYTES + 1):
+                offset = line_low + boundary * SEGMENT_BYTES - address
+                instant = begin + (PAYLOAD_HEADER_WORDS + (offset - low) / 4) * CORE_NS
+                self.schedule(instant, READ, line.camera, boundary * SEGMENT_BYTES,
+                              line.packed + boundary * SEGMENT_BYTES - address)
+            if last == size:
+                instant = begin + (PAYLOAD_HEADER_WORDS + (line_low + size - low) / 4) * CORE_NS
+                self.schedule(instant, READ, line.camera, address + self.footprint, line.packed + size)
+
+    # RESULTS
+
+    def figure(self):
+        if not self.losses:
+            return STALL_HORIZON_NS, "none", STALL_HORIZON_NS
+        instant, cause, _ = self.losses[0]
+        return instant - self.t0, cause, self.earliest_lost - self.t0
+
+    def hold_result(self):
+        for instant, cause, start in self.losses:
+            if self.drained is None or start < self.drained:
+                return False, instant - self.t0, cause
+        if self.drained is None:
+            return False, self.hold + DRAIN_LIMIT_NS, "drain past limit"
+        return True, self.drained - self.t0, ""
 
 
-def worst_stall(job):
-    length, lines, random_sets, stop_times, whole_tile = job
+Phase = namedtuple("Phase", "figure cause lost_start t0 held queued passed hold_time hold_cause largest_queue "
+                           "phases stop")
+
+
+def stall(length, lines, phases, stop, shared=False, depth=TILE_QUEUE_DEPTH, hold=HOLD_NS):
+    endless = Stall(length, lines, phases, stop, shared, depth, hold=0.0).run()
+    if endless.t0 is None:
+        return None
+    held = Stall(length, lines, phases, stop, shared, depth, hold).run()
+    figure, cause, lost_start = endless.figure()
+    passed, hold_time, hold_cause = held.hold_result()
+    return Phase(figure, cause, lost_start, endless.t0, endless.held_at_t0, endless.queued_at_t0,
+                 passed, hold_time, hold_cause, held.largest_queue, phases, stop)
+
+
+def phase_sets(length, lines, count, spread=None):
     period = AVERAGE_WORD_NS * csi_words(length)
     generator = random.Random(length * 10 + lines)
-    phase_sets = [[0.0] * CAMERAS]
-    for _ in range(random_sets):
-        phase_sets.append([generator.uniform(0, period) for _ in range(CAMERAS)])
+    sets = [[0.0] * CAMERAS]
+    for _ in range(count):
+        sets.append([generator.uniform(0, spread or period) for _ in range(CAMERAS)])
+    return sets
 
+
+def stop_times(length, lines, count, whole_tile):
     # Stop times step through two line periods after the first stop. Tiles of every camera close
     # together once per n line periods, so whole_tile widens the span to that cycle for n above 2.
+    period = AVERAGE_WORD_NS * csi_words(length)
     span = max(2, lines) if whole_tile else 2
-    stop_count = stop_times * span // 2
-    worst = None
-    for phases in phase_sets:
-        for step in range(stop_count):
-            stop = FIRST_STOP_NS + span * period * step / stop_count
-            result = stall(length, lines, phases, stop)
-            if result is None:
-                continue
-            if worst is None or result[0] < worst[0]:
-                worst = result + (phases, stop)
-    return length, lines, worst
+    steps = count * span // 2
+    return [FIRST_STOP_NS + span * period * step / steps for step in range(steps)]
+
+
+def sweep_phases(job):
+    length, lines, sets, stops, shared, depth, hold = job
+    results = []
+    for phases in sets:
+        for stop in stops:
+            result = stall(length, lines, phases, stop, shared, depth, hold)
+            if result is not None:
+                results.append(result)
+    return length, lines, results
+
+
+def summary(results):
+    figures = sorted(result.figure for result in results)
+    largest_queue = max(result.largest_queue for result in results)
+    worst = min(results, key=lambda result: result.figure)
+    failed = [result for result in results if not result.passed]
+    first_failure = min(failed, key=lambda result: result.hold_time) if failed else None
+    return {
+        "phases": len(results),
+        "worst": worst,
+        "median": figures[len(figures) // 2],
+        "best": figures[-1],
+        "below": sum(1 for figure in figures if figure < ABSORPTION_GOAL_NS),
+        "lost_start": min(result.lost_start for result in results),
+        "failed": len(failed),
+        "failure_causes": Counter(result.hold_cause for result in failed),
+        "first_failure": first_failure,
+        "largest_queue": largest_queue,
+        "at_largest": sum(1 for result in results if result.largest_queue == largest_queue),
+    }
 
 # SWEEPS
 
@@ -322,7 +576,7 @@ def aligned_ranges():
     return table
 
 
-def sweep_jobs():
+def sweep_jobs(chosen=None, only_lines=None, narrow=False):
     lengths = set(range(8, 2049, 8))
     lengths.update(range(2048, 8192, 64))
     lengths.add(8191)
@@ -330,11 +584,26 @@ def sweep_jobs():
     for low, high in ((208, 256), (480, 512), (1488, 1536)):
         lengths.update(range(low, high + 1, 4))
     lengths.update(range(1489, 1500))                 # single bytes near the 1,500-byte edge
+    for low, high in ((241, 243), (489, 491), (993, 999)):
+        lengths.update(range(low, high + 1))          # edges with whole segments
+
+    # The narrow sweep steps by 16 bytes, and by 4 bytes at the edges that shared segments give.
+    if narrow:
+        lengths = set(range(16, 2049, 16))
+        lengths.update(range(2048, 8192, 256))
+        lengths.add(8191)
+        lengths.update(SEGMENT_BYTES * count + 1 for count in range(1, 32))
+        for low in (176, 208, 240, 336, 464, 480, 704, 912, 928, 1424, 1824):
+            lengths.update(range(low, low + 17, 4))
+    if chosen:
+        lengths = set(chosen)
 
     # A setting whose window can't carry the workload has no steady state to stall from.
     jobs = []
     for length in sorted(lengths):
         for lines in sorted({lines_per_tile(length, setting) for setting in range(1, MAX_LINES_PER_TILE + 1)}):
+            if only_lines and lines not in only_lines.get(length, {lines}):
+                continue
             if capacity(length, lines) >= WORKLOAD_GBPS:
                 jobs.append((length, lines))
     return jobs
@@ -342,37 +611,11 @@ def sweep_jobs():
 # TABLES
 
 QUOTED_LINES = [1600, 1200, 1376]
-QUOTED_STALLS = [(224, 8), (256, 8), (504, 4), (512, 4), (1600, 1), (1864, 1)]
-ABSORPTION_ROWS = [
-    (223, 256, [8]),
-    (503, 512, [4, 5, 6, 7, 8]),
-    (104, 222, [8]),
-    (120, 256, [5, 6, 7]),
-    (208, 256, [4]),
-    (272, 336, [3]),
-    (312, 502, [4, 5, 6, 7, 8]),
-    (408, 512, [2, 3]),
-    (624, 1024, [2, 3, 4, 5, 6, 7, 8]),
-    (808, 1024, [1]),
-    (1248, 1536, [1, 2, 3, 4, 5, 6, 7, 8]),
-    (1537, 2048, [1, 2, 3, 4, 5, 6, 7, 8]),
-    (2049, 2560, [1, 2, 3, 4, 5, 6, 7, 8]),
-    (2561, 8191, [1, 2, 3, 4, 5, 6, 7, 8]),
-]
+QUOTED_STALLS = [(184, 8), (248, 8), (352, 4), (512, 4), (712, 2), (1428, 1), (1600, 1), (1832, 1)]
 
 
 def format_ranges(runs):
     return ", ".join(f"{low:,}" if low == high else f"{low:,} to {high:,}" for low, high in runs)
-
-
-def settings_text(settings):
-    if len(settings) == MAX_LINES_PER_TILE:
-        return "any"
-    if len(settings) == 1:
-        return str(settings[0])
-    if len(settings) == 2:
-        return f"{settings[0]} and {settings[1]}"
-    return f"{settings[0]} to {settings[-1]}"
 
 
 def capacity_table(carried):
@@ -388,40 +631,96 @@ def capacity_table(carried):
     return text
 
 
-def stall_rows(results):
-    text = [f"{'line (bytes)':<14}{'n':<7}{'estimate (ns)':<15}{'T0 (ns)':<10}{'held':<6}{'queued':<8}worst phases (ns), stop (ns)"]
-    for length, lines, worst in results:
-        figure, t0, held, queued, phases, stop = worst
-        phase_text = " ".join(f"{phase:.0f}" for phase in phases)
-        text.append(f"{length:<14}{lines:<7}{figure:<15.0f}{t0:<10.0f}{held:<6}{queued:<8}{phase_text}, {stop:.0f}")
+def rules_text(shared, depth):
+    segments = "shared segments" if shared else "whole segments"
+    return f"{segments}, tile queue depth {depth}"
+
+
+def causes_text(causes):
+    return ", ".join(f"{cause} {count}" for cause, count in sorted(causes.items())) or "none"
+
+
+def phase_text(result):
+    return " ".join(f"{phase:.0f}" for phase in result.phases) + f", stop {result.stop:.0f}"
+
+
+def stall_rows(summaries):
+    text = [f"{'line':<6}{'n':<3}{'figure':<8}{'refused first':<18}{'lost start':<12}{'T0 (ns)':<9}"
+            f"{'held':<6}{'queued':<8}{'largest queue':<15}{'holds lost':<14}{'earliest loss':<28}"
+            f"losses by cause; worst phase (ns)"]
+    for length, lines, found in summaries:
+        worst = found["worst"]
+        failure = found["first_failure"]
+        failure_text = f"{failure.hold_time:.0f} {failure.hold_cause}" if failure else "none"
+        text.append(f"{length:<6}{lines:<3}{worst.figure:<8.0f}{worst.cause:<18}{found['lost_start']:<12.0f}"
+                    f"{worst.t0:<9.0f}{worst.held:<6}{worst.queued:<8}{found['largest_queue']:<15}"
+                    f"{found['failed']:>5} of {found['phases']:<6}"
+                    f"{failure_text:<28}{causes_text(found['failure_causes'])}; {phase_text(worst)}")
     return text
 
 
-def absorption_table(results):
-    figures = {(length, lines): worst[0] for length, lines, worst in results}
+def supported(found):
+    return found["worst"].figure >= ABSORPTION_GOAL_NS and found["failed"] == 0
+
+
+def absorption_table(summaries):
     text = ["ABSORPTION AT THE WORST PHASE", ""]
-    text.append(f"{'line (bytes)':<18}{'LINES_PER_TILE':<16}{'lengths':<9}estimate (ns)")
-    for low, high, settings in ABSORPTION_ROWS:
-        found = {}
-        for (length, lines), figure in figures.items():
-            if low <= length <= high and any(lines == lines_per_tile(length, setting) for setting in settings):
-                found[(length, lines)] = figure
-        band = f"{low:,} to {high:,}"
-        if not found:
-            text.append(f"{band:<18}{settings_text(settings):<16}{0:<9}none swept")
-            continue
-        lengths = len({length for length, lines in found})
-        verdict = "supported" if min(found.values()) >= ABSORPTION_GOAL_NS else "short"
-        text.append(f"{band:<18}{settings_text(settings):<16}{lengths:<9}"
-                    f"{min(found.values()):,.0f} to {max(found.values()):,.0f}, {verdict}")
+    text.append(f"{'n':<4}{'line (bytes)':<18}{'lengths':<9}{'figure (ns)':<20}{'with a lost hold':<18}"
+                f"{'refused first at the worst':<28}verdict")
+
+    # Runs of swept lengths with one verdict, for each number of lines that a tile takes
+    for lines in range(1, MAX_LINES_PER_TILE + 1):
+        found = [(length, result) for length, used, result in summaries if used == lines]
+        groups = []
+        for length, result in found:
+            verdict = supported(result)
+            if groups and groups[-1][0] == verdict:
+                groups[-1][1].append((length, result))
+            else:
+                groups.append((verdict, [(length, result)]))
+        for verdict, members in groups:
+            low = members[0][0]
+            high = members[-1][0]
+            figures = [result["worst"].figure for length, result in members]
+            worst = min(members, key=lambda member: member[1]["worst"].figure)[1]["worst"]
+            lost = sum(1 for length, result in members if result["failed"])
+            band = f"{low:,}" if low == high else f"{low:,} to {high:,}"
+            span = f"{min(figures):,.0f} to {max(figures):,.0f}"
+            text.append(f"{lines:<4}{band:<18}{len(members):<9}{span:<20}{lost:<18}{worst.cause:<28}"
+                        f"{'supported' if verdict else 'short'}")
 
     text.append("")
-    text.append(f"Swept lengths at or above {ABSORPTION_GOAL_NS:,.0f} ns, by lines per tile:")
+    text.append(f"Swept lengths with every figure at or above {ABSORPTION_GOAL_NS:,.0f} ns and no hold lost, "
+                "by lines per tile:")
     for lines in range(1, MAX_LINES_PER_TILE + 1):
-        passing = sorted(length for (length, used), figure in figures.items()
-                         if used == lines and figure >= ABSORPTION_GOAL_NS)
+        passing = sorted(length for length, used, result in summaries if used == lines and supported(result))
         if passing:
             text.append(f"  {lines}: " + ", ".join(str(length) for length in passing))
+    return text
+
+
+def reference_table(found, shared, depth, hold, sets, stop_count, spread):
+    worst = found["worst"]
+    failure = found["first_failure"]
+    queue = found["largest_queue"]
+    within = f" within {spread:,.0f} ns" if spread else ""
+    text = [f"REFERENCE LINE, {REFERENCE_LINE:,} BYTES, {rules_text(shared, depth).upper()}", ""]
+    if hold != HOLD_NS:
+        text.append(f"hold (ns)                   {hold:,.0f}")
+    text.append(f"phases                      {found['phases']:,} (aligned and {sets} random start sets{within}, "
+                f"{stop_count} stop times each)")
+    text.append(f"figure (ns)                 worst {worst.figure:,.0f}, median {found['median']:,.0f}, "
+                f"best {found['best']:,.0f}")
+    text.append(f"figures below {ABSORPTION_GOAL_NS:,.0f} ns       {found['below']:,}")
+    text.append(f"refused first at the worst  {worst.cause}, phase {phase_text(worst)}")
+    text.append(f"endless-stall lost line start, earliest (ns)  {found['lost_start']:,.0f}")
+    text.append(f"holds that lose a line      {found['failed']:,} ({causes_text(found['failure_causes'])})")
+    if failure:
+        text.append(f"earliest hold loss          {failure.hold_time:,.0f} ns, {failure.hold_cause}, "
+                    f"phase {phase_text(failure)}")
+    full = " (full)" if queue >= depth else f", so a depth of {queue + 1} is never full at a line start"
+    phases = "phase" if found["at_largest"] == 1 else "phases"
+    text.append(f"largest tile queue at a line start  {queue} at {found['at_largest']:,} {phases}{full}")
     return text
 
 
@@ -430,51 +729,113 @@ def main():
     parser.add_argument("--output", default="build/estimates")
     parser.add_argument("--workers", type=int, default=2)
     parser.add_argument("--quick", action="store_true", help="only the lines that the plan quotes")
+    parser.add_argument("--reference", action="store_true", help="only the reference line")
     parser.add_argument("--phase-sets", type=int, default=RANDOM_PHASE_SETS, help="random start sets per length")
+    parser.add_argument("--reference-sets", type=int, default=REFERENCE_PHASE_SETS,
+                        help="random start sets at the reference line")
     parser.add_argument("--stop-times", type=int, default=STOP_TIMES, help="stop times per start set")
     parser.add_argument("--whole-tile", action="store_true", help="stop times over a whole tile cycle")
+    parser.add_argument("--shared-segments", action="store_true",
+                        help="lines follow one another inside their stream's segments")
+    parser.add_argument("--tile-queue-depth", type=int, default=TILE_QUEUE_DEPTH)
+    parser.add_argument("--hold", type=float, default=HOLD_NS, help="hold of the hold check (ns)")
+    parser.add_argument("--narrow", action="store_true", help="16-byte steps, and 4-byte steps at the band ends of shared segments")
+    parser.add_argument("--lengths", help="comma-separated line lengths (LENGTH or LENGTH:N) instead of the sweep's")
+    parser.add_argument("--start-spread", type=float, help="random line starts within this many ns, "
+                        "not a whole line period")
     args = parser.parse_args()
     output = Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
     began = time.time()
+    shared = args.shared_segments
+    depth = args.tile_queue_depth
+    global word_quota
+    word_quota = shared
+    text = []
 
     # capacity
-    carried = carried_ranges()
-    with open(output / "capacity.txt", "w") as file:
-        for setting, runs in carried.items():
-            file.write(f"{setting} {' '.join(f'{low}-{high}' for low, high in runs)}\n")
-    aligned = aligned_ranges()
-    with open(output / "aligned.txt", "w") as file:
-        for setting, runs in aligned.items():
-            file.write(f"{setting} {' '.join(f'{low}-{high}' for low, high in runs)}\n")
+    if not args.reference:
+        carried = carried_ranges()
+        with open(output / "capacity.txt", "w") as file:
+            for setting, runs in carried.items():
+                file.write(f"{setting} {' '.join(f'{low}-{high}' for low, high in runs)}\n")
+        aligned = aligned_ranges()
+        with open(output / "aligned.txt", "w") as file:
+            for setting, runs in aligned.items():
+                file.write(f"{setting} {' '.join(f'{low}-{high}' for low, high in runs)}\n")
+        text += capacity_table(carried) + [""]
+        text += ["ALIGNED STARTS", "", f"{'LINES_PER_TILE':<16}line lengths with 4 S (n + k) <= 80 and k <= 2 n (bytes)"]
+        text += [f"{setting:<16}{format_ranges(runs)}" for setting, runs in aligned.items()] + [""]
 
-    # absorption
-    stalls = QUOTED_STALLS if args.quick else sweep_jobs()
-    jobs = [(length, lines, args.phase_sets, args.stop_times, args.whole_tile) for length, lines in stalls]
-    results = []
+    # reference line
+    # Every LINES_PER_TILE setting acts as 1 at the reference line.
     with Pool(args.workers) as pool:
-        for result in pool.imap(worst_stall, jobs):
-            results.append(result)
-            if len(results) % 50 == 0:
-                print(f"estimate: {len(results)} of {len(jobs)} stalls, {time.time() - began:.0f} s", file=sys.stderr)
-    results.sort(key=lambda result: result[:2])
-    name = "absorption_quick.txt" if args.quick else "absorption.txt"
-    with open(output / name, "w") as file:
-        file.write("\n".join(stall_rows(results)) + "\n")
+        if not args.quick:
+            lines = lines_per_tile(REFERENCE_LINE, MAX_LINES_PER_TILE)
+            sets = phase_sets(REFERENCE_LINE, lines, args.reference_sets, args.start_spread)
+            stops = stop_times(REFERENCE_LINE, lines, args.stop_times, args.whole_tile)
+            chunks = [sets[index:index + 10] for index in range(0, len(sets), 10)]
+            jobs = [(REFERENCE_LINE, lines, chunk, stops, shared, depth, args.hold) for chunk in chunks]
+            results = []
+            for _, _, found in pool.imap(sweep_phases, jobs):
+                results += found
+            reference = reference_table(summary(results), shared, depth, args.hold, args.reference_sets,
+                                        len(stops), args.start_spread)
+            reference.append(f"{time.time() - began:.0f} s")
+            with open(output / "reference.txt", "w") as file:
+                file.write("\n".join(reference) + "\n")
+            text += reference + [""]
+
+        # absorption
+        if args.reference:
+            stalls = []
+        elif args.quick:
+            stalls = QUOTED_STALLS
+        elif args.narrow:
+            stalls = sweep_jobs(narrow=True)
+        elif args.lengths:
+            # An entry LENGTH:N takes only the tiles of N lines.
+            items = [item.split(":") for item in args.lengths.split(",")]
+            only_lines = {}
+            for item in items:
+                if len(item) == 2:
+                    only_lines.setdefault(int(item[0]), set()).add(int(item[1]))
+            stalls = sweep_jobs([int(item[0]) for item in items], only_lines)
+        else:
+            stalls = sweep_jobs()
+        jobs = []
+        for length, lines in stalls:
+            sets = phase_sets(length, lines, args.phase_sets, args.start_spread)
+            stops = stop_times(length, lines, args.stop_times, args.whole_tile)
+            jobs.append((length, lines, sets, stops, shared, depth, args.hold))
+        summaries = []
+        for length, lines, results in pool.imap(sweep_phases, jobs):
+            summaries.append((length, lines, summary(results)))
+            if len(summaries) % 50 == 0:
+                print(f"estimate: {len(summaries)} of {len(jobs)} stalls, {time.time() - began:.0f} s", file=sys.stderr)
+    summaries.sort(key=lambda found: found[:2])
 
     # tables
-    text = capacity_table(carried) + [""]
-    text += ["ALIGNED STARTS", "", f"{'LINES_PER_TILE':<16}line lengths with 4 S (n + k) <= 80 and k <= 2 n (bytes)"]
-    text += [f"{setting:<16}{format_ranges(runs)}" for setting, runs in aligned.items()] + [""]
-    if args.quick:
-        text += ["ABSORPTION AT THE WORST PHASE", ""] + stall_rows(results)
-    else:
-        text += absorption_table(results)
-    stops = f"{args.stop_times} stop times per two line periods over a whole tile cycle" if args.whole_tile \
-        else f"{args.stop_times} stop times over two line periods"
-    text += ["", f"{len(jobs)} stalls, aligned starts and {args.phase_sets} random start sets, "
-             f"{stops}, {time.time() - began:.0f} s"]
-    with open(output / ("tables_quick.txt" if args.quick else "tables.txt"), "w") as file:
+    if stalls:
+        name = "absorption_quick.txt" if args.quick else "absorption.txt"
+        with open(output / name, "w") as file:
+            file.write(rules_text(shared, depth) + "\n\n" + "\n".join(stall_rows(summaries)) + "\n")
+        if args.quick:
+            text += ["ABSORPTION AT THE WORST PHASE", ""] + stall_rows(summaries)
+        else:
+            text += absorption_table(summaries)
+        stops = f"{args.stop_times} stop times per two line periods over a whole tile cycle" if args.whole_tile \
+            else f"{args.stop_times} stop times over two line periods"
+        swept = f"{len(jobs)} stalls"
+        if args.narrow:
+            swept += " of the narrow sweep"
+        elif args.lengths:
+            swept += " of chosen lengths"
+        within = f" within {args.start_spread:,.0f} ns" if args.start_spread else ""
+        text += ["", f"{swept}, {rules_text(shared, depth)}, aligned starts and {args.phase_sets} "
+                 f"random start sets{within}, {stops}, {time.time() - began:.0f} s"]
+    name = "tables_quick.txt" if args.quick else "tables_reference.txt" if args.reference else "tables.txt"
+    with open(output / name, "w") as file:
         file.write("\n".join(text) + "\n")
     print("\n".join(text))
 
