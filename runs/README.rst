@@ -138,5 +138,14 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 0
      - 65,225 placed (59,785 synthesized)
      - 9,347.5
+   * - R15
+     - global route of the shared-segment RTL (aac9d9c) with the flow of a438507, in a working copy on 5 threads, four trials (r15_global_route.rst)
+     - +0.7 / +9.4 / +92.5 (SS, func, global route)
+     - 0
+     - +4.7 (FF, after the tree)
+     - 0
+     - not routed
+     - 64,263 synthesized
+     - 9,676.6 (placed)
 
-Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst, r12_signoff.rst (release 1.1), r13_signoff.rst (release 1.2), r14_signoff.rst (release 1.3), mutant_proofs.rst (the surviving mutants' miters), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R14's sign-off run recorded.
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst, r12_signoff.rst (release 1.1), r13_signoff.rst (release 1.2), r14_signoff.rst (release 1.3), r15_global_route.rst, eco_pin_access.rst (two of R14's ECO rounds run again with the pin-access fix), mutant_proofs.rst (the surviving mutants' miters), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R14's sign-off run recorded.
