@@ -219,19 +219,19 @@ For the reference line ``p = 4`` and ``C = 2 * 1,600 * 8 / 1,244 = 20.6 Gbps``. 
    * - 2
      - 454 to 512, 686 to 1,024, 1,372 to 8,191
    * - 3
-     - 303 to 336, 458 to 512, 686 to 1,024, 1,372 to 8,191
+     - 303 to 336, 458 to 680, 686 to 1,024, 1,372 to 8,191
    * - 4
-     - 228 to 256, 343 to 512, 686 to 1,024, 1,372 to 8,191
+     - 228 to 256, 343 to 680, 686 to 1,024, 1,372 to 8,191
    * - 5
-     - 182 to 200, 343 to 512, 686 to 1,024, 1,372 to 8,191
+     - 182 to 200, 275 to 680, 686 to 1,024, 1,372 to 8,191
    * - 6
-     - 152 to 168, 229 to 256, 343 to 512, 686 to 1,024, 1,372 to 8,191
+     - 152 to 168, 229 to 680, 686 to 1,024, 1,372 to 8,191
    * - 7
-     - 131 to 144, 196 to 256, 343 to 512, 686 to 1,024, 1,372 to 8,191
+     - 131 to 144, 196 to 680, 686 to 1,024, 1,372 to 8,191
    * - 8
-     - 115 to 128, 172 to 256, 343 to 512, 686 to 1,024, 1,372 to 8,191
+     - 115 to 128, 172 to 680, 686 to 1,024, 1,372 to 8,191
 
-No setting carries lines of 1,025 to 1,371 bytes at 17.6 Gbps. The quota keeps them to one line a tile, and four packets then carry two lines a turn (13.2 to 17.6 Gbps, and below 16 Gbps up to about 1,244 bytes). Lines of 513 to 685 bytes (at most two to a tile), of 257 to 342 bytes and of fewer than 115 bytes are not carried at any setting either. These bands are limits of the design. The worst supported case that the workload run measures beside the reference line is 1,376 bytes at ``LINES_PER_TILE`` 1, about 17.7 Gbps of capacity.
+No setting carries lines of 1,025 to 1,371 bytes at 17.6 Gbps. The quota keeps them to one line a tile, and four packets then carry two lines a turn (13.2 to 17.6 Gbps, and below 16 Gbps up to about 1,244 bytes). Lines of 681 to 685 bytes (at most two to a tile, since three pass the quota), of 129 and 130, 145 to 151 and 169 to 171 bytes, and of fewer than 115 bytes are not carried at any setting either. Counting the quota in words lets lines of 257 to 680 bytes take three to seven lines a tile, so the window now carries them at the larger settings. These bands are limits of the design. The worst supported case that the workload run measures beside the reference line is 1,376 bytes at ``LINES_PER_TILE`` 1, about 17.7 Gbps of capacity.
 
 Absorption
 ~~~~~~~~~~
@@ -243,7 +243,7 @@ A 4 us hold is judged on its own. Acknowledges are held for exactly 4,000 ns fro
 Nothing leaves the pool during the stall, and three resources bound it:
 
 - Pool bytes. At ``T0`` the lines in progress and the complete tiles queued behind the window already wait in the pool, about four reference lines (6,400 bytes) at the worst phase. The stall adds 12,000 bytes in 4 us.
-- Segment rounding. A line that starts at a new segment rounds up to whole segments, 192 bytes at the reference line and about 2,300 bytes over the dozen lines of a hold. Lines that follow one another word by word lose at most 7 bytes each, and each stream holds one partly written segment, at most 4 x 255 bytes in all.
+- Segment rounding. A line that starts at a new segment rounds up to whole segments, 192 bytes at the reference line and about 2,300 bytes over the dozen lines of a hold. Lines that follow one another word by word lose at most 7 bytes each, and each stream holds one partly written segment, with at most 248 bytes of it unwritten.
 - Tile queue. While it is full the tiler takes no line event, and the receivers' and write queues overflow about 0.1 us later, so line starts are dropped although the pool still has room. It must not be full at a line start at the reference line, from the window's filling through the drain after a 4 us hold.
 
 The budget is counted per stream in whole segments, since a stream's words run from a partly read segment at its head, whose first words belong to a line already sent, to a partly written one at its tail. A sum of bytes over the pool does not show where the write points stand. At the aligned reference-line phase with the worst head, the oldest waiting line of each stream starts at word 24 of a segment:
@@ -299,59 +299,40 @@ No figure reads below 4,000 ns under any of the four, but with release 1.3's lis
 
 With an unbounded queue the largest number of tiles queued at a line start, from the window's filling through the drain after the hold, is 9 under either list rule, at about 1,030 of the 40,040 phases. Ten entries are the least that is never full at a line start, and we build eleven. The queue grows with the hold's length, and the spare entry keeps it from filling for holds up to 4,500 ns (at most 10 queued over 12,040 phases), where the pool already runs out of bytes at 15 phases. It also covers a read engine that takes its next tile later than the model does, since the RTL takes it only once the last words of the tile before it are in the packer. Each entry costs 155 flops, and the floorplan is then 57.8% full at the frozen outline, within two points of its 56% target.
 
+The supported line lengths follow from the same model with the rules that the design keeps, shared segments and eleven tiles. A length is supported if its worst figure is at least 4,000 ns and no hold loses a line. We swept every line length in steps of 16 bytes, and of 4 bytes at the band ends, at every ``n`` that some setting of ``LINES_PER_TILE`` gives, each at aligned starts and 48 random start sets with 40 stop times across a whole tile cycle (``make estimates ESTIMATE_FLAGS="--whole-tile --narrow --shared-segments --tile-queue-depth 11"``, 313 lengths and settings, 19 minutes on 5 workers). Lengths and settings that the window cannot carry at 16 Gbps have no steady workload state and are left out.
+
 .. list-table::
    :header-rows: 1
 
-   * - Line length (bytes)
-     - ``LINES_PER_TILE``
-     - Estimated absorption at the worst phase
-   * - 248 to 256
-     - 8
-     - 4,056 to 4,187 ns, supported
-   * - 223 to 247
-     - 8
-     - 3,676 to 3,994 ns
-   * - 503 to 512
-     - 4 to 8
-     - 3,766 to 3,823 ns
-   * - 104 to 222
-     - 8
-     - 1,587 to 3,613 ns
-   * - 120 to 256
-     - 5 to 7
-     - 1,509 to 3,836 ns
-   * - 208 to 256
-     - 4
-     - 1,693 to 2,131 ns
-   * - 272 to 336
-     - 3
-     - 1,706 to 2,258 ns
-   * - 312 to 502
-     - 4 to 8
-     - 2,206 to 3,735 ns
-   * - 408 to 512
-     - 2 and 3
-     - 1,756 to 3,477 ns
-   * - 624 to 1,024
-     - 2 to 8
-     - 2,139 to 3,586 ns
-   * - 808 to 1,024
-     - 1
-     - 2,076 to 2,793 ns
-   * - 1,248 to 1,536
-     - any
-     - 2,810 to 4,000 ns, below 4 us at the worst phases
-   * - 1,537 to 2,048
-     - any
-     - 1,835 to 2,704 ns (1,600 bytes 2,144 ns, 1,864 bytes 2,083 ns)
-   * - 2,049 to 2,560
-     - any
-     - 671 to 2,044 ns
-   * - 2,561 to 8,191
-     - any
-     - none: lines already started at ``T0`` are lost
+   * - ``n``
+     - Supported line lengths (bytes)
+     - Worst figure over the band (ns)
+   * - 1
+     - 1,428 to 1,832
+     - 4,187
+   * - 2
+     - 712 to 920
+     - 4,208
+   * - 3
+     - 472 to 608
+     - 4,245
+   * - 4
+     - 352 to 472, 492 to 512
+     - 4,139
+   * - 5
+     - 288 to 384
+     - 4,192
+   * - 6
+     - 248 to 320
+     - 4,203
+   * - 7
+     - 212 to 256
+     - 4,400
+   * - 8
+     - 184 to 256
+     - 4,171
 
-Lengths and settings that the window cannot carry at 16 Gbps have no steady workload state and are left out. The supported set is therefore 247 to 256 bytes at ``LINES_PER_TILE`` 8 (247 bytes takes as many CSI-2 words as 248), where a tile fills its quota of 8 segments exactly and ``4 S (n + k) <= 80`` holds. Its worst case, which the absorption figure takes, is 248 bytes at ``LINES_PER_TILE`` 8, about 4,056 ns. A sweep of stop times over only two line periods misses the tile cycle and reads 224 bytes and 503 to 512 bytes as supported too (4,116 and 4,403 ns). The reference line lies outside the set. At ten banks the pool absorbs about 2.1 us of it from the workload state, and this is a limit of the design. The same model needs about 96 segments (twelve banks, or lines that share segments) to absorb 4 us of it at every phase, and eleven banks give about 3.1 us. Both lie outside the specification's eight to ten banks of whole segments. Every figure of this section is an estimate of the model. A worst phase found by sampling is an upper bound that more sampling can lower.
+A few single lengths between failing neighbours also passed (for example 1,024 bytes at ``n`` = 2) and are not claimed. Below each band a full tile queue refuses first, since short lines close many tiles, and above it the pool runs out of bytes. The reference line lies in the set, and so does 248 bytes at ``n`` = 8, which the bench measures beside it. The model's worst supported case is 492 to 512 bytes at ``n`` = 4 (4,139 ns), which the bench does not measure. Lines outside the set are a limit of the design. Every figure here is an estimate of the model, and a worst phase found by sampling is an upper bound that more sampling can lower.
 
 Figures
 ~~~~~~~
