@@ -68,7 +68,8 @@ bench: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
 
 # OUTSIDE CI
 
-.PHONY: bench-long absorption-sweep drop-count-frozen workload-unsupported room-mark-mutant ring-update-mutant
+.PHONY: bench-long absorption-sweep drop-count-frozen workload-unsupported room-mark-mutant ring-update-mutant \
+        shared-drop-mutants
 
 # The workload run with 120 measured lines at each line length.
 bench-long: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
@@ -150,3 +151,31 @@ ring-update-mutant: $(BENCH_DATA)
 	$(RING_MUTANT_DIR)/build/obj/Vvsb_tb +test=ring +seed=10 +ring_phase_ns=9.7 +period_ns=0.9412 \
 	  > $(RING_MUTANT_DIR)/ring.log 2>&1 || true
 	grep 'BENCH FAIL.*STREAM_ENABLE write of' $(RING_MUTANT_DIR)/ring.log
+
+# The first case of +test=shared must fail on two copies of the RTL: one in which a dropped line
+# leaves the write point where the line stopped, and one in which the read engine also returns
+# the segment that a tile ends in, which then still holds the stream's next write word. The
+# pool's own assertions are switched off, so that the bench's checks decide. The copies are
+# compiled without optimization to keep the target short.
+SHARED_MUTANT_DIR := $(BENCH_BUILD)/shared_mutants
+
+shared-drop-mutants: $(BENCH_DATA)
+	rm -rf $(SHARED_MUTANT_DIR)
+	for fault in rewind tile_end; do \
+	  mkdir -p $(SHARED_MUTANT_DIR)/$$fault && cp -r rtl $(SHARED_MUTANT_DIR)/$$fault/rtl || exit 1; \
+	  python3 -c "import json, sys; d = json.load(open('design.json')); d['files'] = [sys.argv[1] + '/' + f for f in d['files']]; json.dump(d, open(sys.argv[1] + '/design.json', 'w'), indent=2)" \
+	    $(SHARED_MUTANT_DIR)/$$fault || exit 1; \
+	done
+	sed -i "s/assign rewind = .*;/assign rewind = 1'b0;/" $(SHARED_MUTANT_DIR)/rewind/rtl/vsb_pool.sv
+	grep -q "assign rewind = 1'b0;" $(SHARED_MUTANT_DIR)/rewind/rtl/vsb_pool.sv
+	sed -i "s/assign read_last = read_offset == 5'd31;/assign read_last = read_offset == 5'd31 || (words_left == 11'd1 \&\& lines_left == 4'd1);/" \
+	  $(SHARED_MUTANT_DIR)/tile_end/rtl/vsb_pool.sv
+	grep -q "assign read_last = read_offset == 5'd31 || (words_left" $(SHARED_MUTANT_DIR)/tile_end/rtl/vsb_pool.sv
+	for fault in rewind tile_end; do \
+	  $(MAKE) BENCH_BUILD=$(SHARED_MUTANT_DIR)/$$fault/build BENCH_JSON=$(SHARED_MUTANT_DIR)/$$fault/design.json \
+	    BENCH_VFLAGS="-CFLAGS -O0" bench-build || exit 1; \
+	  $(SHARED_MUTANT_DIR)/$$fault/build/obj/Vvsb_tb +test=shared +seed=14 +ring_phase_ns=3.9 +period_ns=0.9412 \
+	    +no_design_asserts > $(SHARED_MUTANT_DIR)/$$fault/shared.log 2>&1 || true; \
+	  grep -m 3 'BENCH FAIL.*\(line after the bad one\|after the line dropped for a bad CRC\)' \
+	    $(SHARED_MUTANT_DIR)/$$fault/shared.log || exit 1; \
+	done

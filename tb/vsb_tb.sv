@@ -96,6 +96,7 @@ module vsb_tb;
 
   int errors = 0;
   logic debug = 1'b0;
+  logic design_asserts = 1'b1;   // off for a fault demonstration, so that the bench's checks decide
 
   function automatic void fail(string message);
     errors++;
@@ -979,7 +980,7 @@ module vsb_tb;
 
     // tile rules
     if (count > lines_per_tile) fail($sformatf("tile of %0d lines with LINES_PER_TILE %0d", count, lines_per_tile));
-    if (count > 1 && count * segments(pat_wc[pat]) > QUOTA_SEGMENTS)
+    if (count > 1 && count * line_words(pat_wc[pat]) > QUOTA_WORDS)
       fail($sformatf("tile of %0d lines of %0d bytes passes the quota", count, pat_wc[pat]));
     if (last_valid[s] && last_short[s] && last_epoch[s] == epoch && last_frame[s] == frame
         && last_end[s] == first && last_wc[s] == pat_wc[pat])
@@ -989,7 +990,7 @@ module vsb_tb;
     last_end[s]   = first + count;
     last_wc[s]    = pat_wc[pat];
     last_epoch[s] = epoch;
-    last_short[s] = count < lines_per_tile && (count + 1) * segments(pat_wc[pat]) <= QUOTA_SEGMENTS;
+    last_short[s] = count < lines_per_tile && (count + 1) * line_words(pat_wc[pat]) <= QUOTA_WORDS;
 
     // timestamp in clk_half cycles from the half domain's release
     measured_ns = real'(timestamp) * 2.0 * period_ns;
@@ -1613,7 +1614,7 @@ module vsb_tb;
     ring_release_cycle = ring_cycle;
     repeat (CORE_RELEASE + 8) @(posedge clk_core);
     repeat (RING_RELEASE + 2) @(posedge clk_ring);
-    $asserton;
+    if (design_asserts) $asserton;
   endtask
 
   // TEST TASKS
@@ -2062,23 +2063,23 @@ module vsb_tb;
 
   for (genvar n = 0; n < 4; n++) begin : g_watch
     always @(negedge csi_clk)
-      if (watch_on) begin
-        if ((dut.g_rx[n].u_rx.start_line || dut.g_rx[n].u_rx.header_lost) && (sampled_line[n] < 0 || sampled_index[n] != 0))
+      if (watch_on && probes_bound) begin
+        if ((probe_rx_start[n] || probe_rx_header_lost[n]) && (sampled_line[n] < 0 || sampled_index[n] != 0))
           fail($sformatf("refusal monitor: receiver %0d took a line start that the bench did not send", n));
-        if (dut.g_rx[n].u_rx.start_line) rx_started[n].push_back(sampled_line[n]);
-        if (dut.g_rx[n].u_rx.header_lost) refused(POINT_HEADER, n, sampled_line[n], 0);
-        if (dut.g_rx[n].u_rx.room_drop) refused(POINT_WORD, n, sampled_line[n], sampled_index[n]);
+        if (probe_rx_start[n]) rx_started[n].push_back(sampled_line[n]);
+        if (probe_rx_header_lost[n]) refused(POINT_HEADER, n, sampled_line[n], 0);
+        if (probe_rx_room_drop[n]) refused(POINT_WORD, n, sampled_line[n], sampled_index[n]);
       end
 
-    always @(negedge dut.clk_half)
-      if (watch_on) begin
-        if (dut.u_pool.list_grant[n] && dut.u_pool.list_op[n] == 2'd0) begin
+    always @(negedge probe_clk_half)
+      if (watch_on && probes_bound) begin
+        if (probe_list_grant[n] && probe_list_op[n] == 2'd0) begin
           pool_line[n]  = rx_started[n].size() > 0 ? rx_started[n].pop_front() : -1;
           pool_words[n] = 0;
         end
-        if (dut.u_pool.g_stream[n].pool_drop)
+        if (probe_pool_drop[n])
           refused(POINT_SEGMENT, n, pool_line[n], ingress_word(pool_line[n], pool_words[n]));
-        if (dut.u_pool.xbar_grant[n]) pool_words[n]++;
+        if (probe_xbar_grant[n]) pool_words[n]++;
       end
   end
 
@@ -2086,6 +2087,7 @@ module vsb_tb;
   function automatic void watch_check(string label, int first_id);
     int wrong;
     int example;
+    if (!probes_bound) return;
     wrong = 0;
     example = -1;
     for (int id = first_id; id < line_total; id++)
@@ -2244,7 +2246,7 @@ module vsb_tb;
 
   function automatic int tile_lines(int kind, int lpt);
     int fit;
-    fit = QUOTA_SEGMENTS / segments(pat_wc[pattern(kind, 0)]);
+    fit = QUOTA_WORDS / line_words(pat_wc[pattern(kind, 0)]);
     return lpt < fit ? lpt : fit > 0 ? fit : 1;
   endfunction
 
@@ -2354,6 +2356,11 @@ module vsb_tb;
     plan_count++;
   endfunction
 
+  function automatic void show_figure(real figure);
+    if (probes_bound) $display("FIGURE absorption_ns %0.1f", figure);
+    else note("no pool probes in this build (a netlist), so the holds ran and the figure was not taken");
+  endfunction
+
   // Each task is inlined at every call, so the phases run from one loop to keep the build short.
   task automatic run_plan(output real figure);
     real value;
@@ -2362,10 +2369,13 @@ module vsb_tb;
     for (int k = 0; k < plan_count; k++) begin
       if (k > 0) restart();
       set_phase(plan_phase[k][0], plan_phase[k][1], plan_phase[k][2], plan_phase[k][3], plan_phase[k][4]);
-      absorb(plan_kind[k], plan_lpt[k], plan_label[k], value);
-      figure = lower(figure, value);
-      check_counters();
-      restart();
+      // A netlist has no probes to find the refused word, so only the hold runs there.
+      if (probes_bound) begin
+        absorb(plan_kind[k], plan_lpt[k], plan_label[k], value);
+        figure = lower(figure, value);
+        check_counters();
+        restart();
+      end
       hold(plan_kind[k], plan_lpt[k], $sformatf("%s, hold", plan_label[k]), lost);
       check_counters();
     end
@@ -2380,7 +2390,7 @@ module vsb_tb;
     plan(LIB_REF, 8, "reference lines at LINES_PER_TILE 8, aligned starts", 0.0, 0.0, 0.0, 0.0, 14000.0);
     plan(LIB_REF, 8, "reference lines at LINES_PER_TILE 8", 1802.1, 2089.9, 1591.1, 1582.5, 15553.5);
     run_plan(figure);
-    $display("FIGURE absorption_ns %0.1f", figure);
+    show_figure(figure);
   endtask
 
   task automatic test_absorption_lines();
@@ -2391,7 +2401,7 @@ module vsb_tb;
     plan(ABSORB_KIND, ABSORB_LPT, "worst supported lines", 382.2, 291.4, 311.7, 494.2, 10509.8);
     plan(ABSORB_KIND, ABSORB_LPT, "worst supported lines, worst hold", 243.7, 260.8, 312.1, 230.3, 10034.7);
     run_plan(figure);
-    $display("FIGURE absorption_ns %0.1f", figure);
+    show_figure(figure);
 
     // Four cameras at 6 Gbps from the start offer more than the window carries with
     // acknowledges 1.0 us late, so the pool already holds a backlog when it fills.
@@ -2922,7 +2932,7 @@ module vsb_tb;
     fork
       begin
         repeat (CORE_RELEASE) @(posedge clk_core);
-        $asserton;
+        if (design_asserts) $asserton;
       end
     join_none
     ack_delay = FAST_ACK;
@@ -3220,7 +3230,9 @@ module vsb_tb;
     power_up();
     ack_delay = FAST_ACK;
     ready_pct = 100;
-    room_drops(ROOM_ROUNDS);
+    // The room-loss rounds and the pool cases steer by the pool's write points and free count.
+    if (probes_bound) room_drops(ROOM_ROUNDS);
+    else note("no pool probes in this build (a netlist), so the room-loss rounds and the pool cases were not run");
     set_duty(1, 1, 10);
 
     // four lines to a tile with line 1 dropped
@@ -3284,30 +3296,35 @@ module vsb_tb;
     check_counters();
     set_duty(1, 1, 10);
 
-    // a 161-word line whose sixth segment finds the pool full
-    note("a 161-word line against a pool with five free segments");
-    set_lines_per_tile(8);
-    fill_pool(5);
-    send_frame_start(0, $realtime);
-    drop = send_line(0, pattern(LIB_RAW8_161, 0), FAULT_NONE, $realtime);
-    send_frame_end(0, $realtime);
-    while (!cameras_idle()) @(posedge clk_core);
-    line_state[drop] = LINE_BAD;
-    dropped_low[0]++;
-    dropped_high[0]++;
-    repeat (80) @(posedge clk_ring);
-    for (int s = 0; s < 4; s++)
-      expect_register(REG_DROPPED + s, dropped_low[s], dropped_high[s], $sformatf("DROPPED_LINES[%0d] after the 161-word line", s));
-    release_pool();
-    clear_stats();
-    for (int s = 0; s < 4; s++) begin
-      send_frame_start(s, $realtime);
-      void'(send_line(s, pattern(LIB_RAW8_161, s), FAULT_NONE, $realtime));
-      send_frame_end(s, $realtime);
+    if (probes_bound) begin
+      // a 161-word line that needs five new segments after the 12 words left in stream 0's segment
+      note("a 161-word line against a pool with four free segments");
+      set_lines_per_tile(8);
+      fill_pool(4);
+      send_frame_start(0, $realtime);
+      drop = send_line(0, pattern(LIB_RAW8_161, 0), FAULT_NONE, $realtime);
+      send_frame_end(0, $realtime);
+      while (!cameras_idle()) @(posedge clk_core);
+      line_state[drop] = LINE_BAD;
+      dropped_low[0]++;
+      dropped_high[0]++;
+      repeat (80) @(posedge clk_ring);
+      for (int s = 0; s < 4; s++)
+        expect_register(REG_DROPPED + s, dropped_low[s], dropped_high[s], $sformatf("DROPPED_LINES[%0d] after the 161-word line", s));
+      if (pool_free != 4 || pool_offset[0] != 20)
+        fail($sformatf("the dropped 161-word line left %0d segments free and stream 0 at word %0d, expected 4 and 20",
+                       pool_free, pool_offset[0]));
+      release_pool();
+      clear_stats();
+      for (int s = 0; s < 4; s++) begin
+        send_frame_start(s, $realtime);
+        void'(send_line(s, pattern(LIB_RAW8_161, s), FAULT_NONE, $realtime));
+        send_frame_end(s, $realtime);
+      end
+      drain(1000);
+      for (int s = 0; s < 4; s++)
+        if (delivered_lines[s] != 1) fail($sformatf("after the pool ran out, stream %0d delivered %0d of 1 lines", s, delivered_lines[s]));
     end
-    drain(1000);
-    for (int s = 0; s < 4; s++)
-      if (delivered_lines[s] != 1) fail($sformatf("after the pool ran out, stream %0d delivered %0d of 1 lines", s, delivered_lines[s]));
 
     // rst_half_n while a payload packet is at the egress
     set_lines_per_tile(1);
@@ -3328,31 +3345,128 @@ module vsb_tb;
     if (!cut_seen) fail("the payload packet in progress was not finished with zero words");
     if (delivered_lines[0] < 2) fail("lines after the half reset did not arrive");
 
-    // every segment is back on the free list: six free take a six-segment line and no more
-    note("pool capacity after the run");
-    set_lines_per_tile(8);
-    set_duty(1, 1);
-    fill_pool(6);
-    send_frame_start(0, $realtime);
-    void'(send_line(0, pattern(LIB_RAW8_161, 1), FAULT_NONE, $realtime));
-    drop = send_line(0, pattern(LIB_RAW8_24, 0), FAULT_NONE, $realtime);
-    send_frame_end(0, $realtime);
-    while (!cameras_idle()) @(posedge clk_core);
-    line_state[drop] = LINE_BAD;
-    dropped_low[0]++;
-    dropped_high[0]++;
-    release_pool();
-    settle_lines();
-    check_counters();
+    if (probes_bound) begin
+      // every segment is back on the free list: six free take a line that needs six new segments
+      // and no more
+      note("pool capacity after the run");
+      set_lines_per_tile(8);
+      set_duty(1, 1);
+      fill_pool(6);
+      send_frame_start(0, $realtime);
+      void'(send_line(0, pattern(LIB_REF, 1), FAULT_NONE, $realtime));
+      drop = send_line(0, pattern(LIB_RAW8_248, 0), FAULT_NONE, $realtime);
+      send_frame_end(0, $realtime);
+      while (!cameras_idle()) @(posedge clk_core);
+      line_state[drop] = LINE_BAD;
+      dropped_low[0]++;
+      dropped_high[0]++;
+      release_pool();
+      settle_lines();
+      check_counters();
+      check_pool_free("after the directed run");
+    end else begin
+      settle_lines();
+      check_counters();
+    end
   endtask
 
-  // With acknowledges stopped, leaves exactly the given number of pool segments free. Three
-  // small tiles fill the retry window, a one-segment tile waits in the packer, and four tiles of
-  // one 4,096-byte line and two open lines hold the rest. Every later line must be kept.
+  // POOL STATE
+
+  // The cases read the write word of each stream (32 while it holds no segment with room) and the
+  // free segments from the pool, so that each starts from a known layout. The counts of segment
+  // refusals, room losses and delayed links tell whether a case met the condition it aims at.
+  int pool_offset [4];
+  int pool_free = POOL_SEGMENTS;
+  int pool_drops [4] = '{0, 0, 0, 0};
+  int room_losses [4] = '{0, 0, 0, 0};
+  int header_losses [4] = '{0, 0, 0, 0};
+  int link_waits = 0;
+  int align_lines [4];
+
+  int tiles_queued = 0;
+
+  always @(negedge probe_clk_half) begin
+    pool_free = probe_free_segments;
+    tiles_queued = probe_tiles_queued;
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_pool_state
+    always @(negedge probe_clk_half) begin
+      pool_offset[n] = int'(probe_seg_words[n]);
+      if (probe_pool_drop[n]) pool_drops[n]++;
+      if (probe_list_request[n] && !probe_list_grant[n] && probe_list_op[n] == 2'd2)
+        link_waits++;
+    end
+
+    always @(negedge csi_clk) begin
+      if (probe_rx_room_drop[n]) room_losses[n]++;
+      if (probe_rx_header_lost[n]) header_losses[n]++;
+    end
+  end
+
+  // Every segment is free except the one that holds each stream's next write word.
+  task automatic check_pool_free(string label);
+    int expected;
+    drain(400);
+    expected = POOL_SEGMENTS;
+    for (int s = 0; s < 4; s++)
+      if (pool_offset[s] > 0 && pool_offset[s] < 32) expected--;
+    if (pool_free != expected)
+      fail($sformatf("%s: %0d segments free, expected %0d", label, pool_free, expected));
+  endtask
+
+  // Moves the write point of each stream to the given word of a segment (0 for a segment's
+  // start, -1 to leave the stream alone) with kept lines of 31 and 8 words. Lines of 31 words
+  // step the word back by one, so at most seven of them and three of 8 words are needed.
+  task automatic align_streams(int target [4]);
+    int step;
+    int longs;
+    int shorts;
+    drain(400);
+    for (int s = 0; s < 4; s++) begin
+      align_lines[s] = 0;
+      if (target[s] < 0) continue;
+      step = (target[s] - pool_offset[s] % 32 + 64) % 32;
+      longs = (32 - step) % 8;
+      shorts = ((step + longs) % 32) / 8;
+      align_lines[s] = longs + shorts;
+      if (align_lines[s] == 0) continue;
+      send_frame_start(s, $realtime);
+      for (int l = 0; l < longs; l++) void'(send_line(s, pattern(LIB_RAW8_248, l), FAULT_NONE, $realtime));
+      for (int l = 0; l < shorts; l++) void'(send_line(s, pattern(LIB_RAW8_60, l), FAULT_NONE, $realtime));
+      send_frame_end(s, $realtime);
+    end
+    drain(400);
+    for (int s = 0; s < 4; s++)
+      if (target[s] >= 0 && pool_offset[s] % 32 != target[s])
+        fail($sformatf("stream %0d write point at word %0d after alignment, expected %0d", s, pool_offset[s], target[s]));
+  endtask
+
+  // With acknowledges stopped, leaves exactly 1, 4, 5 or 6 pool segments free. Every stream
+  // first ends its kept lines at a segment's end. Three small tiles of stream 0 then fill the
+  // retry window, and a tile of 24 bytes and one of 60 bytes wait for the packer, which leaves
+  // stream 0 at word 20 of its segment. The 60-byte tile takes more link credits than the packer
+  // has, so the read engine takes no later tile before the release. Four 4,096-byte lines (16
+  // segments each) and two lines in open tiles of streams 1 and 2, both ending at a segment's
+  // end, hold the rest. Without stream0_long the 4,096-byte line of stream 0 goes to stream 3,
+  // and stream 0 keeps the segment of its last read tiles alone.
   int fill_dropped [4];
 
-  task automatic fill_pool(int free_left);
-    drain(400);
+  task automatic fill_pool(int free_left, logic stream0_long = 1'b1);
+    int first_kind;
+    int second_kind;
+    case (free_left)
+      6: begin first_kind = LIB_RAW8_1280; second_kind = LIB_RAW10_800; end
+      5: begin first_kind = LIB_RAW8_1536; second_kind = LIB_RAW10_800; end
+      4: begin first_kind = LIB_RAW8_1536; second_kind = LIB_RAW8_1280; end
+      1: begin first_kind = LIB_RAW8_1536; second_kind = LIB_RAW8_2048; end
+      default: begin
+        fail($sformatf("no pool layout leaves %0d segments free", free_left));
+        first_kind = LIB_RAW8_1280;
+        second_kind = LIB_RAW10_800;
+      end
+    endcase
+    align_streams('{0, 0, 0, 0});
     settle_lines();
     for (int s = 0; s < 4; s++) fill_dropped[s] = dropped_high[s];
     ack_delay = -1;
@@ -3366,24 +3480,33 @@ module vsb_tb;
     end
     while (window_full_time == 0.0) @(negedge clk_core);
     send_frame_start(0, $realtime);
-    void'(send_line(0, pattern(LIB_RAW8_256, 0), FAULT_NONE, $realtime));
+    void'(send_line(0, pattern(LIB_RAW8_24, 3), FAULT_NONE, $realtime));
     send_frame_end(0, $realtime);
-    for (int s = 0; s < 4; s++) begin
+    send_frame_start(0, $realtime);
+    void'(send_line(0, pattern(LIB_RAW8_60, 3), FAULT_NONE, $realtime));
+    send_frame_end(0, $realtime);
+    for (int s = 1; s < 4; s++) begin
       send_frame_start(s, $realtime);
       void'(send_line(s, pattern(LIB_RAW8_4096, 0), FAULT_NONE, $realtime));
       send_frame_end(s, $realtime);
     end
+    send_frame_start(stream0_long ? 0 : 3, $realtime);
+    void'(send_line(stream0_long ? 0 : 3, pattern(LIB_RAW8_4096, 0), FAULT_NONE, $realtime));
+    send_frame_end(stream0_long ? 0 : 3, $realtime);
     send_frame_start(1, $realtime);
-    void'(send_line(1, pattern(free_left == 5 ? LIB_RAW8_1536 : LIB_RAW8_1280, 0), FAULT_NONE, $realtime));
+    void'(send_line(1, pattern(first_kind, 0), FAULT_NONE, $realtime));
     send_frame_start(2, $realtime);
-    void'(send_line(2, pattern(LIB_RAW10_800, 0), FAULT_NONE, $realtime));
+    void'(send_line(2, pattern(second_kind, 0), FAULT_NONE, $realtime));
     while (!cameras_idle()) @(posedge clk_core);
     wait_ns(200.0);
-    note($sformatf("pool filled to %0d free segments", free_left));
+    if (pool_free != free_left)
+      fail($sformatf("pool filled to %0d free segments, expected %0d", pool_free, free_left));
+    note($sformatf("pool filled to %0d free segments", pool_free));
   endtask
 
-  // Closes the open lines, lets acknowledges resume and checks that only the expected lines were lost.
-  task automatic release_pool();
+  // Closes the open lines, lets acknowledges resume and checks that only the expected lines were
+  // lost: one on lost_stream, none elsewhere.
+  task automatic release_pool(int lost_stream = 0);
     send_frame_end(1, $realtime);
     send_frame_end(2, $realtime);
     ack_delay = FAST_ACK;
@@ -3392,19 +3515,23 @@ module vsb_tb;
     drain(1000);
     settle_lines();
     for (int s = 0; s < 4; s++)
-      if (dropped_high[s] - fill_dropped[s] != (s == 0))
-        fail($sformatf("stream %0d lost %0d lines while the pool was full", s, dropped_high[s] - fill_dropped[s] - (s == 0)));
+      if (dropped_high[s] - fill_dropped[s] != (s == lost_stream))
+        fail($sformatf("stream %0d lost %0d lines while the pool was full, expected %0d", s,
+                       dropped_high[s] - fill_dropped[s], s == lost_stream));
   endtask
 
   // ROOM LOSSES IN A FULL POOL
 
   // A line that overflows its receiver's queue while its LINE_START still waits there, and
-  // that the pool later drops for want of a segment, counts once. Each round leaves no free
-  // segment and seven queued tiles, and camera 1 then sends lines A and B of 24 bytes and C of
-  // 60 bytes. The start of A closes the open tile and fills the tile queue, so B and C back up
-  // behind the end of A and C overflows. Once acknowledges resume, B can take the one segment
-  // that the packer returns, and C finds none. The receiver tags its lines modulo 16 and camera 1
-  // starts five lines a round, so C falls on a new tag in each of sixteen rounds.
+  // that the pool later drops for want of a segment, counts once. Each round leaves six free
+  // segments, stream 0 then takes all six with six tiles of one 256-byte line, and tiles of one
+  // 24-byte line in the same segments fill the tile queue. Camera 1, whose write point is at a
+  // segment's start, then sends lines A and B of 24 bytes and C of 60 bytes. The pool refuses A
+  // a segment, but its line start waits for the tiler, so B and C back up behind it and C
+  // overflows. No tile read before the release ends at a segment's last word, so once
+  // acknowledges resume, A, B and C find no free segment at their starts until the first tile
+  // of 4,096 bytes has sent 12 words. The receiver tags its lines modulo 16 and camera 1 starts
+  // an odd number of lines a round, so C falls on a new tag in each of sixteen rounds.
   localparam int ROOM_ROUNDS = 16;
 
   function automatic string fate(int id);
@@ -3417,27 +3544,50 @@ module vsb_tb;
     int a;
     int b;
     int c;
+    int room_before;
+    int header_before;
+    int drops_before;
+    int both;
+    logic [15:0] tags;
     set_lines_per_tile(8);
     started = 0;
+    both = 0;
+    tags = '0;
     for (int round = 0; round < rounds; round++) begin
       first_id = line_total;
       fill_pool(6);
-      started += 2;
+      started += align_lines[1] + 2;
 
-      // tiles of one, one and four segments
-      for (int k = 0; k < 3; k++) begin
+      // six tiles that take the six free segments
+      for (int k = 0; k < 6; k++) begin
         send_frame_start(0, $realtime);
-        for (int l = 0; l < (k == 2 ? 4 : 1); l++)
-          void'(send_line(0, pattern(LIB_RAW8_24, round + l), FAULT_NONE, $realtime));
+        void'(send_line(0, pattern(LIB_RAW8_256, round + k), FAULT_NONE, $realtime));
         send_frame_end(0, $realtime);
       end
       while (!cameras_idle()) @(posedge clk_core);
       wait_ns(300.0);
 
+      // tiles of one 24-byte line, in the room left in stream 0's segment, until the queue is full
+      for (int k = 0; k < 6 && tiles_queued < 11; k++) begin
+        send_frame_start(0, $realtime);
+        void'(send_line(0, pattern(LIB_RAW8_24, round + k), FAULT_NONE, $realtime));
+        send_frame_end(0, $realtime);
+        while (!cameras_idle()) @(posedge clk_core);
+        wait_ns(300.0);
+      end
+      if (tiles_queued != 11) fail($sformatf("round %0d: %0d tiles queued before line A, expected 11", round, tiles_queued));
+      if (pool_free != 0 || pool_offset[1] != 32)
+        fail($sformatf("round %0d: %0d segments free and stream 1 at word %0d before line A, expected 0 and 32",
+                       round, pool_free, pool_offset[1]));
+
+      room_before = room_losses[1];
+      header_before = header_losses[1];
+      drops_before = pool_drops[1];
       a = send_line(1, pattern(LIB_RAW8_24, round), FAULT_NONE, $realtime);
       b = send_line(1, pattern(LIB_RAW8_24, round + 1), FAULT_NONE, $realtime);
       c = send_line(1, pattern(LIB_RAW8_60, round), FAULT_NONE, $realtime);
       started += 3;
+      tags[started % 16] = 1'b1;
       while (!cameras_idle()) @(posedge clk_core);
       wait_ns(300.0);
 
@@ -3451,10 +3601,15 @@ module vsb_tb;
       drain(1000);
       settle_lines();
 
-      note($sformatf("round %0d: line C at tag %0d, lines A, B and C %s, %s and %s", round, started % 16,
-                     fate(a), fate(b), fate(c)));
+      note($sformatf("round %0d: line C at tag %0d, lines A, B and C %s, %s and %s, %0d room and %0d header losses, %0d segment refusals",
+                     round, started % 16, fate(a), fate(b), fate(c), room_losses[1] - room_before,
+                     header_losses[1] - header_before, pool_drops[1] - drops_before));
       if (line_state[a] == LINE_DELIVERED || line_state[c] == LINE_DELIVERED)
         fail($sformatf("round %0d: line A or C reached the host, so the pool was not full", round));
+      if (room_losses[1] - room_before != 1)
+        fail($sformatf("round %0d: %0d lines of stream 1 overflowed the receiver, expected line C alone",
+                       round, room_losses[1] - room_before));
+      if (pool_drops[1] - drops_before == 3) both++;
       for (int id = first_id; id < line_total; id++)
         if (line_stream[id] != 1 && line_state[id] != LINE_DELIVERED)
           fail($sformatf("round %0d: stream %0d line %0d was lost", round, line_stream[id], line_number[id]));
@@ -3462,6 +3617,9 @@ module vsb_tb;
       for (int s = 0; s < 4; s++)
         check_register(REG_DROPPED + s, sat(dropped_high[s]), $sformatf("DROPPED_LINES[%0d] after round %0d", s, round));
     end
+    note($sformatf("line C lost both for room and for want of a segment in %0d of %0d rounds, on %0d tags",
+                   both, rounds, $countones(tags)));
+    if (both == 0) fail("line C never found the pool full after its room loss");
     set_lines_per_tile(1);
     set_duty(1, 1, 10);
   endtask
@@ -3475,6 +3633,289 @@ module vsb_tb;
     ready_pct = 100;
     room_drops(rounds);
     check_counters();
+  endtask
+
+  // LINES THAT SHARE SEGMENTS
+
+  // A line dropped right after a line whose tile has been read, in the segment they share. The
+  // segment holds the stream's next write word, so it must stay off the free list, and the next
+  // line writes over the dropped words.
+  task automatic dropped_after_read();
+    int kept;
+    int bad;
+    int next;
+    note("a line dropped for a bad CRC after a read line in one segment");
+    set_lines_per_tile(1);
+    align_streams('{0, 0, 0, 0});
+    send_frame_start(0, $realtime);
+    kept = send_line(0, pattern(LIB_RAW8_24, 0), FAULT_NONE, $realtime);
+    send_frame_end(0, $realtime);
+    drain(600);
+    if (line_state[kept] != LINE_DELIVERED || pool_offset[0] != 3)
+      fail($sformatf("the first line of the shared segment is %s and stream 0 at word %0d, expected delivered and 3",
+                     fate(kept), pool_offset[0]));
+    send_frame_start(0, $realtime);
+    bad = send_line(0, pattern(LIB_REF, 0), FAULT_CRC, $realtime);
+    next = send_line(0, pattern(LIB_RAW8_24, 1), FAULT_NONE, $realtime);
+    send_frame_end(0, $realtime);
+    drain(600);
+    settle_lines();
+    if (line_state[next] != LINE_DELIVERED || pool_offset[0] != 6)
+      fail($sformatf("the line after the bad one is %s and stream 0 at word %0d, expected delivered and 6",
+                     fate(next), pool_offset[0]));
+    check_pool_free("after the line dropped for a bad CRC");
+
+    note("a line dropped for want of a segment after a read line in one segment");
+    set_lines_per_tile(8);
+    fill_pool(4, 1'b0);
+    if (pool_offset[0] != 20) fail($sformatf("stream 0 at word %0d after the fill, expected 20", pool_offset[0]));
+    send_frame_start(0, $realtime);
+    bad = send_line(0, pattern(LIB_REF, 1), FAULT_NONE, $realtime);
+    send_frame_end(0, $realtime);
+    while (!cameras_idle()) @(posedge clk_core);
+    wait_ns(200.0);
+    line_state[bad] = LINE_BAD;
+    dropped_low[0]++;
+    dropped_high[0]++;
+    if (pool_free != 4 || pool_offset[0] != 20)
+      fail($sformatf("the dropped line left %0d segments free and stream 0 at word %0d, expected 4 and 20",
+                     pool_free, pool_offset[0]));
+    release_pool();
+    send_frame_start(0, $realtime);
+    next = send_line(0, pattern(LIB_RAW8_24, 2), FAULT_NONE, $realtime);
+    send_frame_end(0, $realtime);
+    drain(600);
+    settle_lines();
+    if (line_state[next] != LINE_DELIVERED || pool_offset[0] != 23)
+      fail($sformatf("the line after the refused one is %s and stream 0 at word %0d, expected delivered and 23",
+                     fate(next), pool_offset[0]));
+    check_pool_free("after the line dropped for want of a segment");
+    check_counters();
+  endtask
+
+  // Lines of 31 words from a segment's start: the second starts at word 31, and the 32nd ends
+  // at word 31, so the 33rd starts in a new segment. At LINES_PER_TILE 8 the 32nd line also
+  // closes a tile, whose read returns the segment before the 33rd line ends.
+  task automatic word_boundaries();
+    note("248-byte lines meeting at word boundaries");
+    for (int pass = 0; pass < 2; pass++) begin
+      set_lines_per_tile(pass == 0 ? 8 : 1);
+      align_streams('{0, 0, 0, 0});
+      clear_stats();
+      for (int s = 0; s < 4; s++) begin
+        send_frame_start(s, $realtime);
+        for (int l = 0; l < 33; l++)
+          void'(send_line(s, pattern(LIB_RAW8_248, l + s), FAULT_NONE, $realtime + 700.0 * l));
+        send_frame_end(s, $realtime + 700.0 * 33);
+      end
+      drain(600);
+      for (int s = 0; s < 4; s++) begin
+        if (delivered_lines[s] != 33)
+          fail($sformatf("stream %0d delivered %0d of 33 lines of 248 bytes", s, delivered_lines[s]));
+        if (pool_offset[s] != 31)
+          fail($sformatf("stream %0d at word %0d after 33 lines of 31 words, expected 31", s, pool_offset[s]));
+      end
+    end
+    check_pool_free("after the 248-byte lines");
+  endtask
+
+  // Every stream sends a tile of three 24-byte lines at words 26 to 31 of one segment and 0 to 2
+  // of the next, which the third line's start takes. Stream 0 starts up to eleven core cycles
+  // after streams 1 to 3, so that the segment requests and links of the four streams meet in the
+  // list manager's round robin, in the same cycle or a few cycles apart.
+  task automatic tile_across_segments();
+    int waits;
+    int first;
+    note("tiles of three 24-byte lines across a segment's end");
+    set_lines_per_tile(3);
+    waits = link_waits;
+    first = line_total;
+    for (int round = 0; round < 12; round++) begin
+      align_streams('{26, 26, 26, 26});
+      for (int s = 0; s < 4; s++) begin
+        real start;
+        start = $realtime + 60.0 + (s == 0 ? real'(round) * period_ns : 0.0);
+        send_frame_start(s, start);
+        for (int l = 0; l < 3; l++) void'(send_line(s, pattern(LIB_RAW8_24, round + l + s), FAULT_NONE, start));
+        send_frame_end(s, start);
+      end
+      drain(600);
+      for (int s = 0; s < 4; s++)
+        if (pool_offset[s] != 3) fail($sformatf("round %0d: stream %0d at word %0d, expected 3", round, s, pool_offset[s]));
+    end
+    note($sformatf("line ends waited %0d cycles in all behind other list operations", link_waits - waits));
+    if (link_waits == waits) fail("no line end waited behind another list operation");
+    for (int id = first; id < line_total; id++)
+      if (line_state[id] != LINE_DELIVERED)
+        fail($sformatf("stream %0d frame %0d line %0d was lost", line_stream[id], line_frame[id], line_number[id]));
+    check_pool_free("after the tiles across segments");
+  endtask
+
+  // With one segment free, streams 1 and 2 start a line in the same cycle and both need a new
+  // segment. Exactly one line is dropped, and it counts on its own stream.
+  task automatic last_segment();
+    int first;
+    int second;
+    int refusals [4];
+    int lost;
+    note("two streams after the last free segment");
+    set_lines_per_tile(8);
+    fill_pool(1);
+    if (pool_offset[1] != 32 || pool_offset[2] != 32)
+      fail($sformatf("streams 1 and 2 at words %0d and %0d, expected 32", pool_offset[1], pool_offset[2]));
+    for (int s = 0; s < 4; s++) refusals[s] = pool_drops[s];
+    first = send_line(1, pattern(LIB_RAW8_24, 0), FAULT_NONE, $realtime);
+    second = send_line(2, pattern(LIB_RAW8_24, 0), FAULT_NONE, $realtime);
+    while (!cameras_idle()) @(posedge clk_core);
+    wait_ns(200.0);
+    lost = pool_drops[1] - refusals[1] == 1 ? 1 : 2;
+    if (pool_drops[1] - refusals[1] + pool_drops[2] - refusals[2] != 1 || pool_drops[0] != refusals[0] || pool_drops[3] != refusals[3])
+      fail($sformatf("segment refusals on streams 1 and 2: %0d and %0d, expected one in all",
+                     pool_drops[1] - refusals[1], pool_drops[2] - refusals[2]));
+    line_state[lost == 1 ? first : second] = LINE_BAD;
+    dropped_low[lost]++;
+    dropped_high[lost]++;
+    repeat (80) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++)
+      expect_register(REG_DROPPED + s, dropped_low[s], dropped_high[s], $sformatf("DROPPED_LINES[%0d] after the last segment", s));
+    release_pool(lost);
+    if (line_state[lost == 1 ? second : first] != LINE_DELIVERED)
+      fail("the line that took the last segment did not reach the host");
+    note($sformatf("stream %0d took the last segment", lost == 1 ? 2 : 1));
+    check_pool_free("after the last segment");
+  endtask
+
+  // A receiver reset after the pool has dropped its open line for want of a segment
+  task automatic refused_then_reset();
+    int line;
+    int refusals;
+    int counts [4];
+    int value;
+    note("a receiver reset after its line was refused a segment");
+    set_lines_per_tile(8);
+    fill_pool(1);
+    repeat (70) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++) ring_read(REG_DROPPED + s, counts[s]);
+    refusals = pool_drops[0];
+    send_frame_start(0, $realtime);
+    line = send_line(0, pattern(LIB_RAW8_4096, 0), FAULT_NONE, $realtime);
+    for (int cycle = 0; cycle < 4000 && pool_drops[0] == refusals; cycle++) @(posedge clk_core);
+    if (pool_drops[0] == refusals) fail("the 4,096-byte line was not refused a segment");
+    repeat (40) @(posedge clk_core);
+    if (!cam_busy[0]) fail("the refused line had left the camera before the receiver reset");
+    line_state[line] = LINE_BAD;
+    pulse_qtr_reset(32);
+    repeat (RING_RELEASE + 70) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++) begin
+      ring_read(REG_DROPPED + s, value);
+      if (value != counts[s] + (s == 0))
+        fail($sformatf("DROPPED_LINES[%0d] reads %0d after the refused line and the receiver reset, expected %0d",
+                       s, value, counts[s] + (s == 0)));
+      dropped_low[s] = value;
+      dropped_high[s] = value;
+    end
+    for (int s = 0; s < 4; s++) fill_dropped[s] = dropped_high[s];
+    ack_delay = FAST_ACK;
+    ack_now(sent, 1'b0, 1'b1);
+    watch_window = 1'b0;
+    drain(1000);
+    settle_lines();
+    for (int s = 0; s < 4; s++)
+      if (dropped_high[s] != fill_dropped[s])
+        fail($sformatf("stream %0d lost %0d lines after the receiver reset", s, dropped_high[s] - fill_dropped[s]));
+    check_pool_free("after the refused line and the receiver reset");
+  endtask
+
+  // A reset of one divided domain alone while lines share segments, and the counters after it
+  task automatic shared_resets();
+    int counts [4];
+    int crc [4];
+    int value;
+    int first [4];
+    note("rst_half_n with shared segments open");
+    set_lines_per_tile(1);
+    raise_counters();
+    align_streams('{3, 3, 3, 3});
+    repeat (70) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++) begin
+      ring_read(REG_DROPPED + s, counts[s]);
+      ring_read(REG_CRC + s, crc[s]);
+      if (counts[s] == 0) fail($sformatf("DROPPED_LINES[%0d] reads 0 before the half reset", s));
+    end
+    pulse_half_reset(16);
+    repeat (RING_RELEASE + 70) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++) begin
+      check_register(REG_DROPPED + s, 0, $sformatf("DROPPED_LINES[%0d] after rst_half_n", s));
+      check_register(REG_CRC + s, crc[s], $sformatf("CRC_ERRORS[%0d] after rst_half_n", s));
+      if (pool_offset[s] != 32) fail($sformatf("stream %0d at word %0d after rst_half_n, expected 32", s, pool_offset[s]));
+    end
+    if (pool_free != POOL_SEGMENTS) fail($sformatf("%0d segments free after rst_half_n", pool_free));
+    clear_stats();
+    for (int s = 0; s < 4; s++) begin
+      send_frame_start(s, $realtime);
+      void'(send_line(s, pattern(LIB_RAW8_248, s), FAULT_NONE, $realtime));
+      send_frame_end(s, $realtime);
+    end
+    drain(600);
+    for (int s = 0; s < 4; s++)
+      if (delivered_lines[s] != 1) fail($sformatf("stream %0d delivered %0d of 1 lines after rst_half_n", s, delivered_lines[s]));
+    check_counters();
+
+    note("rst_qtr_n with a line open in a shared segment");
+    raise_counters();
+    align_streams('{3, 3, 3, 3});
+    repeat (70) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++) begin
+      ring_read(REG_DROPPED + s, counts[s]);
+      send_frame_start(s, $realtime);
+      first[s] = send_line(s, pattern(LIB_REF, s), FAULT_NONE, $realtime);
+    end
+    wait_ns(600.0);
+    for (int s = 0; s < 4; s++)
+      if (pool_offset[s] == 3) fail($sformatf("stream %0d had written nothing of its line before rst_qtr_n", s));
+    pulse_qtr_reset(32);
+    repeat (RING_RELEASE + 70) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++) begin
+      ring_read(REG_DROPPED + s, value);
+      if (value != counts[s] + 1)
+        fail($sformatf("DROPPED_LINES[%0d] reads %0d after rst_qtr_n with a line open, expected %0d",
+                       s, value, counts[s] + 1));
+      check_register(REG_CRC + s, 0, $sformatf("CRC_ERRORS[%0d] after rst_qtr_n", s));
+      if (pool_offset[s] != 3) fail($sformatf("stream %0d at word %0d after rst_qtr_n, expected 3", s, pool_offset[s]));
+      line_state[first[s]] = LINE_BAD;
+      dropped_low[s] = value;
+      dropped_high[s] = value;
+    end
+    clear_stats();
+    for (int s = 0; s < 4; s++) begin
+      send_frame_start(s, $realtime);
+      void'(send_line(s, pattern(LIB_RAW8_248, s + 1), FAULT_NONE, $realtime));
+      send_frame_end(s, $realtime);
+    end
+    drain(600);
+    for (int s = 0; s < 4; s++) begin
+      if (delivered_lines[s] != 1) fail($sformatf("stream %0d delivered %0d of 1 lines after rst_qtr_n", s, delivered_lines[s]));
+      if (pool_offset[s] != 2) fail($sformatf("stream %0d at word %0d after the line that follows rst_qtr_n, expected 2", s, pool_offset[s]));
+    end
+    check_counters();
+    check_pool_free("after the divided-domain resets");
+  endtask
+
+  task automatic test_shared();
+    power_up();
+    if (!probes_bound) begin
+      note("no pool probes in this build (a netlist), so the shared-segment cases were not run");
+      return;
+    end
+    ack_delay = FAST_ACK;
+    ready_pct = 100;
+    set_duty(1, 1, 10);
+    dropped_after_read();
+    word_boundaries();
+    tile_across_segments();
+    last_segment();
+    refused_then_reset();
+    shared_resets();
   endtask
 
   // DISPATCH
@@ -3495,6 +3936,7 @@ module vsb_tb;
       "ring":             test_ring();
       "directed":         test_directed();
       "room_drops":       test_room_drops();
+      "shared":           test_shared();
       default:            fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -3513,6 +3955,7 @@ module vsb_tb;
       "reset_phase":      return 120000.0;
       "directed":         return 400000.0;
       "room_drops":       return 300000.0;
+      "shared":           return 300000.0;
       default:            return 100000.0;
     endcase
   endfunction
@@ -3527,6 +3970,7 @@ module vsb_tb;
     void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
     void'($value$plusargs("seed=%d", seed));
     debug = $test$plusargs("debug");
+    design_asserts = !$test$plusargs("no_design_asserts");
     void'($urandom(seed));
     csi_period_ns = 4.0 * period_ns;
     for (int s = 0; s < 4; s++) traffic_stop[s] = 1'b0;

@@ -4,6 +4,8 @@ package vsb_tb_pkg;
   // PROTOCOL CONSTANTS
 
   localparam int QUOTA_SEGMENTS = 8;
+  localparam int QUOTA_WORDS    = QUOTA_SEGMENTS * 32;   // tile quota in 64-bit pool words
+  localparam int POOL_SEGMENTS  = 80;
   localparam int PAYLOAD_MAX    = 1024;
   localparam int WINDOW         = 8;
 
@@ -94,12 +96,31 @@ package vsb_tb_pkg;
     endcase
   endfunction
 
-  function automatic int segments(int word_count);
-    return (word_count + 255) / 256;
+  // 64-bit pool words of a line, since lines follow one another word by word
+  function automatic int line_words(int word_count);
+    return (word_count + 7) / 8;
   endfunction
 
   function automatic int padded(int word_count);
     return (word_count + 7) / 8 * 8;
   endfunction
+
+  // WHITE-BOX PROBES
+  // Set by the probe modules bound into the receivers, the pool and the tiler. A
+  // netlist has none of those modules, so the probes stay unbound there and the
+  // bench leaves out the checks that need them.
+  logic       probes_bound = 1'b0;
+  logic       probe_clk_half = 1'b0;   // the pool's clock
+  logic [3:0] probe_rx_start;
+  logic [3:0] probe_rx_header_lost;
+  logic [3:0] probe_rx_room_drop;
+  logic [3:0] probe_list_request;
+  logic [3:0] probe_list_grant;
+  logic [1:0] probe_list_op [4];
+  logic [3:0] probe_pool_drop;
+  logic [3:0] probe_xbar_grant;
+  logic [5:0] probe_seg_words [4];
+  int         probe_free_segments = POOL_SEGMENTS;
+  int         probe_tiles_queued = 0;
 
 endpackage
