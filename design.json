@@ -31,7 +31,7 @@
   ],
   "bench": {
     "top": "vsb_tb",
-    "files": ["tb/vsb_tb_pkg.sv", "tb/vsb_tb.sv", "tb/vsb_tb_probes.sv"],
+    "files": ["tb/vsb_tb_pkg.sv", "tb/vsb_tb.sv"],
     "inc": [],
     "data": [
       "tests/cases/lines_index.hex",
@@ -54,8 +54,7 @@
       "+test=resets +seed=8 +ring_phase_ns=4.6",
       "+test=reset_phase +seed=9 +ring_phase_ns=7.2",
       "+test=ring +seed=10 +ring_phase_ns=9.7",
-      "+test=directed +seed=11 +ring_phase_ns=5.5",
-      "+test=shared +seed=14 +ring_phase_ns=3.9"
+      "+test=directed +seed=11 +ring_phase_ns=5.5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,10 +2,11 @@ BENCH_BUILD   := build/bench
 BENCH_THREADS ?= 3
 BENCH_JSON    ?= design.json
 BENCH_VFLAGS  ?=
+BENCH_EXTRA   ?=
 KIT_VERILOG   := $(FLOW_HOME)/platforms/asap7/verilog
 
 BENCH_RTL   = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['files']))")
-BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['bench']['files']))")
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['bench']['files']))") $(BENCH_EXTRA)
 BENCH_DATA  = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['bench']['data']))")
 KIT_CELLS   = $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
@@ -66,6 +67,35 @@ bench: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
 	done < $(BENCH_BUILD)/runs.txt; \
 	exit $$failed
 
+# WITH PROBES
+# The white-box runs need probes bound into the receivers, the pool and the tiler, which the
+# bench that sign-off runs may not have. They are built without optimization to keep CI short.
+PROBES       := tb/vsb_tb_probes.sv
+PROBE_BUILD  := $(BENCH_BUILD)/probes_o0
+PROBE_RUNS   := "+test=shared +seed=14 +ring_phase_ns=3.9" "+test=directed +seed=11 +ring_phase_ns=5.5" \
+                "+test=absorption +seed=4 +ring_phase_ns=6.1" "+test=absorption_lines +seed=5 +ring_phase_ns=8.9"
+
+.PHONY: bench-probes
+bench-probes: $(BENCH_DATA)
+	$(MAKE) BENCH_BUILD=$(PROBE_BUILD) BENCH_EXTRA=$(PROBES) BENCH_VFLAGS="-CFLAGS -O0" bench-build
+	@mkdir -p $(PROBE_BUILD)/logs
+	@failed=0; \
+	for args in $(PROBE_RUNS); do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(PROBE_BUILD)/logs/$$name.log; \
+	  timeout 600 $(PROBE_BUILD)/obj/Vvsb_tb $$args +period_ns=0.9412 > $$log 2>&1 || true; \
+	  figures=$$(grep '^FIGURE' $$log | tr '\n' ' ' || true); \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && grep -q 'probes bound' $$log \
+	     && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	    printf 'pass  %-48s %s\n' "$$name" "$$figures"; \
+	  else \
+	    printf 'FAIL  %-48s %s\n' "$$name" "$$figures"; \
+	    grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log || true; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # OUTSIDE CI
 
 .PHONY: bench-long absorption-sweep drop-count-frozen workload-unsupported room-mark-mutant ring-update-mutant \
@@ -86,8 +116,9 @@ SWEEP_SEED   ?= 1
 # The absorption figure and the 4,000 ns hold over aligned starts and random phases, at the
 # reference line and the worst supported line. Lines lost in a hold are results. The target
 # fails only if a phase did not measure.
-absorption-sweep: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
-	python3 scripts/absorption_sweep.py --bench $(BENCH_BUILD)/obj/Vvsb_tb --out $(BENCH_BUILD)/sweep \
+absorption-sweep: $(BENCH_DATA)
+	$(MAKE) BENCH_BUILD=$(BENCH_BUILD)/probes BENCH_EXTRA=$(PROBES) bench-build
+	python3 scripts/absorption_sweep.py --bench $(BENCH_BUILD)/probes/obj/Vvsb_tb --out $(BENCH_BUILD)/sweep \
 	  --jobs $(SWEEP_JOBS) --phases $(SWEEP_PHASES) --seed $(SWEEP_SEED) --set 1600:1 --set 1600:8 --set 248:8
 
 # The lost-line count check of +test=drop_count must fail on the RTL frozen before the
@@ -173,7 +204,7 @@ shared-drop-mutants: $(BENCH_DATA)
 	grep -q "assign read_last = read_offset == 5'd31 || (words_left" $(SHARED_MUTANT_DIR)/tile_end/rtl/vsb_pool.sv
 	for fault in rewind tile_end; do \
 	  $(MAKE) BENCH_BUILD=$(SHARED_MUTANT_DIR)/$$fault/build BENCH_JSON=$(SHARED_MUTANT_DIR)/$$fault/design.json \
-	    BENCH_VFLAGS="-CFLAGS -O0" bench-build || exit 1; \
+	    BENCH_EXTRA=$(PROBES) BENCH_VFLAGS="-CFLAGS -O0" bench-build || exit 1; \
 	  $(SHARED_MUTANT_DIR)/$$fault/build/obj/Vvsb_tb +test=shared +seed=14 +ring_phase_ns=3.9 +period_ns=0.9412 \
 	    +no_design_asserts > $(SHARED_MUTANT_DIR)/$$fault/shared.log 2>&1 || true; \
 	  grep -m 3 'BENCH FAIL.*\(line after the bad one\|after the line dropped for a bad CRC\)' \

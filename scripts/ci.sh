@@ -37,6 +37,9 @@ mkdir -p build/ci
 step "signoff lock, design, bench, coverage, mutants" \
   signoff_step build/ci/function.log signoff/vsb.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function
 
+# The white-box runs, with probes bound into the design
+step "bench with probes: shared segments, pool cases, absorption to the refused word" make bench-probes
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step "flow through placement, and its checks seen to fail on a bad stage input" make place-ci
 step "signoff early on the placed database" \

@@ -2216,6 +2216,13 @@ module vsb_tb;
       note($sformatf("%s: endless stall loses line %0d of stream %0d from %s ns", label, line_number[earliest],
                      line_stream[earliest], figure_old));
     end
+
+    // Without the probes the ports do not show which word was refused. The first word of the
+    // earliest line lost comes no later than it, so that start stands in as a lower bound.
+    if (!probes_bound) begin
+      result = earliest >= 0 ? line_first[earliest] - window_commit_time : ABSORB_LIMIT_NS;
+      note($sformatf("%s: no probes, absorption taken at the earliest lost line's start, %0.1f ns", label, result));
+    end
     report_streams(label);
   endtask
 
@@ -2356,9 +2363,11 @@ module vsb_tb;
     plan_count++;
   endfunction
 
+  // The figure is the first refused word where the probes are bound (make bench-probes), and
+  // its lower bound, the earliest lost line's start, in the bench that sign-off runs.
   function automatic void show_figure(real figure);
-    if (probes_bound) $display("FIGURE absorption_ns %0.1f", figure);
-    else note("no pool probes in this build (a netlist), so the holds ran and the figure was not taken");
+    if (!probes_bound) note("no probes in this build, so the figure is the earliest lost line's start");
+    $display("FIGURE absorption_ns %0.1f", figure);
   endfunction
 
   // Each task is inlined at every call, so the phases run from one loop to keep the build short.
@@ -2369,13 +2378,10 @@ module vsb_tb;
     for (int k = 0; k < plan_count; k++) begin
       if (k > 0) restart();
       set_phase(plan_phase[k][0], plan_phase[k][1], plan_phase[k][2], plan_phase[k][3], plan_phase[k][4]);
-      // A netlist has no probes to find the refused word, so only the hold runs there.
-      if (probes_bound) begin
-        absorb(plan_kind[k], plan_lpt[k], plan_label[k], value);
-        figure = lower(figure, value);
-        check_counters();
-        restart();
-      end
+      absorb(plan_kind[k], plan_lpt[k], plan_label[k], value);
+      figure = lower(figure, value);
+      check_counters();
+      restart();
       hold(plan_kind[k], plan_lpt[k], $sformatf("%s, hold", plan_label[k]), lost);
       check_counters();
     end
@@ -3232,7 +3238,7 @@ module vsb_tb;
     ready_pct = 100;
     // The room-loss rounds and the pool cases steer by the pool's write points and free count.
     if (probes_bound) room_drops(ROOM_ROUNDS);
-    else note("no pool probes in this build (a netlist), so the room-loss rounds and the pool cases were not run");
+    else note("no probes in this build, so the room-loss rounds and the pool cases were not run (make bench-probes runs them)");
     set_duty(1, 1, 10);
 
     // four lines to a tile with line 1 dropped
@@ -3904,7 +3910,7 @@ module vsb_tb;
   task automatic test_shared();
     power_up();
     if (!probes_bound) begin
-      note("no pool probes in this build (a netlist), so the shared-segment cases were not run");
+      note("no probes in this build, so the shared-segment cases were not run (make bench-probes runs them)");
       return;
     end
     ack_delay = FAST_ACK;
@@ -3919,6 +3925,12 @@ module vsb_tb;
   endtask
 
   // DISPATCH
+
+  // The probes set their flag at time 0, so it is read a little later.
+  initial begin
+    #10;
+    if (probes_bound) note("probes bound into the receivers, the pool and the tiler");
+  end
 
   task automatic run_test();
     case (test)
