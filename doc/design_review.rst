@@ -21,7 +21,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - A 1,600-byte line spans 7 segments. Eight banks leave 36 free segments with four lines open, 3.07 us at 24 Gbps, short of 4 us.
      - high
      - ``NUM_BANKS = 10``, and the outline, floorplan and IR run are sized for fourteen macros.
-     - R1 (cell counts at 8 and 10 banks) and R2 (outline at 55.3%). Bench ``+test=absorption``: FIGURE absorption_ns as the plan's section "Figures" defines it, from the workload state at aligned and swept phases (runs/absorption_sweep.rst). The bench reads 2,140.8 ns at the reference line and 4,098.5 ns at the worst supported line (248 bytes, ``LINES_PER_TILE`` 8), bench of commit 442d118. Ten banks, the most the specification accepts, do not absorb 4 us of the reference line from the workload state, and the goal stays open in signoff/pending.
+     - R1 (cell counts at 8 and 10 banks) and R2 (outline at 55.3%). Bench ``+test=absorption``: FIGURE absorption_ns as the plan's section "Figures" defines it, from the workload state at aligned and swept phases (runs/absorption_sweep.rst). With whole segments ten banks did not absorb 4 us of the reference line (2,140.8 ns in release 1.3, to the end point then in use). With lines that share segments and an eleven-entry tile queue (P8 to P13, S1 to S9) the sweep reads at least 4,388.3 ns at the reference line and 4,135.2 ns at 248-byte lines, and no 4,000 ns hold loses a line (RTL aac9d9c).
    * - DR3
      - A retry and a new packet start in the same idle cycle: the packet runs to its end first and replay starts 19 to 262 cycles late.
      - high
@@ -35,7 +35,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
    * - DR5
      - Four open tiles of long lines fill the pool, no tile completes, and nothing is freed.
      - high
-     - Each line starts a new segment, and a tile takes a further line only within its quota of segments, else it closes.
+     - A tile takes a further line only within its quota of 8 segments, else it closes. Since lines share segments (S1 to S9) the quota counts 64-bit words, 256 at ten banks.
      - Bench ``+test=absorption`` at ``LINES_PER_TILE`` 2 and ``+test=ring`` at 8, where tiles still flow.
    * - DR6
      - A tile descriptor held valid when ``rst_core_n`` stops the divided clocks is taken after release, with segments that the pool has already freed.
@@ -201,12 +201,12 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - With shared segments, line 10 ends at byte 191 of segment 46 and its tile is read. Line 11 starts at byte 192, fills 47 to 52 and fails its CRC. Every byte of 46 has been read or dropped, so 46 would return too while line 12 starts in it.
      - high
      - A segment returns only once its word 31 has been read for the egress, so the segment that holds a stream's next write word never returns. A dropped line moves the write point back to the word after the last kept line and returns only the segments that it alone used.
-     - Bench case of a line dropped right after a line whose tile has been read, in one segment, and the pool's assertion that no returned segment holds a stream's next write word.
+     - Bench ``+test=shared``, case dropped_after_read (a bad CRC and a refused segment), with the pool's assertion that no returned segment holds a stream's next write word. ``make shared-drop-mutants`` shows the case failing on copies of the RTL that do not wind back or that return the segment a tile ends in.
    * - P11
      - fakeram_256x64 has no write mask. With 247-byte lines the next line would start in the last byte of the previous line's last word and overwrite bytes 240 to 246 of a line still queued.
      - high
      - A line starts at the next 64-bit word, at most 7 bytes a line, which matches the tile's 8-byte line padding.
-     - Bench runs of 247- and 248-byte lines whose neighbours meet at a word boundary, against the reference model.
+     - Bench ``+test=shared``, case word_boundaries: 33 lines of 248 bytes on each stream at ``LINES_PER_TILE`` 8 and 1, against the reference model. Open: 247-byte lines, since the case library has no such line.
    * - P12
      - A line descriptor kept in the pool takes two words. A 248-byte line then takes 264 bytes, a camera's eleventh stall line finds no segment at about 3,413 ns, and the quota allows four lines a tile, which carries about 17.0 Gbps.
      - medium
@@ -221,12 +221,12 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - One stream of 1,600-byte lines at ``LINES_PER_TILE`` 1. Every fourth line ends at word 31 of its segment X, whose return comes when that line's tile is read. The next line starts in a new segment Y, and a line end that always linked the last kept segment would write X's pointer while X is on the free list, losing the rest of the list and handing Y out twice.
      - high
      - The link is made only while the last kept segment is held: a flag per stream is set at each good line end and cleared when that segment's return arrives. The plan's section "Lists" states it.
-     - Bench ``+test=workload`` at the reference line, where every fourth line ends at word 31, with the pool's free-list assertions. Bench runs of 248-byte lines (every 32nd line).
+     - Bench ``+test=workload`` at the reference line, where every fourth line ends at word 31, with the pool's free-list assertions, and ``+test=shared``, case word_boundaries.
    * - S2
      - Eight-byte lines at ``LINES_PER_TILE`` 3 span words 30 and 31 of X and word 0 of Y, which a line start took. The tile's read follows X's pointer about five cycles after the tile is queued, while the link, waiting in the round robin behind three streams and a return, could come later.
      - medium
      - A line end reaches the tiler only after its link has been written. The pool already waits for the link's grant before it passes the line end on, and the plan now states it.
-     - Bench case of short lines across a segment end with the other streams allocating in the same cycles.
+     - Bench ``+test=shared``, case tile_across_segments: tiles of three 24-byte lines across a segment end on every stream at once (444 line ends waited behind other list operations).
    * - S3
      - The byte budget left out each stream's partly read head segment (up to 248 bytes). At aligned reference-line starts with each stream's oldest line at word 24, the byte sum came to 21,212 of 20,480.
      - medium
@@ -241,12 +241,12 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - With one free segment, a stream's next segment, another stream's line start and a returned segment meet in one cycle. Which line is refused was not stated.
      - medium
      - doc/interface.rst states that which stream gets the last segment is free, that a returned segment counts as free only once the pool has taken it back, and that the refused line counts on its own stream.
-     - Bench case that drains the pool to one segment and checks that exactly one of two lines is dropped and counted.
+     - Bench ``+test=shared``, case last_segment.
    * - S6
      - A line that the pool dropped for want of a segment and whose receiver is then reset would, by the interface's wording, be counted again when the pool's added line end reaches the queue head.
      - medium
      - The pool makes no list operation for a dropped line's end, so it counts the line once, and doc/interface.rst now says so.
-     - Bench reset case with the pool full, reading ``DROPPED_LINES`` after the release.
+     - Bench ``+test=shared``, case refused_then_reset.
    * - S7
      - The plan gave the tile record's first word as 30 bits.
      - low

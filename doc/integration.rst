@@ -340,16 +340,16 @@ The bench of commit 442d118 gave these on the RTL of cbcce70, with the definitio
      - four cameras offering 4.4 Gbps each at a fixed line period, acknowledges 1.0 us after each packet, 12 or 13 measured lines after two warm-up lines, each camera's rate over its own first to last measured trailer, no line dropped
      - 17.60 Gbps with 1,600-byte lines, 17.58 Gbps with 1,376-byte lines (the figure), every camera at 4.388 Gbps or more
    * - Absorption
-     - from the 4 Gbps workload at the worst phase of a sweep, acknowledges stopped, then every camera back to back at 6 Gbps; from the commit of the eighth unacknowledged packet to the first word of the earliest line not delivered intact
-     - 2,140.8 ns with 1,600-byte lines (the figure), 4,098.5 ns with 248-byte lines at ``LINES_PER_TILE`` 8
+     - from the 4 Gbps workload at the worst phase of a sweep, acknowledges stopped, then every camera back to back at 6 Gbps; from the commit of the eighth unacknowledged packet to the first ingress word refused; and a 4,000 ns hold at every phase
+     - 4,388.3 ns with 1,600-byte lines, 4,135.2 ns with 248-byte lines at ``LINES_PER_TILE`` 8, no hold losing a line (RTL aac9d9c, 42,160 phases)
    * - Absorption, limit case
      - four cameras back to back at 6 Gbps from aligned starts, acknowledges stopped 4,880 ns later, same end point
-     - 3,484.9 ns
+     - 3,491.4 ns
    * - Replay latency
      - egress idle, retry at the port to the first replayed word
      - 3 cycles
 
-The specification asks for 4 us of absorption, and the block misses it with the reference line: ten banks of whole segments hold about 2.1 us of four cameras at 6 Gbps once the window is full (Braeburn-VSB plan, section "Supported line lengths", which also lists the line lengths that the block carries at the workload and those for which absorption holds). The limit case offers 24 Gbps before the stall, above what the window carries, and is a limit of the design.
+The specification asks for 4 us of absorption. Since the lines of a stream share segments and the tile queue holds eleven tiles, the bench meets it at the reference line and at 248-byte lines, and holds the window full for 4,000 ns without losing a line (Braeburn-VSB plan, section "Supported line lengths", which lists the line lengths that the block carries at the workload and those for which absorption holds). These figures are of the RTL. The layout of this RTL has not yet been through sign-off, and the other figures of these notes are release 1.3's (run R14). The limit case offers 24 Gbps before the stall, above what the window carries, and is a limit of the design.
 
 Estimates
 ---------

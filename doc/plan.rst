@@ -340,7 +340,7 @@ Figures
 The testbench prints each figure once per run, and sign-off holds the lowest against its goal. Measured values are in the run record.
 
 - ``FIGURE sustained_gbps``. Each camera offers 4.4 Gbps averaged, 10% above 4 Gbps: each line at the 6 Gbps peak followed by its blanking, at a fixed line period. After two warm-up lines the run lasts a stated number of lines, long enough that a backlog growing at 1% of the offer would drop a line or break the latency check, and the bench states that number and the latency bound. No line may be dropped, and a line's latency (its last ingress word to its trailer at the egress) must not grow from the first measured lines to the last by more than the bound. A camera's rate is the payload of its lines after the first over the time from its first measured trailer to its last, and the run fails if any camera reads below 4.0 Gbps. The figure is the sum of the four, so it never reads above the offer. It is taken at the reference line and at 1,376 bytes with ``LINES_PER_TILE`` 1, and the lower reading is the figure.
-- ``FIGURE absorption_ns``. The stall of the section "Absorption", from the commit of the eighth unacknowledged packet (``T0``) to the first ingress word that the block refuses or discards while the stall lasts: a payload word that finds no room, or a line start dropped because a queue is full. The bench finds that word with a monitor of the three points where the block refuses ingress (a receiver line start without room, a receiver payload word without room, and a pool segment request that finds the free list empty), timed by the ``csi_clk`` edge that sampled the word. The start of the earliest line that the endless stall loses, the end point up to release 1.3, is printed beside it as a note. At each of its absorption phases the bench also holds the window full for exactly 4,000 ns from ``T0`` and then acknowledges every packet sent, and each later packet 1.0 us after its last word. Each camera finishes its line in progress at 6 Gbps and starts its next line one workload line period after the start of that line, and keeps that period until every line begun before the release has left the egress and for two tile cycles after. Every line must then reach the egress intact and ``DROPPED_LINES`` must read 0 on every stream, whatever the figure reads. The phases are aligned line starts, built directly, and a sweep of relative phases and stop times whose worst phases for the figure and for the hold the bench keeps. The figure is the worst over the reference lines at ``LINES_PER_TILE`` 1 and 8 and over 248-byte lines at ``LINES_PER_TILE`` 8.
+- ``FIGURE absorption_ns``. The stall of the section "Absorption", from the commit of the eighth unacknowledged packet (``T0``) to the first ingress word that the block refuses or discards while the stall lasts: a payload word that finds no room, or a line start dropped because a queue is full. The ports do not show which word was refused, so the bench finds it with probes bound into the receivers, the pool and the tiler, which watch the three points where the block refuses ingress (a receiver line start without room, a receiver payload word without room, and a pool segment request that finds the free list empty), timed by the ``csi_clk`` edge that sampled the word (``make bench-probes`` and the sweep). The bench that sign-off runs may not reach inside the design, so there the figure is the first word of the earliest line lost, which comes no later than the first refused word and is a lower bound of the figure. The start of the earliest line that the endless stall loses, the end point up to release 1.3, is printed beside it as a note. At each of its absorption phases the bench also holds the window full for exactly 4,000 ns from ``T0`` and then acknowledges every packet sent, and each later packet 1.0 us after its last word. Each camera finishes its line in progress at 6 Gbps and starts its next line one workload line period after the start of that line, and keeps that period until every line begun before the release has left the egress and for two tile cycles after. Every line must then reach the egress intact and ``DROPPED_LINES`` must read 0 on every stream, whatever the figure reads. The phases are aligned line starts, built directly, and a sweep of relative phases and stop times whose worst phases for the figure and for the hold the bench keeps. The figure is the worst over the reference lines at ``LINES_PER_TILE`` 1 and 8 and over 248-byte lines at ``LINES_PER_TILE`` 8.
 
 A load above the workload is measured and reported beside the absorption figure as a limit of the design, not as the figure. Four cameras sending lines back to back at 6 Gbps before the stall offer 24 Gbps, above the 16 Gbps workload and above the 20.6 Gbps that the window carries for the reference line with acknowledges 1.0 us late. Complete lines then wait in the pool when the window fills, and the backlog grows with the time spent at the peak before the stall. Run R8 read 3,605 ns for it, with acknowledges stopped 4,880 ns after aligned starts and the interval taken to the last word of the first dropped line, the end point then in use. Its first refused word now comes 3,491.4 ns after ``T0``. A camera that sends several lines back to back and then idles also averages 4 Gbps, but a CSI-2 sensor sends each line followed by its blanking at a fixed period, so such bursts are the same continuous-peak case.
 

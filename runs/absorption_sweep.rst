@@ -90,6 +90,56 @@ The worst supported line meets the figure at every phase, but 6 of its 14,128 ho
 
 The old end point reads 2,140.8 ns at the reference line and would have put 4,829 phases below 4 us. At 248 bytes it reads 4,098.5 ns, 6.5 ns below the figure. There the refused segment is the lost line's first, so the two end points differ only by one ingress word and by the old one's use of the time a word is driven rather than the edge that samples it.
 
+After the change: RTL aac9d9c
+-----------------------------
+
+The same sweep, with the same settings, phases and seed, ran again on the RTL of commit aac9d9c, in which a stream's lines share segments and the tile queue holds eleven tiles, with the bench of commit 96b1ddb (the probes were then hierarchical references, the same points as the bound probes of ``make bench-probes``). The 42,160 phases took 48 minutes on six jobs, and every phase measured.
+
+.. list-table:: Before (RTL fd6cbb2) and after (RTL aac9d9c)
+   :header-rows: 1
+
+   * -
+     - 1,600 bytes, before
+     - 1,600 bytes, after
+     - 248 bytes, before
+     - 248 bytes, after
+   * - Figure, worst / median / best (ns)
+     - 4,191.6 / 4,912.6 / 5,833.1
+     - 4,388.3 / 5,788.0 / 6,394.0
+     - 4,105.0 / 4,782.7 / 5,484.8
+     - 4,135.2 / 4,858.9 / 5,536.7
+   * - Figure below 4,000 ns
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Refused first at the worst figure
+     - ``pool_segment``
+     - ``rx_word``, stream 1 line 7
+     - ``pool_segment``
+     - ``pool_segment``, stream 1 line 36
+   * - Worst phase of the figure
+     - 1,802.1, 2,089.9, 1,591.1, 1,582.5, stop 15,553.5
+     - aligned, stop 14,400
+     - 382.2, 291.4, 311.7, 494.2, stop 10,509.8
+     - the same
+   * - Holds losing a line
+     - 1,650 of 14,016
+     - 0 of 14,016
+     - 6 of 14,128
+     - 0 of 14,128
+   * - Old end point, worst (ns)
+     - 2,140.8
+     - 2,577.5
+     - 4,098.5
+     - 4,098.5
+
+``LINES_PER_TILE`` 8 reads the same as 1 at the reference line before and after. No hold loses a line at any of the 42,160 phases, and the figure's worst rises by 196.7 ns at the reference line and 30.2 ns at 248-byte lines. The first refusal at the reference line's worst phase is now a receiver word behind the full pool, not a segment request, since the pool has no rounding left to lose.
+
+The start of the earliest line that an endless stall loses, which is what the bench that sign-off runs prints as its figure (it may not reach inside the design, so it takes that start as a lower bound of the first refused word), reads below 4,000 ns at 1,122 of the 14,016 reference-line phases, down to 2,577.5 ns, while the figure itself stays at 4,388.3 ns or more there. Those lines start early in the stall and lose only later words, after 4 us. At the committed phases the lower bound reads 4,290.5 ns (reference line) and 4,098.5 ns (248 bytes).
+
+The committed phases were not changed after this sweep. The reference line's worst phase is now aligned starts with the stop at 14,400 ns (4,388.3 ns), and the bench keeps the stop at 14,000 ns (4,404.3 ns), 16 ns above it. Committing it is left open.
+
 Committed phases
 ----------------
 
@@ -129,7 +179,7 @@ The worst phases are committed in the bench as offsets and stop in ns from the b
      - 4,542.6
      - loses 3 lines
 
-On this RTL both absorption runs therefore fail, as the hold must make them fail. ``+test=absorption`` prints ``FIGURE absorption_ns 4191.6`` and ``+test=absorption_lines`` prints ``FIGURE absorption_ns 4105.0``. The continuous-peak case stays in ``+test=absorption_lines`` as a limit of the design, without a hold. It now reads 3,491.4 ns, where the old end point read 3,484.9 ns.
+On RTL fd6cbb2 both absorption runs therefore fail, as the hold must make them fail. On RTL aac9d9c both pass (``make bench-probes``: 4,404.3 ns and 4,135.2 ns, every hold kept). ``+test=absorption`` prints ``FIGURE absorption_ns 4191.6`` and ``+test=absorption_lines`` prints ``FIGURE absorption_ns 4105.0``. The continuous-peak case stays in ``+test=absorption_lines`` as a limit of the design, without a hold. It now reads 3,491.4 ns, where the old end point read 3,484.9 ns.
 
 Some lines of the logs, from the worst reference phase and the worst failing hold at 248 bytes::
 
@@ -188,7 +238,7 @@ Not run
 -------
 
 - The sweep samples phases, and a worse phase for the figure or the hold can lie between the ones sampled.
-- Only 248 bytes of the supported set (247 to 256 bytes at ``LINES_PER_TILE`` 8) was swept.
+- Of the supported set only 248 bytes at ``LINES_PER_TILE`` 8 was swept. The estimate model's worst supported case with shared segments, 492 to 512 bytes at four lines a tile, was not.
 - The continuous-peak case has no hold, since it is a limit of the design and not the workload.
 - The hold ends two tile cycles after the backlog has left the egress. A loss later than that would not be seen.
 - A pool refusal of RAW10 or RAW12 can be timed up to one ingress word early, 3.8 to 7.5 ns at 6 Gbps.
