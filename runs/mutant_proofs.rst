@@ -163,3 +163,5 @@ Not covered
 - Two bad inputs fail away from the ports. ``push_bad`` fails in the reset cycle, from the shared power-up state. ``in_line_bad`` fails on the equality of an internal register, after a data word outside a line on stream 0, where the miter assumes nothing, so its trace is not the failure that the bench sees (the words of a dropped line not skipped).
 - The difference of mutant 100 at the block's ports was not run. It rests on the reading above.
 - The proof of 30 took 1,494 s while other solver runs shared the machine, and 1,159 s in an earlier run of the same files alone, against the 20 minutes that we allowed per proof. The induction step takes nearly all of it.
+
+On the pool of commit aac9d9c, where a stream's lines share segments, ``make mutant-proofs`` leaves both miters undecided: k-induction fails for ``in_line`` (mutant 30) after 74 s and for ``push`` (mutant 96) after 32 s, with status UNKNOWN, and the target fails. The miters' assumptions and depth were written for release 1.3's pool and have not been revisited, so on the current RTL mutants 30 and 96 are survivors without a proof. The ring miter still finds mutant 100's counterexample at step 5.
