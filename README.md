@@ -42,7 +42,7 @@ Release 1.3 was not signed off. Its sign-off gave SIGNOFF OPEN with one item ope
 | Static IR drop | <= 3% per rail | 1.92% VDD, 2.68% VSS; power 68.8 mW at TT on the reference lines | R14 sign-off |
 | DRC, LVS, routing | clean | 0 violations, LVS clean, 0 opens and 0 shorts | R14 sign-off |
 | Hand-off views against the flat block | within 3 ps per port group | 70 slacks in func and shift at SS and FF, at most 1.2 ps apart; the abstract matches the ports, sides and layers | R14 `check-views` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% and 99.2%; 29 of 30 and 19 of 20 | R14 sign-off (coverage), CI on 807dcad (mutants) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.2%; 29 of 30 and 18 of 20 | CI on 51f5062 (current RTL and sign-off bench) |
 
 ## Open items and known weaknesses
 
@@ -53,7 +53,7 @@ Release 1.3 was not signed off. Its sign-off gave SIGNOFF OPEN with one item ope
 - **Counters**: a line whose line start still waits in a receiver's own queue when that receiver alone is reset is discarded without a count, and a line open in the pool at that reset is counted only when its line end reaches the head of the pool's write queue, which waits while the tile queue is full (Braeburn-VSB interface, section "Status counters"). The bench checks the cut lines exactly and the discarded ones only within bounds. The ring's counter copies are not reset by `rst_ring_n`.
 - **Clock tree targets pull against each other**: the specification's 350 ps on `clk_core` and 420 ps on the divided clocks put the two trees 70 ps apart, which leaves 10 ps of the 80 ps crossing skew for both trees' spread. The flow keeps `clk_core` high in its window and the divided clocks low, and the ECO's tree step swaps leaves at the crossing to bring the spread down. In R14 `clk_core` reads 364.5 ps (R8: 370.7) and the core/half crossing 67.4 ps (R8: 74.8).
 - **Thin margins**: a block's hold reads 4 to 6 ps worse in flat timing at a level above, so the ECO's hold rounds leave 8 ps (R12: 5). R14 signed off at +5.9 ps of setup at SS, and hold of at least +9.2 ps at SS, +10.0 ps at TT and +6.3 ps at FF. Routing a hold round's new nets takes up to 2.2 ps of its 8 ps: R13's shift round at FF read 8.0 ps on its estimates and 5.8 ps once routed, so R14 has a last round at FF in scan shift on the finished wiring, which read 8.0 ps on its estimates and 6.3 ps routed. Nothing repairs hold after that round, and the functional FF hold (+7.3 ps) is left as the earlier rounds made it. The hold buffers cost `usb_tx_ready`'s setup at SS 28 ps (+50.4 ps in R12, +22.5 ps in R14). The ECO's slow-corner hold repair judges a path on the wires of the round before, and a round then routes every net of a changed cell again: in R11 that left `scan_in[0]` 8.7 ps short at SS, and in R14 8.5 ps before the last functional SS round repaired it (runs/r14_signoff.rst). The SS rounds repair hold on the finished wiring of the rounds before them. No round repairs hold at SS after the last FF round, which added 7 buffers, and sign-off reads +10.4 ps (func) and +9.2 ps (shift) there.
-- **Mutants on the current RTL**: CI on commit 1d98e20 catches 29 of 30 and 18 of 20. The survivors are 30 and 96, the same two pool changes as before (a room mark's tag bit, and `!report` stuck at 1), and 109, new to this draw: the ring's reset stuck at 0 where it clears `core_request`. 109 has no better test yet. The bench that sign-off runs leaves out the room-loss rounds and the pool cases, which need probes; `make bench-probes` runs them, but not against mutants. `make mutant-proofs` on the changed pool leaves both 30 and 96 undecided (k-induction fails: UNKNOWN after 74 and 32 s), so the target fails and both stand as survivors without a proof. The proofs below hold for release 1.3's pool only.
+- **Mutants on the current RTL**: CI on commits 1d98e20 and 51f5062 catches 29 of 30 and 18 of 20. The survivors are 30 and 96, the same two pool changes as before (a room mark's tag bit, and `!report` stuck at 1), and 109, new to this draw: the ring's reset stuck at 0 where it clears `core_request`. 109 has no better test yet. The bench that sign-off runs leaves out the room-loss rounds and the pool cases, which need probes; `make bench-probes` runs them, but not against mutants. `make mutant-proofs` on the changed pool leaves both 30 and 96 undecided (k-induction fails: UNKNOWN after 74 and 32 s), so the target fails and both stand as survivors without a proof. The proofs below hold for release 1.3's pool only.
 - **Mutants on release 1.3's RTL**: 29 of 30 and 19 of 20 are caught (CI on commit 807dcad; R14 sign-off, on the bench before that commit, caught 29 of 30 and 18 of 20). The directed run's room-loss rounds catch mutant 27 (the line tag's top bit inverted in the pool's room marks), and `make room-mark-mutant` shows them failing on a copy of the RTL with that change. Mutant 100 (the ring's update flop inverted for every reader) was held equivalent by reasoning until a formal miter showed it is not: its toggle moves in every idle `clk_ring` cycle, so a domain can take a new `STREAM_ENABLE` before the update has passed the synchronizer (runs/mutant_proofs.rst). The ring run now times writes against the receivers and catches it, and `make ring-update-mutant` shows that run failing on a copy of the RTL with the change. The two survivors left, 30 and 96, are proven equivalent at the pool's ports by k-induction (`make mutant-proofs`), under two assumptions that are pool assertions checked only in simulation: no data word and no line end arrive outside a line.
 - **Estimates**: paths through the SRAMs rest on their typical-only Liberty under a 10% derate, and the macros' power on 2.0 mW each, so those slacks, the power and the IR drop are estimates.
 - **Views**: the Liberty views are written by the flow's own script from the routed block (flow/views.tcl), since `write_timing_model` left out the `csi*` arcs and served one delay for setup and hold. The views check holds each port group within 3 ps of the flat block, in both modes at SS and FF. It reads each port's slack from the timing graph, since a path search from a whole group of inputs never ended in scan shift on R11's database, and it traces only the worst port's path. The views have not been used by a level above.
