@@ -138,12 +138,12 @@ The same sweep, with the same settings, phases and seed, ran again on the RTL of
 
 The start of the earliest line that an endless stall loses, which is what the bench that sign-off runs prints as its figure (it may not reach inside the design, so it takes that start as a lower bound of the first refused word), reads below 4,000 ns at 1,122 of the 14,016 reference-line phases, down to 2,577.5 ns, while the figure itself stays at 4,388.3 ns or more there. Those lines start early in the stall and lose only later words, after 4 us. At the committed phases the lower bound reads 4,290.5 ns (reference line) and 4,098.5 ns (248 bytes).
 
-The committed phases were not changed after this sweep. The reference line's worst phase is now aligned starts with the stop at 14,400 ns (4,388.3 ns), and the bench keeps the stop at 14,000 ns (4,404.3 ns), 16 ns above it. Committing it is left open.
+The reference line's worst phase is now aligned starts with the stop at 14,400 ns (4,388.3 ns), and commit 62de1de moves both aligned reference-line runs of the bench there from 14,000 ns. ``make bench-probes`` on 62de1de then reads 4,388.3 ns and 4,135.2 ns, and the bench that sign-off runs still prints 4,290.5 ns and 4,098.5 ns as its lower bound (the aligned phase's lower bound is 4,291.5 ns).
 
 Committed phases
 ----------------
 
-The worst phases are committed in the bench as offsets and stop in ns from the base time. Every run takes the figure and then the hold.
+The worst phases are committed in the bench as offsets and stop in ns from the base time. Every run takes the figure and then the hold. The figures and holds in the table are those of RTL fd6cbb2, before the change.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,7 @@ The worst phases are committed in the bench as offsets and stop in ns from the b
      - Hold
    * - ``+test=absorption``
      - 1,600 bytes at 1 and at 8, aligned (worst aligned and worst failing hold)
-     - 0, 0, 0, 0, stop 14,000
+     - 0, 0, 0, 0, stop 14,000 (14,400 from commit 62de1de, the after-sweep's worst)
      - 4,204.8
      - loses 4 lines
    * - ``+test=absorption``

@@ -47,7 +47,7 @@ Release 1.3 was not signed off. Its sign-off gave SIGNOFF OPEN with one item ope
 ## Open items and known weaknesses
 
 - **Layout of the current RTL not signed off**: the shared-segment RTL has run to global route only (R15: setup +0.7 / +9.4 / +92.5 ps, no overflow, floorplan 57.8% full, 0.2 points inside the check's bar of 58%). Detailed routing, the ECO stage, the views, sign-off and the own checks on it have not run. The target table's layout rows are release 1.3's (R14).
-- **Absorption** (Braeburn-VSB plan, section "Absorption"): the bench reads 4,388.3 ns at the reference line and 4,135.2 ns at 248-byte lines at the worst of 42,160 swept phases, with no line lost in any 4,000 ns hold (runs/absorption_sweep.rst, RTL aac9d9c). The bench that sign-off runs may not reach inside the design, so it prints the start of the earliest lost line, a lower bound of the first refused word: 4,290.5 ns and 4,098.5 ns at its committed phases, but below 4,000 ns at 1,122 of the reference line's swept phases (down to 2,577.5 ns), where the figure itself stays at 4,388.3 ns or more. The after-sweep's worst reference phase (aligned starts, stop 14,400 ns) is not yet committed to the bench, which keeps the stop at 14,000 ns, 16 ns above it. The sweep samples phases, so a worse phase can lie between those swept. The figure's refused word is found by probes bound into the receivers, the pool and the tiler, only in `make bench-probes` and the sweep. The bench that sign-off runs, on the RTL, the netlists and the mutants, has no probes and leaves out the room-loss rounds, the pool cases and `+test=shared`. The worst supported line that the estimate model finds, 492 to 512 bytes at four lines a tile (4,139 ns), is not measured by the bench, and 247-byte lines are not run. The hold's stopping rule (two tile cycles after the backlog has left) is the bench's own. The continuous-peak case (four cameras back to back at 6 Gbps before the stall) reads 3,491.4 ns and is a stated limit.
+- **Absorption** (Braeburn-VSB plan, section "Absorption"): the bench reads 4,388.3 ns at the reference line and 4,135.2 ns at 248-byte lines at the worst of 42,160 swept phases, with no line lost in any 4,000 ns hold (runs/absorption_sweep.rst, RTL aac9d9c). The bench that sign-off runs may not reach inside the design, so it prints the start of the earliest lost line, a lower bound of the first refused word: 4,290.5 ns and 4,098.5 ns at its committed phases, but below 4,000 ns at 1,122 of the reference line's swept phases (down to 2,577.5 ns), where the figure itself stays at 4,388.3 ns or more. The after-sweep's worst reference phase (aligned starts, stop 14,400 ns) is the bench's aligned phase from commit 62de1de on. The sweep samples phases, so a worse phase can lie between those swept. The figure's refused word is found by probes bound into the receivers, the pool and the tiler, only in `make bench-probes` and the sweep. The bench that sign-off runs, on the RTL, the netlists and the mutants, has no probes and leaves out the room-loss rounds, the pool cases and `+test=shared`. The worst supported line that the estimate model finds, 492 to 512 bytes at four lines a tile (4,139 ns), is not measured by the bench, and 247-byte lines are not run. The hold's stopping rule (two tile cycles after the backlog has left) is the bench's own. The continuous-peak case (four cameras back to back at 6 Gbps before the stall) reads 3,491.4 ns and is a stated limit.
 - **Line lengths are limited** (Braeburn-VSB plan, section "Supported line lengths"): lines of 1,025 to 1,371 bytes, 681 to 685 and a few short bands are not carried at 17.6 Gbps at any `LINES_PER_TILE`, and absorption holds only in the bands that the plan lists by lines per tile. The bands come from a model (`make estimates`) and the bench measures two cases only.
 - **Three RTL changes after the freeze at 4e6194a**, each for a failing bench record: 630cd89 counts a header loss at the receiver, cbcce70 counts a line dropped for room there too, with a line tag so that a line also dropped by the pool counts once (`make drop-count-frozen` shows the counter case failing on the frozen RTL), and aac9d9c shares segments and deepens the tile queue after the 4,000 ns hold lost lines (`make shared-drop-mutants` shows the new cases failing on two faulty copies).
 - **Counters**: a line whose line start still waits in a receiver's own queue when that receiver alone is reset is discarded without a count, and a line open in the pool at that reset is counted only when its line end reaches the head of the pool's write queue, which waits while the tile queue is full (Braeburn-VSB interface, section "Status counters"). The bench checks the cut lines exactly and the discarded ones only within bounds. The ring's counter copies are not reset by `rst_ring_n`.
