@@ -109,12 +109,12 @@ $(REPORTS)/final.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/final.odb
 # 5.8 ps once its 1,325 nets were routed (R13), so the last round repairs
 # scan shift at FF on finished wiring. Each round routes what it touched, and
 # the fixed database is left beside the final one. The hand-off views and
-# sign-off are taken from it.
+# sign-off are taken from it, after the last setup round below.
 FINAL_SIGNOFF := $(BUILD)/signoff/final
 ECO = $(ROUTE_OPENROAD) flow/eco.tcl
 export ECO_ROUTE_SESSIONS := 3
 $(eval $(call stamp,eco,$(ROUTE_COMMON) flow/eco_tree.tcl flow/eco.tcl flow/eco_route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb,$(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(TREE_MARGIN) $(CROSSING_SKEW_MARGIN) $(CROSSING_SWAPS) $(ECO_ROUTE_SESSIONS)))
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco.md5
+$(FLOW_BUILD)/eco_rounds.odb: $(FLOW_BUILD)/stamps/eco.md5
 	$(call run_stage,final_parasitics,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D layout=final --only parasitics --out $(FINAL_SIGNOFF))
 	$(call run_stage,eco_tree,ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/final.odb ECO_OUT=$(FLOW_BUILD)/eco_tree.odb $(ROUTE_OPENROAD) flow/eco_tree.tcl)
 	$(call run_stage,eco_func_ss_setup,ECO_ROUND=func_ss_setup ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=setup ECO_SPEF=$(FINAL_SIGNOFF)/parasitics/SS.spef ECO_IN=$(FLOW_BUILD)/eco_tree.odb ECO_OUT=$(FLOW_BUILD)/eco_setup.odb $(ECO))
@@ -124,6 +124,13 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco.md5
 	$(call run_stage,eco_func_ss_hold,ECO_ROUND=func_ss_hold ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_shift.spef ECO_IN=$(FLOW_BUILD)/eco_shift.odb ECO_OUT=$(FLOW_BUILD)/eco_ss_hold.odb $(ECO))
 	$(call run_stage,eco_shift_ss_hold,ECO_ROUND=shift_ss_hold ECO_CORNER=ss ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_ss_hold.spef ECO_IN=$(FLOW_BUILD)/eco_ss_hold.odb ECO_OUT=$(FLOW_BUILD)/eco_shift_ss.odb $(ECO))
 	$(call run_stage,eco_shift_ff_last,ECO_ROUND=shift_ff_last ECO_CORNER=ff ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_shift_ss.spef ECO_IN=$(FLOW_BUILD)/eco_shift_ss.odb ECO_OUT=$@ $(ECO))
+
+# The hold rounds at FF cannot see setup at SS, so a last round repairs setup
+# there by sizing, and keeps every hold buffer (flow/eco_last.tcl). It is a
+# stage of its own, so that a change to it starts from the rounds' database.
+$(eval $(call stamp,eco_last,$(ROUTE_COMMON) flow/eco_last.tcl flow/eco.tcl flow/eco_route.tcl $(FUNC_SDC) $(FLOW_BUILD)/eco_rounds.odb,$(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_ROUTE_SESSIONS)))
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco_last.md5
+	$(call run_stage,eco_func_ss_setup_last,ECO_ROUND=func_ss_setup_last ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=setup ECO_SPEF=$(FLOW_BUILD)/eco_rounds.spef ECO_IN=$(FLOW_BUILD)/eco_rounds.odb ECO_OUT=$@ $(ROUTE_OPENROAD) flow/eco_last.tcl)
 
 # An ECO route cut short after two passes (the router runs iterations 0 to
 # ROUTE_ITERATIONS) must leave violations, which
