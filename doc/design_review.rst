@@ -206,7 +206,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - fakeram_256x64 has no write mask. With 247-byte lines the next line would start in the last byte of the previous line's last word and overwrite bytes 240 to 246 of a line still queued.
      - high
      - A line starts at the next 64-bit word, at most 7 bytes a line, which matches the tile's 8-byte line padding.
-     - Bench ``+test=shared``, case word_boundaries: 33 lines of 248 bytes on each stream at ``LINES_PER_TILE`` 8 and 1, against the reference model. Open: 247-byte lines, since the case library has no such line.
+     - Bench ``+test=shared``, case word_boundaries: 33 lines of 248 bytes on each stream at ``LINES_PER_TILE`` 8 and 1, against the reference model. Case word_boundaries_247: the same with 247-byte lines, and 247- and 248-byte lines in turn. ``make word-boundary-mutants`` shows the 247-byte case failing on two faulty copies of the RTL. The pool receives whole words only, so the hazard itself cannot arise in this RTL, and the case checks the outcome.
    * - P12
      - A line descriptor kept in the pool takes two words. A 248-byte line then takes 264 bytes, a camera's eleventh stall line finds no segment at about 3,413 ns, and the quota allows four lines a tile, which carries about 17.0 Gbps.
      - medium

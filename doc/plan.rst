@@ -317,8 +317,8 @@ The supported line lengths follow from the same model with the rules that the de
      - 472 to 608
      - 4,245
    * - 4
-     - 352 to 472, 492 to 512
-     - 4,139
+     - 352 to 472, 492 to 496, 505 to 512
+     - 4,107
    * - 5
      - 288 to 384
      - 4,192
@@ -332,7 +332,7 @@ The supported line lengths follow from the same model with the rules that the de
      - 184 to 256
      - 4,171
 
-A few single lengths between failing neighbours also passed (for example 1,024 bytes at ``n`` = 2) and are not claimed. Below each band a full tile queue refuses first, since short lines close many tiles, and above it the pool runs out of bytes. The reference line lies in the set, and so does 248 bytes at ``n`` = 8, which the bench measures beside it. The model's worst supported case is 492 to 512 bytes at ``n`` = 4 (4,139 ns), which the bench does not measure. Lines outside the set are a limit of the design. Every figure here is an estimate of the model, and a worst phase found by sampling is an upper bound that more sampling can lower.
+A few single lengths between failing neighbours also passed (for example 1,024 bytes at ``n`` = 2) and are not claimed. Below each band a full tile queue refuses first, since short lines close many tiles, and above it the pool runs out of bytes. The reference line lies in the set, and so does 248 bytes at ``n`` = 8, which the bench measures beside it. The sweep first gave 492 to 512 bytes at ``n`` = 4. A run of the model at every length of that band found 497 to 504 bytes failing (3,936 to 3,989 ns, with 93 to 199 of 3,920 holds losing a line), and the bench agrees at 497 bytes (runs/absorption_sweep.rst). The other bands were swept in steps of 16 and 4 bytes only, so they can hold such gaps as well. The model's worst supported case is now 505 bytes at ``n`` = 4 (4,107 ns), which the bench's probe runs measure at 4,086.2 ns at the worst of 14,064 phases. Lines outside the set are a limit of the design. Every figure here is an estimate of the model, and a worst phase found by sampling is an upper bound that more sampling can lower.
 
 Figures
 ~~~~~~~

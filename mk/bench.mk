@@ -73,7 +73,8 @@ bench: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
 PROBES       := tb/vsb_tb_probes.sv
 PROBE_BUILD  := $(BENCH_BUILD)/probes_o0
 PROBE_RUNS   := "+test=shared +seed=14 +ring_phase_ns=3.9" "+test=directed +seed=11 +ring_phase_ns=5.5" \
-                "+test=absorption +seed=4 +ring_phase_ns=6.1" "+test=absorption_lines +seed=5 +ring_phase_ns=8.9"
+                "+test=absorption +seed=4 +ring_phase_ns=6.1" "+test=absorption_lines +seed=5 +ring_phase_ns=8.9" \
+                "+test=absorption_supported +seed=4 +ring_phase_ns=6.1"
 
 .PHONY: bench-probes
 bench-probes: $(BENCH_DATA)
@@ -99,7 +100,7 @@ bench-probes: $(BENCH_DATA)
 # OUTSIDE CI
 
 .PHONY: bench-long absorption-sweep drop-count-frozen workload-unsupported room-mark-mutant ring-update-mutant \
-        shared-drop-mutants
+        shared-drop-mutants word-boundary-mutants
 
 # The workload run with 120 measured lines at each line length.
 bench-long: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
@@ -114,12 +115,13 @@ SWEEP_JOBS   ?= 3
 SWEEP_SEED   ?= 1
 
 # The absorption figure and the 4,000 ns hold over aligned starts and random phases, at the
-# reference line and the worst supported line. Lines lost in a hold are results. The target
-# fails only if a phase did not measure.
+# reference line and the worst supported lines at eight and four lines a tile. Lines lost in a
+# hold are results. The target fails only if a phase did not measure.
 absorption-sweep: $(BENCH_DATA)
 	$(MAKE) BENCH_BUILD=$(BENCH_BUILD)/probes BENCH_EXTRA=$(PROBES) bench-build
 	python3 scripts/absorption_sweep.py --bench $(BENCH_BUILD)/probes/obj/Vvsb_tb --out $(BENCH_BUILD)/sweep \
-	  --jobs $(SWEEP_JOBS) --phases $(SWEEP_PHASES) --seed $(SWEEP_SEED) --set 1600:1 --set 1600:8 --set 248:8
+	  --jobs $(SWEEP_JOBS) --phases $(SWEEP_PHASES) --seed $(SWEEP_SEED) --set 1600:1 --set 1600:8 --set 248:8 \
+	  --set 505:4
 
 # The lost-line count check of +test=drop_count must fail on the RTL frozen before the
 # receiver counted its header losses.
@@ -209,4 +211,34 @@ shared-drop-mutants: $(BENCH_DATA)
 	    +no_design_asserts > $(SHARED_MUTANT_DIR)/$$fault/shared.log 2>&1 || true; \
 	  grep -m 3 'BENCH FAIL.*\(line after the bad one\|after the line dropped for a bad CRC\)' \
 	    $(SHARED_MUTANT_DIR)/$$fault/shared.log || exit 1; \
+	done
+
+# The 247-byte runs of +test=shared (case word_boundaries_247) must fail on two copies of the RTL:
+# one in which the pool starts each line at the word after the next one, and one in which the
+# receiver keeps the bytes of a line's last word in front of the next line's first byte. The
+# second fault shows only behind a line that ends inside a word, which no 248-byte line does.
+WORD_MUTANT_DIR := $(BENCH_BUILD)/word_mutants
+
+word-boundary-mutants: $(BENCH_DATA)
+	rm -rf $(WORD_MUTANT_DIR)
+	for fault in skip_word carry_bytes; do \
+	  mkdir -p $(WORD_MUTANT_DIR)/$$fault && cp -r rtl $(WORD_MUTANT_DIR)/$$fault/rtl || exit 1; \
+	  python3 -c "import json, sys; d = json.load(open('design.json')); d['files'] = [sys.argv[1] + '/' + f for f in d['files']]; json.dump(d, open(sys.argv[1] + '/design.json', 'w'), indent=2)" \
+	    $(WORD_MUTANT_DIR)/$$fault || exit 1; \
+	done
+	sed -i -E -e "s/^( *)keep_words <= seg_words;$$/&\n\1seg_words <= seg_words + 6'd1;/" \
+	  -e "/Segment and bank of the next word/,/end else if \(xbar_grant\[n\]\) begin/ s/end else if \(xbar_grant\[n\]\) begin/end else if (xbar_grant[n] || (list_grant[n] \&\& list_op[n] == OP_LINK)) begin/" \
+	  $(WORD_MUTANT_DIR)/skip_word/rtl/vsb_pool.sv
+	grep -A1 'keep_words <= seg_words;' $(WORD_MUTANT_DIR)/skip_word/rtl/vsb_pool.sv | grep -q "seg_words <= seg_words + 6'd1;"
+	grep -q 'end else if (xbar_grant\[n\] || (list_grant\[n\] && list_op\[n\] == OP_LINK)) begin' \
+	  $(WORD_MUTANT_DIR)/skip_word/rtl/vsb_pool.sv
+	sed -i -e "/^      staging <= 56'd0;$$/d" -e "/^      staging_count <= 3'd0;$$/d" $(WORD_MUTANT_DIR)/carry_bytes/rtl/vsb_csi_rx.sv
+	! grep -q -e "staging <= 56'd0;" -e "staging_count <= 3'd0;" $(WORD_MUTANT_DIR)/carry_bytes/rtl/vsb_csi_rx.sv
+	for fault in skip_word carry_bytes; do \
+	  $(MAKE) BENCH_BUILD=$(WORD_MUTANT_DIR)/$$fault/build BENCH_JSON=$(WORD_MUTANT_DIR)/$$fault/design.json \
+	    BENCH_EXTRA=$(PROBES) BENCH_VFLAGS="-CFLAGS -O0" bench-build || exit 1; \
+	  $(WORD_MUTANT_DIR)/$$fault/build/obj/Vvsb_tb +test=shared +shared_case=word_boundaries_247 +seed=14 \
+	    +ring_phase_ns=3.9 +period_ns=0.9412 +no_design_asserts > $(WORD_MUTANT_DIR)/$$fault/shared.log 2>&1 || true; \
+	  grep -q 'probes bound' $(WORD_MUTANT_DIR)/$$fault/shared.log || exit 1; \
+	  grep -m 3 'BENCH FAIL at' $(WORD_MUTANT_DIR)/$$fault/shared.log || exit 1; \
 	done

@@ -238,7 +238,95 @@ Not run
 -------
 
 - The sweep samples phases, and a worse phase for the figure or the hold can lie between the ones sampled.
-- Of the supported set only 248 bytes at ``LINES_PER_TILE`` 8 was swept. The estimate model's worst supported case with shared segments, 492 to 512 bytes at four lines a tile, was not.
+- Of the supported set only 248 bytes at ``LINES_PER_TILE`` 8 and 505 bytes at four lines a tile were swept (the section below). The other lengths of the set were not, and of 497 to 504 bytes, which the model does not support, only 497 bytes over 164 phases.
 - The continuous-peak case has no hold, since it is a limit of the design and not the workload.
 - The hold ends two tile cycles after the backlog has left the egress. A loss later than that would not be seen.
 - A pool refusal of RAW10 or RAW12 can be timed up to one ingress word early, 3.8 to 7.5 ns at 6 Gbps.
+
+Worst supported line at four lines a tile
+-----------------------------------------
+
+The plan's section "Supported line lengths" gives 492 to 512 bytes at four lines a tile as the estimate model's worst supported band (4,139 ns), from a sweep that took 492, 496 and 512 bytes in it. We ran the model at every length of the band with the plan's settings::
+
+   python3 model/estimate.py --whole-tile --shared-segments --tile-queue-depth 11 --reference-sets 0 \
+     --lengths 492:4,493:4,...,512:4
+
+Each length took aligned starts and 48 random start sets with 80 stop times, 3,920 phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line length (bytes)
+     - Worst figure (ns)
+     - Holds that lose a line
+   * - 492 to 494
+     - 4,139
+     - 0
+   * - 495, 496
+     - 4,171
+     - 0
+   * - 497, 498
+     - 3,936
+     - 199, 186
+   * - 499 to 502
+     - 3,963
+     - 132 to 162
+   * - 503, 504
+     - 3,989
+     - 93, 101
+   * - 505, 506
+     - 4,107
+     - 0
+   * - 507 to 510
+     - 4,139
+     - 0
+   * - 511, 512
+     - 4,171
+     - 0
+
+The model therefore supports 492 to 496 and 505 to 512 bytes at four lines a tile, not the whole band, and the pool runs out of bytes first at every length. We swept 505 bytes, whose worst figure (4,106.7 ns, the same as 506 bytes) is the lowest of the lengths that the model supports. The case library has a 505-byte kind for it, appended after the older kinds so that their payloads stay the same.
+
+``scripts/absorption_sweep.py`` now counts the quota in 64-bit words, ``n * ceil(L / 8) <= 256``, as the design does, where it counted whole segments before. No setting that the sweep takes changes with it. The reference line stays at one line a tile, 248 bytes at eight and 505 bytes at four. We ran::
+
+   python3 scripts/absorption_sweep.py --bench BUILD/probes_o0/obj/Vvsb_tb --out BUILD/sweep --jobs 3 \
+     --phases 14000 --seed 1 --set 505:4
+
+on the build of ``make bench-probes`` (Verilator with ``-CFLAGS -O0``), with the RTL of commit aac9d9c, unchanged, and the bench of the landing that adds this section. The 14,064 phases (64 aligned stops across a tile cycle and 14,000 random phases) took 169 minutes on three jobs, and every phase measured. ``make absorption-sweep`` now takes ``--set 505:4`` beside its other settings.
+
+.. list-table:: 505 bytes, ``LINES_PER_TILE`` 4, RTL aac9d9c
+   :header-rows: 1
+
+   * - Result
+     - Value
+   * - Phases
+     - 14,064
+   * - Figure, worst / median / best (ns)
+     - 4,086.2 / 4,876.8 / 5,819.0
+   * - Figure below 4,000 ns
+     - 0
+   * - Worst aligned (ns)
+     - 4,106.9, stop 9,893.8
+   * - Refused first at the worst figure
+     - ``pool_segment``, stream 0 line 17, at the line's byte 256
+   * - Worst phase of the figure
+     - 648.5, 311.5, 369.7, 293.9, stop 10,526.6
+   * - Holds losing a line
+     - 0 of 14,064
+   * - Old end point, worst (ns)
+     - 3,744.6, below 4,000 ns at 611 phases
+
+The figure is above 4 us at every phase and no hold loses a line, so the bench supports 505 bytes at four lines a tile. The worst figure comes from a single random phase (the next is 4,105.0 ns). It lies 20.5 ns below the model's worst and 49.0 ns below the 248-byte figure of the committed phases (4,135.2 ns). That phase and the worst aligned stop are committed as ``+test=absorption_supported``, a run of ``make bench-probes`` only, which reads 4,086.2 ns with both holds kept. The bench that sign-off runs would print the lower bound there, 3,744.6 ns, so the run needs the probes and fails without them. Every first refusal is a pool segment request. At the worst phase stream 0 is refused a segment at byte 256 of a line that started 3,744.6 ns after ``T0``. As at the reference line, the old end point reads lower than the figure because such a line starts before 4 us and loses only later words. Some lines of the worst phase's log::
+
+   LOG 32925.1 ns: sweep: window full at 12644.1 ns, first refused word at pool_segment stream 0 line 17, sampled at 16730.3 ns
+   LOG 32925.1 ns: sweep: endless stall loses line 17 of stream 0 from 3744.6 ns
+   LOG 73141.1 ns: sweep hold: 4000 ns hold loses no line
+   SWEEP absorption_ns 4086.2 window_ns 12644.1 drop_delay_ns 0.0 refused pool_segment stream 0 line 17 old_ns 3744.6 hold pass
+
+We also ran 497 bytes on the same build, with the library's 505-byte kind generated at 497 bytes in the build folder, over the 64 aligned stops and 100 random phases (seed 1). The figure reads 3,894.2 ns at worst, 12 of the 164 phases read below 4,000 ns, and 14 holds lose a line, each first refused at a pool segment request. The bench agrees with the model that 497 bytes is not supported.
+
+That run first found a fault of the bench. At one phase a line of stream 3 that started just after the stall's end found segments, which other streams had just given back, and then waited in an open tile that nothing closed. The bench counted it as lost::
+
+   BENCH FAIL at 32376.339 ns (core cycle 34399): sweep: DROPPED_LINES[3] read 11 in a read begun at 26123.1 ns, but stream 3 had lost 12 lines by then, 12 of them ending more than 751.3 ns before the read
+   BENCH FAIL at 32376.339 ns (core cycle 34399): sweep: refusal monitor disagrees with the host on 1 lines, first stream 3 line 29 (    lost, refused at none)
+
+The endless stall now ends with a frame end on every stream, as the hold already did. The phase then measures with the same figure (4,570.9 ns), and the committed runs still read 4,388.3 ns and 4,135.2 ns. A tile of the reference line closes at its own line end, and no phase of the 248-byte sweep met the fault.

@@ -9,11 +9,12 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-QUOTA_SEGMENTS = 8
+QUOTA_WORDS = 256
 GOAL_NS = 4000.0
 
 # Line kinds of the bench's case library, by payload bytes
-KINDS = {1600: 0, 1288: 1, 800: 2, 1864: 3, 256: 8, 2048: 9, 1536: 10, 1280: 12, 224: 13, 1376: 14, 248: 15}
+KINDS = {1600: 0, 1288: 1, 800: 2, 1864: 3, 256: 8, 2048: 9, 1536: 10, 1280: 12, 224: 13, 1376: 14, 248: 15,
+         247: 16, 505: 17}
 
 RESULT = re.compile(
     r"^SWEEP absorption_ns (?P<figure>\S+) window_ns (?P<window>\S+) drop_delay_ns (?P<delay>\S+)"
@@ -31,9 +32,10 @@ FIELDS = ["line_bytes", "lpt", "kind", "phase", "absorption_ns", "refused", "ref
 
 
 # Tiles of n lines close together once every n line periods, so the stop times cover n periods.
+# The quota counts 64-bit pool words, since lines follow one another word by word.
 def lines_per_tile(line_bytes, lpt):
-    segments = (line_bytes + 255) // 256
-    return max(1, min(lpt, QUOTA_SEGMENTS // segments))
+    words = (line_bytes + 7) // 8
+    return max(1, min(lpt, QUOTA_WORDS // words))
 
 
 def phases(line_bytes, lpt, count, seed):
@@ -136,6 +138,9 @@ def report(rows, line_bytes, lpt):
     for row in ordered[:3]:
         print(f"  {float(row['absorption_ns']):.1f} ns at {where(row)}, refused first at {refusal(row)}, "
               f"endless stall loses its first line from {row['old_ns']} ns")
+    old = [float(row["old_ns"]) for row in measured if row["old_ns"] != "none"]
+    if old:
+        print(f"  earliest lost line start of the endless stall: worst {min(old):.1f} ns")
     aligned = [row for row in ordered if row["kind"] == "aligned"]
     if aligned:
         print(f"  aligned starts: worst {float(aligned[0]['absorption_ns']):.1f} ns at stop "

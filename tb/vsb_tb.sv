@@ -2181,6 +2181,9 @@ module vsb_tb;
     no_blanking = 1'b0;
     watch_commit = 1'b0;
 
+    // A line kept after the first refusals can wait in an open tile, which only a frame end closes.
+    for (int s = 0; s < 4; s++) send_frame_end(s, $realtime);
+
     // every loss must be counted before the acknowledges resume
     if (strict_count) begin
       wait_ns(count_bound_ns());
@@ -2397,6 +2400,20 @@ module vsb_tb;
     plan(LIB_REF, 8, "reference lines at LINES_PER_TILE 8", 1802.1, 2089.9, 1591.1, 1582.5, 15553.5);
     run_plan(figure);
     show_figure(figure);
+  endtask
+
+  // The worst supported line at four lines a tile. Its first refusals come late in lines that
+  // start before 4 us, so the earliest lost line's start reads below the goal here, and the run
+  // needs the probes to measure the figure.
+  task automatic test_absorption_supported();
+    real figure;
+    power_up();
+    if (!probes_bound) fail("+test=absorption_supported needs the probes of make bench-probes");
+    plan(LIB_RAW8_505, 4, "505-byte lines at LINES_PER_TILE 4, aligned starts", 0.0, 0.0, 0.0, 0.0, 9893.8);
+    plan(LIB_RAW8_505, 4, "505-byte lines at LINES_PER_TILE 4", 648.5, 311.5, 369.7, 293.9, 10526.6);
+    run_plan(figure);
+    note($sformatf("worst supported line, 505 bytes at LINES_PER_TILE 4: absorption %0.1f ns", figure));
+    if (figure < 4000.0) fail($sformatf("505-byte lines absorb %0.1f ns, below 4000 ns", figure));
   endtask
 
   task automatic test_absorption_lines();
@@ -3388,6 +3405,7 @@ module vsb_tb;
   int header_losses [4] = '{0, 0, 0, 0};
   int link_waits = 0;
   int align_lines [4];
+  int pool_writes [4] = '{0, 0, 0, 0};
 
   int tiles_queued = 0;
 
@@ -3400,6 +3418,7 @@ module vsb_tb;
     always @(negedge probe_clk_half) begin
       pool_offset[n] = int'(probe_seg_words[n]);
       if (probe_pool_drop[n]) pool_drops[n]++;
+      if (probe_xbar_grant[n]) pool_writes[n]++;
       if (probe_list_request[n] && !probe_list_grant[n] && probe_list_op[n] == 2'd2)
         link_waits++;
     end
@@ -3701,28 +3720,46 @@ module vsb_tb;
 
   // Lines of 31 words from a segment's start: the second starts at word 31, and the 32nd ends
   // at word 31, so the 33rd starts in a new segment. At LINES_PER_TILE 8 the 32nd line also
-  // closes a tile, whose read returns the segment before the 33rd line ends.
-  task automatic word_boundaries();
-    note("248-byte lines meeting at word boundaries");
-    for (int pass = 0; pass < 2; pass++) begin
-      set_lines_per_tile(pass == 0 ? 8 : 1);
+  // closes a tile, whose read returns the segment before the 33rd line ends. A 247-byte line
+  // takes the same 31 words with a pad byte in its last one, and the next line must start at
+  // the following word, since the macros have no write mask. The 247-byte runs end with lines
+  // of 247 and 248 bytes in turn, which streams 1 and 3 start with 248.
+  task automatic word_boundaries(int kind);
+    int    runs;
+    int    even_kind [3];
+    int    odd_kind [3];
+    int    lpt [3];
+    string lines;
+    even_kind = '{kind, kind, LIB_RAW8_247};
+    odd_kind = '{kind, kind, LIB_RAW8_248};
+    lpt = '{8, 1, 8};
+    runs = kind == LIB_RAW8_247 ? 3 : 2;
+    for (int run = 0; run < runs; run++) begin
+      if (even_kind[run] == odd_kind[run])
+        lines = $sformatf("%0d-byte lines", pat_wc[pattern(even_kind[run], 0)]);
+      else
+        lines = $sformatf("%0d- and %0d-byte lines in turn", pat_wc[pattern(even_kind[run], 0)],
+                          pat_wc[pattern(odd_kind[run], 0)]);
+      note($sformatf("%s meeting at word boundaries, LINES_PER_TILE %0d", lines, lpt[run]));
+      set_lines_per_tile(lpt[run]);
       align_streams('{0, 0, 0, 0});
       clear_stats();
       for (int s = 0; s < 4; s++) begin
         send_frame_start(s, $realtime);
         for (int l = 0; l < 33; l++)
-          void'(send_line(s, pattern(LIB_RAW8_248, l + s), FAULT_NONE, $realtime + 700.0 * l));
+          void'(send_line(s, pattern((l + s) % 2 == 0 ? even_kind[run] : odd_kind[run], l + s), FAULT_NONE,
+                          $realtime + 700.0 * l));
         send_frame_end(s, $realtime + 700.0 * 33);
       end
       drain(600);
       for (int s = 0; s < 4; s++) begin
         if (delivered_lines[s] != 33)
-          fail($sformatf("stream %0d delivered %0d of 33 lines of 248 bytes", s, delivered_lines[s]));
+          fail($sformatf("stream %0d delivered %0d of 33 %s", s, delivered_lines[s], lines));
         if (pool_offset[s] != 31)
-          fail($sformatf("stream %0d at word %0d after 33 lines of 31 words, expected 31", s, pool_offset[s]));
+          fail($sformatf("stream %0d at word %0d after 33 %s, expected 31", s, pool_offset[s], lines));
       end
     end
-    check_pool_free("after the 248-byte lines");
+    check_pool_free($sformatf("after the %0d-byte lines", pat_wc[pattern(kind, 0)]));
   endtask
 
   // Every stream sends a tile of three 24-byte lines at words 26 to 31 of one segment and 0 to 2
@@ -3838,6 +3875,7 @@ module vsb_tb;
     int crc [4];
     int value;
     int first [4];
+    int writes [4];
     note("rst_half_n with shared segments open");
     set_lines_per_tile(1);
     raise_counters();
@@ -3873,12 +3911,15 @@ module vsb_tb;
     repeat (70) @(posedge clk_ring);
     for (int s = 0; s < 4; s++) begin
       ring_read(REG_DROPPED + s, counts[s]);
+      writes[s] = pool_writes[s];
       send_frame_start(s, $realtime);
       first[s] = send_line(s, pattern(LIB_REF, s), FAULT_NONE, $realtime);
     end
     wait_ns(600.0);
+
+    // The write word alone can't tell, since it is back at word 3 after 96 words.
     for (int s = 0; s < 4; s++)
-      if (pool_offset[s] == 3) fail($sformatf("stream %0d had written nothing of its line before rst_qtr_n", s));
+      if (pool_writes[s] == writes[s]) fail($sformatf("stream %0d had written nothing of its line before rst_qtr_n", s));
     pulse_qtr_reset(32);
     repeat (RING_RELEASE + 70) @(posedge clk_ring);
     for (int s = 0; s < 4; s++) begin
@@ -3907,6 +3948,16 @@ module vsb_tb;
     check_pool_free("after the divided-domain resets");
   endtask
 
+  // +shared_case=NAME runs one case alone.
+  string shared_only = "";
+  int    shared_runs = 0;
+
+  function automatic logic shared_case(string name);
+    if (shared_only != "" && shared_only != name) return 1'b0;
+    shared_runs++;
+    return 1'b1;
+  endfunction
+
   task automatic test_shared();
     power_up();
     if (!probes_bound) begin
@@ -3916,12 +3967,15 @@ module vsb_tb;
     ack_delay = FAST_ACK;
     ready_pct = 100;
     set_duty(1, 1, 10);
-    dropped_after_read();
-    word_boundaries();
-    tile_across_segments();
-    last_segment();
-    refused_then_reset();
-    shared_resets();
+    void'($value$plusargs("shared_case=%s", shared_only));
+    if (shared_case("dropped_after_read")) dropped_after_read();
+    if (shared_case("word_boundaries")) word_boundaries(LIB_RAW8_248);
+    if (shared_case("word_boundaries_247")) word_boundaries(LIB_RAW8_247);
+    if (shared_case("tile_across_segments")) tile_across_segments();
+    if (shared_case("last_segment")) last_segment();
+    if (shared_case("refused_then_reset")) refused_then_reset();
+    if (shared_case("shared_resets")) shared_resets();
+    if (shared_runs == 0) fail($sformatf("no shared-segment case is named %s", shared_only));
   endtask
 
   // DISPATCH
@@ -3938,6 +3992,7 @@ module vsb_tb;
       "workload":         test_workload();
       "absorption":       test_absorption();
       "absorption_lines": test_absorption_lines();
+      "absorption_supported": test_absorption_supported();
       "absorption_phase": test_absorption_phase();
       "drop_count":       test_drop_count();
       "retry":            test_retry();
@@ -3961,13 +4016,14 @@ module vsb_tb;
       "workload":         return 250000.0;
       "absorption":       return 800000.0;
       "absorption_lines": return 600000.0;
+      "absorption_supported": return 600000.0;
       "absorption_phase": return 400000.0;
       "drop_count":       return 150000.0;
       "resets":           return 200000.0;
       "reset_phase":      return 120000.0;
       "directed":         return 400000.0;
       "room_drops":       return 300000.0;
-      "shared":           return 300000.0;
+      "shared":           return 400000.0;
       default:            return 100000.0;
     endcase
   endfunction

@@ -36,7 +36,9 @@ package vsb_tb_pkg;
   localparam int LIB_RAW8_224 = 13;
   localparam int LIB_RAW8_1376 = 14;
   localparam int LIB_RAW8_248 = 15;
-  localparam int LIB_KINDS    = 16;
+  localparam int LIB_RAW8_247 = 16;
+  localparam int LIB_RAW8_505 = 17;
+  localparam int LIB_KINDS    = 18;
 
   // worst lines of the supported set
   localparam int SUSTAINED_KIND = LIB_RAW8_1376;
