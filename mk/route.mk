@@ -125,12 +125,21 @@ $(FLOW_BUILD)/eco_rounds.odb: $(FLOW_BUILD)/stamps/eco.md5
 	$(call run_stage,eco_shift_ss_hold,ECO_ROUND=shift_ss_hold ECO_CORNER=ss ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_ss_hold.spef ECO_IN=$(FLOW_BUILD)/eco_ss_hold.odb ECO_OUT=$(FLOW_BUILD)/eco_shift_ss.odb $(ECO))
 	$(call run_stage,eco_shift_ff_last,ECO_ROUND=shift_ff_last ECO_CORNER=ff ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_shift_ss.spef ECO_IN=$(FLOW_BUILD)/eco_shift_ss.odb ECO_OUT=$@ $(ECO))
 
-# The hold rounds at FF cannot see setup at SS, so a last round repairs setup
-# there by sizing, and keeps every hold buffer (flow/eco_last.tcl). It is a
-# stage of its own, so that a change to it starts from the rounds' database.
-$(eval $(call stamp,eco_last,$(ROUTE_COMMON) flow/eco_last.tcl flow/eco.tcl flow/eco_route.tcl $(FUNC_SDC) $(FLOW_BUILD)/eco_rounds.odb,$(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_ROUTE_SESSIONS)))
+# The last stage starts from the rounds' database, so that a change to it
+# does not route the block again. The tree step runs once more, without leaf
+# swaps, which would move single registers that the functional hold rounds
+# have already judged, and slows the whole core tree where the
+# clk_core/clk_half crossing is still above its limit (flow/eco_skew.tcl).
+# In R16 no functional path from a divided clock to a core register had less
+# than 30 ps of hold at FF, but in scan shift 730 such paths had less than
+# 25 ps, so a hold round in scan shift at FF follows. The hold rounds at
+# FF cannot see setup at SS, so a last round repairs setup there by sizing,
+# and keeps every hold buffer (flow/eco_last.tcl).
+$(eval $(call stamp,eco_last,$(ROUTE_COMMON) flow/eco_tree.tcl flow/eco_skew.tcl flow/eco_last.tcl flow/eco.tcl flow/eco_route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/eco_rounds.odb,$(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TREE_MARGIN) $(CROSSING_SKEW_MARGIN) $(CROSSING_SWAPS) $(ECO_ROUTE_SESSIONS)))
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco_last.md5
-	$(call run_stage,eco_func_ss_setup_last,ECO_ROUND=func_ss_setup_last ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=setup ECO_SPEF=$(FLOW_BUILD)/eco_rounds.spef ECO_IN=$(FLOW_BUILD)/eco_rounds.odb ECO_OUT=$@ $(ROUTE_OPENROAD) flow/eco_last.tcl)
+	$(call run_stage,eco_skew,CROSSING_SWAPS=0 ECO_SPEF=$(FLOW_BUILD)/eco_rounds.spef ECO_IN=$(FLOW_BUILD)/eco_rounds.odb ECO_OUT=$(FLOW_BUILD)/eco_skew.odb $(ROUTE_OPENROAD) flow/eco_skew.tcl)
+	$(call run_stage,eco_shift_ff_skew,ECO_ROUND=shift_ff_skew ECO_CORNER=ff ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_rounds.spef ECO_IN=$(FLOW_BUILD)/eco_skew.odb ECO_OUT=$(FLOW_BUILD)/eco_skew_hold.odb $(ECO))
+	$(call run_stage,eco_func_ss_setup_last,ECO_ROUND=func_ss_setup_last ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=setup ECO_SPEF=$(FLOW_BUILD)/eco_skew_hold.spef ECO_IN=$(FLOW_BUILD)/eco_skew_hold.odb ECO_OUT=$@ $(ROUTE_OPENROAD) flow/eco_last.tcl)
 
 # An ECO route cut short after two passes (the router runs iterations 0 to
 # ROUTE_ITERATIONS) must leave violations, which
