@@ -14,6 +14,12 @@ MUTATIONS = {
          "        if (n == 1) begin\n          in_line <= 1'b1;\n        end\n"),
     ]),
 
+    # the tag's top bit left uninverted where a line start clears a room mark, stream 1
+    "room_clear": ("vsb_pool", [
+        ("room_mask[ent_data[64*n + 47 +: 4] ^ 4'd8] <= 1'b0;",
+         "room_mask[ent_data[64*n + 47 +: 4] ^ (n == 1 ? 4'd0 : 4'd8)] <= 1'b0;"),
+    ]),
+
     # '!report' stuck at 1 in push, stream 1
     "push": ("vsb_pool", [
         ("assign push = (take && !report) || cut;",
@@ -54,6 +60,40 @@ MUTATIONS = {
          "  end\n\n"
          "  assign update = !update_flop;\n"),
         ("  logic       update;\n", "  logic       update;\n  logic       update_flop;\n"),
+    ]),
+
+    # rst_ring stuck at 0 as the condition that holds core_snapshot, so the copy is
+    # taken in reset as well; core_request is still cleared
+    "core_snapshot": ("vsb_ring", [
+        ("    end else if (core_ack_sync == core_request) begin\n"
+         "      core_snapshot <= core_held;\n"
+         "      core_request  <= !core_request;\n"
+         "    end\n"
+         "  end\n",
+         "    end else if (core_ack_sync == core_request) begin\n"
+         "      core_request  <= !core_request;\n"
+         "    end\n"
+         "  end\n\n"
+         "  always_ff @(posedge clk_ring_tree) begin\n"
+         "    if (core_ack_sync == core_request) begin\n"
+         "      core_snapshot <= core_held;\n"
+         "    end\n"
+         "  end\n"),
+    ]),
+
+    # 'core_ack_sync == core_request' stuck at 1 in core_snapshot, so a copy is taken
+    # in every clk_ring cycle outside reset
+    "core_load": ("vsb_ring", [
+        ("    end else if (core_ack_sync == core_request) begin\n"
+         "      core_snapshot <= core_held;\n"
+         "      core_request  <= !core_request;\n"
+         "    end\n",
+         "    end else begin\n"
+         "      core_snapshot <= core_held;\n"
+         "      if (core_ack_sync == core_request) begin\n"
+         "        core_request <= !core_request;\n"
+         "      end\n"
+         "    end\n"),
     ]),
 
     # 'ring_in_valid && position == 2'd2' inverted in execute_byte

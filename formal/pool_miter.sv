@@ -1,6 +1,6 @@
 // Line pool against its copy with one mutation, on the same inputs and the same macros.
 module pool_miter #(
-  parameter string MUTATION = "push"   // in_line or push, selects the assumption
+  parameter string MUTATION = "push"   // in_line, push or room_clear, selects the assumptions
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -236,6 +236,8 @@ module pool_miter #(
     `SAME(d_seg)
     `SAME(d_last)
     `SAME(u_xbar.read_sel)
+    `SAME(line_shared)
+    `SAME(own_any)
     for (int k = 0; k < 4; k++) begin
       `SAME(return_fifo[k])
     end
@@ -254,9 +256,13 @@ module pool_miter #(
       `SAME(g_stream[n].row)
       `SAME(g_stream[n].drops)
       `SAME(g_stream[n].head_tag)
-      `SAME(g_stream[n].room_mask)
+      `SAME(g_stream[n].keep_words)
+      `SAME(g_stream[n].keep_bank)
+      `SAME(g_stream[n].keep_row)
       `SAME(link_valid[n])
       `SAME(line_head[n])
+      `SAME(line_start[n])
+      `SAME(own_head[n])
       `SAME(line_cur[n])
       `SAME(last_good[n])
       for (int k = 0; k < 4; k++) begin
@@ -264,6 +270,9 @@ module pool_miter #(
       end
       if (MUTATION != "in_line" || n != 1) begin
         `SAME(g_stream[n].in_line)
+      end
+      if (MUTATION != "room_clear" || n != 1) begin
+        `SAME(g_stream[n].room_mask)
       end
     end
   end
@@ -277,6 +286,31 @@ module pool_miter #(
       if (started && !rst) begin
         assume (!gold.g_stream[1].report);
       end
+    end
+  end
+
+  // RECEIVER RULES FOR THE ROOM MARKS
+
+  // The receiver opens a line only outside one, sends data and line ends only inside
+  // one, and qtr_phase toggles in every cycle. The pool asserts each of these, and
+  // the bench checks them in every run.
+  if (MUTATION == "room_clear") begin : g_room_clear
+    always_comb begin
+      if (started && !rst) begin
+        assume (!gold.g_stream[1].take || ent_kind[3:2] != DATA || gold.g_stream[1].rx_open);
+        assume (!gold.g_stream[1].take || ent_kind[3:2] != LINE_START || !gold.g_stream[1].rx_open);
+        assume (!gold.g_stream[1].report);
+      end
+      if (started) begin
+        assume (qtr_phase != gold.phase_q);
+      end
+    end
+
+    // No segment comes back from the packer, so the free list stays as the reset
+    // built it. Otherwise the search returns segments that were never handed out and
+    // empties the free list within a few cycles, which the block cannot do.
+    always_comb begin
+      assume (!rt_free_valid);
     end
   end
 

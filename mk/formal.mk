@@ -1,8 +1,10 @@
 PROOF_BUILD   := build/proofs
 PROOF_TIMEOUT ?= 1800
 
-# sby runs from formal/, so its work folders are given relative to it
-PROOF_WORK := ../$(PROOF_BUILD)
+# sby runs from formal/, so its work folders and the mutated copies that the sby
+# files read are given as absolute paths
+PROOF_WORK = $(abspath $(PROOF_BUILD))
+export PROOF_MUTANTS = $(abspath $(PROOF_BUILD))/mutants
 
 .PHONY: mutant-proofs mutant-proofs-bad ring-update-settled proof-mutants
 
@@ -10,10 +12,10 @@ PROOF_WORK := ../$(PROOF_BUILD)
 
 proof-mutants:
 	@mkdir -p $(PROOF_BUILD)/mutants
-	for name in in_line push skip read_ptr; do \
+	for name in in_line push room_clear skip read_ptr; do \
 	  python3 formal/mutate.py $$name --out $(PROOF_BUILD)/mutants/$$name/vsb_pool_mutant.sv; \
 	done
-	for name in update execute; do \
+	for name in update execute core_snapshot core_load; do \
 	  python3 formal/mutate.py $$name --out $(PROOF_BUILD)/mutants/$$name/vsb_ring_mutant.sv; \
 	done
 
@@ -31,23 +33,31 @@ define run_proofs
 	  seconds=$$(( $$(date +%s) - start )); \
 	  result=$$(cut -d ' ' -f 1 $(PROOF_BUILD)/$$task/status 2>/dev/null || echo ERROR); \
 	  if [ $$status -eq 124 ]; then result=TIMEOUT; fi; \
-	  detail=$$(grep -m 1 -o -e 'successful proof by k-induction' -e 'failed assertion.*' -e 'returned [A-Z]* for induction' \
+	  detail=$$(grep -m 1 -o -e 'failed assertion.*' $(PROOF_BUILD)/$$task/logfile.txt 2>/dev/null || \
+	    grep -m 1 -o -e 'successful proof by k-induction' -e 'returned [A-Z]* for induction' -e 'reached cover statement.*' \
 	    $(PROOF_BUILD)/$$task/logfile.txt 2>/dev/null || true); \
 	  if [ "$$result" = "$$expected" ]; then mark=pass; else mark=FAIL; failed=1; fi; \
-	  printf '%-4s  %-14s %-8s %5d s  %s\n' "$$mark" "$$task" "$$result" "$$seconds" "$$detail" | tee -a $(PROOF_BUILD)/$(1).txt; \
+	  printf '%-4s  %-21s %-8s %5d s  %s\n' "$$mark" "$$task" "$$result" "$$seconds" "$$detail" | tee -a $(PROOF_BUILD)/$(1).txt; \
 	done < <(printf '%s\n' $(2)); \
 	exit $$failed
 endef
 
-# Mutants 30 and 96 must be proven equivalent. Mutant 100 is not equivalent, so
-# its miter must end in a counterexample; the bench's ring run catches it.
+# Mutant 96 of the current draw, and 30 of release 1.3's (in_line), must be proven
+# equivalent. The current draw's 30 (room_clear) and 100 are not equivalent, so their
+# miters must end in a counterexample. Mutant 109 differs at the ports only within
+# the interface's allowance after a reset: its plain miter must end in a
+# counterexample, the allowance miter must prove, and the cover shows why the core
+# domain's reset is part of the allowance.
 mutant-proofs: proof-mutants
 	@rm -f $(PROOF_BUILD)/proofs.txt
-	$(call run_proofs,proofs,"pool.sby push PASS" "pool.sby in_line PASS" "ring.sby update FAIL")
+	$(call run_proofs,proofs,"pool.sby push PASS" "pool.sby in_line PASS" "pool.sby room_clear FAIL" \
+	  "ring.sby update FAIL" "ring.sby snapshot FAIL" "ring.sby snapshot_allowed PASS" \
+	  "ring.sby snapshot_core_reset PASS")
 
 mutant-proofs-bad: proof-mutants
 	@rm -f $(PROOF_BUILD)/bad.txt
-	$(call run_proofs,bad,"pool.sby push_bad FAIL" "pool.sby in_line_bad FAIL" "ring.sby update_bad FAIL")
+	$(call run_proofs,bad,"pool.sby push_bad FAIL" "pool.sby in_line_bad FAIL" "ring.sby update_bad FAIL" \
+	  "ring.sby snapshot_allowed_bad FAIL")
 
 # The ring's update mutant under the block's own clocks and resets: a bounded search
 # that must end in a counterexample once every reset has ended. It takes about half an

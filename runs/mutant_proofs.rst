@@ -165,3 +165,144 @@ Not covered
 - The proof of 30 took 1,494 s while other solver runs shared the machine, and 1,159 s in an earlier run of the same files alone, against the 20 minutes that we allowed per proof. The induction step takes nearly all of it.
 
 On the pool of commit aac9d9c, where a stream's lines share segments, ``make mutant-proofs`` leaves both miters undecided: k-induction fails for ``in_line`` (mutant 30) after 74 s and for ``push`` (mutant 96) after 32 s, with status UNKNOWN, and the target fails. The miters' assumptions and depth were written for release 1.3's pool and have not been revisited, so on the current RTL mutants 30 and 96 are survivors without a proof. The ring miter still finds mutant 100's counterexample at step 5.
+
+Current RTL (commit 62de1de)
+----------------------------
+
+CI on 51f5062 leaves three survivors. Their numbers belong to the current draw, so mutant 30 here is not release 1.3's mutant 30, which ``make mutant-proofs`` had kept running as ``in_line``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change, as sign-off states it
+     - Copy in ``formal/mutate.py``
+   * - 30
+     - ``g_rx[1].u_rx.ent_data[50]`` inverted in 'not', in the logic of ``u_pool.g_stream[1].room_mask``
+     - ``room_clear``: a line start clears the room mark of its own tag instead of the tag eight lines on, stream 1
+   * - 96
+     - ``rtl/vsb_pool.sv:213``: ``!report`` stuck at 1, in the logic of ``u_pool.g_stream[1].push``
+     - ``push``, unchanged
+   * - 109
+     - ``rtl/vsb_ring.sv:265``: ``u_rstgen.rst_ring`` stuck at 0 as the condition of ``core_request <= 1'b0;``, in the logic of ``u_ring.core_snapshot``
+     - ``core_snapshot``: the copy is also taken in reset, whenever ``core_ack_sync`` equals ``core_request``
+
+Yosys reads the reset branch of that block as one multiplexer per register, each with the source line 265, and mutant 109 sits in the one that holds ``core_snapshot``. The ring reset still clears ``core_request``. We checked the copy against the proc netlist with that select tied to 0 (``equiv_induct``: 375 of 375 cells proven).
+
+The ring miter is now read by ``read_slang``, so that invariants can name registers inside both copies. Its per-step state (first step, past clock levels, the ``clk_ring`` level counter) sits in ``formal/step_delay.v``, which ``read_verilog`` reads for its global clock. The sby files take the mutated copies from ``PROOF_BUILD``. ``make mutant-proofs``, ``make mutant-proofs-bad`` and ``make ring-update-settled`` passed on 62de1de (exit status 0), with two solver processes at most while a layout run used the other cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Mutant
+     - Mode
+     - Status
+     - Time
+     - Result
+   * - ``push``
+     - 96
+     - prove, depth 1
+     - PASS
+     - 904 s
+     - successful proof by k-induction
+   * - ``in_line``
+     - 30 of release 1.3
+     - prove, depth 1
+     - PASS
+     - 1,162 s
+     - successful proof by k-induction
+   * - ``room_clear``
+     - 30
+     - bmc, depth 16, ``abc bmc3``
+     - FAIL
+     - 167 s
+     - ``dropped`` differs at step 7
+   * - ``update``
+     - 100
+     - prove, depth 20
+     - FAIL
+     - 1 s
+     - ``cfg_lines_per_tile`` differs at step 5 (base case)
+   * - ``snapshot``
+     - 109
+     - prove, depth 20
+     - FAIL
+     - 144 s
+     - ``ring_out_data`` differs at step 16 (base case)
+   * - ``snapshot_allowed``
+     - 109
+     - prove, depth 24
+     - PASS
+     - 2 s
+     - successful proof by k-induction (induction length 6)
+   * - ``snapshot_core_reset``
+     - 109
+     - cover, depth 110
+     - PASS
+     - 9 s
+     - reached at step 70
+   * - ``snapshot_allowed_bad``
+     - ``core_load``
+     - bmc, depth 120
+     - FAIL
+     - 36 s
+     - ``ring_out_data`` differs at step 50
+   * - ``push_bad``, ``in_line_bad``, ``update_bad``
+     - 108, 101, 7 of R13
+     - as before
+     - FAIL
+     - 6 s, 451 s, 1 s
+     - as before
+   * - ``update_settled``
+     - 100
+     - bmc, depth 240
+     - FAIL
+     - 2,127 s
+     - ``cfg_stream_enable`` differs at step 136, as before
+
+Mutants 96 and 30 of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The induction step of ``push`` failed on the equality of ``lk_valid``. Its trace starts from a state in which the registers that came with shared segments differ between the copies: ``keep_bank`` and ``keep_row`` of stream 3, ``line_start`` of streams 0 and 2, ``line_shared`` and ``own_any``. The miter held every register of release 1.3's pool equal, but not these. With ``keep_words``, ``keep_bank``, ``keep_row``, ``line_start``, ``own_head``, ``line_shared`` and ``own_any`` added to the equality list, both proofs close again at depth 1, with no new assumption.
+
+Mutant 30
+~~~~~~~~~
+
+Mutant 30 is not equivalent. The bounded search finds a line counted twice in ``DROPPED_LINES`` of stream 1:
+
+- step 1: the receiver reports line 9 lost for room, which is counted and sets room mark 9;
+- step 3: the pool takes line 9's ``LINE_START``, while the receiver is reset. The original clears mark 1, the mutant clears mark 9;
+- step 4: the pool closes the open line with its own ``LINE_END`` (bit 2 set);
+- step 6: that ``LINE_END`` frees the line. The original finds mark 9 and does not count it again, the mutant counts it;
+- step 7: ``dropped`` reads 3 in the mutant and 2 in the original.
+
+The search assumes what the pool asserts of the receiver (no ``LINE_START`` inside a line, no data word or line end outside one, ``qtr_phase`` toggling). It also holds ``rt_free_valid`` low, which is no RTL assertion but only narrows the search. Without it the trace returns segments that were never handed out and empties the free list, which the block cannot do. The smtbmc engine reached step 6 only after 28 minutes, so this task runs on ``abc bmc3``.
+
+The bench needs a case in which a line is dropped for room while its ``LINE_START`` still waits in the receiver's output queue, and ``rst_qtr_n`` is asserted after the pool has taken that ``LINE_START`` but before the line's ``LINE_END`` leaves the receiver. ``DROPPED_LINES`` of that stream must then rise by exactly one. The interface's section "Status counters" does not say so yet. It says only that a line dropped for room and for want of a segment counts once.
+
+Mutant 109
+~~~~~~~~~~
+
+With free clocks and every output compared in every cycle, the miter fails at step 16. A read of ``ACK_ERRORS`` whose first byte comes in the first ``clk_ring`` cycle after the ring reset ends returns 0x00 from the original and 0x80 from the mutant. The core domain answered the ring's request while the ring was in reset, and the mutant took that answer (``core_held`` 0x8000) at a ``clk_ring`` edge in reset, while the original still holds the copy taken before the reset.
+
+``snapshot_allowed`` compares the read data only where the interface fixes it. It uses the block's clocks, as ``update_settled`` does, and leaves every reset free after the first step. ``ring_out_data`` is compared once both the ring and the core domain have been out of reset for 67 ``clk_ring`` cycles, so the read began 64 cycles or more after both releases. The other ports are compared in every cycle. The counters start saturated, so reads after power-up are compared at once, which is stricter than the interface. The proof holds under these invariants, each proven as an assertion:
+
+- every register of the two copies is equal except ``core_snapshot`` and ``ring_out_data``;
+- until the original takes its first copy after a ring reset, its ``core_request`` is low;
+- with both domains out of reset for one, two and three ``clk_ring`` cycles and no copy yet, the request's low level has reached ``core_ack``, the first and the second ack synchronizer stage, in that order. A ``clk_ring`` cycle holds at least 5 ``clk_core`` edges;
+- after four such cycles the original has taken its copy, and from that copy on both copies are equal.
+
+The core domain's release belongs to the window because the interface lets a read return an old copy while the counting domain is in reset. ``snapshot_core_reset`` reaches, at step 70, a state in which the ring is out of reset, the core domain is in reset with ``core_ack`` raised to a request that the ring reset withdrew, and the copies differ (0x0000 against 0x8001). Neither copy can change until the core domain leaves reset, so a window counted from the ring's release alone would fail for a core reset longer than 64 ``clk_ring`` cycles.
+
+So 109 changes what a read returns only within the interface's allowance after a reset, and no test that keeps to the interface can catch it. Sign-off compares every output in every cycle, so it cannot set the mutant aside. It stays a survivor, answered by this proof. The bad input, ``core_load``, takes the copy in every ``clk_ring`` cycle outside reset. A read of ``RETRIES`` at step 50 returns 0x04 where the original still holds 0x00.
+
+An ``abc pdr`` run of the allowance miter without the invariants was stopped after 13 minutes without a result.
+
+Still open
+~~~~~~~~~~
+
+- Mutant 30 needs the bench case above, and the interface needs the sentence on a line dropped for room and then by the receiver's reset.
+- The bad input of the allowance miter is a mutant that differs in normal operation. A mutant that differs only after a reset needs a trace of 67 ``clk_ring`` cycles after it (over 1,340 solver steps), which we did not run.
+- The allowance miter models the divided clocks as always running, while the block stops them during a core reset. They do not reach ``core_snapshot``.
+- The assumptions of the pool miters still rest on assertions that the bench checks only in simulation.
