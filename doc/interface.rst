@@ -486,7 +486,7 @@ A line is counted in ``DROPPED_LINES`` where its loss is decided:
 - A line whose header finds the receiver's output queue without room for its line start and line end (the queue stands still while the tile queue is full) is counted at most 3 ``clk_qtr`` cycles (11.3 ns) after the ``csi_clk`` edge that samples its header word.
 - A line whose payload words find that queue full is dropped for room and counted at most 3 ``clk_qtr`` cycles after the ``csi_clk`` edge that samples the first word without room. A line dropped both for room and for want of a segment counts once.
 - A line that finds no free segment in the pool is counted on its own stream in the ``clk_half`` cycle in which the segment is refused. When several streams need a segment and one is left, which of them gets it is free (the pool's round robin decides), and a segment that the packer has returned but the pool has not yet taken back does not count as free.
-- A line that is open in the pool when its receiver is reset is counted when the line end that the pool adds for it reaches the head of the stream's write queue, unless the pool has already dropped the line for want of a segment, which counted it then. Behind a full tile queue that waits until the queue takes events again.
+- A line that is open in the pool when its receiver is reset is counted when the line end that the pool adds for it reaches the head of the stream's write queue, unless it has been counted already: by the pool for want of a segment, or by the receiver for room, when its payload found the receiver's output queue full before the pool took its line start. Such a line counts once. Behind a full tile queue that waits until the queue takes events again.
 
 A ring read therefore shows a line lost at the receiver if this node executes the read more than 3 ``clk_qtr`` cycles plus 64 ``clk_ring`` cycles (about 651 ns) after the ``csi_clk`` edge that sampled the word at which it was lost.
 
@@ -500,7 +500,7 @@ What each reset alone leaves in the counters:
      - ``CRC_ERRORS``, ``ECC_CORRECTED``, ``ECC_ERRORS``
      - ``RETRIES``, ``ACK_ERRORS``
    * - ``rst_qtr_n``
-     - keeps its count, and adds one for a line of the stream that is open in the pool (its line start taken by the pool, its line end not yet)
+     - keeps its count, and adds one for a line of the stream that is open in the pool (its line start taken by the pool, its line end not yet), unless that line was counted already
      - cleared to 0
      - kept
    * - ``rst_half_n``

@@ -99,8 +99,8 @@ bench-probes: $(BENCH_DATA)
 
 # OUTSIDE CI
 
-.PHONY: bench-long absorption-sweep drop-count-frozen workload-unsupported room-mark-mutant ring-update-mutant \
-        shared-drop-mutants word-boundary-mutants
+.PHONY: bench-long absorption-sweep drop-count-frozen workload-unsupported room-mark-mutant room-clear-mutant \
+        ring-update-mutant shared-drop-mutants word-boundary-mutants
 
 # The workload run with 120 measured lines at each line length.
 bench-long: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
@@ -161,6 +161,29 @@ room-mark-mutant: $(BENCH_DATA)
 	$(ROOM_MUTANT_DIR)/build/obj/Vvsb_tb +test=directed +seed=11 +ring_phase_ns=5.5 +period_ns=0.9412 \
 	  > $(ROOM_MUTANT_DIR)/directed.log 2>&1 || true
 	grep 'BENCH FAIL.*DROPPED_LINES\[1\]' $(ROOM_MUTANT_DIR)/directed.log
+
+# The case room_loss_then_reset of +test=shared must fail on sign-off's mutant 30 of the current
+# RTL, in which stream 1 clears the room mark of the line's own tag, rather than the tag eight lines
+# on, when it takes a line start. The copy is the mutation room_clear of formal/mutate.py under the
+# module's own name, and the run must show the reset cutting the line before its count is judged.
+ROOM_CLEAR_DIR := $(BENCH_BUILD)/room_clear_mutant
+
+room-clear-mutant: $(BENCH_DATA)
+	rm -rf $(ROOM_CLEAR_DIR)
+	mkdir -p $(ROOM_CLEAR_DIR)
+	cp -r rtl $(ROOM_CLEAR_DIR)/rtl
+	python3 formal/mutate.py room_clear --out $(ROOM_CLEAR_DIR)/rtl/vsb_pool.sv
+	sed -i 's/^module vsb_pool_mutant /module vsb_pool /' $(ROOM_CLEAR_DIR)/rtl/vsb_pool.sv
+	grep -q '^module vsb_pool #' $(ROOM_CLEAR_DIR)/rtl/vsb_pool.sv
+	grep -q "(n == 1 ? 4'd0 : 4'd8)" $(ROOM_CLEAR_DIR)/rtl/vsb_pool.sv
+	python3 -c "import json; d = json.load(open('design.json')); d['files'] = ['$(ROOM_CLEAR_DIR)/' + f for f in d['files']]; json.dump(d, open('$(ROOM_CLEAR_DIR)/design.json', 'w'), indent=2)"
+	$(MAKE) BENCH_BUILD=$(ROOM_CLEAR_DIR)/build BENCH_JSON=$(ROOM_CLEAR_DIR)/design.json BENCH_EXTRA=$(PROBES) \
+	  BENCH_VFLAGS="-CFLAGS -O0" bench-build
+	$(ROOM_CLEAR_DIR)/build/obj/Vvsb_tb +test=shared +shared_case=room_loss_then_reset +seed=14 +ring_phase_ns=3.9 \
+	  +period_ns=0.9412 +no_design_asserts > $(ROOM_CLEAR_DIR)/shared.log 2>&1 || true
+	grep -q 'probes bound' $(ROOM_CLEAR_DIR)/shared.log
+	grep 'rst_qtr_n cut line C' $(ROOM_CLEAR_DIR)/shared.log
+	grep 'BENCH FAIL.*DROPPED_LINES\[1\] reads' $(ROOM_CLEAR_DIR)/shared.log
 
 # The write timing case of +test=ring must fail on a copy of the RTL in which the output of the
 # ring's update flop is inverted for every reader, its own hold path included. The update flag

@@ -3429,6 +3429,46 @@ module vsb_tb;
     end
   end
 
+  // RECEIVER LINK
+
+  // The pool's probe writes these by their path, so they stay unknown in a build without it.
+  logic [3:0] probe_link_start;         // the pool takes a LINE_START
+  logic [3:0] probe_link_end;           // the pool takes a LINE_END
+  logic [3:0] probe_link_cut;           // a receiver reset closes the open line
+  logic [3:0] probe_link_tag [4];
+  logic [3:0] probe_room_lost;          // a room loss reaches the pool
+  logic [3:0] probe_room_tag [4];
+
+  // The tag of the line that the pool holds open from each receiver, and of the last line that a
+  // receiver reset cut, with the times at which the pool took their LINE_START.
+  int  open_tag [4] = '{-1, -1, -1, -1};
+  real open_time [4];
+  int  cut_tag [4] = '{-1, -1, -1, -1};
+  real cut_start_time [4];
+  int  link_cuts [4] = '{0, 0, 0, 0};
+  int  room_tag [4];
+  real room_time [4];
+
+  for (genvar n = 0; n < 4; n++) begin : g_link_state
+    always @(negedge probe_clk_half) begin
+      if (probe_room_lost[n]) begin
+        room_tag[n] = int'(probe_room_tag[n]);
+        room_time[n] = $realtime;
+      end
+      if (probe_link_start[n]) begin
+        open_tag[n] = int'(probe_link_tag[n]);
+        open_time[n] = $realtime;
+      end
+      if (probe_link_end[n]) open_tag[n] = -1;
+      if (probe_link_cut[n]) begin
+        cut_tag[n] = open_tag[n];
+        cut_start_time[n] = open_time[n];
+        open_tag[n] = -1;
+        link_cuts[n]++;
+      end
+    end
+  end
+
   // Every segment is free except the one that holds each stream's next write word.
   task automatic check_pool_free(string label);
     int expected;
@@ -3869,6 +3909,113 @@ module vsb_tb;
     check_pool_free("after the refused line and the receiver reset");
   endtask
 
+  // A line that overflows its receiver's queue while its LINE_START still waits there is counted
+  // for room at once. When the pool has then taken that LINE_START and a receiver reset cuts the
+  // line before its LINE_END leaves the receiver, the line end that the pool adds must not count
+  // it again. With acknowledges stopped and the tile queue full, stream 1's line A ends at the
+  // head of the pool's write queue, waiting for the tiler. Line B fills the rest of that queue,
+  // and line C of 60 bytes overflows the receiver with some of its data entries queued ahead of
+  // its LINE_END. Once acknowledges resume, the reset follows the pool's take of C's LINE_START
+  // within a few clk_qtr cycles, while those entries still hold C's LINE_END in the receiver.
+  task automatic room_loss_then_reset();
+    int  counts [4];
+    int  value;
+    int  first;
+    int  c;
+    int  rooms;
+    int  cuts;
+    int  tag;
+    real loss_time;
+    note("a receiver reset after the pool took the LINE_START of a line lost for room");
+    set_lines_per_tile(8);
+    drain(400);
+    settle_lines();
+    repeat (70) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++) ring_read(REG_DROPPED + s, counts[s]);
+    first = line_total;
+
+    // retry window, then the tile queue
+    ack_delay = -1;
+    set_duty(1, 1);
+    watch_window = 1'b1;
+    window_full_time = 0.0;
+    for (int k = 0; k < 3; k++) begin
+      send_frame_start(0, $realtime);
+      void'(send_line(0, pattern(LIB_RAW8_24, k), FAULT_NONE, $realtime));
+      send_frame_end(0, $realtime);
+    end
+    while (window_full_time == 0.0) @(negedge clk_core);
+    for (int k = 0; k < 16 && tiles_queued < 11; k++) begin
+      send_frame_start(0, $realtime);
+      void'(send_line(0, pattern(LIB_RAW8_24, k + 3), FAULT_NONE, $realtime));
+      send_frame_end(0, $realtime);
+      while (!cameras_idle()) @(posedge clk_core);
+      wait_ns(300.0);
+    end
+    if (tiles_queued != 11) fail($sformatf("%0d tiles queued before stream 1's lines, expected 11", tiles_queued));
+
+    // lines A, B and C back to back
+    rooms = room_losses[1];
+    cuts = link_cuts[1];
+    send_frame_start(1, $realtime);
+    void'(send_line(1, pattern(LIB_RAW8_24, 0), FAULT_NONE, $realtime));
+    void'(send_line(1, pattern(LIB_RAW8_24, 1), FAULT_NONE, $realtime));
+    c = send_line(1, pattern(LIB_RAW8_60, 0), FAULT_NONE, $realtime);
+    while (!cameras_idle()) @(posedge clk_core);
+    wait_ns(300.0);
+    if (room_losses[1] - rooms != 1)
+      fail($sformatf("%0d lines of stream 1 overflowed the receiver, expected line C alone", room_losses[1] - rooms));
+    tag = room_tag[1];
+    loss_time = room_time[1];
+    if (open_tag[1] == tag && open_time[1] > loss_time) fail("the pool took line C's LINE_START before the release");
+    line_state[c] = LINE_BAD;
+
+    // release, and the receiver reset once the pool takes C's LINE_START
+    ack_delay = FAST_ACK;
+    ack_now(sent, 1'b0, 1'b1);
+    watch_window = 1'b0;
+    for (int cycle = 0; cycle < 20000 && !(open_tag[1] == tag && open_time[1] > loss_time); cycle++)
+      @(posedge clk_core);
+    if (!(open_tag[1] == tag && open_time[1] > loss_time))
+      fail($sformatf("the pool did not take the LINE_START of line C (tag %0d) after its room loss", tag));
+    pulse_qtr_reset(32);
+    if (link_cuts[1] - cuts != 1 || cut_tag[1] != tag || cut_start_time[1] <= loss_time)
+      fail($sformatf("the receiver reset missed line C: %0d cuts on stream 1, the last of tag %0d, expected one of tag %0d",
+                     link_cuts[1] - cuts, cut_tag[1], tag));
+    else note($sformatf("rst_qtr_n cut line C (tag %0d), whose LINE_START the pool took %0.1f ns after its room loss",
+                        tag, cut_start_time[1] - loss_time));
+
+    // counters and the other lines
+    drain(1000);
+    settle_lines();
+    repeat (RING_RELEASE + 70) @(posedge clk_ring);
+    for (int s = 0; s < 4; s++) begin
+      ring_read(REG_DROPPED + s, value);
+      if (value != counts[s] + (s == 1))
+        fail($sformatf("DROPPED_LINES[%0d] reads %0d after line C's room loss and the receiver reset, expected %0d",
+                       s, value, counts[s] + (s == 1)));
+      dropped_low[s] = value;
+      dropped_high[s] = value;
+    end
+    for (int id = first; id < line_total; id++)
+      if (id != c && line_state[id] != LINE_DELIVERED)
+        fail($sformatf("stream %0d line %0d was lost with line C", line_stream[id], line_number[id]));
+
+    clear_stats();
+    for (int s = 0; s < 4; s++) begin
+      send_frame_start(s, $realtime);
+      void'(send_line(s, pattern(LIB_RAW8_60, s + 1), FAULT_NONE, $realtime));
+      send_frame_end(s, $realtime);
+    end
+    drain(600);
+    for (int s = 0; s < 4; s++)
+      if (delivered_lines[s] != 1)
+        fail($sformatf("stream %0d delivered %0d of 1 lines after line C and the receiver reset", s, delivered_lines[s]));
+    check_counters();
+    check_pool_free("after line C and the receiver reset");
+    set_duty(1, 1, 10);
+  endtask
+
   // A reset of one divided domain alone while lines share segments, and the counters after it
   task automatic shared_resets();
     int counts [4];
@@ -3974,6 +4121,7 @@ module vsb_tb;
     if (shared_case("tile_across_segments")) tile_across_segments();
     if (shared_case("last_segment")) last_segment();
     if (shared_case("refused_then_reset")) refused_then_reset();
+    if (shared_case("room_loss_then_reset")) room_loss_then_reset();
     if (shared_case("shared_resets")) shared_resets();
     if (shared_runs == 0) fail($sformatf("no shared-segment case is named %s", shared_only));
   endtask

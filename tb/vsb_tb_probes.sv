@@ -41,7 +41,14 @@ module vsb_pool_probe (
   input logic [3:0]  pool_drop,
   input logic [4:0]  xbar_grant,
   input logic [79:0] seg_free,
-  input logic [23:0] seg_words
+  input logic [23:0] seg_words,
+  input logic [3:0]  take,
+  input logic [3:0]  cut,
+  input logic [7:0]  ent_kind,
+  input logic [15:0] ent_tag,
+  input logic [3:0]  lost,
+  input logic [3:0]  lost_room,
+  input logic [15:0] lost_tag
 );
 
   always_comb begin
@@ -54,6 +61,18 @@ module vsb_pool_probe (
     for (int n = 0; n < 4; n++) begin
       probe_list_op[n] = list_op[2*n +: 2];
       probe_seg_words[n] = seg_words[6*n +: 6];
+    end
+  end
+
+  // Receiver link, written into the bench by its path
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      vsb_tb.probe_link_start[n] = take[n] && ent_kind[2*n +: 2] == 2'd1;
+      vsb_tb.probe_link_end[n] = take[n] && ent_kind[2*n +: 2] == 2'd2;
+      vsb_tb.probe_link_cut[n] = cut[n];
+      vsb_tb.probe_link_tag[n] = ent_tag[4*n +: 4];
+      vsb_tb.probe_room_lost[n] = lost[n] && lost_room[n];
+      vsb_tb.probe_room_tag[n] = lost_tag[4*n +: 4];
     end
   end
 
@@ -83,7 +102,14 @@ bind vsb_pool vsb_pool_probe u_probe (
   .pool_drop    ({g_stream[3].pool_drop, g_stream[2].pool_drop, g_stream[1].pool_drop, g_stream[0].pool_drop}),
   .xbar_grant   (xbar_grant),
   .seg_free     (seg_free),
-  .seg_words    ({g_stream[3].seg_words, g_stream[2].seg_words, g_stream[1].seg_words, g_stream[0].seg_words})
+  .seg_words    ({g_stream[3].seg_words, g_stream[2].seg_words, g_stream[1].seg_words, g_stream[0].seg_words}),
+  .take         ({g_stream[3].take, g_stream[2].take, g_stream[1].take, g_stream[0].take}),
+  .cut          ({g_stream[3].cut, g_stream[2].cut, g_stream[1].cut, g_stream[0].cut}),
+  .ent_kind     (ent_kind),
+  .ent_tag      ({ent_data[64*3 + 47 +: 4], ent_data[64*2 + 47 +: 4], ent_data[64 + 47 +: 4], ent_data[47 +: 4]}),
+  .lost         ({g_stream[3].lost, g_stream[2].lost, g_stream[1].lost, g_stream[0].lost}),
+  .lost_room    (rx_lost_room),
+  .lost_tag     (rx_lost_tag)
 );
 
 bind vsb_tiler vsb_tiler_probe u_probe (
