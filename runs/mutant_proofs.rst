@@ -279,7 +279,7 @@ Mutant 30 is not equivalent. The bounded search finds a line counted twice in ``
 
 The search assumes what the pool asserts of the receiver (no ``LINE_START`` inside a line, no data word or line end outside one, ``qtr_phase`` toggling). It also holds ``rt_free_valid`` low, which is no RTL assertion but only narrows the search. Without it the trace returns segments that were never handed out and empties the free list, which the block cannot do. The smtbmc engine reached step 6 only after 28 minutes, so this task runs on ``abc bmc3``.
 
-The bench needs a case in which a line is dropped for room while its ``LINE_START`` still waits in the receiver's output queue, and ``rst_qtr_n`` is asserted after the pool has taken that ``LINE_START`` but before the line's ``LINE_END`` leaves the receiver. ``DROPPED_LINES`` of that stream must then rise by exactly one. The interface's section "Status counters" does not say so yet. It says only that a line dropped for room and for want of a segment counts once.
+The bench needs a case in which a line is dropped for room while its ``LINE_START`` still waits in the receiver's output queue, and ``rst_qtr_n`` is asserted after the pool has taken that ``LINE_START`` but before the line's ``LINE_END`` leaves the receiver. ``DROPPED_LINES`` of that stream must then rise by exactly one. Commit d3400cf adds it as ``+test=shared`` case room_loss_then_reset, and the interface's section "Status counters" now says that such a line counts once. ``make room-clear-mutant`` builds the probe bench on a copy of the RTL with this mutation and requires the case to fail, which it does: ``DROPPED_LINES[1] reads 2 after line C's room loss and the receiver reset, expected 1``. The case needs the probes to hit a window of about four ``clk_qtr`` cycles, so it runs only in ``make bench-probes``, and sign-off's own draw, whose bench has no probes, still lists 30 as a survivor.
 
 Mutant 109
 ~~~~~~~~~~
@@ -302,7 +302,7 @@ An ``abc pdr`` run of the allowance miter without the invariants was stopped aft
 Still open
 ~~~~~~~~~~
 
-- Mutant 30 needs the bench case above, and the interface needs the sentence on a line dropped for room and then by the receiver's reset.
+- Mutant 30 is caught only by a run of ``make bench-probes``, not by the bench that sign-off runs, so sign-off keeps it as a survivor.
 - The bad input of the allowance miter is a mutant that differs in normal operation. A mutant that differs only after a reset needs a trace of 67 ``clk_ring`` cycles after it (over 1,340 solver steps), which we did not run.
 - The allowance miter models the divided clocks as always running, while the block stops them during a core reset. They do not reach ``core_snapshot``.
 - The assumptions of the pool miters still rest on assertions that the bench checks only in simulation.
