@@ -170,7 +170,8 @@ $(REPORTS)/eco.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/eco.odb
 SIGNOFF_SPEF := $(BUILD)/signoff/vsb/parasitics
 TABLE_RUNS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
 
-$(REPORTS)/table_%.txt: flow/timing_table.tcl $(FUNC_SDC) $(SHIFT_SDC)
+# The reports follow the ECO database and sign-off's extraction of it.
+$(REPORTS)/table_%.txt: flow/timing_table.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/eco.odb $(SIGNOFF_SPEF)/SS.spef
 	$(call run_stage,table_$*,TABLE_MODE=$(word 1,$(subst _, ,$*)) TABLE_CORNER=$(word 2,$(subst _, ,$*)) \
 	  TABLE_ODB=$(FLOW_BUILD)/eco.odb TABLE_SPEF=$(SIGNOFF_SPEF)/$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z).spef \
 	  TABLE_OUT=$@ THREADS=2 openroad -no_init -no_splash -threads 2 -exit flow/timing_table.tcl)
