@@ -181,7 +181,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - The hand-off Liberty views were only read back. ``write_timing_model`` counts a clock port's driving cell into every arc, and no run compared the abstract's port timing with the flat block's, so a wrong view would pass.
      - medium
      - The views are written without a driving cell on the clock ports. An own check times a wrapper of the Liberty cell against the flat run at SS and FF in both modes and checks the LEF's pins and sides.
-     - The views check (``scripts/check_views.tcl``) in ``make signoff``, seen to fail on a bad view. In R12, R13 and R14 it compared 70 slacks in both modes at SS and FF, at most 1.2 ps apart, and the abstract matched.
+     - The views check (``scripts/check_views.tcl``) in ``make signoff``, seen to fail on a bad view. In R12, R13, R14 and R16 it compared 70 slacks in both modes at SS and FF, at most 1.2 ps apart, and the abstract matched.
    * - P7
      - The committed pictures showed the macros on a field of one colour, so a reader could not judge whether the units sit along the data flow.
      - low

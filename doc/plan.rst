@@ -1,7 +1,7 @@
 Braeburn-VSB plan
 =================
 
-``vsb`` is the four-camera CSI-2 to USB3 bulk bridge of the machine-vision chip. It is one flat ASAP7 block of about 60,000 cells (section "Size") with fourteen fakeram_256x64 macros: ten pool banks and four retry banks. Four receivers unpack RAW8, RAW10 and RAW12 lines into a shared line pool. A tiler groups whole lines into tiles, and a packer sends each tile as USB3 Vision leader, payload and trailer bulk packets, which a retry buffer holds until the link layer acknowledges them. What is seen at the ports and ring registers is in doc/interface.rst. This note is the specification of everything inside.
+``vsb`` is the four-camera CSI-2 to USB3 bulk bridge of the machine-vision chip. It is one flat ASAP7 block of about 65,000 cells (section "Size") with fourteen fakeram_256x64 macros: ten pool banks and four retry banks. Four receivers unpack RAW8, RAW10 and RAW12 lines into a shared line pool. A tiler groups whole lines into tiles, and a packer sends each tile as USB3 Vision leader, payload and trailer bulk packets, which a retry buffer holds until the link layer acknowledges them. What is seen at the ports and ring registers is in doc/interface.rst. This note is the specification of everything inside.
 
 Units
 -----
@@ -519,7 +519,7 @@ During its reset a destination domain's configuration copy follows the ring's re
 Size
 ----
 
-The plan gave about 50,000 cells for the whole block and no figure per unit. Run R8's flat synthesis counted 59,380 cells at ten banks. We split the count by unit with a synthesis that keeps the hierarchy: the steps of ``flow/synth.tcl`` at ``NUM_BANKS = 10``, with the SystemVerilog read as separate modules (``read_slang --keep-hierarchy``) and without ``-flatten``, on the RTL of commit 630cd89, whose receivers count header losses directly. Cells include the macros.
+The plan gave about 50,000 cells for the whole block and no figure per unit. We split the count by unit with a synthesis that keeps the hierarchy: the steps of ``flow/synth.tcl`` at ``NUM_BANKS = 10``, with every instance read as a module of its own (``read_slang --keep-hierarchy``) and without ``-flatten``. ``scripts/unit_size.tcl`` runs it and writes the table's counts, here on the RTL of commit aac9d9c, which release 1.4 carries (lines that share segments, an eleven-entry tile queue). ``make unit-size`` runs it with the flow's settings and writes ``build/flow/size/units.txt``. Cells include the macros.
 
 .. list-table::
    :header-rows: 1
@@ -531,27 +531,27 @@ The plan gave about 50,000 cells for the whole block and no figure per unit. Run
      - Planned
    * - Receivers (x4)
      - ``vsb_csi_rx``
-     - 22,307 (5,569 to 5,580 each)
-     - 3,100
+     - 22,392 (5,597 to 5,601 each)
+     - 3,132
      -
    * - Pool with crossbar
      - ``vsb_pool``, ``vsb_pool_xbar``, 10 macros
-     - 16,303
-     - 2,236
+     - 17,718
+     - 2,533
      -
    * - Tiler
      - ``vsb_tiler``
-     - 9,059
-     - 1,752
+     - 12,492
+     - 2,424
      -
    * - Packer
      - ``vsb_packer``
-     - 4,626
+     - 4,624
      - 867
      -
    * - Retry buffer
      - ``vsb_retry``, 4 macros
-     - 5,749
+     - 5,752
      - 1,152
      -
    * - Egress
@@ -576,13 +576,13 @@ The plan gave about 50,000 cells for the whole block and no figure per unit. Run
      -
    * - Total
      -
-     - 59,855
-     - 9,558
+     - 64,789
+     - 10,559
      - about 50,000
 
-Flattened, the same steps count 58,843 cells on this RTL and 59,394 on the frozen RTL of R8 (which counted 59,380), so the direct count of header losses removed about 550 cells. Kept apart, the modules cost another 1,012 cells that the flat run shares across their boundaries. The estimate was low mainly in two places. Each receiver holds an output queue of eight 66-bit entries (528 of its 775 flops) beside its CRC and unpack logic, so the four take 37% of the block. The tiler stores eight queued tile descriptors and four open tiles of 138 bits each in flops (1,752 flops). The bank count is set by absorption and no unit is padded or cut to meet the estimate, so we plan on about 60,000 cells. The outline, which was sized from the first synthesis, is unchanged.
+Flattened, the same steps count 64,249 cells without the macros and 10,525 flops in run R16's synthesis, as sign-off reports them (64,263 cells with the macros). Kept apart, the modules cost another 526 cells and 34 flops that the flat run shares or removes across their boundaries. After placement, the clock tree and the ECO stage, sign-off counts 69,206 placed cells in R16.
 
-The split above is of release 1.3's RTL. With lines that share segments and a ten-entry tile queue, the flat synthesis of run R15 counts 63,547 cells and 10,370 flops, against 59,799 and 9,636 in R14. The growth is mostly in the tiler: two more queue entries and a 24-bit first word in every tile record, 2,170 flops of records in all. The pool's per-stream keep points add about 250 flops. At the frozen outline the floorplan is then 57.4% full.
+The estimate was low mainly in two places. Each receiver holds an output queue of eight 66-bit entries (528 of its 783 flops) beside its CRC and unpack logic, so the four take 35% of the block. The tiler keeps its four open tiles and eleven queued tiles in flops, 155 bits a record with the 24-bit first word, which makes 2,325 of its 2,424 flops. Release 1.3's RTL synthesized flat to 59,785 cells and 9,636 flops in run R14, and most of the growth since is in the tiler and in the pool, whose lines now share segments. The bank count is set by absorption, and no unit is padded or cut to meet the estimate. The outline, which was sized from the first synthesis, is unchanged, and the placed block fills 64.2% of its core at sign-off (R16).
 
 Floorplan
 ---------

@@ -142,3 +142,10 @@ check-floorplan-bad: flow-check-fail
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# UNIT SIZE
+# Cells and flops per unit from a synthesis that keeps the hierarchy, for the
+# plan's section "Size".
+.PHONY: unit-size
+unit-size:
+	$(YOSYS) scripts/unit_size.tcl

@@ -147,5 +147,14 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - not routed
      - 64,263 synthesized
      - 9,676.6 (placed)
+   * - R16
+     - make signoff from a clean clone of 62de1de into an empty build folder, restarted twice after the ECO rounds at commits 97952b5 and c4b1184 (a last setup round at SS that keeps the hold buffers; the core tree slowed on the routed block and a shift hold round at FF): SIGNOFF PASS, every own check passing (release 1.4)
+     - +10.9 / +11.1 / +106.3 (SS, func; sign-off +10.9)
+     - 0
+     - +18.0 (func, SS), +24.7 (shift, SS); +7.9 (func, FF), +4.9 (shift, FF)
+     - 0
+     - 0
+     - 69,206 placed (64,249 synthesized)
+     - 10,047.6
 
-Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst, r12_signoff.rst (release 1.1), r13_signoff.rst (release 1.2), r14_signoff.rst (release 1.3), r15_global_route.rst, eco_pin_access.rst (two of R14's ECO rounds run again with the pin-access fix), mutant_proofs.rst (the surviving mutants' miters), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R14's sign-off run recorded.
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst, r12_signoff.rst (release 1.1), r13_signoff.rst (release 1.2), r14_signoff.rst (release 1.3), r15_global_route.rst, r16_signoff.rst (release 1.4), eco_pin_access.rst (two of R14's ECO rounds run again with the pin-access fix), mutant_proofs.rst (the surviving mutants' miters), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R16's sign-off run recorded.

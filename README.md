@@ -4,69 +4,73 @@
 
 | Routed layout | Cells by unit | Clock tree |
 |---|---|---|
-| ![Routed layout, run R14](runs/final.png) | ![Placed cells by unit, run R14](runs/units.png) | ![Clock tree, run R14](runs/clock_tree.png) |
+| ![Routed layout, run R16](runs/final.png) | ![Placed cells by unit, run R16](runs/units.png) | ![Clock tree, run R16](runs/clock_tree.png) |
 
-Run R14's ECO database (runs/r14_signoff.rst): pool banks in mirrored pairs along the north and south edges, retry banks the east-most pair on each edge, receivers in the west band, pool and crossbar in the middle, tiler, packer, retry buffer and egress toward the east edge.
+Run R16's final database (runs/r16_signoff.rst): pool banks in mirrored pairs along the north and south edges, retry banks the east-most pair on each edge, receivers in the west band, pool and crossbar in the middle, tiler, packer, retry buffer and egress toward the east edge.
 
-## Since release 1.3
+## Release 1.4
 
-The RTL has changed since release 1.3, after its freeze, because a new bench check showed release 1.3's pool losing lines: the window held full for exactly 4,000 ns and then released lost lines at 1,650 of 14,016 reference-line phases, at a full tile queue or for want of a segment (runs/absorption_sweep.rst). A stream's lines now follow one another in the pool word by word, and the tile queue holds eleven tiles (Braeburn-VSB plan, sections "Lists", "Read engine", "Tiler" and "Absorption"; Braeburn-VSB design review, rows P8 to P13 and S1 to S9). The figure's end point also changed, to the first ingress word that the block refuses, as the specification now defines it.
+Release 1.4 is commit c4b1184, and it is **signed off**: `make signoff` gave SIGNOFF PASS for `vsb` (28 checks passed, none open, `signoff/pending` empty), and every own check passed. The figures of this README are run R16's (runs/r16_signoff.rst) unless a row names another source. R16 started from a clean clone of 62de1de into an empty build folder and was restarted twice in that clone, each time after a fast-forward to a commit that adds a stage after the ECO rounds. Make then reran only the new stage and what follows it, since no input of an earlier stage had changed. So R16 is not one uninterrupted run: synthesis through the ECO rounds ran on 62de1de, whose inputs to those stages equal c4b1184's, and the last ECO stage, the views, sign-off, the own checks and the reports ran on c4b1184.
 
-On this RTL the bench meets the absorption goal, at 4,388.3 ns at the reference line and 4,135.2 ns at 248-byte lines at the worst of 42,160 swept phases, with no line lost in any 4,000 ns hold (runs/absorption_sweep.rst, RTL aac9d9c), so the absorption row has left signoff/pending. The RTL has been taken to global route only (run R15, runs/r15_global_route.rst), where it reads like R14. No `make signoff` has run on it, so no release is marked after 1.3, and the block is **not signed off**. Rows of the table below that name R14 are release 1.3's layout, on the RTL before this change.
+- The first stop came after the ECO rounds. The fast-corner hold rounds had taken `usb_tx_ready`'s setup at SS to -8.2 ps, and no round after them judged setup. 97952b5 adds a last setup round at SS that resizes cells and keeps every hold buffer.
+- The second stop came after that run's sign-off (SIGNOFF PASS). The own clock-tree check failed at the clk_core/clk_half crossing, 86.6 ps against 80, with the core tree low in its window. c4b1184 slows the core tree from its root on the routed database, repairs hold in scan shift at FF, and then repairs setup at SS.
 
-## Release 1.3
+Release 1.4 changes the RTL after its freeze, because a bench check showed release 1.3's pool losing lines: the window held full for exactly 4,000 ns and then released lost lines at 1,650 of 14,016 reference-line phases, at a full tile queue or for want of a segment (runs/absorption_sweep.rst). A stream's lines now follow one another in the pool word by word, and the tile queue holds eleven tiles (Braeburn-VSB plan, sections "Lists", "Read engine", "Tiler" and "Absorption"; Braeburn-VSB design review, rows P8 to P13 and S1 to S9). The figure's end point also changed, to the first ingress word that the block refuses, as the specification now defines it. The commits after c4b1184 add bench cases, mutant miters and records, and change no input of the layout.
 
-Release 1.3 is commit b75094e, and this README's layout figures are run R14's (runs/r14_signoff.rst): one `make signoff` from a clean clone of b75094e into an empty build folder, without a restart. The commits after it add the mutant miters (formal/) and the ring run's write timing case, and change documents, run records, runs/signoff.csv and the pictures; none of them is an input of the layout. The mutant figures of the table come from CI on commit 807dcad, which has that bench case. Release 1.3 replaces release 1.2 (run R13, runs/r13_signoff.rst): its ECO rounds now route in sessions of their own and fail on violations left, and a last round repairs hold in scan shift at FF, which R13 signed off at +5.8 ps and R14 at +6.3 ps. Releases 1.1 (R12) and 1.0 (R11) came before.
-
-Release 1.3 was not signed off. Its sign-off gave SIGNOFF OPEN with one item open: the absorption goal, which ten banks of whole segments could not meet at the reference line. Every other sign-off check passes (27 in all), and every own check passes, the views check included. The hand-off views are in `build/flow/views` after `make views` (doc/integration.rst).
+Release 1.3 (commit b75094e, run R14) was not signed off: its absorption goal stayed open at 2,140.8 ns. Releases 1.2 (R13), 1.1 (R12) and 1.0 (R11) came before.
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func | WNS >= 0 at SS | +5.9 ps at SS (TNS 0); +183.0 ps at TT, +244.4 ps at FF | R14 sign-off |
-| Hold, func | >= 0 | +10.4 ps at SS, +10.0 ps at TT, +7.3 ps at FF | R14 sign-off |
-| Setup and hold, shift | >= 0 | setup +4,177.2 ps at SS; hold +9.2 / +11.3 / +6.3 ps at SS / TT / FF | R14 sign-off |
-| Sustained throughput, four cameras | >= 16 Gbps | 17.58 Gbps (1,376-byte lines; 17.60 with 1,600-byte lines), every camera at 4.388 Gbps or more, 4.4 Gbps offered each | bench `+test=workload`, commit 442d118 |
-| Retry absorption, four cameras at 6 Gbps | >= 4,000 ns, and no line lost in a 4,000 ns hold | 4,388.3 ns at the reference line, 4,135.2 ns at 248-byte lines, at the worst of 42,160 phases; no 4,000 ns hold loses a line; limit case 3,491.4 ns. Release 1.3's RTL: 4,191.6 ns, but 1,656 holds lost lines | `make absorption-sweep` and `make bench-probes` on RTL aac9d9c; sign-off bench's lower bound 4,290.5 and 4,098.5 ns |
-| Replay latency | <= 6 cycles | 3 cycles | bench `+test=retry` |
-| Planned size | about 60,000 cells (plan, section "Size", corrected from 50,000) | 64,263 synthesized on the current RTL; release 1.3: 59,785 synthesized, 65,225 placed | R15 synthesis; R14 sign-off |
-| Utilization | 56% at the floorplan | 57.8% at the floorplan on the current RTL; release 1.3: 55.7% at the floorplan, 61.9% routed | R15; R14 |
-| Outline | 1.4:1, wider than tall, fixed at RTL freeze | 213.84 x 153.36 um die (32,794.5 um2), 209.52 x 149.04 um core, 1.406 | R14 sign-off goal `die_area_um2` |
-| SLVT share | <= 32% of cells | 4.5% of 65,225 cells | R14 `check-vt-share` |
-| Scan | every flop in a chain | 8 chains of 1,204 or 1,205 flops, 9,636 flops, each shifted back exactly | R14 `check-scan-shift` |
-| Reset outputs known (four-state) | no unknown control output | passes | R14 `check-xprop-reset` |
-| Insertion at SS, mean | 350 / 420 / 420 ps (our window 30 ps) | clk_core 364.5, clk_half 402.0, clk_qtr 408.4 ps | R14 `check-clock-tree` |
-| Skew within a domain | <= 80 ps | 22.2 / 48.4 / 31.0 ps | R14 `check-clock-tree` |
-| Skew at crossing flops | <= 80 ps | core/half 67.4, core/qtr 56.8, half/qtr 46.7 ps | R14 `check-clock-tree` |
-| Static IR drop | <= 3% per rail | 1.92% VDD, 2.68% VSS; power 68.8 mW at TT on the reference lines | R14 sign-off |
-| DRC, LVS, routing | clean | 0 violations, LVS clean, 0 opens and 0 shorts | R14 sign-off |
-| Hand-off views against the flat block | within 3 ps per port group | 70 slacks in func and shift at SS and FF, at most 1.2 ps apart; the abstract matches the ports, sides and layers | R14 `check-views` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.2%; 29 of 30 and 18 of 20 | CI on 51f5062 (current RTL and sign-off bench) |
+| Setup, func | WNS >= 0 at SS | +10.9 ps at SS (TNS 0); +163.1 ps at TT, +227.8 ps at FF | R16 sign-off |
+| Hold, func | >= 0 | +18.0 ps at SS, +14.4 ps at TT, +7.9 ps at FF | R16 sign-off |
+| Setup and hold, shift | >= 0 | setup +4,184.9 ps at SS; hold +24.7 / +14.4 / +4.9 ps at SS / TT / FF | R16 sign-off |
+| Sustained throughput, four cameras | >= 16 Gbps | 17.58 Gbps (1,376-byte lines; 17.60 with 1,600-byte lines), every camera at 4.388 Gbps or more, 4.4 Gbps offered each | bench `+test=workload`, R16 sign-off |
+| Retry absorption, four cameras at 6 Gbps | >= 4,000 ns, and no line lost in a 4,000 ns hold | 4,388.3 ns at the reference line, 4,135.2 ns at 248-byte lines and 4,086.2 ns at 505-byte lines at four lines a tile, at the worst of 42,160 and 14,064 swept phases; no 4,000 ns hold loses a line; limit case 3,491.4 ns | `make absorption-sweep` and `make bench-probes` on RTL aac9d9c; sign-off's bench prints the lower bound, 4,290.5 and 4,098.5 ns (R16) |
+| Replay latency | <= 6 cycles | 3 cycles | bench `+test=retry`, R16 sign-off |
+| Planned size | about 50,000 cells; the plan (section "Size") now counts about 65,000 by unit | 64,249 synthesized, 69,206 placed | R16 sign-off; `make unit-size` |
+| Utilization | 56% at the floorplan | 57.8% at the floorplan, 64.2% routed | R15 floorplan; R16 sign-off |
+| Outline | 1.4:1, wider than tall, fixed at RTL freeze | 213.84 x 153.36 um die (32,794.5 um2), 209.52 x 149.04 um core, 1.406 | R16 sign-off goal `die_area_um2` |
+| SLVT share | <= 32% of cells | 4.7% of 69,206 cells | R16 `check-vt-share` |
+| Scan | every flop in a chain | 8 chains of 1,315 or 1,316 flops, 10,525 flops, each shifted back exactly | R16 `check-scan-shift` |
+| Reset outputs known (four-state) | no unknown control output | passes | R16 `check-xprop-reset` |
+| Insertion at SS, mean | 350 / 420 / 420 ps (our window 30 ps) | clk_core 367.3, clk_half 404.1, clk_qtr 413.0 ps | R16 `check-clock-tree` |
+| Skew within a domain | <= 80 ps | 31.6 / 47.7 / 23.9 ps | R16 `check-clock-tree` |
+| Skew at crossing flops | <= 80 ps | core/half 72.0, core/qtr 52.6, half/qtr 28.6 ps | R16 `check-clock-tree` |
+| Static IR drop | <= 3% per rail | 1.93% VDD, 2.69% VSS; power 69.7 mW at TT on the reference lines | R16 sign-off |
+| DRC, LVS, routing | clean | 0 violations, LVS clean, 0 opens and 0 shorts | R16 sign-off |
+| Hand-off views against the flat block | within 3 ps per port group | 70 slacks in func and shift at SS and FF, at most 1.2 ps apart; the abstract matches the ports, sides and layers | R16 `check-views` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.2%; 29 of 30 and 18 of 20 | R16 sign-off |
 
 ## Open items and known weaknesses
 
-- **Layout of the current RTL not signed off**: the shared-segment RTL has run to global route only (R15: setup +0.7 / +9.4 / +92.5 ps, no overflow, floorplan 57.8% full, 0.2 points inside the check's bar of 58%). Detailed routing, the ECO stage, the views, sign-off and the own checks on it have not run. The target table's layout rows are release 1.3's (R14).
-- **Absorption** (Braeburn-VSB plan, section "Absorption"): the bench reads 4,388.3 ns at the reference line and 4,135.2 ns at 248-byte lines at the worst of 42,160 swept phases, with no line lost in any 4,000 ns hold (runs/absorption_sweep.rst, RTL aac9d9c). The bench that sign-off runs may not reach inside the design, so it prints the start of the earliest lost line, a lower bound of the first refused word: 4,290.5 ns and 4,098.5 ns at its committed phases, but below 4,000 ns at 1,122 of the reference line's swept phases (down to 2,577.5 ns), where the figure itself stays at 4,388.3 ns or more. The after-sweep's worst reference phase (aligned starts, stop 14,400 ns) is the bench's aligned phase from commit 62de1de on. The sweep samples phases, so a worse phase can lie between those swept. The figure's refused word is found by probes bound into the receivers, the pool and the tiler, only in `make bench-probes` and the sweep. The bench that sign-off runs, on the RTL, the netlists and the mutants, has no probes and leaves out the room-loss rounds, the pool cases and `+test=shared`. The worst supported line that the estimate model finds, 492 to 512 bytes at four lines a tile (4,139 ns), is not measured by the bench, and 247-byte lines are not run. The hold's stopping rule (two tile cycles after the backlog has left) is the bench's own. The continuous-peak case (four cameras back to back at 6 Gbps before the stall) reads 3,491.4 ns and is a stated limit.
-- **Line lengths are limited** (Braeburn-VSB plan, section "Supported line lengths"): lines of 1,025 to 1,371 bytes, 681 to 685 and a few short bands are not carried at 17.6 Gbps at any `LINES_PER_TILE`, and absorption holds only in the bands that the plan lists by lines per tile. The bands come from a model (`make estimates`) and the bench measures two cases only.
+- **Release run restarted**: R16 is not one uninterrupted run of one commit. It was stopped twice after the ECO rounds and restarted from the stage that changed, with the earlier stages' databases reused (section "Release 1.4" and runs/r16_signoff.rst). A clean run of c4b1184 from an empty build folder has not been made.
+- **Thin hold margin in scan shift**: hold at FF in scan shift is +4.9 ps, below the 6 ps that the block means to keep, since hold inside a block reads 4 to 6 ps worse when the chip is timed flat at the level above. The last stage's shift round repaired to 8 ps on its estimates, and routing its 653 nets took 3.1 ps of that. Functional hold at FF is +7.9 ps. No round repairs hold after the last setup round, whose four Vt swaps sign-off reads at +10.9 ps of setup and +7.9 / +4.9 ps of hold at FF.
+- **Hold buffers cost setup at SS**: a fast-corner hold round loads one corner and cannot see setup at SS. In R16 the rounds' buffers took `usb_tx_ready`'s path to the egress skid registers to -8.2 ps, and the last stage's shift round took clk_core's worst endpoint, `u_egress.skid_word[33]`, to -37.3 ps. The last setup round repaired both with Vt swaps alone. Between the earlier ECO rounds only the slow-corner hold rounds check hold at SS, and none runs after the last stage, where sign-off reads +18.0 ps (func) and +24.7 ps (shift).
+- **Core tree moved on the routed block**: the tree step's leaf swaps left the clk_core/clk_half crossing at 87.1 ps with the core tree at 352 ps. The last stage slows the core tree's root buffers on the routed database, which takes clk_core to 367.3 ps (target 350 +- 30) and the crossing to 72.0 ps. The specification's 350 ps on `clk_core` and 420 ps on the divided clocks put the two trees 70 ps apart, which leaves 10 ps of the 80 ps crossing skew for both trees' spread, so the core tree is kept high in its window.
+- **Absorption** (Braeburn-VSB plan, section "Absorption"): the bench reads 4,388.3 ns at the reference line, 4,135.2 ns at 248-byte lines (42,160 swept phases) and 4,086.2 ns at 505-byte lines at four lines a tile (14,064 phases), with no line lost in any 4,000 ns hold (runs/absorption_sweep.rst, RTL aac9d9c). The bench that sign-off runs may not reach inside the design, so it prints the start of the earliest lost line, a lower bound of the first refused word: 4,290.5 ns and 4,098.5 ns at its committed phases, but below 4,000 ns at 1,122 of the reference line's swept phases (down to 2,577.5 ns) and at 611 of the 505-byte phases (down to 3,744.6 ns), where the figure itself stays above 4,000 ns. The 505-byte phases therefore run only in `make bench-probes` (`+test=absorption_supported`). The sweep samples phases, so a worse phase can lie between those swept. The figure's refused word is found by probes bound into the receivers, the pool and the tiler, only in `make bench-probes` and the sweep. The bench that sign-off runs, on the RTL, the netlists and the mutants, has no probes and leaves out the room-loss rounds, the pool cases and `+test=shared`. The hold's stopping rule (two tile cycles after the backlog has left) is the bench's own. The continuous-peak case (four cameras back to back at 6 Gbps before the stall) reads 3,491.4 ns and is a stated limit.
+- **Line lengths are limited** (Braeburn-VSB plan, section "Supported line lengths"): lines of 1,025 to 1,371 bytes, 681 to 685 and a few short bands are not carried at 17.6 Gbps at any `LINES_PER_TILE`, and absorption holds only in the bands that the plan lists by lines per tile. The bands come from a model (`make estimates`) swept in steps of 16 and 4 bytes. A run of every length at four lines a tile found 497 to 504 bytes failing inside a band that the sweep had given whole, so the other bands can hold such gaps too. The bench measures three cases (1,600, 248 and 505 bytes), and 497 bytes once.
 - **Three RTL changes after the freeze at 4e6194a**, each for a failing bench record: 630cd89 counts a header loss at the receiver, cbcce70 counts a line dropped for room there too, with a line tag so that a line also dropped by the pool counts once (`make drop-count-frozen` shows the counter case failing on the frozen RTL), and aac9d9c shares segments and deepens the tile queue after the 4,000 ns hold lost lines (`make shared-drop-mutants` shows the new cases failing on two faulty copies).
-- **Counters**: a line whose line start still waits in a receiver's own queue when that receiver alone is reset is discarded without a count, and a line open in the pool at that reset is counted only when its line end reaches the head of the pool's write queue, which waits while the tile queue is full (Braeburn-VSB interface, section "Status counters"). The bench checks the cut lines exactly and the discarded ones only within bounds. The ring's counter copies are not reset by `rst_ring_n`.
-- **Clock tree targets pull against each other**: the specification's 350 ps on `clk_core` and 420 ps on the divided clocks put the two trees 70 ps apart, which leaves 10 ps of the 80 ps crossing skew for both trees' spread. The flow keeps `clk_core` high in its window and the divided clocks low, and the ECO's tree step swaps leaves at the crossing to bring the spread down. In R14 `clk_core` reads 364.5 ps (R8: 370.7) and the core/half crossing 67.4 ps (R8: 74.8).
-- **Thin margins**: a block's hold reads 4 to 6 ps worse in flat timing at a level above, so the ECO's hold rounds leave 8 ps (R12: 5). R14 signed off at +5.9 ps of setup at SS, and hold of at least +9.2 ps at SS, +10.0 ps at TT and +6.3 ps at FF. Routing a hold round's new nets takes up to 2.2 ps of its 8 ps: R13's shift round at FF read 8.0 ps on its estimates and 5.8 ps once routed, so R14 has a last round at FF in scan shift on the finished wiring, which read 8.0 ps on its estimates and 6.3 ps routed. Nothing repairs hold after that round, and the functional FF hold (+7.3 ps) is left as the earlier rounds made it. The hold buffers cost `usb_tx_ready`'s setup at SS 28 ps (+50.4 ps in R12, +22.5 ps in R14). The ECO's slow-corner hold repair judges a path on the wires of the round before, and a round then routes every net of a changed cell again: in R11 that left `scan_in[0]` 8.7 ps short at SS, and in R14 8.5 ps before the last functional SS round repaired it (runs/r14_signoff.rst). The SS rounds repair hold on the finished wiring of the rounds before them. No round repairs hold at SS after the last FF round, which added 7 buffers, and sign-off reads +10.4 ps (func) and +9.2 ps (shift) there.
-- **Mutants on the current RTL**: CI on commits 1d98e20 and 51f5062 catches 29 of 30 and 18 of 20. The survivors are 30 and 96, the same two pool changes as before (a room mark's tag bit, and `!report` stuck at 1), and 109, new to this draw: the ring's reset stuck at 0 where it clears `core_request`. 109 has no better test yet. The bench that sign-off runs leaves out the room-loss rounds and the pool cases, which need probes; `make bench-probes` runs them, but not against mutants. `make mutant-proofs` on the changed pool leaves both 30 and 96 undecided (k-induction fails: UNKNOWN after 74 and 32 s), so the target fails and both stand as survivors without a proof. The proofs below hold for release 1.3's pool only.
-- **Mutants on release 1.3's RTL**: 29 of 30 and 19 of 20 are caught (CI on commit 807dcad; R14 sign-off, on the bench before that commit, caught 29 of 30 and 18 of 20). The directed run's room-loss rounds catch mutant 27 (the line tag's top bit inverted in the pool's room marks), and `make room-mark-mutant` shows them failing on a copy of the RTL with that change. Mutant 100 (the ring's update flop inverted for every reader) was held equivalent by reasoning until a formal miter showed it is not: its toggle moves in every idle `clk_ring` cycle, so a domain can take a new `STREAM_ENABLE` before the update has passed the synchronizer (runs/mutant_proofs.rst). The ring run now times writes against the receivers and catches it, and `make ring-update-mutant` shows that run failing on a copy of the RTL with the change. The two survivors left, 30 and 96, are proven equivalent at the pool's ports by k-induction (`make mutant-proofs`), under two assumptions that are pool assertions checked only in simulation: no data word and no line end arrive outside a line.
+- **Counters**: a line whose line start still waits in a receiver's own queue when that receiver alone is reset is discarded without a count, and a line open in the pool at that reset is counted only when its line end reaches the head of the pool's write queue, which waits while the tile queue is full (Braeburn-VSB interface, section "Status counters"). A line dropped for room and then cut by its receiver's reset counts once (`+test=shared` case room_loss_then_reset). The bench checks the cut lines exactly and the discarded ones only within bounds. The ring's counter copies are not reset by `rst_ring_n`.
+- **Mutants on the current RTL**: R16's sign-off catches 29 of 30 and 18 of 20. It proved mutant 15 equivalent and set 6 aside (a pool bank's enable stuck at 1). The survivors are 30, 96 and 109 (runs/mutant_proofs.rst).
+  - 30 (a line start clears its own room mark) is not equivalent: a line dropped for room and then cut by its receiver's reset is counted twice. `+test=shared` case room_loss_then_reset catches it, and `make room-clear-mutant` shows that case failing on a copy of the RTL with the change. The case needs the probes to hit a window of about four `clk_qtr` cycles, so sign-off's bench, which has none, still leaves 30 alive.
+  - 96 (`!report` stuck at 1 in the pool's write queue) is proven equivalent at the pool's ports by k-induction (`make mutant-proofs`), under pool assertions that are checked only in simulation.
+  - 109 (the ring's core snapshot also loads while the ring is in reset) changes only reads that begin within 64 `clk_ring` cycles of a ring or core release, which the interface allows to return an older copy. A miter proves it equivalent outside that window and finds the difference inside it, so no test that keeps to the interface can catch it.
+  - The bench that sign-off runs leaves out the room-loss rounds and the pool cases, which need probes. `make bench-probes` runs them, but not against sign-off's mutants.
 - **Estimates**: paths through the SRAMs rest on their typical-only Liberty under a 10% derate, and the macros' power on 2.0 mW each, so those slacks, the power and the IR drop are estimates.
 - **Views**: the Liberty views are written by the flow's own script from the routed block (flow/views.tcl), since `write_timing_model` left out the `csi*` arcs and served one delay for setup and hold. The views check holds each port group within 3 ps of the flat block, in both modes at SS and FF. It reads each port's slack from the timing graph, since a path search from a whole group of inputs never ended in scan shift on R11's database, and it traces only the worst port's path. The views have not been used by a level above.
-- **ECO pin access**: R13's and R14's DRT-1231 stops were not caused by new cells near the pin, as R13's record said, but by the pin's own net stored split on a gcell line over the pin (runs/eco_pin_access.rst). Each round now routes such nets again. Run again from R14's inputs, the functional FF round and the last round routed clean in one session each, with the same hold. A whole ECO stage with the change has not run. The retry in a new session stays for split ends that the router makes within a session.
+- **ECO pin access**: every ECO round of R16 routed clean in one session, with the nets cut on a gcell line over their own pin routed again (31 to 65 a round). The retry in a new session stays for split ends that the router makes within a session.
+- **Floorplan utilization** is 57.8%, 0.2 points inside the floorplan check's bar of 58%, so any growth of the RTL stops the flow at the floorplan.
 - The leader timestamp lags a line's arrival while the tile queue is full (Braeburn-VSB interface states it). The phase rule on internal links is checked by RTL assertions in the bench runs; sign-off's bench builds do not report them separately.
 
 ## Test command
 
 `make ci` is what CI runs (`.ci/run` installs what it needs first). It runs `signoff run signoff/vsb.toml --only lock,design,bench,coverage,mutants`, `make bench-probes` (the bench with probes bound into the receivers, the pool and the tiler: the shared-segment cases, the pool cases and the absorption figure at the first refused word), the flow through placement with its stage checks seen to fail on bad inputs, `signoff run --early` on the placed database, and the floorplan and scan check with its bad input. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis to GDS, the ECO stage, the hand-off views, then the whole `signoff run`, the own checks (`make own-checks`: scan shift through every chain, four-state reset, SLVT share, clock insertion and skew, and the views against the flat block) and the run record's reports (`make timing-table timing-paths clock-corners unit-images`). Each part runs even when another fails, and the target fails where any of them fails. It takes two and a half to four hours on 10 threads (R12 alone on the machine: 46 minutes to the final database, 57 for the ECO stage, 12 for the views, 14 for sign-off, 8 for the own checks and 11 for the reports; R13, which shared the machine for its first 95 minutes and has more hold buffers: 57, 99, 12, 19, 13 and 13; R14, with two routing sessions in two of its rounds and a seventh round: 53, 132, 14, 18, 11 and 14) and runs outside CI. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+`make signoff` rebuilds everything from a clean checkout: synthesis to GDS, the ECO stage, the hand-off views, then the whole `signoff run`, the own checks (`make own-checks`: scan shift through every chain, four-state reset, SLVT share, clock insertion and skew, and the views against the flat block) and the run record's reports (`make timing-table timing-paths clock-corners unit-images`). Each part runs even when another fails, and the target fails where any of them fails. It takes two and a half to four hours on 10 threads (R12 alone on the machine: 46 minutes to the final database, 57 for the ECO stage, 12 for the views, 14 for sign-off, 8 for the own checks and 11 for the reports; R13, which shared the machine for its first 95 minutes and has more hold buffers: 57, 99, 12, 19, 13 and 13; R14, with two routing sessions in two of its rounds and a seventh round: 53, 132, 14, 18, 11 and 14; R16's stages to the final database took 64 minutes and its ECO rounds 106, and its last ECO stage 29) and runs outside CI. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
-Other targets: `make bench` (every testbench run in Verilator), `make bench-long` (the sustained runs over 120 lines), `make absorption-sweep` (the phase sweep of runs/absorption_sweep.rst, with probes), `make shared-drop-mutants` (the shared-segment case on two faulty copies of the RTL, which must fail), `make drop-count-frozen` (the counter-delay case on the frozen RTL, which must fail), `make room-mark-mutant` (the room-loss rounds on a copy of the RTL with sign-off's mutant 27, which must fail), `make ring-update-mutant` (the ring run on a copy of the RTL with sign-off's mutant 100, which must fail), `make mutant-proofs` (SymbiYosys miters: mutants 30 and 96 proven equivalent, 100's counterexample found), `make mutant-proofs-bad` (each miter on a nearby mutant, which must fail), `make cases` (test cases from the reference model), `make estimates` (the plan's pool and window estimates), `make model` (the Murphi retry models, needs the Debian package rumur), `make flow-place`, `make own-checks`, `make own-checks-bad` (each own check on its bad input), and for the back end `make cts`, `make route`, `make final`, `make eco`, `make eco-route-bad` (an ECO route cut short, which the route check must refuse), `make views`, `make timing-table`, `make timing-paths`, `make clock-corners` and `make unit-images`.
+Other targets: `make bench` (every testbench run in Verilator), `make bench-long` (the sustained runs over 120 lines), `make absorption-sweep` (the phase sweep of runs/absorption_sweep.rst, with probes), `make shared-drop-mutants` (the shared-segment case on two faulty copies of the RTL, which must fail), `make word-boundary-mutants` (the 247-byte case on two faulty copies, which must fail), `make room-clear-mutant` (the room-loss and reset case on a copy with sign-off's mutant 30, which must fail), `make drop-count-frozen` (the counter-delay case on the frozen RTL, which must fail), `make room-mark-mutant` (the room-loss rounds on a copy of the RTL with sign-off's mutant 27, which must fail), `make ring-update-mutant` (the ring run on a copy of the RTL with sign-off's mutant 100, which must fail), `make mutant-proofs` (SymbiYosys miters: 96 and release 1.3's 30 proven equivalent, 109 proven outside the interface's allowance, counterexamples for 100, 109 and the current 30), `make mutant-proofs-bad` (each miter on a nearby mutant, which must fail), `make cases` (test cases from the reference model), `make estimates` (the plan's pool and window estimates), `make model` (the Murphi retry models, needs the Debian package rumur), `make flow-place`, `make own-checks`, `make own-checks-bad` (each own check on its bad input), and for the back end `make cts`, `make route`, `make final`, `make eco`, `make eco-route-bad` (an ECO route cut short, which the route check must refuse), `make views`, `make timing-table`, `make timing-paths`, `make clock-corners` and `make unit-images`.
 
 ## Tools
 
