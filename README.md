@@ -10,12 +10,12 @@ Run R16's final database (runs/r16_signoff.rst): pool banks in mirrored pairs al
 
 ## Release 1.4
 
-Release 1.4 is commit c4b1184, and it is **signed off**: `make signoff` gave SIGNOFF PASS for `vsb` (28 checks passed, none open, `signoff/pending` empty), and every own check passed. The figures of this README are run R16's (runs/r16_signoff.rst) unless a row names another source. R16 started from a clean clone of 62de1de into an empty build folder and was restarted twice in that clone, each time after a fast-forward to a commit that adds a stage after the ECO rounds. Make then reran only the new stage and what follows it, since no input of an earlier stage had changed. So R16 is not one uninterrupted run: synthesis through the ECO rounds ran on 62de1de, whose inputs to those stages equal c4b1184's, and the last ECO stage, the views, sign-off, the own checks and the reports ran on c4b1184.
+Release 1.4 is commit c4b1184, and it is **signed off**: `make signoff` gave SIGNOFF PASS for `vsb` (28 checks passed, none open, `signoff/pending` empty), and every own check passed. The figures of this README are run R16's (runs/r16_signoff.rst) unless a row names another source. R16 started from a clean clone of 62de1de into an empty build folder and was restarted twice in that clone, each time after a fast-forward to a commit that adds a stage after the ECO rounds. Make then reran only the new stage and what follows it, since no input of an earlier stage had changed. So R16 is not one uninterrupted run: synthesis through the ECO rounds ran on 62de1de, whose inputs to those stages equal c4b1184's, and the last ECO stage, the views, sign-off and the own checks ran on c4b1184. The run record's reports were made again at b375e67, whose report rules follow the database (the target had kept those of the first stop).
 
 - The first stop came after the ECO rounds. The fast-corner hold rounds had taken `usb_tx_ready`'s setup at SS to -8.2 ps, and no round after them judged setup. 97952b5 adds a last setup round at SS that resizes cells and keeps every hold buffer.
 - The second stop came after that run's sign-off (SIGNOFF PASS). The own clock-tree check failed at the clk_core/clk_half crossing, 86.6 ps against 80, with the core tree low in its window. c4b1184 slows the core tree from its root on the routed database, repairs hold in scan shift at FF, and then repairs setup at SS.
 
-Release 1.4 changes the RTL after its freeze, because a bench check showed release 1.3's pool losing lines: the window held full for exactly 4,000 ns and then released lost lines at 1,650 of 14,016 reference-line phases, at a full tile queue or for want of a segment (runs/absorption_sweep.rst). A stream's lines now follow one another in the pool word by word, and the tile queue holds eleven tiles (Braeburn-VSB plan, sections "Lists", "Read engine", "Tiler" and "Absorption"; Braeburn-VSB design review, rows P8 to P13 and S1 to S9). The figure's end point also changed, to the first ingress word that the block refuses, as the specification now defines it. The commits after c4b1184 add bench cases, mutant miters and records, and change no input of the layout.
+Release 1.4 changes the RTL after its freeze, because a bench check showed release 1.3's pool losing lines: the window held full for exactly 4,000 ns and then released lost lines at 1,650 of 14,016 reference-line phases, at a full tile queue or for want of a segment (runs/absorption_sweep.rst). A stream's lines now follow one another in the pool word by word, and the tile queue holds eleven tiles (Braeburn-VSB plan, sections "Lists", "Read engine", "Tiler" and "Absorption"; Braeburn-VSB design review, rows P8 to P13 and S1 to S9). The figure's end point also changed, to the first ingress word that the block refuses, as the specification now defines it. The commits after c4b1184 add a bench case, mutant miters, report rules and records, and change no input of the layout. CI runs the bench of the latest commit.
 
 Release 1.3 (commit b75094e, run R14) was not signed off: its absorption goal stayed open at 2,140.8 ns. Releases 1.2 (R13), 1.1 (R12) and 1.0 (R11) came before.
 
