@@ -177,13 +177,30 @@ module vsb_csi_rx (
   logic       end_write;
   logic [3:0] room_after_end;
   logic       start_line;
+  logic       frame_end_due;
   logic       send_frame_end;
+  logic       end_waiting;    // a frame end found no room
+  logic [15:0] end_frame;
 
   assign line_cut = packet_start & line_open;
   assign end_write = end_pending | line_cut;
   assign room_after_end = free - {3'd0, end_write};
-  assign start_line = raw_line && !word_eop && room_after_end >= 4'd2;
-  assign send_frame_end = frame_end && room_after_end != 4'd0;
+  assign frame_end_due = frame_end | end_waiting;
+  assign start_line = raw_line && !word_eop && room_after_end >= (end_waiting ? 4'd3 : 4'd2);
+  assign send_frame_end = frame_end_due && room_after_end != 4'd0;
+
+  // A frame end that finds the queue full waits here, and it goes out ahead of
+  // the stream's next line start, since it must still close the open tile.
+  always_ff @(posedge clk) begin
+    if (rst || pool_rst) begin
+      end_waiting <= 1'b0;
+    end else begin
+      end_waiting <= frame_end_due && !send_frame_end;
+    end
+    if (frame_end && !send_frame_end) begin
+      end_frame <= frame;
+    end
+  end
 
   // LOST LINES
 
@@ -414,28 +431,26 @@ module vsb_csi_rx (
   // FIFO WRITE
 
   logic [65:0] entry_line_end;
-  logic [65:0] entry_new;
+  logic [65:0] entry_frame_end;
+  logic [65:0] entry_start;
   logic [65:0] write_first;
   logic [65:0] write_second;
   logic [1:0]  write_count;
 
   assign entry_line_end = {KIND_LINE_END, 34'd0, pixel_count, 14'd0, end_room, end_good};
+  assign entry_frame_end = {KIND_FRAME_END, 48'd0, end_waiting ? end_frame : frame};
+  assign entry_start = {KIND_LINE_START, 13'd0, line_tag + 4'd1, raw_type, word_count[12:0], line, frame};
 
+  // Entries go in the order LINE_END, FRAME_END, LINE_START, at most two of them.
   always_comb begin
-    if (start_line) begin
-      entry_new = {KIND_LINE_START, 13'd0, line_tag + 4'd1, raw_type, word_count[12:0], line, frame};
-    end else begin
-      entry_new = {KIND_FRAME_END, 48'd0, frame};
-    end
-
     if (payload_word) begin
       write_first = {KIND_DATA, line_bytes[63:0]};
       write_second = {KIND_DATA, line_bytes[127:64]};
       write_count = data_writes;
     end else begin
-      write_first = end_write ? entry_line_end : entry_new;
-      write_second = entry_new;
-      write_count = {1'b0, end_write} + {1'b0, start_line | send_frame_end};
+      write_first = end_write ? entry_line_end : send_frame_end ? entry_frame_end : entry_start;
+      write_second = end_write && send_frame_end ? entry_frame_end : entry_start;
+      write_count = {1'b0, end_write} + {1'b0, send_frame_end} + {1'b0, start_line};
     end
   end
 
@@ -509,6 +524,8 @@ module vsb_csi_rx (
       assert (!(line_open || end_pending) || fifo_count != 4'(DEPTH));
       assert (!(line_open && end_pending));
       assert (ent_valid == (fifo_count != 4'd0));
+      assert (!(end_write && send_frame_end && start_line));
+      assert (!end_waiting || !(line_open || end_pending));
     end
   end
 

@@ -110,11 +110,12 @@ module vsb_tiler #(
   // The quota is applied at the good LINE_END. A tile closes once another line of
   // its WC would not fit, which is the cut that the rule makes at the next
   // LINE_START, only earlier. Lines follow one another word by word, so the
-  // quota counts their 64-bit words.
+  // quota counts their 64-bit words. A tile may start inside a segment, so its
+  // words are held to QUOTA - 1 segments to keep it within QUOTA segments.
   always_comb begin
     quota_lines = 4'd1;
     for (int k = 2; k <= 8; k++) begin
-      if (32'(line_words) <= QUOTA * 32 / k) begin
+      if (32'(line_words) <= (QUOTA - 1) * 32 / k) begin
         quota_lines = 4'(k);
       end
     end
