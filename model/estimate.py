@@ -71,11 +71,12 @@ def padded(length):
 
 # With shared segments the tiler counts the quota in 64-bit words, else in whole segments a line.
 word_quota = False
+tile_quota_bytes = QUOTA_SEGMENTS * SEGMENT_BYTES
 
 
 def lines_per_tile(length, setting):
     if word_quota:
-        quota_lines = QUOTA_SEGMENTS * SEGMENT_BYTES // padded(length)
+        quota_lines = tile_quota_bytes // padded(length)
     else:
         quota_lines = QUOTA_SEGMENTS // segments_per_line(length)
     return min(setting, max(1, min(MAX_LINES_PER_TILE, quota_lines)))
@@ -153,7 +154,7 @@ class Line:
 
 
 class Stall:
-    def __init__(self, length, lines, phases, stop, shared, depth, hold):
+    def __init__(self, length, lines, phases, stop, shared, depth, hold, offsets=None):
         self.length = length
         self.lines = lines
         self.stop = stop
@@ -177,6 +178,15 @@ class Stall:
         self.allocated = [0] * CAMERAS     # segments below this index were allocated
         self.returned = [0] * CAMERAS      # segments below this index are back
         self.writing = [None] * CAMERAS
+
+        # Earlier traffic can leave a stream's write point inside a segment that it holds.
+        for camera, offset in enumerate(offsets or []):
+            if offset:
+                self.kept_end[camera] = offset
+                self.packed_end[camera] = offset
+                self.packed_read[camera] = offset
+                self.allocated[camera] = 1
+                self.free -= 1
 
         # tiler
         self.open_tiles = [[] for _ in range(CAMERAS)]
@@ -475,14 +485,22 @@ Phase = namedtuple("Phase", "figure cause lost_start t0 held queued passed hold_
 
 
 def stall(length, lines, phases, stop, shared=False, depth=TILE_QUEUE_DEPTH, hold=HOLD_NS):
-    endless = Stall(length, lines, phases, stop, shared, depth, hold=0.0).run()
+    offsets = None
+    if len(phases) > CAMERAS:
+        phases, offsets = phases[:CAMERAS], phases[CAMERAS:]
+    endless = Stall(length, lines, phases, stop, shared, depth, 0.0, offsets).run()
     if endless.t0 is None:
         return None
-    held = Stall(length, lines, phases, stop, shared, depth, hold).run()
+    held = Stall(length, lines, phases, stop, shared, depth, hold, offsets).run()
     figure, cause, lost_start = endless.figure()
     passed, hold_time, hold_cause = held.hold_result()
     return Phase(figure, cause, lost_start, endless.t0, endless.held_at_t0, endless.queued_at_t0,
                  passed, hold_time, hold_cause, held.largest_queue, phases, stop)
+
+
+# With offsets each start set also places every stream's write point at a random word of a
+# held segment, as earlier traffic of other lengths leaves it.
+write_offsets = False
 
 
 def phase_sets(length, lines, count, spread=None):
@@ -491,6 +509,10 @@ def phase_sets(length, lines, count, spread=None):
     sets = [[0.0] * CAMERAS]
     for _ in range(count):
         sets.append([generator.uniform(0, spread or period) for _ in range(CAMERAS)])
+    if write_offsets:
+        sets = [starts + [8 * generator.randrange(0, SEGMENT_BYTES // 8) for _ in range(CAMERAS)]
+                for starts in sets]
+        sets += [starts[:CAMERAS] + [8] * CAMERAS for starts in sets]
     return sets
 
 
@@ -741,6 +763,10 @@ def main():
     parser.add_argument("--hold", type=float, default=HOLD_NS, help="hold of the hold check (ns)")
     parser.add_argument("--narrow", action="store_true", help="16-byte steps, and 4-byte steps at the band ends of shared segments")
     parser.add_argument("--lengths", help="comma-separated line lengths (LENGTH or LENGTH:N) instead of the sweep's")
+    parser.add_argument("--write-offsets", action="store_true",
+                        help="write points at random words of a held segment, and one word in")
+    parser.add_argument("--tile-words", type=int, help="quota of a tile in 64-bit words "
+                        f"(default {QUOTA_SEGMENTS * SEGMENT_BYTES // 8})")
     parser.add_argument("--start-spread", type=float, help="random line starts within this many ns, "
                         "not a whole line period")
     args = parser.parse_args()
@@ -749,8 +775,11 @@ def main():
     began = time.time()
     shared = args.shared_segments
     depth = args.tile_queue_depth
-    global word_quota
+    global word_quota, write_offsets, tile_quota_bytes
     word_quota = shared
+    write_offsets = args.write_offsets
+    if args.tile_words:
+        tile_quota_bytes = 8 * args.tile_words
     text = []
 
     # capacity
