@@ -165,12 +165,12 @@ The plan was reviewed before design work by readers who had no part in it and wh
    * - P3
      - A line lost at its header while the tile queue is full reached ``DROPPED_LINES`` only when its count, carried in a later ``LINE_END``, left the receiver's queue and the pool's write queue, up to 7.2 us late. About 10% of the swept absorption phases failed the bench's own check on it, and the committed phases passed, so CI did not show it. A bench case at such a phase is kept.
      - medium
-     - The receiver reports a header loss, and a line that it drops for room, with a one-cycle ``line_lost`` pulse, and the pool counts it in its next phase cycle. A line tag keeps a line dropped both for room and for want of a segment to one count. doc/interface.rst states the bounds: 3 ``clk_qtr`` cycles from the ``csi_clk`` edge that samples the word at which the line was lost to ``DROPPED_LINES``, and 64 ``clk_ring`` cycles more to a ring read that shows it. The room losses were found by the same bench check after the first change (commit 630cd89) and fixed in cbcce70.
+     - The receiver reports a header loss, and a line that it drops for room, with a one-cycle ``line_lost`` pulse, and the pool counts it in its next phase cycle. A line tag keeps a line dropped both for room and for want of a segment to one count. The interface (Braeburn-VSB interface, section "Status counters") states the bounds: 3 ``clk_qtr`` cycles from the ``csi_clk`` edge that samples the word at which the line was lost to ``DROPPED_LINES``, and 64 ``clk_ring`` cycles more to a ring read that shows it. The room losses were found by the same bench check after the first change (commit 630cd89) and fixed in cbcce70.
      - The kept bench case, which fails on the frozen RTL, and the bound checked there and at the worst swept phase.
    * - P4
      - DR8 and DR14 still read "open: no clock tree yet" after R7 and R8 had measured both. Lines in a receiver's output queue when that receiver alone is reset were lost without a count, and the specification did not say what the counters show after each reset.
      - medium
-     - The covers of DR8 and DR14 name the clock-tree check and its R8 figures. doc/interface.rst (section "Status counters") states every counter after each reset alone and the lines that a reset drops without a count.
+     - The covers of DR8 and DR14 name the clock-tree check and its R8 figures. The Braeburn-VSB interface, section "Status counters", states every counter after each reset alone and the lines that a reset drops without a count.
      - This table, and the bench's reset runs (``+test=resets``, ``+test=reset_phase``) checking the counters after each reset alone.
    * - P5
      - Synthesis counted 59,380 cells at ten banks (R8) against about 50,000 planned, with the bank count set by absorption, and the README compared against the old estimate.
@@ -240,12 +240,12 @@ The plan was reviewed before design work by readers who had no part in it and wh
    * - S5
      - With one free segment, a stream's next segment, another stream's line start and a returned segment meet in one cycle. Which line is refused was not stated.
      - medium
-     - doc/interface.rst states that which stream gets the last segment is free, that a returned segment counts as free only once the pool has taken it back, and that the refused line counts on its own stream.
+     - The Braeburn-VSB interface states that which stream gets the last segment is free, that a returned segment counts as free only once the pool has taken it back, and that the refused line counts on its own stream.
      - Bench ``+test=shared``, case last_segment.
    * - S6
      - A line that the pool dropped for want of a segment and whose receiver is then reset would, by the interface's wording, be counted again when the pool's added line end reaches the queue head.
      - medium
-     - The pool makes no list operation for a dropped line's end, so it counts the line once, and doc/interface.rst now says so.
+     - The pool makes no list operation for a dropped line's end, so it counts the line once, and the Braeburn-VSB interface says so.
      - Bench ``+test=shared``, case refused_then_reset.
    * - S7
      - The plan gave the tile record's first word as 30 bits.

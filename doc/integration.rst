@@ -273,7 +273,7 @@ Inside the block, hold at FF is +7.9 ps in ``func`` and +4.9 ps in ``shift`` (R1
 Resets
 ------
 
-The four reset pins are active low and asynchronous, and each passes its own two-flop synchronizer. Each may be asserted alone, at any time and in any order. The minimum low time of each pin, what it does to traffic in flight and how long after its release each domain takes traffic again are given in Braeburn-VSB interface, section "Resets". In short, ``rst_core_n`` restarts all three PLL domains together and empties the retry buffer, so the link layer must be reset with it, since sequence numbers restart at 0. ``rst_half_n`` and ``rst_qtr_n`` restart the pool and tiler, or the receivers, alone. ``rst_ring_n`` returns ``STREAM_ENABLE`` and ``LINES_PER_TILE`` to their defaults in every domain, so the ring controller must write them again after it.
+The four reset pins are active low and asynchronous, and each passes its own two-flop synchronizer. Each may be asserted alone, at any time and in any order. The minimum low time of each pin, what it does to traffic in flight, how long after its assertion each domain is in reset and how long after its release each domain takes traffic again are given in Braeburn-VSB interface, section "Resets". In short, ``rst_core_n`` restarts all three PLL domains together and empties the retry buffer, so the link layer must be reset with it, since sequence numbers restart at 0. ``rst_half_n`` and ``rst_qtr_n`` restart the pool and tiler, or the receivers, alone. ``rst_ring_n`` returns ``STREAM_ENABLE`` and ``LINES_PER_TILE`` to their defaults in every domain, so the ring controller must write them again after it.
 
 After its own reset a destination domain loads the ring's current configuration before it takes any traffic, so a reset of the core, half or quarter domain alone needs no configuration reload.
 
@@ -328,7 +328,7 @@ Every macro is taken at 2.0 mW, the retry banks' figure, also for the pool banks
 Measured figures
 ----------------
 
-The bench of commit 442d118 gave these on the RTL of cbcce70, with the definitions of Braeburn-VSB plan, section "Figures". They are RTL figures and do not change with the layout.
+The figures follow the definitions of Braeburn-VSB plan, section "Figures", and each row names the commits of the testbench and of the RTL that gave it. They are RTL figures and do not change with the layout.
 
 .. list-table::
    :header-rows: 1
@@ -336,20 +336,25 @@ The bench of commit 442d118 gave these on the RTL of cbcce70, with the definitio
    * - Figure
      - Conditions
      - Value
+     - Testbench and RTL
    * - Sustained throughput
      - four cameras offering 4.4 Gbps each at a fixed line period, acknowledges 1.0 us after each packet, 12 or 13 measured lines after two warm-up lines, each camera's rate over its own first to last measured trailer, no line dropped
      - 17.60 Gbps with 1,600-byte lines, 17.58 Gbps with 1,376-byte lines (the figure), every camera at 4.388 Gbps or more
+     - testbench 442d118 on RTL cbcce70. Run R16 reads the figure, 17.58 Gbps, with the testbench of c4b1184 on RTL aac9d9c.
    * - Absorption
      - from the 4 Gbps workload at the worst phase of a sweep, acknowledges stopped, then every camera back to back at 6 Gbps; from the commit of the eighth unacknowledged packet to the first ingress word refused; and a 4,000 ns hold at every phase
-     - 4,388.3 ns with 1,600-byte lines, 4,135.2 ns with 248-byte lines at ``LINES_PER_TILE`` 8, no hold losing a line (RTL aac9d9c, 42,160 phases)
+     - 4,388.3 ns with 1,600-byte lines, 4,135.2 ns with 248-byte lines at ``LINES_PER_TILE`` 8, no hold losing a line (42,160 phases)
+     - the sweep with testbench 96b1ddb, and its worst phases with testbench 62de1de (``make bench-probes``), both on RTL aac9d9c
    * - Absorption, limit case
      - four cameras back to back at 6 Gbps from aligned starts, acknowledges stopped 4,880 ns later, same end point
      - 3,491.4 ns
+     - testbench 96b1ddb on RTL cbcce70
    * - Replay latency
      - egress idle, retry at the port to the first replayed word
      - 3 cycles
+     - testbench 442d118 on RTL cbcce70, and the same in run R16 (testbench c4b1184 on RTL aac9d9c)
 
-The specification asks for 4 us of absorption. Since the lines of a stream share segments and the tile queue holds eleven tiles, the bench meets it at the reference line and at 248-byte lines, and holds the window full for 4,000 ns without losing a line (Braeburn-VSB plan, section "Supported line lengths", which lists the line lengths that the block carries at the workload and those for which absorption holds). These figures are of the RTL. The layout of this RTL has been through sign-off as release 1.4 (run R16), which gives the other figures of these notes. The limit case offers 24 Gbps before the stall, above what the window carries, and is a limit of the design.
+The specification asks for 4 us of absorption. Since the lines of a stream share segments and the tile queue holds eleven tiles, the bench meets it at the reference line and at 248-byte lines, and holds the window full for 4,000 ns without losing a line (Braeburn-VSB plan, section "Supported line lengths", which lists the line lengths that the block carries at the workload and those for which absorption holds). These figures are of the RTL. The layout of RTL aac9d9c has been through sign-off as release 1.4 (run R16), which gives the other figures of these notes. The limit case offers 24 Gbps before the stall, above what the window carries, and is a limit of the design.
 
 Estimates
 ---------

@@ -1,7 +1,7 @@
 Braeburn-VSB interface
 ======================
 
-The bridge ``vsb`` takes four CSI-2 packet streams from the D-PHY wrappers at its west edge and sends them as USB3 Vision bulk packets to the USB3 link layer at its east edge. This note gives what is seen at every port and every ring register, fully enough to write a testbench from. Internal structure is in the plan (doc/plan.rst).
+The bridge ``vsb`` takes four CSI-2 packet streams from the D-PHY wrappers at its west edge and sends them as USB3 Vision bulk packets to the USB3 link layer at its east edge. This note gives what is seen at every port and every ring register, fully enough to write a testbench from. Internal structure is in the Braeburn-VSB plan.
 
 Bit 0 of a bus is its least significant bit. A byte stream is carried little-endian: byte 0 of a 32-bit word is bits 7:0. Every port is sampled and driven on the rising edge of its clock.
 
@@ -157,7 +157,9 @@ In functional mode ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is ignore
 CSI-2 ingress
 -------------
 
-Each receiver takes one 32-bit word in every ``csi_clk`` cycle in which ``csi<n>_valid`` is high. Cycles with valid low may fall anywhere, inside a packet too. There is no ready: a camera can't be stalled, and a line that finds no room is dropped whole and counted.
+Each receiver takes one 32-bit word in every ``csi_clk`` cycle in which ``csi<n>_valid`` is high. Cycles with valid low may fall anywhere, inside a packet too. There is no ready: a camera can't be stalled, and a line that finds no room is dropped whole and counted. A receiver passes at most one entry per ``csi_clk`` cycle to the pool, and a line takes ``ceil(WC / 8) + 2`` entries, so lines that come faster (lines of one or two bytes back to back) overflow its eight-entry output queue.
+
+A frame end that finds that queue full is not lost. It waits in the receiver and enters the queue as soon as there is room, ahead of the stream's next line start, so a frame end closes and queues the open tile of its stream even behind a full queue. While a frame end waits, a line header needs room for the frame end, its line start and its line end. Otherwise the line is lost at its header and counted as usual, and the frame end still goes first.
 
 A packet starts at a word with ``sop`` and ends at a word with ``eop``. A short packet is one word with both. A long packet is a header word, then its payload bytes, then a two-byte CRC, packed four bytes to a word with no gap. The word that holds the last CRC byte carries ``eop``; bytes above it in that word are ignored.
 
@@ -207,7 +209,7 @@ Data types:
      - any
      - the packet is ignored
 
-ECC. Bit ``i`` of the ECC (``P0`` to ``P5``) is the exclusive OR of header bits ``D0`` to ``D23`` listed below. A nonzero syndrome that matches one data or ECC bit is corrected and counted in ``ECC_CORRECTED``. Any other nonzero syndrome is uncorrectable: the packet is dropped up to its ``eop`` and counted in ``ECC_ERRORS``.
+ECC. Bit ``i`` of the ECC (``P0`` to ``P5``) is the exclusive OR of header bits ``D0`` to ``D23`` listed below. A nonzero syndrome that matches one data or ECC bit is corrected and counted in ``ECC_CORRECTED``. Any other nonzero syndrome is uncorrectable: the packet is dropped up to its ``eop`` and counted in ``ECC_ERRORS``. It takes no line number and does not close the open tile.
 
 .. list-table::
    :header-rows: 1
@@ -227,13 +229,13 @@ ECC. Bit ``i`` of the ECC (``P0`` to ``P5``) is the exclusive OR of header bits 
    * - P5
      - 10 11 12 13 14 15 16 17 18 19 21 22 23
 
-Payload CRC. The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1, bits taken least significant first (reflected polynomial 0x8408), seed 0xFFFF and no final inversion, over the payload bytes alone. It is sent low byte first. A line whose CRC differs, whose ``eop`` is not on the word with the last CRC byte, or that is cut by a new ``sop`` is dropped and counted in ``CRC_ERRORS``. A long packet with a word count of 0 or above 8,191 is ignored, takes no line number and is counted in ``CRC_ERRORS``.
+Payload CRC. The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1, bits taken least significant first (reflected polynomial 0x8408), seed 0xFFFF and no final inversion, over the payload bytes alone. It is sent low byte first. A line whose CRC differs, whose ``eop`` is not on the word with the last CRC byte, or that is cut by a new ``sop`` is dropped and counted in ``CRC_ERRORS``. A RAW line with a word count of 0 or above 8,191 is ignored, takes no line number and is counted in ``CRC_ERRORS``.
 
 Unpacking. RAW8 bytes are Mono8 pixels. RAW10 groups of five bytes give four pixels, the first four bytes holding bits 9:2 of pixels 0 to 3 and the fifth byte their bits 1:0 (pixel 0 in bits 1:0 of that byte). RAW12 groups of three bytes give two pixels, the first two bytes holding bits 11:4 and the third their bits 3:0 (pixel 0 in bits 3:0). In the pool and at the egress the pixels of a line are packed bit-contiguous, least significant bit first (pixel ``k`` of RAW10 occupies bits ``10k+9`` to ``10k`` of the line's bit stream). A line thus keeps exactly its word count in bytes. A RAW10 line whose word count is not a multiple of 5, or a RAW12 line not a multiple of 3, keeps its last partial group's bytes as they came.
 
 Pixels per line (``size_x``) is ``WC`` for RAW8, ``4 * floor(WC / 5)`` for RAW10 and ``2 * floor(WC / 3)`` for RAW12.
 
-Frame and line numbers. The frame number is the data field of the last frame start on that stream (0 after a reset). The line number is the count of RAW lines received on that stream since that frame start, dropped lines included, starting at 0.
+Frame and line numbers. The frame number is the data field of the last frame start on that stream. The line number is the count of RAW lines received on that stream since that frame start, dropped lines included, starting at 0. Both numbers are 0 after a reset of the receivers (by ``rst_qtr_n`` or ``rst_core_n``), and ``rst_half_n`` keeps them. Line numbers are 16 bits and wrap, so line 0 follows line 65,535 in a tile.
 
 Egress
 ------
@@ -344,7 +346,7 @@ Trailer payload, 8 words (32 bytes):
    * - 7
      - ``size_y``
 
-The timestamp counts ``clk_half`` cycles from the end of the last reset of the half domain. It is taken when the first line's start reaches the tiler, a few ``clk_half`` cycles after the CSI-2 header in normal operation, but later while the tile queue is full and the pool holds its line events back.
+The timestamp counts ``clk_half`` cycles from the end of the last reset of the half domain. It is the count in the ``clk_half`` cycle at whose end the tiler takes the first line's start. While the tile queue has room and nothing of the stream waits ahead of that line start in the receiver's or the pool's queue, that cycle ends 6 ``clk_half`` cycles after the ``csi_clk`` edge that samples the line's header, or at most 13 when other streams and returned segments compete for the pool's list manager and event path. The timestamp is then 5 to 12 above the count in the cycle that begins at that edge. Each entry queued ahead of the line start (the end or last words of the line before, or a waiting frame end) delays it further, and so does a full tile queue, behind which the pool holds its line events back.
 
 Tile rules
 ~~~~~~~~~~
@@ -356,7 +358,7 @@ The lines of a tile are consecutive lines of one frame of one stream, with one d
 - a frame end arrives on the stream;
 - the receivers' domain is reset.
 
-The quota is ``floor((NUM_BANKS * 2048 - 12000) / 1024)`` segments of 256 bytes, counted in 64-bit words: 256 words at ten banks, 192 at nine, 128 at eight. A line takes ``ceil(WC / 8)`` words, since the lines of a stream follow one another in the pool word by word, so a tile of ``n`` lines fits while ``n * ceil(WC / 8)`` stays within the quota. A tile always takes its first line, whatever its size. A line that is dropped never enters a tile, and the tile that was open before it closes as soon as the drop is known.
+The quota is ``QUOTA = floor((NUM_BANKS * 2048 - 12000) / 1024)`` segments of 256 bytes, 8 at ten banks. A tile may start inside a segment that its stream's previous tile ends in, so a tile's lines may take at most ``(QUOTA - 1) * 32`` words of 64 bits, 224 words at ten banks, and the tile then spans at most ``QUOTA`` segments. The block is built and supported with ten banks only. With fewer banks fewer lines fit a tile, and the line lengths that the window carries and those for which the pool absorbs a stall (Braeburn-VSB plan, section "Supported line lengths") do not hold. A line takes ``ceil(WC / 8)`` words, since the lines of a stream follow one another in the pool word by word, so a tile of ``n`` lines fits while ``n * ceil(WC / 8)`` stays within 224. A tile always takes its first line, whatever its size. A line that is dropped never enters a tile, and the tile that was open before it closes when the drop reaches the tiler. A line lost at its header reaches it with the stream's next line or frame end.
 
 Acknowledge and replay
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -394,7 +396,7 @@ A retry counts in ``RETRIES`` whether or not it replays anything.
 Configuration ring
 ------------------
 
-The ring moves one byte per ``clk_ring`` cycle. A frame is three bytes in consecutive cycles with ``ring_in_valid`` high; a cycle with valid low between frames ends any partial frame, which is then passed on unchanged and not executed.
+The ring moves one byte per ``clk_ring`` cycle. A frame is three bytes in consecutive cycles with ``ring_in_valid`` high; a cycle with valid low between frames ends any partial frame, which is not executed. Its byte 0 has already left with its hop count handled as for a whole frame, and its other bytes leave unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +442,7 @@ Registers
      - ``LINES_PER_TILE``
      - RW
      - 0x01
-     - bits 3:0; 0 acts as 1 and values above 8 as 8, and the register reads back as written
+     - bits 3:0, read back as written, while bits 7:4 are ignored and read 0. A value of 0 acts as 1, and values above 8 act as 8.
    * - 0x10 + n
      - ``DROPPED_LINES[n]``
      - R
@@ -474,7 +476,7 @@ Registers
 
 Other addresses read 0, and writes to them or to read-only registers are ignored.
 
-A write to ``STREAM_ENABLE`` or ``LINES_PER_TILE`` reaches its domain within 16 ``clk_ring`` cycles. It never takes effect before its update has passed the domain's two-flop synchronizer, that is, not before 2 cycles of the destination clock (``clk_qtr`` for ``STREAM_ENABLE``, ``clk_half`` for ``LINES_PER_TILE``) after the ``clk_ring`` edge that samples byte 2 of the frame. A packet header that ``csi_clk`` samples less than 2 ``clk_qtr`` cycles (7.5 ns) after that edge is handled with the old stream enable. A stream enable takes effect at the stream's next packet start, so a line is never cut. A new ``LINES_PER_TILE`` takes effect for the next tile that opens; the open tile keeps the setting it opened with. After its own reset, a destination domain loads the ring's current configuration before it takes any traffic, so it always agrees with what the ring reads back.
+A write to ``STREAM_ENABLE`` or ``LINES_PER_TILE`` reaches its domain within 16 ``clk_ring`` cycles. It never takes effect before its update has passed the domain's two-flop synchronizer, that is, not before 2 cycles of the destination clock (``clk_qtr`` for ``STREAM_ENABLE``, ``clk_half`` for ``LINES_PER_TILE``) after the ``clk_ring`` edge that samples byte 2 of the frame. A packet header that ``csi_clk`` samples less than 2 ``clk_qtr`` cycles (7.5 ns) after that edge is handled with the old stream enable. A stream enable takes effect at the stream's next packet start, so a line is never cut. A disabled stream ignores its packets entirely, and none of them is checked, counted or numbered. Its open tile stays open, with its pool segments, until the tile rules close it at a line or frame end of the stream after it is enabled again, or a receiver reset closes it. Since the ignored lines take no number, the first line after the enable can join that tile. A new ``LINES_PER_TILE`` takes effect for the next tile that opens; the open tile keeps the setting it opened with. After its own reset, a destination domain loads the ring's current configuration before it takes any traffic, so it always agrees with what the ring reads back.
 
 Status counters
 ~~~~~~~~~~~~~~~
@@ -484,7 +486,7 @@ Each status counter is kept in one domain: ``DROPPED_LINES`` in the half domain,
 A line is counted in ``DROPPED_LINES`` where its loss is decided:
 
 - A line whose header finds the receiver's output queue without room for its line start and line end (the queue stands still while the tile queue is full) is counted at most 3 ``clk_qtr`` cycles (11.3 ns) after the ``csi_clk`` edge that samples its header word.
-- A line whose payload words find that queue full is dropped for room and counted at most 3 ``clk_qtr`` cycles after the ``csi_clk`` edge that samples the first word without room. A line dropped both for room and for want of a segment counts once.
+- A line whose payload words find that queue full is dropped for room and counted at most 3 ``clk_qtr`` cycles after the ``csi_clk`` edge that samples the first word without room. A line dropped both for room and for want of a segment counts once. A line that the receiver drops for room, at its header or later, is not checked for its CRC and counts in ``DROPPED_LINES`` only.
 - A line that finds no free segment in the pool is counted on its own stream in the ``clk_half`` cycle in which the segment is refused. When several streams need a segment and one is left, which of them gets it is free (the pool's round robin decides), and a segment that the packer has returned but the pool has not yet taken back does not count as free.
 - A line that is open in the pool when its receiver is reset is counted when the line end that the pool adds for it reaches the head of the stream's write queue, unless it has been counted already: by the pool for want of a segment, or by the receiver for room, when its payload found the receiver's output queue full before the pool took its line start. Such a line counts once. Behind a full tile queue that waits until the queue takes events again.
 
@@ -519,7 +521,7 @@ What each reset alone leaves in the counters:
 Some lines that a reset drops are counted nowhere:
 
 - ``rst_qtr_n``. A line whose line start still waits in the receiver's own output queue (eight entries) is discarded with the queue. Lines lost at their header before the receiver sees its reset are counted, and lines sent while the receiver is in reset are neither received nor counted.
-- ``rst_half_n``. The line that each receiver has in progress is dropped without a count, and so is every line lost while the half domain is in reset.
+- ``rst_half_n``. The line that each receiver has in progress is dropped without a count, and so is every line lost while the half domain is in reset. The receivers still count ``ECC_CORRECTED``, ``ECC_ERRORS``, and in ``CRC_ERRORS`` a RAW line with a word count of 0 or above 8,191 or with ``eop`` on its header, during the reset. The CRC of a line that the reset cuts, or that starts while it lasts, is not checked. A line whose header comes more than one ``csi_clk`` cycle before the pin rises and whose ``eop`` comes 8 ``clk_core`` cycles or more after the pin falls is never counted in ``CRC_ERRORS``. A line whose ``eop`` comes before the pin falls, or whose header comes one ``csi_clk`` cycle or more after the pin rises, is checked as usual, and a line between these two cases is checked or not depending on the phase.
 
 The ring's copies are not reset by ``rst_ring_n``. A read in the first 64 ``clk_ring`` cycles after the ring's release can return a copy taken before the reset (unknown after power-up), and later reads return the counts that the other domains kept.
 
@@ -539,7 +541,7 @@ Every reset port is active low and may be asserted at any time. A domain in rese
      - every held, queued and partial packet, tile and line is lost; sequence numbers restart at 0; the half and quarter domains restart 16 ``clk_core`` cycles after the release, in phase with the core; ``csi_clk`` stays low while the divider is held
    * - ``rst_half_n``
      - 16 ``clk_core`` cycles
-     - the pool and tiler restart empty; a packet in progress at the egress is finished with zero words to its stated length, and its tile ends at once with a trailer of status 1; every receiver drops its line in progress and restarts at its next line
+     - The pool and tiler restart empty, and every receiver drops its line in progress and restarts at its next line. A tile that the packer has not begun is dropped without a packet. A tile that it has begun, including one whose leader a replay or a full window holds back, is sent zero-filled from the reset on. Its leader or payload packet in progress is finished with zero words to its stated length, no further payload packet starts, and a trailer of status 1 follows as the tile's next new packet, sent when the window has room. A tile whose trailer has begun ends as usual.
    * - ``rst_qtr_n``
      - 32 ``clk_core`` cycles
      - the receivers restart and wait for a packet start; every line in progress in the pool is dropped; open tiles are closed and queued
@@ -547,27 +549,32 @@ Every reset port is active low and may be asserted at any time. A domain in rese
      - 4 ``clk_ring`` cycles
      - a frame in progress is lost; ``STREAM_ENABLE`` and ``LINES_PER_TILE`` return to their defaults in every domain
 
-The section "Status counters" gives what each reset alone leaves in the counters, including the lines that a reset drops without a count. A line that the pool drops for room and that also fails its CRC is counted in both ``DROPPED_LINES`` and ``CRC_ERRORS``.
+The section "Status counters" gives what each reset alone leaves in the counters, including the lines that a reset drops without a count. A line that the pool drops for want of a segment and that also fails its CRC is counted in both ``DROPPED_LINES`` and ``CRC_ERRORS``.
 
-Each domain leaves reset a bounded time after its pin rises, through a two-flop synchronizer and, for the divided clocks, the next edge at which their clock rises:
+Each domain enters reset a bounded time after its pin falls and leaves it a bounded time after the pin rises, through a two-flop synchronizer and, for the divided clocks, the next edge at which their clock rises. The bounds hold while each pin meets its input budget (Braeburn-VSB integration notes, section "Port budgets").
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Domains released
+     - Domains
+     - In reset at most this long after the pin falls
      - Released at most this long after the pin rises
    * - ``rst_core_n``
      - core, half and quarter together, on an edge where all three clocks rise
+     - 8 ``clk_core`` cycles (``usb_tx_valid`` low from then)
      - 24 ``clk_core`` cycles
    * - ``rst_half_n``
      - half
      - 6 ``clk_core`` cycles
+     - 6 ``clk_core`` cycles
    * - ``rst_qtr_n``
      - quarter
+     - 8 ``clk_core`` cycles
      - 10 ``clk_core`` cycles
    * - ``rst_ring_n``
      - ring
+     - 4 ``clk_ring`` cycles
      - 3 ``clk_ring`` cycles
 
 The first cycle after that is an ordinary cycle: a CSI-2 packet that starts in it is received, an acknowledge in it is judged against the (empty) window, and a ring frame that starts in it is executed.

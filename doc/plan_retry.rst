@@ -89,7 +89,7 @@ The macro input registers serve both reads and writes. Writes happen only while 
 Colliding cases
 ~~~~~~~~~~~~~~~
 
-Every row of the table under "Acknowledge and replay" in doc/interface.rst holds in the models, with the reading of "retry with ``A = sent``" given below.
+Every row of the table under "Acknowledge and replay" in the Braeburn-VSB interface holds in the models, with the reading of "retry with ``A = sent``" given below.
 
 .. list-table::
    :header-rows: 1
