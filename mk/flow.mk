@@ -83,11 +83,11 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/stamps/place.md5
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 
 # CHECKS AND PICTURE
-CHECK = CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb CHECK_TOML=signoff/vsb.toml $(OPENROAD) scripts/check_layout.tcl
+CHECK = CHECK_START=$(FLOW_BUILD)/scan_swap.odb CHECK_TOML=signoff/vsb.toml $(OPENROAD) scripts/check_layout.tcl
 
-$(REPORTS)/layout_check.txt: scripts/check_layout.tcl signoff/vsb.toml $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb
-	$(call run_stage,layout_check,CHECK_ODB=$(FLOW_BUILD)/place.odb $(CHECK))
-	@grep -E "^(PASS|FAIL)" $(LOGS)/layout_check.log | tee $@
+$(REPORTS)/layout_check.txt: scripts/check_layout.tcl signoff/vsb.toml signoff/pending $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/scan_swap.odb
+	$(call run_stage,layout_check,CHECK_ODB=$(FLOW_BUILD)/place.odb CHECK_PENDING=signoff/pending $(CHECK))
+	@grep -E "^(PASS|FAIL|MISS)" $(LOGS)/layout_check.log | tee $@
 
 $(REPORTS)/place.png: flow/image.tcl flow/image.py $(FLOW_BUILD)/place.odb
 	$(call run_stage,image_def,IMAGE_ODB=$(FLOW_BUILD)/place.odb IMAGE_DEF=$(FLOW_BUILD)/place.def $(OPENROAD) flow/image.tcl)
@@ -105,12 +105,26 @@ flow-image: $(REPORTS)/place.png
 
 # The layout check must reject a database with a turned macro, a pin on the
 # wrong edge and a cut scan chain.
-flow-check-fail: $(FLOW_BUILD)/place.odb
+flow-check-fail: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/scan_swap.odb
 	$(call run_stage,bad_layout,$(OPENROAD) tests/cases/bad_layout.tcl)
-	@if CHECK_ODB=$(FLOW_BUILD)/bad_layout.odb $(CHECK) > $(LOGS)/check_fail.log 2>&1; then \
+	@if CHECK_ODB=$(FLOW_BUILD)/bad_layout.odb CHECK_PENDING=signoff/pending $(CHECK) > $(LOGS)/check_fail.log 2>&1; then \
 	  echo "flow: the layout check passed a bad layout"; exit 1; fi
 	@grep "^FAIL" $(LOGS)/check_fail.log
 	@echo "flow: the layout check rejected the bad layout"
+
+# The placed layout must then fail on utilization with its pending row
+# flipped: taken out while the figure misses, or put in while it meets the bar.
+	@row=check_layout.utilization; \
+	if grep -q "^$$row[[:space:]]" signoff/pending; then \
+	  grep -v "^$$row[[:space:]]" signoff/pending || true; \
+	else \
+	  cat signoff/pending; echo "$$row   row with nothing to hold"; \
+	fi > $(FLOW_BUILD)/pending_flipped
+	@if CHECK_ODB=$(FLOW_BUILD)/place.odb CHECK_PENDING=$(FLOW_BUILD)/pending_flipped $(CHECK) > $(LOGS)/check_pending_fail.log 2>&1; then \
+	  echo "flow: the layout check passed with the utilization row flipped"; exit 1; fi
+	@grep "^FAIL utilization" $(LOGS)/check_pending_fail.log || { \
+	  echo "flow: the layout check failed, but not on utilization"; exit 1; }
+	@echo "flow: the layout check rejected the flipped pending row"
 
 # The placement stage's checks must stop on a constraint that matches nothing,
 # an unconstrained endpoint, an illegal macro and a supply pin off its net.

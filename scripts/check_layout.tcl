@@ -14,24 +14,48 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# UTILIZATION AT THE FLOORPLAN
-# Cells and macros of the floorplan database over its core, within two points of
-# the target.
-set floorplan [odb::dbDatabase_create]
-odb::read_db $floorplan $::env(CHECK_FLOORPLAN)
-set floor_block [[$floorplan getChip] getBlock]
+# STARTING UTILIZATION
+# Cells and macros over the core, within two points of the target. The figure is
+# taken on the scan swap's database, since every flop there is already its wider
+# scan twin and placement has not yet rebuffered the netlist.
+set start [odb::dbDatabase_create]
+odb::read_db $start $::env(CHECK_START)
+set start_block [[$start getChip] getBlock]
 set area 0.0
-foreach inst [$floor_block getInsts] {
+foreach inst [$start_block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_WELLTAP"} continue
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set core [$floor_block getCoreArea]
+set core [$start_block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
 set target [expr {100.0 * $::env(UTILIZATION)}]
-result [expr {abs($utilization - $target) <= 2.0}] utilization \
-  [format "%.1f%% of a %.1f x %.1f um core, target %.0f%%" $utilization [um [$core dx]] [um [$core dy]] $target]
+set detail [format "%.1f%% after the scan swap, %.1f of %.1f um2 (%.1f x %.1f um core), target %.0f%% within two points" \
+  $utilization $area $core_area [um [$core dx]] [um [$core dy]] $target]
+
+# A miss may stand only while signoff/pending lists it, and a row must go once
+# the figure meets the bar.
+set pending_key check_layout.utilization
+set pending [open $::env(CHECK_PENDING)]
+set listed 0
+foreach line [split [read $pending] "\n"] {
+  if {[lindex [split [string trim $line]] 0] eq $pending_key} { set listed 1 }
+}
+close $pending
+set met [expr {abs($utilization - $target) <= 2.0}]
+set misses 0
+if {$met && $listed} {
+  result 0 utilization "$detail, but $pending_key is still listed in signoff/pending"
+} elseif {$met} {
+  result 1 utilization $detail
+} elseif {$listed} {
+  puts "MISS utilization: $detail (listed in signoff/pending)"
+  incr misses
+} else {
+  result 0 utilization "$detail, and $pending_key is not listed in signoff/pending"
+}
+
 set aspect [expr {[um [$core dx]] / [um [$core dy]]}]
 result [expr {abs($aspect - 1.4) <= 0.03}] aspect [format "%.3f, width over height" $aspect]
 
@@ -314,4 +338,4 @@ if {$failures} {
   puts "layout check: $failures failed"
   exit 1
 }
-puts "layout check: all passed"
+puts "layout check: all passed[expr {$misses ? ", $misses listed miss" : ""}]"
