@@ -99,8 +99,8 @@ bench-probes: $(BENCH_DATA)
 
 # OUTSIDE CI
 
-.PHONY: bench-long absorption-sweep drop-count-frozen workload-unsupported room-mark-mutant room-clear-mutant \
-        ring-update-mutant shared-drop-mutants word-boundary-mutants
+.PHONY: bench-long absorption-sweep drop-count-frozen release-cases workload-unsupported room-mark-mutant \
+        room-clear-mutant ring-update-mutant shared-drop-mutants word-boundary-mutants
 
 # The workload run with 120 measured lines at each line length.
 bench-long: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
@@ -113,15 +113,17 @@ bench-long: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
 SWEEP_PHASES ?= 300
 SWEEP_JOBS   ?= 3
 SWEEP_SEED   ?= 1
+SWEEP_FLAGS  ?=
 
 # The absorption figure and the 4,000 ns hold over aligned starts and random phases, at the
 # reference line and the worst supported lines at eight and four lines a tile. Lines lost in a
-# hold are results. The target fails only if a phase did not measure.
+# hold are results. The target fails only if a phase did not measure. SWEEP_FLAGS=--inside
+# starts every phase with each stream's write point at a random word of a segment.
 absorption-sweep: $(BENCH_DATA)
 	$(MAKE) BENCH_BUILD=$(BENCH_BUILD)/probes BENCH_EXTRA=$(PROBES) bench-build
 	python3 scripts/absorption_sweep.py --bench $(BENCH_BUILD)/probes/obj/Vvsb_tb --out $(BENCH_BUILD)/sweep \
 	  --jobs $(SWEEP_JOBS) --phases $(SWEEP_PHASES) --seed $(SWEEP_SEED) --set 1600:1 --set 1600:8 --set 248:8 \
-	  --set 505:4
+	  --set 505:4 $(SWEEP_FLAGS)
 
 # The lost-line count check of +test=drop_count must fail on the RTL frozen before the
 # receiver counted its header losses.
@@ -137,6 +139,29 @@ drop-count-frozen: $(BENCH_DATA)
 	$(FROZEN_DIR)/build/obj/Vvsb_tb +test=drop_count +seed=13 +ring_phase_ns=2.1 +period_ns=0.9412 \
 	  > $(FROZEN_DIR)/drop_count.log 2>&1 || true
 	grep 'BENCH FAIL.*DROPPED_LINES' $(FROZEN_DIR)/drop_count.log
+
+# Three cases of sign-off's bench must fail on the RTL of release 1.4, whose tiles took 256 words
+# and whose receivers dropped a frame end that found their queue full: the holds with write points
+# inside segments at 505 and 248 bytes lose lines, and the line ahead of such a frame end is not
+# sent. The bench holds the tiles to that release's quota here, so that the holds decide.
+RELEASE_COMMIT := ba13ef1
+RELEASE_DIR    := $(BENCH_BUILD)/release_1_4
+
+release-cases: $(BENCH_DATA)
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_DIR)
+	python3 -c "import json; d = json.load(open('design.json')); d['files'] = ['$(RELEASE_DIR)/' + f for f in d['files']]; json.dump(d, open('$(RELEASE_DIR)/design.json', 'w'), indent=2)"
+	$(MAKE) BENCH_BUILD=$(RELEASE_DIR)/build BENCH_JSON=$(RELEASE_DIR)/design.json BENCH_VFLAGS="-CFLAGS -O0" bench-build
+	$(RELEASE_DIR)/build/obj/Vvsb_tb +test=absorption_lines +seed=5 +ring_phase_ns=8.9 +quota_words=256 +period_ns=0.9412 \
+	  > $(RELEASE_DIR)/absorption_lines.log 2>&1 || true
+	$(RELEASE_DIR)/build/obj/Vvsb_tb +test=directed +seed=11 +ring_phase_ns=5.5 +quota_words=256 +period_ns=0.9412 \
+	  > $(RELEASE_DIR)/directed.log 2>&1 || true
+	grep 'BENCH FAIL.*505-byte lines at LINES_PER_TILE 4, a hold lost at 256 words, hold: 4000 ns hold loses' \
+	  $(RELEASE_DIR)/absorption_lines.log
+	grep 'BENCH FAIL.*248-byte lines at LINES_PER_TILE 8, a hold lost at 256 words, hold: 4000 ns hold loses' \
+	  $(RELEASE_DIR)/absorption_lines.log
+	grep 'BENCH FAIL.*sent right before a frame end that found its receiver full' $(RELEASE_DIR)/directed.log
 
 # The sustained checks must fail on 1,280-byte lines, which the window cannot carry at 17.6 Gbps.
 workload-unsupported: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)

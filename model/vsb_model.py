@@ -212,7 +212,11 @@ class Receiver:
 # TILER
 
 
-# Lines follow one another in the pool word by word, so the quota counts 64-bit words.
+# Lines follow one another in the pool word by word, so the quota counts 64-bit words. A tile
+# may start inside a segment, so its lines stay within QUOTA - 1 segments of words.
+QUOTA_WORDS = (QUOTA_SEGMENTS - 1) * SEGMENT_BYTES // 8
+
+
 def pool_words(word_count):
     return -(-word_count // 8)
 
@@ -231,7 +235,7 @@ def tiles(events, lines_per_tile):
         if tile:
             follows = (frame == tile["frame"] and line == tile["first"] + len(tile["lines"])
                        and raw == tile["raw"] and wc == tile["wc"])
-            if not follows or (len(tile["lines"]) + 1) * pool_words(wc) > QUOTA_SEGMENTS * SEGMENT_BYTES // 8:
+            if not follows or (len(tile["lines"]) + 1) * pool_words(wc) > QUOTA_WORDS:
                 result.append(tile)
                 tile = None
         if tile is None:

@@ -835,6 +835,7 @@ module vsb_tb;
   logic        last_short [4];
   int          last_epoch [4];
   int          lines_per_tile = 1;
+  int          quota_words = QUOTA_WORDS;   // +quota_words only for runs on an older RTL
   int          aborted_tiles = 0;
   logic        cut_seen = 1'b0;
 
@@ -980,7 +981,7 @@ module vsb_tb;
 
     // tile rules
     if (count > lines_per_tile) fail($sformatf("tile of %0d lines with LINES_PER_TILE %0d", count, lines_per_tile));
-    if (count > 1 && count * line_words(pat_wc[pat]) > QUOTA_WORDS)
+    if (count > 1 && count * line_words(pat_wc[pat]) > quota_words)
       fail($sformatf("tile of %0d lines of %0d bytes passes the quota", count, pat_wc[pat]));
     if (last_valid[s] && last_short[s] && last_epoch[s] == epoch && last_frame[s] == frame
         && last_end[s] == first && last_wc[s] == pat_wc[pat])
@@ -990,7 +991,7 @@ module vsb_tb;
     last_end[s]   = first + count;
     last_wc[s]    = pat_wc[pat];
     last_epoch[s] = epoch;
-    last_short[s] = count < lines_per_tile && (count + 1) * line_words(pat_wc[pat]) <= QUOTA_WORDS;
+    last_short[s] = count < lines_per_tile && (count + 1) * line_words(pat_wc[pat]) <= quota_words;
 
     // timestamp in clk_half cycles from the half domain's release
     measured_ns = real'(timestamp) * 2.0 * period_ns;
@@ -2119,12 +2120,64 @@ module vsb_tb;
 
   real stall_period;
   int  stall_first;                 // first line of the run
+  real stall_base;
+  int  lead_word [4] = '{-1, -1, -1, -1};
+
+  // Traffic of other lengths leaves a stream's write point inside a segment. After a reset each
+  // stream starts its first line at a new segment, so lines of 31 and 8 words, read out before
+  // the workload starts, leave it at word lead_word of a segment (0 or -1: a segment's start).
+  // They start 500 ns apart, since back to back at one line a tile they would fill the tile
+  // queue and lose lines.
+  localparam real LEAD_SPACING_NS = 500.0;
+
+  task automatic lead_lines(string label);
+    int   longs;
+    int   shorts;
+    int   first_id;
+    real  at;
+    logic any;
+    any = 1'b0;
+    first_id = line_total;
+    for (int s = 0; s < 4; s++) begin
+      if (lead_word[s] <= 0) continue;
+      longs = (32 - lead_word[s]) % 8;
+      shorts = ((lead_word[s] + longs) % 32) / 8;
+      at = $realtime;
+      send_frame_start(s, at);
+      for (int l = 0; l < longs; l++) begin
+        void'(send_line(s, pattern(LIB_RAW8_248, l), FAULT_NONE, at));
+        at += LEAD_SPACING_NS;
+      end
+      for (int l = 0; l < shorts; l++) begin
+        void'(send_line(s, pattern(LIB_RAW8_60, l), FAULT_NONE, at));
+        at += LEAD_SPACING_NS;
+      end
+      send_frame_end(s, at);
+      any = 1'b1;
+    end
+    if (!any) return;
+    set_duty(1, 1);
+    ready_pct = 100;
+    ack_delay = FAST_ACK;
+    drain(400);
+    settle_lines();
+    for (int id = first_id; id < line_total; id++)
+      if (line_state[id] != LINE_DELIVERED)
+        fail($sformatf("%s: stream %0d line %0d, sent to move the write point, was lost", label, line_stream[id], line_number[id]));
+    note($sformatf("%s: write points at words %0d, %0d, %0d and %0d of a segment", label, lead_word[0] < 0 ? 0 : lead_word[0],
+                   lead_word[1] < 0 ? 0 : lead_word[1], lead_word[2] < 0 ? 0 : lead_word[2], lead_word[3] < 0 ? 0 : lead_word[3]));
+    if (probes_bound)
+      for (int s = 0; s < 4; s++)
+        if (lead_word[s] > 0 && pool_offset[s] != lead_word[s])
+          fail($sformatf("%s: stream %0d write point at word %0d, expected %0d", label, s, pool_offset[s], lead_word[s]));
+  endtask
 
   task automatic stall(int kind, int lpt, string label, real span_ns, logic peak);
     real base;
     int  lines;
     stall_period = line_period_ns(kind, 4.0);
     if (lpt != lines_per_tile) set_lines_per_tile(lpt);
+    lead_lines(label);
     set_duty(PEAK_ON, PEAK_LEN);
     ready_pct = 100;
     ack_delay = ack_cycles(1000.0);
@@ -2139,6 +2192,7 @@ module vsb_tb;
     for (int s = 0; s < 4; s++) cam_phase[s] = 0;
     watch_start();
     base = $realtime + 26.0 * csi_period_ns;
+    stall_base = base;
     lines = int'((phase_stop_ns + 1.5 * span_ns) / stall_period) + 2;
     if (peak) begin
       no_blanking = 1'b1;
@@ -2171,9 +2225,12 @@ module vsb_tb;
   string figure_refused;
   string figure_old;
 
+  real absorb_commit;                // T0 of the last endless stall, from its base time
+
   task automatic absorb(int kind, int lpt, string label, output real result, input logic peak = 1'b0);
     int earliest;
     stall(kind, lpt, label, ABSORB_LIMIT_NS + 6000.0, peak);
+    absorb_commit = window_commit_time - stall_base;
     poll_count = 0;
     while ($realtime < window_commit_time + ABSORB_LIMIT_NS) poll_round();
     watch_first = 1'b0;
@@ -2256,7 +2313,7 @@ module vsb_tb;
 
   function automatic int tile_lines(int kind, int lpt);
     int fit;
-    fit = QUOTA_WORDS / line_words(pat_wc[pattern(kind, 0)]);
+    fit = quota_words / line_words(pat_wc[pattern(kind, 0)]);
     return lpt < fit ? lpt : fit > 0 ? fit : 1;
   endfunction
 
@@ -2322,10 +2379,11 @@ module vsb_tb;
       hold_result = $sformatf("lost %0d stream %0d line %0d at_ns %0.1f refused %s at_ns %0.1f", lost,
                               line_stream[first], line_number[first], line_first[first] - 1.0 + csi_period_ns - window_commit_time,
                               point_name(refusal_point), refusal_time - window_commit_time);
-      fail($sformatf("%s: %0.0f ns hold loses %0d lines, the first line %0d of stream %0d from %0.1f ns after T0, first refused at %s %0.1f ns after T0, DROPPED_LINES read%s",
+      fail($sformatf("%s: %0.0f ns hold loses %0d lines, the first line %0d of stream %0d from %0.1f ns after T0%s, DROPPED_LINES read%s",
                      label, HOLD_NS, lost, line_number[first], line_stream[first],
-                     line_first[first] - 1.0 + csi_period_ns - window_commit_time, refusal_text(),
-                     refusal_time - window_commit_time, counts));
+                     line_first[first] - 1.0 + csi_period_ns - window_commit_time,
+                     probes_bound ? $sformatf(", first refused at %s %0.1f ns after T0", refusal_text(), refusal_time - window_commit_time) : "",
+                     counts));
     end
     report_streams(label);
   endtask
@@ -2345,13 +2403,15 @@ module vsb_tb;
   // and for the hold, as camera offsets and the stop of acknowledges in ns from the base time.
   // Aligned starts are built directly. Each phase runs the endless stall for the figure, then
   // the hold after a restart.
-  localparam int PLAN_MAX = 8;
+  localparam int PLAN_MAX = 12;
 
   int    plan_count = 0;
   int    plan_kind  [PLAN_MAX];
   int    plan_lpt   [PLAN_MAX];
   string plan_label [PLAN_MAX];
   real   plan_phase [PLAN_MAX][5];
+  int    plan_lead  [PLAN_MAX][4];
+  logic  plan_hold_only [PLAN_MAX];
 
   function automatic void plan(int kind, int lpt, string label, real first, real second, real third, real fourth,
                                real stop);
@@ -2363,14 +2423,42 @@ module vsb_tb;
     plan_phase[plan_count][2] = third;
     plan_phase[plan_count][3] = fourth;
     plan_phase[plan_count][4] = stop;
+    for (int s = 0; s < 4; s++) plan_lead[plan_count][s] = -1;
+    plan_hold_only[plan_count] = 1'b0;
     plan_count++;
   endfunction
 
-  // The figure is the first refused word where the probes are bound (make bench-probes), and
-  // its lower bound, the earliest lost line's start, in the bench that sign-off runs.
+  // Write points of the last phase planned, as words of a segment. A phase kept for its hold
+  // alone runs no endless stall and gives no figure.
+  function automatic void plan_inside(int first, int second, int third, int fourth, logic hold_only = 1'b0);
+    plan_lead[plan_count - 1][0] = first;
+    plan_lead[plan_count - 1][1] = second;
+    plan_lead[plan_count - 1][2] = third;
+    plan_lead[plan_count - 1][3] = fourth;
+    plan_hold_only[plan_count - 1] = hold_only;
+  endfunction
+
+  // The figure is the first refused word where the probes are bound (make bench-probes), and a
+  // lower bound of it in the bench that sign-off runs: the earliest lost line's start, or 4,000 ns
+  // where that comes earlier and the hold of the same phase loses no line.
   function automatic void show_figure(real figure);
-    if (!probes_bound) note("no probes in this build, so the figure is the earliest lost line's start");
+    if (!probes_bound) note("no probes in this build, so the figure is a lower bound taken at the ports");
     $display("FIGURE absorption_ns %0.1f", figure);
+  endfunction
+
+  // The endless stall and the hold run the same until the release, so a hold that loses no line
+  // shows at the ports that the stall refused nothing before T0 + 4,000 ns. Both must have
+  // filled the window at the same time from their base for that to hold.
+  function automatic real port_bound(string label, real earliest, real hold_commit, int lost);
+    if (probes_bound || lost != 0 || earliest >= HOLD_NS) return earliest;
+    if (hold_commit - absorb_commit > 0.01 || absorb_commit - hold_commit > 0.01) begin
+      note($sformatf("%s: the hold filled the window at %0.1f ns from its base and the stall at %0.1f ns, so its bound stays %0.1f ns",
+                     label, hold_commit, absorb_commit, earliest));
+      return earliest;
+    end
+    note($sformatf("%s: the earliest lost line starts at %0.1f ns, and the hold of the same phase loses none, so the bound is %0.1f ns",
+                   label, earliest, HOLD_NS));
+    return HOLD_NS;
   endfunction
 
   // Each task is inlined at every call, so the phases run from one loop to keep the build short.
@@ -2381,13 +2469,17 @@ module vsb_tb;
     for (int k = 0; k < plan_count; k++) begin
       if (k > 0) restart();
       set_phase(plan_phase[k][0], plan_phase[k][1], plan_phase[k][2], plan_phase[k][3], plan_phase[k][4]);
-      absorb(plan_kind[k], plan_lpt[k], plan_label[k], value);
-      figure = lower(figure, value);
-      check_counters();
-      restart();
+      for (int s = 0; s < 4; s++) lead_word[s] = plan_lead[k][s];
+      if (!plan_hold_only[k]) begin
+        absorb(plan_kind[k], plan_lpt[k], plan_label[k], value);
+        check_counters();
+        restart();
+      end
       hold(plan_kind[k], plan_lpt[k], $sformatf("%s, hold", plan_label[k]), lost);
       check_counters();
+      if (!plan_hold_only[k]) figure = lower(figure, port_bound(plan_label[k], value, window_commit_time - stall_base, lost));
     end
+    for (int s = 0; s < 4; s++) lead_word[s] = -1;
   endtask
 
   // A tile holds one reference line at any LINES_PER_TILE, since two pass the quota.
@@ -2398,13 +2490,16 @@ module vsb_tb;
     plan(LIB_REF, 1, "reference lines", 1802.1, 2089.9, 1591.1, 1582.5, 15553.5);
     plan(LIB_REF, 8, "reference lines at LINES_PER_TILE 8, aligned starts", 0.0, 0.0, 0.0, 0.0, 14400.0);
     plan(LIB_REF, 8, "reference lines at LINES_PER_TILE 8", 1802.1, 2089.9, 1591.1, 1582.5, 15553.5);
+    plan(LIB_REF, 1, "reference lines, write points inside segments", 0.0, 0.0, 0.0, 0.0, 14400.0);
+    plan_inside(5, 0, 30, 6);
+    plan(LIB_REF, 8, "reference lines at LINES_PER_TILE 8, write points inside segments", 0.0, 0.0, 0.0, 0.0, 14400.0);
+    plan_inside(5, 0, 30, 6);
     run_plan(figure);
     show_figure(figure);
   endtask
 
-  // The worst supported line at four lines a tile. Its first refusals come late in lines that
-  // start before 4 us, so the earliest lost line's start reads below the goal here, and the run
-  // needs the probes to measure the figure.
+  // The worst supported line at four lines a tile, with every write point at a segment's start.
+  // The run reads the figure at the first refused word, so it needs the probes.
   task automatic test_absorption_supported();
     real figure;
     power_up();
@@ -2423,6 +2518,19 @@ module vsb_tb;
     plan(ABSORB_KIND, ABSORB_LPT, "worst supported lines, aligned starts", 0.0, 0.0, 0.0, 0.0, 9860.0);
     plan(ABSORB_KIND, ABSORB_LPT, "worst supported lines", 382.2, 291.4, 311.7, 494.2, 10509.8);
     plan(ABSORB_KIND, ABSORB_LPT, "worst supported lines, worst hold", 243.7, 260.8, 312.1, 230.3, 10034.7);
+    plan(ABSORB_KIND, ABSORB_LPT, "worst supported lines, write points inside segments", 0.0, 0.0, 0.0, 0.0, 9023.0);
+    plan_inside(29, 0, 12, 31);
+    plan(LIB_RAW8_505, 4, "505-byte lines at LINES_PER_TILE 4, write points inside segments", 0.0, 0.0, 0.0, 0.0, 8000.0);
+    plan_inside(25, 24, 3, 30);
+
+    // Holds that lose lines when a tile may take 256 words, since four tiles that start inside
+    // segments then leave less than the stall needs. At 505 bytes the cameras start 93, 238, 86
+    // and 113 csi_clk cycles in, and one 248-byte line on each stream leaves its write point at
+    // word 31.
+    plan(LIB_RAW8_505, 4, "505-byte lines at LINES_PER_TILE 4, a hold lost at 256 words", 350.1, 896.0, 323.8, 425.4, 22424.1);
+    plan_inside(31, 31, 31, 31, 1'b1);
+    plan(LIB_RAW8_248, 8, "248-byte lines at LINES_PER_TILE 8, a hold lost at 256 words", 0.0, 0.0, 0.0, 0.0, 9891.0);
+    plan_inside(17, 12, 13, 18, 1'b1);
     run_plan(figure);
     show_figure(figure);
 
@@ -2452,8 +2560,8 @@ module vsb_tb;
     check_counters();
   endtask
 
-  // One phase for the sweep: +kind, +lpt, +phase=first,second,third,fourth,stop, +peak and +strict_count.
-  // The hold runs after a restart, except with +peak.
+  // One phase for the sweep: +kind, +lpt, +phase=first,second,third,fourth,stop, +write_words=four
+  // words of a segment, +peak and +strict_count. The hold runs after a restart, except with +peak.
   task automatic test_absorption_phase();
     string text;
     int kind;
@@ -2470,6 +2578,10 @@ module vsb_tb;
     if ($sscanf(text, "%f,%f,%f,%f,%f", phase_offset[0], phase_offset[1], phase_offset[2], phase_offset[3],
                 phase_stop_ns) != 5)
       fail($sformatf("phase %s is not five numbers", text));
+    text = "";
+    void'($value$plusargs("write_words=%s", text));
+    if (text != "" && $sscanf(text, "%d,%d,%d,%d", lead_word[0], lead_word[1], lead_word[2], lead_word[3]) != 4)
+      fail($sformatf("write words %s are not four numbers", text));
     strict_count = $test$plusargs("strict_count");
     power_up();
     absorb(kind, lpt, "sweep", value, $test$plusargs("peak"));
@@ -3249,6 +3361,7 @@ module vsb_tb;
   task automatic test_directed();
     int ids [4];
     int drop;
+    int closed;
     int lost_before [4];
     power_up();
     ack_delay = FAST_ACK;
@@ -3367,6 +3480,38 @@ module vsb_tb;
     if (aborted_tiles != 1) fail($sformatf("%0d tiles ended with status 1 after the half reset, expected 1", aborted_tiles));
     if (!cut_seen) fail("the payload packet in progress was not finished with zero words");
     if (delivered_lines[0] < 2) fail("lines after the half reset did not arrive");
+
+    // A frame end right behind a line that fills its receiver's queue, while the window, the tile
+    // queue and the pool stand still, must wait there and still close the line's tile. The frame
+    // end of an empty frame ahead takes the entry that a 60-byte line leaves free.
+    note("a frame end behind a line that fills its receiver's queue");
+    set_lines_per_tile(8);
+    set_duty(1, 1);
+    clear_stats();
+    ready_pct = 0;
+    ack_delay = -1;
+    for (int s = 1; s < 4; s++) begin
+      send_frame_start(s, $realtime);
+      for (int l = 0; l < 30; l++) void'(send_line(s, pattern(LIB_RAW10_800, l + s), FAULT_NONE, $realtime));
+      send_frame_end(s, $realtime);
+    end
+    while (!cameras_idle()) @(posedge clk_core);
+    send_frame_start(0, $realtime);
+    send_frame_end(0, $realtime);
+    send_frame_start(0, $realtime);
+    closed = send_line(0, pattern(LIB_RAW8_60, 0), FAULT_NONE, $realtime);
+    send_frame_end(0, $realtime);
+    while (!cameras_idle()) @(posedge clk_core);
+    repeat (500) @(posedge clk_core);
+    ready_pct = 100;
+    ack_delay = FAST_ACK;
+    ack_now(sent, 1'b0, 1'b1);
+    drain(1000);
+    if (line_state[closed] != LINE_DELIVERED)
+      fail($sformatf("stream 0 line %0d, sent right before a frame end that found its receiver full, was not delivered once the queues moved",
+                     line_number[closed]));
+    settle_lines();
+    check_counters();
 
     if (probes_bound) begin
       // every segment is back on the free list: six free take a line that needs six new segments
@@ -4185,6 +4330,7 @@ module vsb_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("quota_words=%d", quota_words));
     debug = $test$plusargs("debug");
     design_asserts = !$test$plusargs("no_design_asserts");
     void'($urandom(seed));

@@ -4,7 +4,7 @@ package vsb_tb_pkg;
   // PROTOCOL CONSTANTS
 
   localparam int QUOTA_SEGMENTS = 8;
-  localparam int QUOTA_WORDS    = QUOTA_SEGMENTS * 32;   // tile quota in 64-bit pool words
+  localparam int QUOTA_WORDS    = (QUOTA_SEGMENTS - 1) * 32;   // tile quota in 64-bit pool words
   localparam int POOL_SEGMENTS  = 80;
   localparam int PAYLOAD_MAX    = 1024;
   localparam int WINDOW         = 8;
