@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan added cases R2.1 to R2.5, later probes of the design added R3.1 to R3.3, a reading of the first full pass after run R8 added P1 to P7, and a reading of release 1.3 (run R14) added P8 to P13. The change that followed P8 to P13, lines that share segments and a deeper tile queue, was read again by a reader who had only the requirements and the amended plan, which added S1 onwards. Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. A cover marked open has no test or run yet.
+The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan added cases R2.1 to R2.5, later probes of the design added R3.1 to R3.3, a reading of the first full pass after run R8 added P1 to P7, and a reading of release 1.3 (run R14) added P8 to P13. The change that followed P8 to P13, lines that share segments and a deeper tile queue, was read again by a reader who had only the requirements and the amended plan, which added S1 onwards. Probes of release 1.4 with write points inside segments and with a frame end behind a full queue added V1 to V4. Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. A cover marked open has no test or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +235,8 @@ The plan was reviewed before design work by readers who had no part in it and wh
    * - S4
      - Four open tiles at the quota, each starting at word 24 of a segment that the previous tile ended in, leave 11,520 bytes (11,264 at the worst offsets) against the stall's 12,000, so the quota's stated reason no longer held.
      - medium
-     - The claim is corrected in the plan. The quota stays at 8 segments, counted as 256 words, since the tile rules stay as they are, and the absorption budget and the model count the head segments.
-     - The hold check at 248-byte lines and ``LINES_PER_TILE`` 8 over the sweep.
+     - A tile of several lines takes at most ``(QUOTA - 1) * 32`` words, 224 at ten banks, so it spans at most 8 segments wherever it starts, and four tiles at the quota leave the stall's 12,000 bytes. The model places write points at random words of held segments.
+     - Sign-off's bench runs the worst phases with write points inside segments at 248 bytes (``LINES_PER_TILE`` 8) and 505 bytes (4) with their holds, and two holds alone that lose lines where a tile may take 256 words (``make release-cases``).
    * - S5
      - With one free segment, a stream's next segment, another stream's line start and a returned segment meet in one cycle. Which line is refused was not stated.
      - medium
@@ -262,3 +262,23 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - low
      - Reworded: the bound holds for tiles of two or more lines, and a dropped line gives back the segments that it alone used.
      - None needed.
+   * - V1
+     - With write points inside segments, four tiles of 256 words held at ``T0`` span 36 segments, and a 4,000 ns hold loses a line at 505-byte lines four to a tile (a segment refused 3,931 ns after ``T0``) and at 248-byte lines eight to a tile (the free list empty just after the release). The bands had come from a model whose write points started at segment boundaries.
+     - high
+     - A tile of several lines takes at most 224 words, so it spans at most 8 segments. The model places write points at random words, and the plan's bands are derived again with it. 505-byte lines now go three to a tile at ``LINES_PER_TILE`` 4 and 248-byte lines seven at 8.
+     - Sign-off's bench, ``+test=absorption_lines``: the worst swept phases with write points inside segments and two holds alone that lose lines where a tile may take 256 words. ``make release-cases`` shows those holds failing on release 1.4.
+   * - V2
+     - A frame end that finds its receiver's output queue full is dropped with no count, and its tile stays open until a later frame end.
+     - high
+     - The frame end waits in the receiver and goes into the queue ahead of the stream's next line start. A line header that comes meanwhile needs room for three entries.
+     - Bench ``+test=directed``, the frame end right behind a line that fills the queues; ``make release-cases``.
+   * - V3
+     - The layout check measured starting utilization on the floorplan database, before the scan swap widens every flop, so the netlist that is placed starts 2.5 points higher than reported.
+     - medium
+     - The check reads the scan swap database: 60.5%, outside the two-point bar of the 56% target. The outline is fixed, so the miss is listed in ``signoff/pending`` and the README.
+     - The layout check in CI, and its run with the pending row flipped.
+   * - V4
+     - Sign-off's bench held the absorption goal only at phases where its port-level bound passed, so the worst supported line ran only outside sign-off.
+     - medium
+     - A hold that loses no line shows at the ports that no word was refused before ``T0 + 4,000 ns``, so the bound is 4,000 ns there. Sign-off's bench runs the worst phases of the reference line, 248 and 505 bytes with write points inside segments, and their holds.
+     - Sign-off's bench, ``+test=absorption`` and ``+test=absorption_lines``.

@@ -1,7 +1,7 @@
 Braeburn-VSB plan
 =================
 
-``vsb`` is the four-camera CSI-2 to USB3 bulk bridge of the machine-vision chip. It is one flat ASAP7 block of about 65,000 cells (section "Size") with fourteen fakeram_256x64 macros: ten pool banks and four retry banks. Four receivers unpack RAW8, RAW10 and RAW12 lines into a shared line pool. A tiler groups whole lines into tiles, and a packer sends each tile as USB3 Vision leader, payload and trailer bulk packets, which a retry buffer holds until the link layer acknowledges them. What is seen at the ports and ring registers is in doc/interface.rst. This note is the specification of everything inside.
+``vsb`` is the four-camera CSI-2 to USB3 bulk bridge of the machine-vision chip. It is one flat ASAP7 block of about 65,000 cells (section "Size") with fourteen fakeram_256x64 macros: ten pool banks and four retry banks. Four receivers unpack RAW8, RAW10 and RAW12 lines into a shared line pool. A tiler groups whole lines into tiles, and a packer sends each tile as USB3 Vision leader, payload and trailer bulk packets, which a retry buffer holds until the link layer acknowledges them. What is seen at the ports and ring registers is in the Braeburn-VSB interface. This note is the specification of everything inside.
 
 Units
 -----
@@ -59,7 +59,7 @@ Data flow
 
 A receiver turns each CSI-2 line into pool entries: a line start, the line's pixel bytes in 64-bit words, and a line end that says whether the line was good. It hands them to the pool over a valid/ready link (``clk_qtr`` to ``clk_half``). The pool writes the words into the segments of the stream's list and passes line starts and line ends to the tiler in order, behind the line's last word. A line end that reports a bad line, or a line that runs out of segments, gives back at once the segments that the line alone used, so a descriptor never reaches the tiler for a line whose data is not all in the pool.
 
-The tiler opens a tile at the first line of a stream and closes it by the tile rules of doc/interface.rst. Closed tiles wait in a queue. The pool's read engine takes one tile at a time, walks its segments and sends the packer a tile descriptor and then the tile's words (``clk_half`` to ``clk_core``) against credits. The packer returns each segment once it has taken the segment's last word, and the pool puts it back on the free list.
+The tiler opens a tile at the first line of a stream and closes it by the tile rules of the Braeburn-VSB interface (section "Tile rules"). Closed tiles wait in a queue. The pool's read engine takes one tile at a time, walks its segments and sends the packer a tile descriptor and then the tile's words (``clk_half`` to ``clk_core``) against credits. The packer returns each segment once it has taken the segment's last word, and the pool puts it back on the free list.
 
 The packer builds the leader, the payload packets and the trailer, and passes each packet's payload to the retry buffer with its header fields and CRC. The retry buffer commits the packet to a free slot, gives it the next sequence number, writes its payload into the slot as it passes, and sends the header words, payload and CRC on to the egress. Acknowledges release slots, and a retry replays the held packets from the descriptor table and the slot memory.
 
@@ -91,7 +91,7 @@ The pool holds ``NUM_BANKS`` x 256 words of 64 bits, cut into ``NUM_BANKS * 8`` 
      - 20,480
      - 8
 
-The quota is ``floor((NUM_BANKS * 2048 - 12000) / 1024)``: the pool less the 12,000 bytes that four cameras at 6 Gbps send in 4 us, shared by four open tiles. Since lines share segments, a tile at the quota can also hold part of the segment that its stream's previous tile ends in, so four tiles at the quota leave 11,264 bytes rather than 12,000 at the worst word offsets. The quota is kept, as the tile rules are, and the absorption budget in the section "Absorption" counts those segments. We build ``NUM_BANKS = 10``.
+The quota is ``QUOTA = floor((NUM_BANKS * 2048 - 12000) / 1024)`` segments: the pool less the 12,000 bytes that four cameras at 6 Gbps send in 4 us, shared by four open tiles. Since lines share segments, a tile can start inside the segment that its stream's previous tile ends in. A tile of several lines therefore takes at most ``(QUOTA - 1) * 32`` words, 224 at ten banks, so that it spans at most ``QUOTA`` segments wherever it starts. The block is built and supported with ``NUM_BANKS = 10`` only. With fewer banks the quota shrinks and fewer lines fit a tile, so the carried lengths and the absorption derived below do not hold. At eight banks, for example, 600-byte lines at ``LINES_PER_TILE`` 8 go one to a tile, three packets a line, and the window then carries about 11 Gbps of the 16 Gbps workload.
 
 The line lengths for which the pool absorbs a stalled window, and those that the window carries, are derived in the section "Supported line lengths".
 
@@ -128,7 +128,7 @@ Tiler
 
 The tiler keeps one open tile per stream, with its frame, first line, line count, word count, data type, pixel count, first word and timestamp. The first word is the segment, word, bank and row at which the tile's first line starts in the pool (24 bits: 7, 5, 4 and 8). At a line start it applies the tile rules: if the line does not fit the open tile, the open tile is closed and queued (if it holds a complete line), and the line opens a new one. At a good line end the line is added, and the tile closes when it reaches ``LINES_PER_TILE`` lines (clamped to 1 to 8) or when one more line would take it past the quota. A frame end or a reset of the quarter domain closes every affected open tile. The 64-bit timestamp counts ``clk_half`` cycles and is sampled when a line start reaches the tiler.
 
-The quota counts 64-bit words, since lines no longer round up to whole segments: a tile takes a further line only while its lines' ``n * ceil(WC / 8)`` words stay within ``QUOTA * 32``, 256 words (2,048 bytes) at ten banks. A tile of two or more lines therefore spans at most nine segments, the ninth only when it starts inside a segment that an earlier tile of its stream ends in. A tile of one long line spans as many as the line needs, up to 33.
+The quota counts 64-bit words, since lines do not round up to whole segments: a tile takes a further line only while its lines' ``n * ceil(WC / 8)`` words stay within ``(QUOTA - 1) * 32``, 224 words (1,792 bytes) at ten banks. A tile of two or more lines therefore spans at most eight segments, the eighth only when it starts inside a segment that an earlier tile of its stream ends in. A tile of one long line spans as many as the line needs, up to 33.
 
 The tile queue holds eleven tiles. While it is full the tiler takes no line event, so the pool holds its events back and the receivers' queues fill behind them. The depth is derived in the section "Absorption".
 
@@ -137,7 +137,7 @@ Packer
 
 The packer takes a tile from the link, sends the leader, then payload packets of 1,024 bytes and a last shorter one, then the trailer. Each packet goes to the retry buffer as payload words with ``sop`` on the first and ``eop`` on the CRC word, and its header fields (kind, stream, length, frame, first line) stand beside the first word. The packer's input buffer holds eight link entries, and it returns one credit for each entry it removes.
 
-When the half domain is reset, the packer finishes the packet in progress with zero words up to its stated length, sends the trailer with status 1 at once, discards its input buffer, and gives back no credits or segments until the half domain leaves reset.
+When the half domain is reset, the packer finishes the packet in progress with zero words up to its stated length and sends the trailer with status 1 as the tile's next new packet, when the window has room. It drops a tile whose leader it has not begun, discards its input buffer, and gives back no credits or segments until the half domain leaves reset.
 
 Retry buffer
 ------------
@@ -172,31 +172,31 @@ The egress register drives ``usb_tx_*``. A second entry beside it takes the word
 Supported line lengths
 ----------------------
 
-We derive here which line lengths the eight-packet window carries at the workload rate and which ones the pool absorbs while the window is stalled, at ``NUM_BANKS = 10``. ``L`` is a line's word count in bytes (1 to 8,191), ``W = ceil(L / 8)`` its 64-bit words in the pool, and ``n`` the number of lines that a tile really takes: the smaller of ``LINES_PER_TILE`` and the limit that the quota of 256 words sets.
+We derive here which line lengths the eight-packet window carries at the workload rate and which ones the pool absorbs while the window is stalled, at ``NUM_BANKS = 10``. ``L`` is a line's word count in bytes (1 to 8,191), ``W = ceil(L / 8)`` its 64-bit words in the pool, and ``n`` the number of lines that a tile really takes: the smaller of ``LINES_PER_TILE`` and the limit that the quota of 224 words sets.
 
 .. list-table::
    :header-rows: 1
 
    * - Line length ``L`` (bytes)
-     - Lines per tile at most, ``floor(256 / W)`` up to 8
-   * - 1 to 256
+     - Lines per tile at most, ``floor(224 / W)`` up to 8
+   * - 1 to 224
      - 8
-   * - 257 to 288
+   * - 225 to 256
      - 7
-   * - 289 to 336
+   * - 257 to 296
      - 6
-   * - 337 to 408
+   * - 297 to 352
      - 5
-   * - 409 to 512
+   * - 353 to 448
      - 4
-   * - 513 to 680
+   * - 449 to 592
      - 3
-   * - 681 to 1,024
+   * - 593 to 896
      - 2
-   * - 1,025 or more
+   * - 897 or more
      - 1
 
-Above 1,024 bytes every setting of ``LINES_PER_TILE`` therefore acts as 1. A camera's 6 Gbps line peak counts every CSI-2 word, header and CRC included, so the bench drives a word in 12 of 17 ``csi_clk`` cycles (32 bits at 265.625 MHz x 12 / 17). A line then lasts ``t_L = ceil((L + 6) / 4) * 5.333 ns`` at the peak, 2,144 ns for the reference line of 1,600 bytes, and its period at 4 Gbps averaged is ``1.5 * t_L``.
+Above 896 bytes every setting of ``LINES_PER_TILE`` therefore acts as 1. A camera's 6 Gbps line peak counts every CSI-2 word, header and CRC included, so the bench drives a word in 12 of 17 ``csi_clk`` cycles (32 bits at 265.625 MHz x 12 / 17). A line then lasts ``t_L = ceil((L + 6) / 4) * 5.333 ns`` at the peak, 2,144 ns for the reference line of 1,600 bytes, and its period at 4 Gbps averaged is ``1.5 * t_L``.
 
 These are estimates. The bench figures of the section "Figures" decide.
 
@@ -217,21 +217,21 @@ For the reference line ``p = 4`` and ``C = 2 * 1,600 * 8 / 1,244 = 20.6 Gbps``. 
    * - 1
      - 907 to 1,024, 1,372 to 8,191
    * - 2
-     - 454 to 512, 686 to 1,024, 1,372 to 8,191
+     - 454 to 512, 686 to 896, 907 to 1,024, 1,372 to 8,191
    * - 3
-     - 303 to 336, 458 to 680, 686 to 1,024, 1,372 to 8,191
+     - 303 to 336, 458 to 592, 686 to 896, 907 to 1,024, 1,372 to 8,191
    * - 4
-     - 228 to 256, 343 to 680, 686 to 1,024, 1,372 to 8,191
+     - 228 to 256, 343 to 448, 458 to 592, 686 to 896, 907 to 1,024, 1,372 to 8,191
    * - 5
-     - 182 to 200, 275 to 680, 686 to 1,024, 1,372 to 8,191
+     - 182 to 200, 275 to 448, 458 to 592, 686 to 896, 907 to 1,024, 1,372 to 8,191
    * - 6
-     - 152 to 168, 229 to 680, 686 to 1,024, 1,372 to 8,191
+     - 152 to 168, 229 to 448, 458 to 592, 686 to 896, 907 to 1,024, 1,372 to 8,191
    * - 7
-     - 131 to 144, 196 to 680, 686 to 1,024, 1,372 to 8,191
+     - 131 to 144, 196 to 448, 458 to 592, 686 to 896, 907 to 1,024, 1,372 to 8,191
    * - 8
-     - 115 to 128, 172 to 680, 686 to 1,024, 1,372 to 8,191
+     - 115 to 128, 172 to 448, 458 to 592, 686 to 896, 907 to 1,024, 1,372 to 8,191
 
-No setting carries lines of 1,025 to 1,371 bytes at 17.6 Gbps. The quota keeps them to one line a tile, and four packets then carry two lines a turn (13.2 to 17.6 Gbps, and below 16 Gbps up to about 1,244 bytes). Lines of 681 to 685 bytes (at most two to a tile, since three pass the quota), of 129 and 130, 145 to 151 and 169 to 171 bytes, and of fewer than 115 bytes are not carried at any setting either. Counting the quota in words lets lines of 257 to 680 bytes take three to seven lines a tile, so the window now carries them at the larger settings. These bands are limits of the design. The worst supported case that the workload run measures beside the reference line is 1,376 bytes at ``LINES_PER_TILE`` 1, about 17.7 Gbps of capacity.
+No setting carries lines of 1,025 to 1,371 bytes at 17.6 Gbps. The quota keeps them to one line a tile, and four packets then carry two lines a turn (13.2 to 17.6 Gbps, and below 16 Gbps up to about 1,244 bytes). Lines of 449 to 457 bytes (at most three to a tile), 593 to 685 bytes (two) and 897 to 906 bytes (one), of 129 and 130, 145 to 151 and 169 to 171 bytes, and of fewer than 115 bytes are not carried at any setting either. These bands are limits of the design. The worst supported case that the workload run measures beside the reference line is 1,376 bytes at ``LINES_PER_TILE`` 1, about 17.7 Gbps of capacity.
 
 Absorption
 ~~~~~~~~~~
@@ -297,9 +297,11 @@ We checked the resources with a model of the pool, the tile queue, the packer an
 
 No figure reads below 4,000 ns under any of the four, but with release 1.3's lists and queue 6,626 holds lose a line. At 6,620 of those phases a line starts after the hold while the tile queue is still full, as in the design review's case P9. The other six are aligned starts, where a segment request fails at ``T0 + 4,203 ns`` because the first tile read after the hold frees its first segment only some tens of ns after the acknowledges return (P13). Aligned starts are rare among random start sets, so we also drew 1,000 start sets within 100 ns of each other: with whole segments and 11 tiles 1,450 of those 40,040 holds lose a line for segment rounding, and with shared segments and 11 tiles none does. Both resources refused first, so the design changes both, and no sampled hold then loses a line. The earliest line that an endless stall loses, where the figure ended up to release 1.3, starts 2,144 ns after ``T0`` with whole segments and 2,505 ns with shared segments, but its first refused word comes after 4 us.
 
-With an unbounded queue the largest number of tiles queued at a line start, from the window's filling through the drain after the hold, is 9 under either list rule, at about 1,030 of the 40,040 phases. Ten entries are the least that is never full at a line start, and we build eleven. The queue grows with the hold's length, and the spare entry keeps it from filling for holds up to 4,500 ns (at most 10 queued over 12,040 phases), where the pool already runs out of bytes at 15 phases. It also covers a read engine that takes its next tile later than the model does, since the RTL takes it only once the last words of the tile before it are in the packer. Each entry costs 155 flops, and the floorplan is then 57.8% full at the frozen outline, within two points of its 56% target.
+These phases start every stream's write point at a segment's start. Traffic of other lengths leaves it at any word, and then a tile of several lines can span one segment more than its words fill. The model therefore also places each stream's write point at a random word of a segment that it holds (``--write-offsets``, each start set again with every write point one word in). At the reference line the design then reads 4,405 ns at the worst of 16,080 phases, and no hold loses a line. At 505-byte lines four to a tile and 248-byte lines eight to a tile, a tile of 256 words reads 3,787 and 3,979 ns and loses holds, since four such tiles held at ``T0`` can span 36 segments. The quota of 224 words keeps every tile within 8 segments, and the same lines then go three and seven to a tile and read 4,459 and 4,320 ns with no hold lost.
 
-The supported line lengths follow from the same model with the rules that the design keeps, shared segments and eleven tiles. A length is supported if its worst figure is at least 4,000 ns and no hold loses a line. We swept every line length in steps of 16 bytes, and of 4 bytes at the band ends, at every ``n`` that some setting of ``LINES_PER_TILE`` gives, each at aligned starts and 48 random start sets with 40 stop times across a whole tile cycle (``make estimates ESTIMATE_FLAGS="--whole-tile --narrow --shared-segments --tile-queue-depth 11"``, 313 lengths and settings, 19 minutes on 5 workers). Lengths and settings that the window cannot carry at 16 Gbps have no steady workload state and are left out.
+With an unbounded queue the largest number of tiles queued at a line start, from the window's filling through the drain after the hold, is 9 under either list rule, at about 1,030 of the 40,040 phases. Ten entries are the least that is never full at a line start, and we build eleven. The queue grows with the hold's length, and the spare entry keeps it from filling for holds up to 4,500 ns (at most 10 queued over 12,040 phases), where the pool already runs out of bytes at 15 phases. It also covers a read engine that takes its next tile later than the model does, since the RTL takes it only once the last words of the tile before it are in the packer. Each entry costs 155 flops. With every flop swapped for its scan twin, the netlist that is placed then fills 60.5% of the frozen core, which misses the 56% target and lies outside its two-point bar (section "Floorplan").
+
+The supported line lengths follow from the same model with the rules that the design keeps: shared segments, eleven tiles and the quota of 224 words, with write points at random words of held segments. A length is supported if its worst figure is at least 4,000 ns and no hold loses a line. We swept every line length in steps of 16 bytes at every ``n`` that some setting of ``LINES_PER_TILE`` gives, each at aligned starts and 48 random start sets, each set also with every write point one word in, and 40 stop times per two line periods across a whole tile cycle (``make estimates ESTIMATE_FLAGS="--whole-tile --narrow --shared-segments --tile-queue-depth 11 --write-offsets --tile-words 224"``, 270 lengths and settings, 78 minutes on 3 workers). We then ran every word count inside the bands (lengths ``8 * W``) and the band ends in steps of 4 bytes, 59 lengths and settings more with ``--lengths``. Lengths and settings that the window cannot carry at 16 Gbps have no steady workload state and are left out.
 
 .. list-table::
    :header-rows: 1
@@ -308,31 +310,31 @@ The supported line lengths follow from the same model with the rules that the de
      - Supported line lengths (bytes)
      - Worst figure over the band (ns)
    * - 1
-     - 1,428 to 1,832
-     - 4,187
+     - 1,428 to 1,776, 1,785 to 1,832
+     - 4,069
    * - 2
-     - 712 to 920
-     - 4,208
+     - 712 to 896
+     - 4,181
    * - 3
-     - 472 to 608
-     - 4,245
+     - 472 to 592
+     - 4,235
    * - 4
-     - 352 to 472, 492 to 496, 505 to 512
-     - 4,107
+     - 352 to 448
+     - 4,225
    * - 5
-     - 288 to 384
-     - 4,192
-   * - 6
-     - 248 to 320
+     - 288 to 352
      - 4,203
+   * - 6
+     - 248 to 296
+     - 4,192
    * - 7
      - 212 to 256
-     - 4,400
+     - 4,181
    * - 8
-     - 184 to 256
-     - 4,171
+     - 184 to 224
+     - 4,208
 
-A few single lengths between failing neighbours also passed (for example 1,024 bytes at ``n`` = 2) and are not claimed. Below each band a full tile queue refuses first, since short lines close many tiles, and above it the pool runs out of bytes. The reference line lies in the set, and so does 248 bytes at ``n`` = 8, which the bench measures beside it. The sweep first gave 492 to 512 bytes at ``n`` = 4. A run of the model at every length of that band found 497 to 504 bytes failing (3,936 to 3,989 ns, with 93 to 199 of 3,920 holds losing a line), and the bench agrees at 497 bytes (runs/absorption_sweep.rst). The other bands were swept in steps of 16 and 4 bytes only, so they can hold such gaps as well. The model's worst supported case is now 505 bytes at ``n`` = 4 (4,107 ns), which the bench's probe runs measure at 4,086.2 ns at the worst of 14,064 phases. Lines outside the set are a limit of the design. Every figure here is an estimate of the model, and a worst phase found by sampling is an upper bound that more sampling can lower.
+Lines of 1,777 to 1,784 bytes (223 words) lie inside the first band but are not supported. Their figure stays above 4,000 ns, but 1 to 4 of 3,920 holds lose a line after the release, when the pool runs out of bytes before the first returned segment (1,777, 1,780, 1,782 and 1,784 bytes ran). Each other band holds at every word count. A length between two of those that were run shares its word count with one of them, so the pool holds the same words, but its line lasts a few ns more or less, and only the band ends and the 223-word lengths were run at such lengths. A single length between failing neighbours also passed (2,049 bytes at ``n`` = 1) and is not claimed. Below each band a full tile queue refuses first, since short lines close many tiles, and above it the pool runs out of bytes. The upper ends of the bands at ``n`` = 2 to 8 are where the quota lets one line fewer into a tile. The reference line lies in the set, and so do the two shorter lines that the bench measures: 248 bytes at ``LINES_PER_TILE`` 8 (seven lines a tile) and 505 bytes at ``LINES_PER_TILE`` 4 (three). Lines outside the set are a limit of the design. Every figure here is an estimate of the model, and a worst phase found by sampling is an upper bound that more sampling can lower.
 
 Figures
 ~~~~~~~
@@ -340,9 +342,9 @@ Figures
 The testbench prints each figure once per run, and sign-off holds the lowest against its goal. Measured values are in the run record.
 
 - ``FIGURE sustained_gbps``. Each camera offers 4.4 Gbps averaged, 10% above 4 Gbps: each line at the 6 Gbps peak followed by its blanking, at a fixed line period. After two warm-up lines the run lasts a stated number of lines, long enough that a backlog growing at 1% of the offer would drop a line or break the latency check, and the bench states that number and the latency bound. No line may be dropped, and a line's latency (its last ingress word to its trailer at the egress) must not grow from the first measured lines to the last by more than the bound. A camera's rate is the payload of its lines after the first over the time from its first measured trailer to its last, and the run fails if any camera reads below 4.0 Gbps. The figure is the sum of the four, so it never reads above the offer. It is taken at the reference line and at 1,376 bytes with ``LINES_PER_TILE`` 1, and the lower reading is the figure.
-- ``FIGURE absorption_ns``. The stall of the section "Absorption", from the commit of the eighth unacknowledged packet (``T0``) to the first ingress word that the block refuses or discards while the stall lasts: a payload word that finds no room, or a line start dropped because a queue is full. The ports do not show which word was refused, so the bench finds it with probes bound into the receivers, the pool and the tiler, which watch the three points where the block refuses ingress (a receiver line start without room, a receiver payload word without room, and a pool segment request that finds the free list empty), timed by the ``csi_clk`` edge that sampled the word (``make bench-probes`` and the sweep). The bench that sign-off runs may not reach inside the design, so there the figure is the first word of the earliest line lost, which comes no later than the first refused word and is a lower bound of the figure. The start of the earliest line that the endless stall loses, the end point up to release 1.3, is printed beside it as a note. At each of its absorption phases the bench also holds the window full for exactly 4,000 ns from ``T0`` and then acknowledges every packet sent, and each later packet 1.0 us after its last word. Each camera finishes its line in progress at 6 Gbps and starts its next line one workload line period after the start of that line, and keeps that period until every line begun before the release has left the egress and for two tile cycles after. Every line must then reach the egress intact and ``DROPPED_LINES`` must read 0 on every stream, whatever the figure reads. The phases are aligned line starts, built directly, and a sweep of relative phases and stop times whose worst phases for the figure and for the hold the bench keeps. The figure is the worst over the reference lines at ``LINES_PER_TILE`` 1 and 8 and over 248-byte lines at ``LINES_PER_TILE`` 8.
+- ``FIGURE absorption_ns``. The stall of the section "Absorption", from the commit of the eighth unacknowledged packet (``T0``) to the first ingress word that the block refuses or discards while the stall lasts: a payload word that finds no room, or a line start dropped because a queue is full. The ports do not show which word was refused, so the bench finds it with probes bound into the receivers, the pool and the tiler, which watch the three points where the block refuses ingress (a receiver line start without room, a receiver payload word without room, and a pool segment request that finds the free list empty), timed by the ``csi_clk`` edge that sampled the word (``make bench-probes`` and the sweep). The bench that sign-off runs may not reach inside the design, so there the figure is a lower bound taken at the ports: the first word of the earliest line that the endless stall loses, which comes no later than the first refused word, or 4,000 ns where that line starts earlier and the hold of the same phase loses no line. The hold and the endless stall run alike until the release, so a hold that loses no line shows that no word was refused before ``T0 + 4,000 ns``. The start of the earliest line that the endless stall loses, the end point up to release 1.3, is printed beside it as a note. At each of its absorption phases the bench also holds the window full for exactly 4,000 ns from ``T0`` and then acknowledges every packet sent, and each later packet 1.0 us after its last word. Each camera finishes its line in progress at 6 Gbps and starts its next line one workload line period after the start of that line, and keeps that period until every line begun before the release has left the egress and for two tile cycles after. Every line must then reach the egress intact and ``DROPPED_LINES`` must read 0 on every stream, whatever the figure reads. The phases are aligned line starts, built directly, and a sweep of relative phases, stop times and write points whose worst phases for the figure and for the hold the bench keeps. A phase starts from a core reset, with every write point at a segment's start. A phase can first send each stream lines of 31 and 8 words, read out before the workload, which leave its write point at a stated word of a segment, as traffic of other lengths does, and the bench keeps the worst phases with write points inside segments. The figure is the worst over the reference lines at ``LINES_PER_TILE`` 1 and 8, 248-byte lines at ``LINES_PER_TILE`` 8 and 505-byte lines at ``LINES_PER_TILE`` 4. The bench also runs two holds alone, at 505 bytes (``LINES_PER_TILE`` 4) and 248 bytes (8) with write points inside segments, which lose lines where a tile may take 256 words.
 
-A load above the workload is measured and reported beside the absorption figure as a limit of the design, not as the figure. Four cameras sending lines back to back at 6 Gbps before the stall offer 24 Gbps, above the 16 Gbps workload and above the 20.6 Gbps that the window carries for the reference line with acknowledges 1.0 us late. Complete lines then wait in the pool when the window fills, and the backlog grows with the time spent at the peak before the stall. Run R8 read 3,605 ns for it, with acknowledges stopped 4,880 ns after aligned starts and the interval taken to the last word of the first dropped line, the end point then in use. Its first refused word now comes 3,491.4 ns after ``T0``. A camera that sends several lines back to back and then idles also averages 4 Gbps, but a CSI-2 sensor sends each line followed by its blanking at a fixed period, so such bursts are the same continuous-peak case.
+A load above the workload is measured and reported beside the absorption figure as a limit of the design, not as the figure. Four cameras sending lines back to back at 6 Gbps before the stall offer 24 Gbps, above the 16 Gbps workload and above the 20.6 Gbps that the window carries for the reference line with acknowledges 1.0 us late. Complete lines then wait in the pool when the window fills, and the backlog grows with the time spent at the peak before the stall. Run R8 read 3,605 ns for it, with acknowledges stopped 4,880 ns after aligned starts and the interval taken to the last word of the first dropped line, the end point then in use. Its first refused word comes 4,157.8 ns after ``T0`` with probes, and the earliest lost line starts 3,484.9 ns after it. A camera that sends several lines back to back and then idles also averages 4 Gbps, but a CSI-2 sensor sends each line followed by its blanking at a fixed period, so such bursts are the same continuous-peak case.
 
 Multi-rate links
 ----------------
@@ -512,7 +514,7 @@ Each reset pin passes a two-flop synchronizer. The ring's is on ``clk_ring``, th
 
 The core sequence is a shift register of the synchronized ``rst_core_n``. On assertion the half and quarter resets rise at once with the core reset, and the divider is held after 8 ``clk_core`` cycles, two live ``clk_qtr`` edges later. On release the divider restarts from zero, and 16 ``clk_core`` cycles later the core, half and quarter domains leave reset together: the three reset registers fall on the same mid-cycle edge, and each domain's first active edge is the next one, where all three clocks rise. The sequencer needs no reset of its own: its state is a delayed copy of the synchronized pin, known once the pin has been low for its minimum time.
 
-``rst_half_n`` and ``rst_qtr_n`` are synchronized on ``clk_core`` and passed on by the sequencer on the next mid-cycle edge that the receiving domain takes on its following edge, as timed crossings. The packer and the receivers also see ``rst_half`` and act on it as doc/interface.rst states, and the pool sees ``rst_qtr``.
+``rst_half_n`` and ``rst_qtr_n`` are synchronized on ``clk_core`` and passed on by the sequencer on the next mid-cycle edge that the receiving domain takes on its following edge, as timed crossings. The packer and the receivers also see ``rst_half`` and act on it as the Braeburn-VSB interface states (section "Resets"), and the pool sees ``rst_qtr``.
 
 During its reset a destination domain's configuration copy follows the ring's register, and afterwards it follows the update toggle, so it never starts from a stale default.
 
@@ -601,7 +603,7 @@ The outline is a 1.4:1 rectangle, wider than tall, sized for 56% utilization aft
    * - south
      - ``clk_core`` (middle), ``clk_ring``, ``rst_*``, ``ring_*``, ``test_mode``, ``scan_*``
 
-The first synthesis at ten banks gave 7,447 um2 of cells beside 9,831 um2 of macros. At 56% and 1.4:1 that is a core of 209.52 x 149.04 um on the 2.16 um grid (aspect 1.406, 55.6% filled at the floorplan), inside a die of 213.84 x 153.36 um. The channels between mirrored macro pairs are 14.04 um wide, room for about five hold buffers per macro input, with soft placement blockages over them so that the placer keeps their mouths open. Macros carry a 1.08 um halo, and the west band beside the receivers' pins is 8.64 um.
+The first synthesis at ten banks gave 7,447 um2 of cells beside 9,831 um2 of macros. At 56% and 1.4:1 that is a core of 209.52 x 149.04 um on the 2.16 um grid (aspect 1.406), inside a die of 213.84 x 153.36 um. That sizing left scan out. The scan swap turns every DFFHQNx1 (1.08 x 0.27 um) into an SDFHx1 (1.35 x 0.27 um), 0.073 um2 more a flop, so the first synthesis with its 9,520 flops would have started at 57.6% rather than 55.3%. The current RTL starts at 60.5% (18,882.9 um2 of cells and macros, 10,593 flops, measured on the scan swap database before placement adds buffers). That misses the 56% target and the layout check's two-point bar, and the miss stays listed because the outline is fixed at RTL freeze. The channels between mirrored macro pairs are 14.04 um wide, room for about five hold buffers per macro input, with soft placement blockages over them so that the placer keeps their mouths open. Macros carry a 1.08 um halo, and the west band beside the receivers' pins is 8.64 um.
 
 The outline is fixed at RTL freeze: a die of 213.84 x 153.36 um (32,794.5 um2) around a core of 209.52 x 149.04 um (31,226.9 um2).
 
