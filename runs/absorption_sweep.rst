@@ -330,3 +330,51 @@ That run first found a fault of the bench. At one phase a line of stream 3 that 
    BENCH FAIL at 32376.339 ns (core cycle 34399): sweep: refusal monitor disagrees with the host on 1 lines, first stream 3 line 29 (    lost, refused at none)
 
 The endless stall now ends with a frame end on every stream, as the hold already did. The phase then measures with the same figure (4,570.9 ns), and the committed runs still read 4,388.3 ns and 4,135.2 ns. A tile of the reference line closes at its own line end, and no phase of the 248-byte sweep met the fault.
+
+Write points inside segments: release 1.4 and RTL 84455f3
+---------------------------------------------------------
+
+Every phase above starts from a core reset, so each stream's write point starts at a segment's start, and a 505-byte line (64 words) never starts inside a segment. Traffic of other lengths leaves the write point at any word. With ``--inside`` each phase first sends each stream lines of 31 and 8 words, read out before the workload, which leave its write point at a random word of a segment, and checks that they all arrive. We ran::
+
+   python3 scripts/absorption_sweep.py --bench <probe bench, -O0> --jobs 3 --phases 200 --seed 1 --inside \
+     --set 1600:1 --set 1600:8 --set 248:8 --set 505:4
+
+on the RTL of commit 84455f3 (a tile takes at most 224 words) with the bench of 62b6554, and with ``--set 248:8 --set 505:4 --quota-words 256`` on release 1.4's RTL (ba13ef1). Each setting takes its aligned stop times and 200 random phases, fewer than the 14,000 above, so its worst phase is a coarser upper bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, setting
+     - Phases
+     - Figure, worst / median (ns)
+     - Port-level bound, worst (ns)
+     - Holds that lose a line
+   * - ba13ef1, 505:4 (four lines a tile)
+     - 164
+     - 3,779.4 / 4,663.2
+     - 3,409.6
+     - 11
+   * - ba13ef1, 248:8 (eight)
+     - 228
+     - 3,994.0 / 4,738.4
+     - 3,761.6
+     - 10
+   * - 84455f3, 505:4 (three)
+     - 248
+     - 4,197.3 / 5,179.9
+     - 4,098.5
+     - 0
+   * - 84455f3, 248:8 (seven)
+     - 312
+     - 4,340.3 / 5,016.6
+     - 4,098.5
+     - 0
+   * - 84455f3, 1600:1 and 1600:8
+     - 216 each
+     - 4,388.3 / 5,651.4
+     - 4,000.0
+     - 0
+
+On release 1.4 every failing hold was first refused at a pool segment request, at 505 bytes from 3,834 ns after ``T0`` and at 248 bytes just after the release (4,009 ns), where the free list is empty before the first returned segment. The port-level bound is the bench's figure without probes: the start of the earliest line that the endless stall loses, or 4,000 ns where that start is earlier and the hold of the same phase loses no line. At the reference line it is 4,000 ns at 31 phases whose earliest lost line starts as early as 2,886.2 ns while the first refused word comes after 4,388 ns.
+
+The bench that sign-off runs keeps, with write points inside segments, the worst phases of this sweep: aligned starts at 14,400 ns with words 5, 0, 30, 6 for the reference line at ``LINES_PER_TILE`` 1 and 8, aligned starts at 9,023.0 ns with words 29, 0, 12, 31 for 248 bytes, and aligned starts at 8,000.0 ns with words 25, 24, 3, 30 for 505 bytes. It also runs two holds alone that lose lines on release 1.4: 505 bytes at ``LINES_PER_TILE`` 4 with the four cameras' line starts 93, 238, 86 and 113 ``csi_clk`` cycles apart and every write point at word 31, and 248 bytes at 8 with aligned starts at 9,891.0 ns and words 17, 12, 13, 18. ``make release-cases`` shows both failing on ba13ef1's RTL with the bench held to 256-word tiles. With probes the bench reads 4,388.3 ns and 4,197.3 ns, and without them 4,290.5 ns and 4,100.4 ns.
