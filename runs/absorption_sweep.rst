@@ -375,6 +375,6 @@ on the RTL of commit 84455f3 (a tile takes at most 224 words) with the bench of 
      - 4,000.0
      - 0
 
-On release 1.4 every failing hold was first refused at a pool segment request, at 505 bytes from 3,834 ns after ``T0`` and at 248 bytes just after the release (4,009 ns), where the free list is empty before the first returned segment. The port-level bound is the bench's figure without probes: the start of the earliest line that the endless stall loses, or 4,000 ns where that start is earlier and the hold of the same phase loses no line. At the reference line it is 4,000 ns at 31 phases whose earliest lost line starts as early as 2,886.2 ns while the first refused word comes after 4,388 ns.
+On release 1.4 every failing hold was first refused at a pool segment request, at 505 bytes before the release (3,913.0 ns after ``T0`` at the worst failing hold, 3,834.0 ns at the hold alone below) and at 248 bytes just after it (4,009.0 ns), where the free list is empty before the first returned segment. The port-level bound is the bench's figure without probes: the start of the earliest line that the endless stall loses, or 4,000 ns where that start is earlier and the hold of the same phase loses no line. At the reference line it is 4,000 ns at 31 phases whose earliest lost line starts as early as 2,886.2 ns while the first refused word comes after 4,388 ns.
 
 The bench that sign-off runs keeps, with write points inside segments, the worst phases of this sweep: aligned starts at 14,400 ns with words 5, 0, 30, 6 for the reference line at ``LINES_PER_TILE`` 1 and 8, aligned starts at 9,023.0 ns with words 29, 0, 12, 31 for 248 bytes, and aligned starts at 8,000.0 ns with words 25, 24, 3, 30 for 505 bytes. It also runs two holds alone that lose lines on release 1.4: 505 bytes at ``LINES_PER_TILE`` 4 with the four cameras' line starts 93, 238, 86 and 113 ``csi_clk`` cycles apart and every write point at word 31, and 248 bytes at 8 with aligned starts at 9,891.0 ns and words 17, 12, 13, 18. ``make release-cases`` shows both failing on ba13ef1's RTL with the bench held to 256-word tiles. With probes the bench reads 4,388.3 ns and 4,197.3 ns, and without them 4,290.5 ns and 4,100.4 ns.
