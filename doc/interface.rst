@@ -159,7 +159,7 @@ CSI-2 ingress
 
 Each receiver takes one 32-bit word in every ``csi_clk`` cycle in which ``csi<n>_valid`` is high. Cycles with valid low may fall anywhere, inside a packet too. There is no ready: a camera can't be stalled, and a line that finds no room is dropped whole and counted. A receiver passes at most one entry per ``csi_clk`` cycle to the pool, and a line takes ``ceil(WC / 8) + 2`` entries, so lines that come faster (lines of one or two bytes back to back) overflow its eight-entry output queue.
 
-A frame end that finds that queue full is not lost. It waits in the receiver and enters the queue as soon as there is room, ahead of the stream's next line start, so a frame end closes and queues the open tile of its stream even behind a full queue. While a frame end waits, a line header needs room for the frame end, its line start and its line end. Otherwise the line is lost at its header and counted as usual, and the frame end still goes first.
+A frame end that finds that queue full is not lost. It waits in the receiver and enters the queue as soon as there is room, ahead of the stream's next line start, so a frame end closes and queues the open tile of its stream even behind a full queue. While a frame end waits the queue has at most one free entry, and a line header needs room for the frame end, its line start and its line end, so a line whose header comes then is lost at its header and counted as usual. The frame end still goes first.
 
 A packet starts at a word with ``sop`` and ends at a word with ``eop``. A short packet is one word with both. A long packet is a header word, then its payload bytes, then a two-byte CRC, packed four bytes to a word with no gap. The word that holds the last CRC byte carries ``eop``; bytes above it in that word are ignored.
 

@@ -100,7 +100,7 @@ bench-probes: $(BENCH_DATA)
 # OUTSIDE CI
 
 .PHONY: bench-long absorption-sweep drop-count-frozen release-cases workload-unsupported room-mark-mutant \
-        room-clear-mutant ring-update-mutant shared-drop-mutants word-boundary-mutants
+        room-clear-mutant ring-update-mutant shared-drop-mutants word-boundary-mutants frame-end-mutants
 
 # The workload run with 120 measured lines at each line length.
 bench-long: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
@@ -289,4 +289,32 @@ word-boundary-mutants: $(BENCH_DATA)
 	    +ring_phase_ns=3.9 +period_ns=0.9412 +no_design_asserts > $(WORD_MUTANT_DIR)/$$fault/shared.log 2>&1 || true; \
 	  grep -q 'probes bound' $(WORD_MUTANT_DIR)/$$fault/shared.log || exit 1; \
 	  grep -m 3 'BENCH FAIL at' $(WORD_MUTANT_DIR)/$$fault/shared.log || exit 1; \
+	done
+
+# The sweep of line headers behind a waiting frame end in +test=directed must fail on two copies of
+# the receiver: one in which a header that meets the waiting frame end with one free entry takes its
+# line start, and one in which a frame end that finds the queue full never waits (release 1.4).
+# The first fault shows only when a header lands in the cycle in which the frame end leaves. The
+# design's own assertions are switched off, so that the bench's checks decide.
+FRAME_END_DIR := $(BENCH_BUILD)/frame_end_mutants
+
+frame-end-mutants: $(BENCH_DATA)
+	rm -rf $(FRAME_END_DIR)
+	for fault in room_one no_wait; do \
+	  mkdir -p $(FRAME_END_DIR)/$$fault && cp -r rtl $(FRAME_END_DIR)/$$fault/rtl || exit 1; \
+	  python3 -c "import json, sys; d = json.load(open('design.json')); d['files'] = [sys.argv[1] + '/' + f for f in d['files']]; json.dump(d, open(sys.argv[1] + '/design.json', 'w'), indent=2)" \
+	    $(FRAME_END_DIR)/$$fault || exit 1; \
+	done
+	sed -i "s/room_after_end >= (end_waiting ? 4'd3 : 4'd2)/room_after_end >= (end_waiting ? 4'd1 : 4'd2)/" \
+	  $(FRAME_END_DIR)/room_one/rtl/vsb_csi_rx.sv
+	grep -q "room_after_end >= (end_waiting ? 4'd1 : 4'd2)" $(FRAME_END_DIR)/room_one/rtl/vsb_csi_rx.sv
+	sed -i "s/end_waiting <= frame_end_due \&\& !send_frame_end;/end_waiting <= 1'b0;/" $(FRAME_END_DIR)/no_wait/rtl/vsb_csi_rx.sv
+	[ "$$(grep -c "end_waiting <= 1'b0;" $(FRAME_END_DIR)/no_wait/rtl/vsb_csi_rx.sv)" = 2 ]
+	for fault in room_one no_wait; do \
+	  $(MAKE) BENCH_BUILD=$(FRAME_END_DIR)/$$fault/build BENCH_JSON=$(FRAME_END_DIR)/$$fault/design.json \
+	    BENCH_VFLAGS="-CFLAGS -O0" bench-build || exit 1; \
+	  $(FRAME_END_DIR)/$$fault/build/obj/Vvsb_tb +test=directed +seed=11 +ring_phase_ns=5.5 +period_ns=0.9412 \
+	    +no_design_asserts > $(FRAME_END_DIR)/$$fault/directed.log 2>&1 || true; \
+	  sed -n '/line headers behind a waiting frame end/,$$p' $(FRAME_END_DIR)/$$fault/directed.log \
+	    | grep -m 3 'BENCH FAIL' || exit 1; \
 	done

@@ -188,6 +188,8 @@ module vsb_tb;
   real line_out     [MAX_LINES];   // leader of its tile at the egress
   real line_trailer [MAX_LINES];   // trailer of its tile at the egress
   int  sb_lines [4][$];            // numbered lines of each stream not yet resolved
+  logic line_end_after [MAX_LINES]; // a frame end followed the line on its stream
+  int  last_numbered [4] = '{-1, -1, -1, -1};
 
   // counter expectations, low and high bounds
   int  dropped_low [4];
@@ -214,7 +216,7 @@ module vsb_tb;
     logic [31:0] data;
     real         not_before;
     int          line;
-    int          kind;           // 0 other, 1 frame start, 2 line
+    int          kind;           // 0 other, 1 frame start, 2 line, 3 frame end
   } csi_word_t;
 
   csi_word_t cam_queue [4][$];
@@ -309,6 +311,7 @@ module vsb_tb;
       cur_frame[s] = int'(word.data[23:8]);
       next_line[s] = 0;
     end
+    if (word.kind == 3 && receiver_open(s) && last_numbered[s] >= 0) line_end_after[last_numbered[s]] = 1'b1;
     if (word.kind != 2) return;
     if (!receiver_open(s)) begin
       line_state[id] = LINE_BAD;
@@ -317,6 +320,7 @@ module vsb_tb;
     line_frame[id]  = cur_frame[s];
     line_number[id] = next_line[s];
     next_line[s]++;
+    last_numbered[s] = id;
     sb_lines[s].push_back(id);
   endfunction
 
@@ -373,7 +377,7 @@ module vsb_tb;
   endfunction
 
   function automatic void send_frame_end(int s, real at);
-    push_word(s, 1'b1, 1'b1, csi_header(DT_FRAME_END, 16'(cur_frame[s])), at, -1);
+    push_word(s, 1'b1, 1'b1, csi_header(DT_FRAME_END, 16'(cur_frame[s])), at, -1, 3);
   endfunction
 
   function automatic int send_line(int s, int pat, int fault, real at);
@@ -393,6 +397,7 @@ module vsb_tb;
     line_out[id]     = 0.0;
     line_trailer[id] = 0.0;
     line_base[id]    = -1;
+    line_end_after[id] = 1'b0;
     line_refused[id] = POINT_NONE;
     line_state[id]   = (fault == FAULT_CRC || fault == FAULT_EARLY) ? LINE_BAD : LINE_GOOD;
     words = pat_csi_len[pat];
@@ -833,6 +838,7 @@ module vsb_tb;
   int          last_end [4];
   int          last_wc [4];
   logic        last_short [4];
+  logic        last_ended [4];       // a frame end followed the last line of the stream's last tile
   int          last_epoch [4];
   int          lines_per_tile = 1;
   int          quota_words = QUOTA_WORDS;   // +quota_words only for runs on an older RTL
@@ -946,6 +952,9 @@ module vsb_tb;
         fail($sformatf("stream %0d frame %0d line %0d was corrupted and must not reach the host", s, frame, first + k));
       if (pat_wc[line_pattern[id]] != pat_wc[pat] || pat_type[line_pattern[id]] != pat_type[pat])
         fail($sformatf("stream %0d tile frame %0d mixes word counts or data types", s, frame));
+      if (k < count - 1 && line_end_after[id] && !line_at_risk(id))
+        fail($sformatf("stream %0d tile frame %0d lines %0d+%0d runs past the frame end behind line %0d", s, frame,
+                       first, count, first + k));
       for (int i = 0; i < pat_pool_len[line_pattern[id]]; i++) tile_expect.push_back(lib_pool[pat_pool[line_pattern[id]] + i]);
       void'(sb_lines[s].pop_front());
       line_resolve(id, 1'b1);
@@ -983,7 +992,7 @@ module vsb_tb;
     if (count > lines_per_tile) fail($sformatf("tile of %0d lines with LINES_PER_TILE %0d", count, lines_per_tile));
     if (count > 1 && count * line_words(pat_wc[pat]) > quota_words)
       fail($sformatf("tile of %0d lines of %0d bytes passes the quota", count, pat_wc[pat]));
-    if (last_valid[s] && last_short[s] && last_epoch[s] == epoch && last_frame[s] == frame
+    if (last_valid[s] && last_short[s] && !last_ended[s] && last_epoch[s] == epoch && last_frame[s] == frame
         && last_end[s] == first && last_wc[s] == pat_wc[pat])
       fail($sformatf("stream %0d frame %0d: tile closed before line %0d without cause", s, frame, first));
     last_valid[s] = 1'b1;
@@ -992,6 +1001,7 @@ module vsb_tb;
     last_wc[s]    = pat_wc[pat];
     last_epoch[s] = epoch;
     last_short[s] = count < lines_per_tile && (count + 1) * line_words(pat_wc[pat]) <= quota_words;
+    last_ended[s] = line_end_after[tile_ids[tile_ids.size() - 1]];
 
     // timestamp in clk_half cycles from the half domain's release
     measured_ns = real'(timestamp) * 2.0 * period_ns;
@@ -3358,6 +3368,101 @@ module vsb_tb;
 
   // DIRECTED CASES
 
+  // FRAME END AND LINE HEADER
+
+  // Line C follows a waiting frame end, its header driven offset csi_clk cycles after the round's
+  // reference edge and the egress released FE_RELEASE_CSI cycles after that edge. The waiting
+  // frame end leaves 22 to 31 cycles after the edge, depending on the pool's state, and C finds
+  // room from about offset 34 on. Steps of one cycle land some headers in the cycle in which the
+  // frame end leaves and one entry is free.
+  localparam int FE_RELEASE_CSI  = 4;
+  localparam int FE_FIRST_OFFSET = 16;
+  localparam int FE_LAST_OFFSET  = 39;
+
+  int fe_dropped_read;
+
+  // The egress stands still while filler tiles of streams 1 to 3 fill the tile queue, and stream 0
+  // fills its receiver queue so that its frame end waits. C comes after a frame start, or continues
+  // the frame so that it would join the closed tile if the frame end were lost.
+  task automatic frame_end_round(int offset, logic new_frame, inout int counted, output logic delivered);
+    int ahead [2];
+    int behind;
+    int earlier;
+    string outcome;
+    logic read_done;
+    real reference;
+
+    clear_stats();
+    ready_pct = 0;
+    for (int s = 1; s < 4; s++)
+      for (int f = 0; f < 6; f++) begin
+        send_frame_start(s, $realtime);
+        void'(send_line(s, pattern(LIB_RAW8_24, f + s), FAULT_NONE, $realtime));
+        send_frame_end(s, $realtime);
+      end
+    while (!cameras_idle()) @(posedge clk_core);
+    wait_ns(100.0);
+
+    // an empty frame and two lines fill the queue ahead of the frame end
+    send_frame_start(0, $realtime);
+    send_frame_end(0, $realtime);
+    send_frame_start(0, $realtime);
+    ahead[0] = send_line(0, pattern(LIB_RAW8_24, 0), FAULT_NONE, $realtime);
+    ahead[1] = send_line(0, pattern(LIB_RAW8_24, 1), FAULT_NONE, $realtime);
+    send_frame_end(0, $realtime);
+    while (!cameras_idle()) @(posedge clk_core);
+    wait_ns(100.0);
+
+    // line C, then the release
+    @(posedge csi_clk);
+    reference = $realtime;
+    if (new_frame) send_frame_start(0, $realtime);
+    behind = send_line(0, pattern(LIB_RAW8_24, 2), FAULT_NONE, reference + offset * csi_period_ns + 0.5);
+    repeat (FE_RELEASE_CSI) @(posedge csi_clk);
+    ready_pct = 100;
+    drain(300);
+
+    // The closed tile must leave before the stream sends anything more, whole and alone. C is lost
+    // by now or waits in an open tile, which the next frame end closes.
+    if (line_state[ahead[0]] != LINE_DELIVERED || line_state[ahead[1]] != LINE_DELIVERED)
+      fail($sformatf("offset %0d: the tile that the waiting frame end closes was not sent (lines %0d and %0d of frame %0d)",
+                     offset, line_number[ahead[0]], line_number[ahead[1]], line_frame[ahead[0]]));
+    else if (line_out[ahead[0]] != line_out[ahead[1]])
+      fail($sformatf("offset %0d: lines %0d and %0d ahead of the frame end were sent in two tiles", offset,
+                     line_number[ahead[0]], line_number[ahead[1]]));
+    if (line_state[behind] == LINE_DELIVERED)
+      fail($sformatf("offset %0d: line %0d of frame %0d left before a frame end closed its tile", offset,
+                     line_number[behind], line_frame[behind]));
+
+    // the count is read while the last frame end closes C's tile
+    earlier = counted;
+    read_done = 1'b0;
+    fork
+      begin
+        repeat (70) @(posedge clk_ring);
+        ring_read(REG_DROPPED, fe_dropped_read);
+        read_done = 1'b1;
+      end
+    join_none
+    send_frame_end(0, $realtime);
+    drain(300);
+    while (!read_done) @(posedge clk_core);
+    counted = fe_dropped_read;
+
+    delivered = line_state[behind] == LINE_DELIVERED;
+    if (tiles_seen[0] != (delivered ? 2 : 1))
+      fail($sformatf("offset %0d: stream 0 sent %0d tiles, expected %0d", offset, tiles_seen[0], delivered ? 2 : 1));
+    if (delivered && line_out[behind] == line_out[ahead[1]])
+      fail($sformatf("offset %0d: line %0d of frame %0d joined the tile that the frame end closed", offset,
+                     line_number[behind], line_frame[behind]));
+    if (!delivered) settle_lines();
+    outcome = "delivered";
+    if (!delivered) outcome = "lost";
+    if (debug) note($sformatf("offset %0d: line C %s, reference edge at %0.1f ns", offset, outcome, reference));
+    if (counted != sat(earlier + !delivered))
+      fail($sformatf("offset %0d: DROPPED_LINES[0] went from %0d to %0d with line C %s", offset, earlier, counted, outcome));
+  endtask
+
   task automatic test_directed();
     int ids [4];
     int drop;
@@ -3512,6 +3617,36 @@ module vsb_tb;
                      line_number[closed]));
     settle_lines();
     check_counters();
+
+    // A line header right behind a waiting frame end, swept across the egress release. Headers that
+    // meet the waiting frame end, or the one entry that it leaves, lose their line, and later ones
+    // open a new tile. Line C follows a frame start, or continues the frame and would join the
+    // closed tile if the frame end were lost.
+    note("line headers behind a waiting frame end");
+    set_lines_per_tile(8);
+    set_duty(1, 1);
+    ack_delay = FAST_ACK;
+    begin
+      int outcomes [2][2];
+      int counted;
+      logic delivered;
+      string name;
+      repeat (70) @(posedge clk_ring);
+      ring_read(REG_DROPPED, counted);
+      outcomes = '{'{0, 0}, '{0, 0}};
+      for (int offset = FE_FIRST_OFFSET; offset <= FE_LAST_OFFSET; offset++) begin
+        frame_end_round(offset, offset % 2 == 0, counted, delivered);
+        outcomes[offset % 2][delivered]++;
+      end
+      for (int variant = 0; variant < 2; variant++) begin
+        name = "after a frame start";
+        if (variant == 1) name = "in the same frame";
+        note($sformatf("line C %s: %0d lost and %0d delivered", name, outcomes[variant][0], outcomes[variant][1]));
+        if (outcomes[variant][0] == 0 || outcomes[variant][1] == 0)
+          fail($sformatf("line C %s: the sweep did not reach both a lost and a delivered line", name));
+      end
+    end
+    set_duty(1, 1, 10);
 
     if (probes_bound) begin
       // every segment is back on the free list: six free take a line that needs six new segments
