@@ -575,6 +575,6 @@ Each domain enters reset a bounded time after its pin falls and leaves it a boun
    * - ``rst_ring_n``
      - ring
      - 4 ``clk_ring`` cycles
-     - 3 ``clk_ring`` cycles
+     - 4 ``clk_ring`` cycles
 
 The first cycle after that is an ordinary cycle: a CSI-2 packet that starts in it is received, an acknowledge in it is judged against the (empty) window, and a ring frame that starts in it is executed.
