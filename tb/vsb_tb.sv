@@ -4414,27 +4414,53 @@ module vsb_tb;
     if (probes_bound) note("probes bound into the receivers, the pool and the tiler");
   end
 
-  task automatic run_test();
-    case (test)
-      "formats":          test_formats();
-      "workload":         test_workload();
-      "absorption":       test_absorption();
-      "absorption_lines": test_absorption_lines();
-      "absorption_supported": test_absorption_supported();
-      "absorption_phase": test_absorption_phase();
-      "drop_count":       test_drop_count();
-      "retry":            test_retry();
-      "retry_stress":     test_retry_stress();
-      "ready":            test_ready();
-      "resets":           test_resets();
-      "reset_phase":      test_reset_phase();
-      "ring":             test_ring();
-      "directed":         test_directed();
-      "room_drops":       test_room_drops();
-      "shared":           test_shared();
-      default:            fail($sformatf("unknown test %s", test));
-    endcase
-  endtask
+  // TEST PROCESSES
+
+  // Each test runs in an initial block of its own. Verilator compiles a process
+  // into one C++ function with every task that it calls inlined, and a single
+  // process that held every test took the compiler most of an hour.
+  logic run_started = 1'b0;
+  logic run_done = 1'b0;
+
+  initial begin wait (run_started); if (test == "formats") begin test_formats(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "workload") begin test_workload(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "absorption") begin test_absorption(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "absorption_lines") begin test_absorption_lines(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "absorption_supported") begin test_absorption_supported(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "absorption_phase") begin test_absorption_phase(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "drop_count") begin test_drop_count(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "retry") begin test_retry(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "retry_stress") begin test_retry_stress(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "ready") begin test_ready(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "resets") begin test_resets(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "reset_phase") begin test_reset_phase(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "ring") begin test_ring(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "directed") begin test_directed(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "room_drops") begin test_room_drops(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test == "shared") begin test_shared(); run_done = 1'b1; end end
+
+  initial begin
+    wait (run_started);
+    if (test != "formats" &&
+        test != "workload" &&
+        test != "absorption" &&
+        test != "absorption_lines" &&
+        test != "absorption_supported" &&
+        test != "absorption_phase" &&
+        test != "drop_count" &&
+        test != "retry" &&
+        test != "retry_stress" &&
+        test != "ready" &&
+        test != "resets" &&
+        test != "reset_phase" &&
+        test != "ring" &&
+        test != "directed" &&
+        test != "room_drops" &&
+        test != "shared") begin
+      fail($sformatf("unknown test %s", test));
+      run_done = 1'b1;
+    end
+  end
 
   // MAIN
 
@@ -4504,7 +4530,8 @@ module vsb_tb;
       end
     join_none
 
-    run_test();
+    run_started = 1'b1;
+    wait (run_done);
 
     note($sformatf("%0d lines sent, %0d new packets, %0d replayed", line_total, new_packets, replay_packets));
     if (csi_stop_worst > 0 || valid_after_reset > 0)
