@@ -8,6 +8,15 @@
 
 Run R16's final database (runs/r16_signoff.rst): pool banks in mirrored pairs along the north and south edges, retry banks the east-most pair on each edge, receivers in the west band, pool and crossbar in the middle, tiler, packer, retry buffer and egress toward the east edge.
 
+## Release 1.5, in progress
+
+The RTL of commit 84455f3 mends two faults of release 1.4 (Braeburn-VSB design review, rows V1 to V4):
+
+- With write points inside segments, as traffic of other lengths leaves them, release 1.4's tiles of 256 words could span nine segments, and a 4,000 ns hold lost a line at 505-byte lines four to a tile and at 248-byte lines eight to a tile. A tile of several lines now takes at most 224 words, so it spans at most eight segments wherever it starts. Those lines now go three and seven to a tile, and the supported line lengths were derived again (below).
+- A frame end that found its receiver's queue full was dropped, and its tile stayed open until a later frame end. It now waits in the receiver and goes out ahead of the stream's next line start.
+
+The bench that sign-off runs now holds the absorption goal and the 4,000 ns hold at the worst phases with write points inside segments of the reference line, 248 and 505 bytes, and the layout check measures starting utilization after the scan swap. The layout of this RTL, run R17, has not finished, so the layout figures below are still release 1.4's (run R16, on the RTL of aac9d9c). The absorption, throughput and utilization rows are of the current RTL, as each names.
+
 ## Release 1.4
 
 Release 1.4 is commit c4b1184, and it is **signed off**: `make signoff` gave SIGNOFF PASS for `vsb` (28 checks passed, none open, `signoff/pending` empty), and every own check passed. The figures of this README are run R16's (runs/r16_signoff.rst) unless a row names another source. R16 started from a clean clone of 62de1de into an empty build folder and was restarted twice in that clone, each time after a fast-forward to a commit that adds a stage after the ECO rounds. Make then reran only the new stage and what follows it, since no input of an earlier stage had changed. So R16 is not one uninterrupted run: synthesis through the ECO rounds ran on 62de1de, whose inputs to those stages equal c4b1184's, and the last ECO stage, the views, sign-off and the own checks ran on c4b1184. The run record's reports were made again at b375e67, whose report rules follow the database (the target had kept those of the first stop).
@@ -27,10 +36,10 @@ Release 1.3 (commit b75094e, run R14) was not signed off: its absorption goal st
 | Hold, func | >= 0 | +18.0 ps at SS, +14.4 ps at TT, +7.9 ps at FF | R16 sign-off |
 | Setup and hold, shift | >= 0 | setup +4,184.9 ps at SS; hold +24.7 / +14.4 / +4.9 ps at SS / TT / FF | R16 sign-off |
 | Sustained throughput, four cameras | >= 16 Gbps | 17.58 Gbps (1,376-byte lines; 17.60 with 1,600-byte lines), every camera at 4.388 Gbps or more, 4.4 Gbps offered each | bench `+test=workload`, R16 sign-off |
-| Retry absorption, four cameras at 6 Gbps | >= 4,000 ns, and no line lost in a 4,000 ns hold | 4,388.3 ns at the reference line, 4,135.2 ns at 248-byte lines and 4,086.2 ns at 505-byte lines at four lines a tile, at the worst of 42,160 and 14,064 swept phases; no 4,000 ns hold loses a line; limit case 3,491.4 ns | `make absorption-sweep` and `make bench-probes` on RTL aac9d9c; sign-off's bench prints the lower bound, 4,290.5 and 4,098.5 ns (R16) |
+| Retry absorption, four cameras at 6 Gbps | >= 4,000 ns, and no line lost in a 4,000 ns hold | with write points inside segments: 4,388.3 ns at the reference line (`LINES_PER_TILE` 1 and 8, 216 phases each), 4,340.3 ns at 248-byte lines (`LINES_PER_TILE` 8, seven a tile, 312 phases) and 4,197.3 ns at 505-byte lines (`LINES_PER_TILE` 4, three a tile, 248 phases), no 4,000 ns hold losing a line; limit case 4,157.8 ns | `make absorption-sweep SWEEP_FLAGS=--inside` with the probe bench of 62b6554 on RTL 84455f3; sign-off's bench (testbench 8e05633) prints its port-level bound at its kept phases, 4,290.5 and 4,100.4 ns |
 | Replay latency | <= 6 cycles | 3 cycles | bench `+test=retry`, R16 sign-off |
 | Planned size | about 50,000 cells; the plan (section "Size") now counts about 65,000 by unit | 64,249 synthesized, 69,206 placed | R16 sign-off; `make unit-size` |
-| Utilization | 56% at the floorplan | 57.8% at the floorplan, 64.2% routed | R15 floorplan; R16 sign-off |
+| Utilization | 56% at the start, within two points | 60.5% after the scan swap, a listed miss; 64.2% routed | layout check on the scan swap database (current RTL); R16 sign-off |
 | Outline | 1.4:1, wider than tall, fixed at RTL freeze | 213.84 x 153.36 um die (32,794.5 um2), 209.52 x 149.04 um core, 1.406 | R16 sign-off goal `die_area_um2` |
 | SLVT share | <= 32% of cells | 4.7% of 69,206 cells | R16 `check-vt-share` |
 | Scan | every flop in a chain | 8 chains of 1,315 or 1,316 flops, 10,525 flops, each shifted back exactly | R16 `check-scan-shift` |
@@ -49,9 +58,9 @@ Release 1.3 (commit b75094e, run R14) was not signed off: its absorption goal st
 - **Thin hold margin in scan shift**: hold at FF in scan shift is +4.9 ps, below the 6 ps that the block means to keep, since hold inside a block reads 4 to 6 ps worse when the chip is timed flat at the level above. The last stage's shift round repaired to 8 ps on its estimates, and routing its 653 nets took 3.1 ps of that. Functional hold at FF is +7.9 ps. No round repairs hold after the last setup round, whose four Vt swaps sign-off reads at +10.9 ps of setup and +7.9 / +4.9 ps of hold at FF.
 - **Hold buffers cost setup at SS**: a fast-corner hold round loads one corner and cannot see setup at SS. In R16 the rounds' buffers took `usb_tx_ready`'s path to the egress skid registers to -8.2 ps, and the last stage's shift round took clk_core's worst endpoint, `u_egress.skid_word[33]`, to -37.3 ps. The last setup round repaired both with Vt swaps alone. Between the earlier ECO rounds only the slow-corner hold rounds check hold at SS, and none runs after the last stage, where sign-off reads +18.0 ps (func) and +24.7 ps (shift).
 - **Core tree moved on the routed block**: the tree step's leaf swaps left the clk_core/clk_half crossing at 87.1 ps with the core tree at 352 ps. The last stage slows the core tree's root buffers on the routed database, which takes clk_core to 367.3 ps (target 350 +- 30) and the crossing to 72.0 ps. The specification's 350 ps on `clk_core` and 420 ps on the divided clocks put the two trees 70 ps apart, which leaves 10 ps of the 80 ps crossing skew for both trees' spread, so the core tree is kept high in its window.
-- **Absorption** (Braeburn-VSB plan, section "Absorption"): the bench reads 4,388.3 ns at the reference line, 4,135.2 ns at 248-byte lines (42,160 swept phases) and 4,086.2 ns at 505-byte lines at four lines a tile (14,064 phases), with no line lost in any 4,000 ns hold (runs/absorption_sweep.rst, RTL aac9d9c). The bench that sign-off runs may not reach inside the design, so it prints the start of the earliest lost line, a lower bound of the first refused word: 4,290.5 ns and 4,098.5 ns at its committed phases, but below 4,000 ns at 1,122 of the reference line's swept phases (down to 2,577.5 ns) and at 611 of the 505-byte phases (down to 3,744.6 ns), where the figure itself stays above 4,000 ns. The 505-byte phases therefore run only in `make bench-probes` (`+test=absorption_supported`). The sweep samples phases, so a worse phase can lie between those swept. The figure's refused word is found by probes bound into the receivers, the pool and the tiler, only in `make bench-probes` and the sweep. The bench that sign-off runs, on the RTL, the netlists and the mutants, has no probes and leaves out the room-loss rounds, the pool cases and `+test=shared`. The hold's stopping rule (two tile cycles after the backlog has left) is the bench's own. The continuous-peak case (four cameras back to back at 6 Gbps before the stall) reads 3,491.4 ns and is a stated limit.
-- **Line lengths are limited** (Braeburn-VSB plan, section "Supported line lengths"): lines of 1,025 to 1,371 bytes, 681 to 685 and a few short bands are not carried at 17.6 Gbps at any `LINES_PER_TILE`, and absorption holds only in the bands that the plan lists by lines per tile. The bands come from a model (`make estimates`) swept in steps of 16 and 4 bytes. A run of every length at four lines a tile found 497 to 504 bytes failing inside a band that the sweep had given whole, so the other bands can hold such gaps too. The bench measures three cases (1,600, 248 and 505 bytes), and 497 bytes once.
-- **Three RTL changes after the freeze at 4e6194a**, each for a failing bench record: 630cd89 counts a header loss at the receiver, cbcce70 counts a line dropped for room there too, with a line tag so that a line also dropped by the pool counts once (`make drop-count-frozen` shows the counter case failing on the frozen RTL), and aac9d9c shares segments and deepens the tile queue after the 4,000 ns hold lost lines (`make shared-drop-mutants` shows the new cases failing on two faulty copies).
+- **Absorption** (Braeburn-VSB plan, sections "Absorption" and "Figures"): with write points inside segments the bench reads 4,388.3 ns at the reference line, 4,340.3 ns at 248-byte lines and 4,197.3 ns at 505-byte lines, with no line lost in any 4,000 ns hold, over 992 phases (runs/absorption_sweep.rst, RTL 84455f3). That sweep drew 200 random phases a setting, against 14,000 in the sweeps from segment starts, so its worst phases are coarser upper bounds. Its write points come from one kind of lead traffic (lines of 31 and 8 words after a reset), and earlier traffic of other lengths leaves other free-list orders. The bench that sign-off runs has no probes. At each kept phase it prints a port-level bound: the start of the earliest line that the endless stall loses, or 4,000 ns where that start is earlier and the hold of the same phase loses no line (4,290.5 and 4,100.4 ns). The two holds alone that lose lines on release 1.4's RTL use a translation of the reported phase (a 1,010 ns line period at 505 bytes rather than 1,024 ns, and write points at word 31). The figure's refused word is found by probes bound into the receivers, the pool and the tiler, only in `make bench-probes` and the sweep. The bench that sign-off runs, on the RTL, the netlists and the mutants, leaves out the room-loss rounds, the pool cases and `+test=shared`. The hold's stopping rule (two tile cycles after the backlog has left) is the bench's own. The continuous-peak case (four cameras back to back at 6 Gbps before the stall) reads 4,157.8 ns with probes and is a stated limit.
+- **Line lengths are limited** (Braeburn-VSB plan, section "Supported line lengths"): with a tile held to 224 words, lines of 1,025 to 1,371 bytes, 897 to 906, 593 to 685, 449 to 457 and a few short bands are not carried at 17.6 Gbps at any `LINES_PER_TILE`. Absorption holds only in the bands that the plan lists by lines per tile: 1,428 to 1,776 and 1,785 to 1,832 bytes at one line a tile, 712 to 896 at two, 472 to 592 at three, 352 to 448 at four, 288 to 352 at five, 248 to 296 at six, 212 to 256 at seven and 184 to 224 at eight. Lines of 1,777 to 1,784 bytes lose a hold after the release and are not supported. These bands come from the pool model with write points inside segments (`make estimates`), swept in steps of 16 bytes and then at every word count inside the bands, not from the RTL. The bench measures three lengths on the RTL (1,600, 248 and 505 bytes).
+- **Four RTL changes after the freeze at 4e6194a**, each for a failing bench record: 630cd89 counts a header loss at the receiver, cbcce70 counts a line dropped for room there too, with a line tag so that a line also dropped by the pool counts once (`make drop-count-frozen` shows the counter case failing on the frozen RTL), aac9d9c shares segments and deepens the tile queue after the 4,000 ns hold lost lines (`make shared-drop-mutants` shows the new cases failing on two faulty copies), and 84455f3 holds a tile to 224 words and keeps a frame end that finds its receiver's queue full (`make release-cases` and `make frame-end-mutants` show the new cases failing on release 1.4's RTL and on two faulty receivers).
 - **Counters**: a line whose line start still waits in a receiver's own queue when that receiver alone is reset is discarded without a count, and a line open in the pool at that reset is counted only when its line end reaches the head of the pool's write queue, which waits while the tile queue is full (Braeburn-VSB interface, section "Status counters"). A line dropped for room and then cut by its receiver's reset counts once (`+test=shared` case room_loss_then_reset). The bench checks the cut lines exactly and the discarded ones only within bounds. The ring's counter copies are not reset by `rst_ring_n`.
 - **Mutants on the current RTL**: R16's sign-off catches 29 of 30 and 18 of 20. It proved mutant 15 equivalent and set 6 aside (a pool bank's enable stuck at 1). The survivors are 30, 96 and 109 (runs/mutant_proofs.rst).
   - 30 (a line start clears its own room mark) is not equivalent: a line dropped for room and then cut by its receiver's reset is counted twice. `+test=shared` case room_loss_then_reset catches it, and `make room-clear-mutant` shows that case failing on a copy of the RTL with the change. The case needs the probes to hit a window of about four `clk_qtr` cycles, so sign-off's bench, which has none, still leaves 30 alive.
@@ -61,7 +70,7 @@ Release 1.3 (commit b75094e, run R14) was not signed off: its absorption goal st
 - **Estimates**: paths through the SRAMs rest on their typical-only Liberty under a 10% derate, and the macros' power on 2.0 mW each, so those slacks, the power and the IR drop are estimates.
 - **Views**: the Liberty views are written by the flow's own script from the routed block (flow/views.tcl), since `write_timing_model` left out the `csi*` arcs and served one delay for setup and hold. The views check holds each port group within 3 ps of the flat block, in both modes at SS and FF. It reads each port's slack from the timing graph, since a path search from a whole group of inputs never ended in scan shift on R11's database, and it traces only the worst port's path. The views have not been used by a level above.
 - **ECO pin access**: every ECO round of R16 routed clean in one session, with the nets cut on a gcell line over their own pin routed again (31 to 65 a round). The retry in a new session stays for split ends that the router makes within a session.
-- **Floorplan utilization** is 57.8%, 0.2 points inside the floorplan check's bar of 58%, so any growth of the RTL stops the flow at the floorplan.
+- **Starting utilization** misses its target. The netlist that is placed, with every flop already swapped for its wider scan twin, fills 60.5% of the core against 56%, outside the layout check's two-point bar. The outline is fixed at RTL freeze, so the miss stands in signoff/pending and the layout check reports it as a listed miss.
 - The leader timestamp lags a line's arrival while the tile queue is full (Braeburn-VSB interface states it). The phase rule on internal links is checked by RTL assertions in the bench runs; sign-off's bench builds do not report them separately.
 
 ## Test command
