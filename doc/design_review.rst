@@ -271,7 +271,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - A frame end that finds its receiver's output queue full is dropped with no count, and its tile stays open until a later frame end.
      - high
      - The frame end waits in the receiver and goes into the queue ahead of the stream's next line start. A line header that comes meanwhile needs room for three entries.
-     - Bench ``+test=directed``, the frame end right behind a line that fills the queues; ``make release-cases``.
+     - Bench ``+test=directed``: the frame end right behind a line that fills the queues, and line headers swept behind a waiting frame end. ``make release-cases`` shows the first failing on release 1.4, and ``make frame-end-mutants`` the second failing on two faulty receivers.
    * - V3
      - The layout check measured starting utilization on the floorplan database, before the scan swap widens every flop, so the netlist that is placed starts 2.5 points higher than reported.
      - medium
