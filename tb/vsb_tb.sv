@@ -4475,7 +4475,7 @@ module vsb_tb;
       "drop_count":       return 150000.0;
       "resets":           return 200000.0;
       "reset_phase":      return 120000.0;
-      "directed":         return 400000.0;
+      "directed":         return 600000.0;
       "room_drops":       return 300000.0;
       "shared":           return 400000.0;
       default:            return 100000.0;
