@@ -11,6 +11,11 @@
 # wiring as routed.
 source flow/eco_tree.tcl
 
+# The core tree may rise to 5 ps below its window's top here, not the tree
+# step's 10. In R17 the rounds left the crossing at 97 ps, and the level that
+# brings it to 75 ps takes the core mean to 370.5 ps. Sign-off read the core
+# mean within 0.4 ps of this estimate in R16.
+set raise_margin 5.0
 set raise_before [mean_arrival clk_core]
 set raise_mean $raise_before
 set raise_swaps 0
@@ -26,7 +31,7 @@ foreach level [tree_levels [$block findNet clk_core_tree]] {
   if {![llength $undo]} continue
   lassign [crossing_spread] new_spread
   set new_mean [mean_arrival clk_core]
-  set fits [expr {$new_mean <= $core_target + $window - $skew_margin}]
+  set fits [expr {$new_mean <= $core_target + $window - $raise_margin}]
   if {!$fits || $new_spread >= $spread} {
     foreach entry $undo {
       lassign $entry inst master
