@@ -170,8 +170,9 @@ workload-unsupported: $(BENCH_BUILD)/obj/Vvsb_tb $(BENCH_DATA)
 	  > $(BENCH_BUILD)/logs/workload_unsupported.log 2>&1 || true
 	grep 'BENCH FAIL.*worst supported lines' $(BENCH_BUILD)/logs/workload_unsupported.log
 
-# The room-loss rounds must fail on a copy of the RTL in which stream 1 clears the mark of the
-# line's own tag, rather than the tag eight lines back, when it takes a line start.
+# The first room-loss round, which +test=directed runs without probes too, must fail on a copy
+# of the RTL in which stream 1 clears the mark of the line's own tag, rather than the tag eight
+# lines back, when it takes a line start. Line C then counts twice in DROPPED_LINES[1].
 ROOM_MUTANT_DIR := $(BENCH_BUILD)/room_mutant
 
 room-mark-mutant: $(BENCH_DATA)
@@ -185,7 +186,7 @@ room-mark-mutant: $(BENCH_DATA)
 	$(MAKE) BENCH_BUILD=$(ROOM_MUTANT_DIR)/build BENCH_JSON=$(ROOM_MUTANT_DIR)/design.json bench-build
 	$(ROOM_MUTANT_DIR)/build/obj/Vvsb_tb +test=directed +seed=11 +ring_phase_ns=5.5 +period_ns=0.9412 \
 	  > $(ROOM_MUTANT_DIR)/directed.log 2>&1 || true
-	grep 'BENCH FAIL.*DROPPED_LINES\[1\]' $(ROOM_MUTANT_DIR)/directed.log
+	grep 'BENCH FAIL.*DROPPED_LINES\[1\] after round 0' $(ROOM_MUTANT_DIR)/directed.log
 
 # The case room_loss_then_reset of +test=shared must fail on sign-off's mutant 30 of the current
 # RTL, in which stream 1 clears the room mark of the line's own tag, rather than the tag eight lines

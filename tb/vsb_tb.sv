@@ -3472,8 +3472,12 @@ module vsb_tb;
     ack_delay = FAST_ACK;
     ready_pct = 100;
     // The room-loss rounds and the pool cases steer by the pool's write points and free count.
-    if (probes_bound) room_drops(ROOM_ROUNDS);
-    else note("no probes in this build, so the room-loss rounds and the pool cases were not run (make bench-probes runs them)");
+    if (probes_bound) begin
+      room_drops(ROOM_ROUNDS);
+    end else begin
+      room_drops(1);
+      note("no probes in this build, so room-loss rounds after the first and the pool cases were not run (make bench-probes runs them)");
+    end
     set_duty(1, 1, 10);
 
     // four lines to a tile with line 1 dropped
@@ -3844,6 +3848,7 @@ module vsb_tb;
     void'(send_line(2, pattern(second_kind, 0), FAULT_NONE, $realtime));
     while (!cameras_idle()) @(posedge clk_core);
     wait_ns(200.0);
+    if (!probes_bound) return;
     if (pool_free != free_left)
       fail($sformatf("pool filled to %0d free segments, expected %0d", pool_free, free_left));
     note($sformatf("pool filled to %0d free segments", pool_free));
@@ -3879,6 +3884,12 @@ module vsb_tb;
   // an odd number of lines a round, so C falls on a new tag in each of sixteen rounds.
   localparam int ROOM_ROUNDS = 16;
 
+  // A build without probes runs the first round alone, right after power-up, where every write
+  // point is known from reset. It cannot see the tile queue, so it sends the number of 24-byte
+  // tiles that the first round of the probe build needs to fill it (none, since the tiles of the
+  // fill and the six 256-byte tiles already take all eleven places).
+  localparam int FIRST_ROUND_TILES = 0;
+
   function automatic string fate(int id);
     return line_state[id] == LINE_DELIVERED ? "delivered" : "lost";
   endfunction
@@ -3893,6 +3904,7 @@ module vsb_tb;
     int header_before;
     int drops_before;
     int both;
+    int short_tiles;
     logic [15:0] tags;
     set_lines_per_tile(8);
     started = 0;
@@ -3913,15 +3925,17 @@ module vsb_tb;
       wait_ns(300.0);
 
       // tiles of one 24-byte line, in the room left in stream 0's segment, until the queue is full
-      for (int k = 0; k < 6 && tiles_queued < 11; k++) begin
+      for (short_tiles = 0; short_tiles < 6; short_tiles++) begin
+        if (probes_bound ? tiles_queued >= 11 : short_tiles == FIRST_ROUND_TILES) break;
         send_frame_start(0, $realtime);
-        void'(send_line(0, pattern(LIB_RAW8_24, round + k), FAULT_NONE, $realtime));
+        void'(send_line(0, pattern(LIB_RAW8_24, round + short_tiles), FAULT_NONE, $realtime));
         send_frame_end(0, $realtime);
         while (!cameras_idle()) @(posedge clk_core);
         wait_ns(300.0);
       end
-      if (tiles_queued != 11) fail($sformatf("round %0d: %0d tiles queued before line A, expected 11", round, tiles_queued));
-      if (pool_free != 0 || pool_offset[1] != 32)
+      if (probes_bound && tiles_queued != 11)
+        fail($sformatf("round %0d: %0d tiles queued before line A, expected 11", round, tiles_queued));
+      if (probes_bound && (pool_free != 0 || pool_offset[1] != 32))
         fail($sformatf("round %0d: %0d segments free and stream 1 at word %0d before line A, expected 0 and 32",
                        round, pool_free, pool_offset[1]));
 
@@ -3946,15 +3960,22 @@ module vsb_tb;
       drain(1000);
       settle_lines();
 
-      note($sformatf("round %0d: line C at tag %0d, lines A, B and C %s, %s and %s, %0d room and %0d header losses, %0d segment refusals",
-                     round, started % 16, fate(a), fate(b), fate(c), room_losses[1] - room_before,
-                     header_losses[1] - header_before, pool_drops[1] - drops_before));
+      if (probes_bound)
+        note($sformatf("round %0d: %0d tiles of 24 bytes, line C at tag %0d, lines A, B and C %s, %s and %s, %0d room and %0d header losses, %0d segment refusals",
+                       round, short_tiles, started % 16, fate(a), fate(b), fate(c), room_losses[1] - room_before,
+                       header_losses[1] - header_before, pool_drops[1] - drops_before));
+      else
+        note($sformatf("round %0d: %0d tiles of 24 bytes, line C at tag %0d, lines A, B and C %s, %s and %s",
+                       round, short_tiles, started % 16, fate(a), fate(b), fate(c)));
       if (line_state[a] == LINE_DELIVERED || line_state[c] == LINE_DELIVERED)
         fail($sformatf("round %0d: line A or C reached the host, so the pool was not full", round));
-      if (room_losses[1] - room_before != 1)
+      if (probes_bound && room_losses[1] - room_before != 1)
         fail($sformatf("round %0d: %0d lines of stream 1 overflowed the receiver, expected line C alone",
                        round, room_losses[1] - room_before));
       if (pool_drops[1] - drops_before == 3) both++;
+      if (probes_bound && round == 0 && (short_tiles != FIRST_ROUND_TILES || pool_drops[1] - drops_before != 3))
+        fail($sformatf("round 0: %0d tiles of 24 bytes and %0d segment refusals, expected %0d and 3, which the run without probes relies on",
+                       short_tiles, pool_drops[1] - drops_before, FIRST_ROUND_TILES));
       for (int id = first_id; id < line_total; id++)
         if (line_stream[id] != 1 && line_state[id] != LINE_DELIVERED)
           fail($sformatf("round %0d: stream %0d line %0d was lost", round, line_stream[id], line_number[id]));
@@ -3962,9 +3983,11 @@ module vsb_tb;
       for (int s = 0; s < 4; s++)
         check_register(REG_DROPPED + s, sat(dropped_high[s]), $sformatf("DROPPED_LINES[%0d] after round %0d", s, round));
     end
-    note($sformatf("line C lost both for room and for want of a segment in %0d of %0d rounds, on %0d tags",
-                   both, rounds, $countones(tags)));
-    if (both == 0) fail("line C never found the pool full after its room loss");
+    if (probes_bound) begin
+      note($sformatf("line C lost both for room and for want of a segment in %0d of %0d rounds, on %0d tags",
+                     both, rounds, $countones(tags)));
+      if (both == 0) fail("line C never found the pool full after its room loss");
+    end
     set_lines_per_tile(1);
     set_duty(1, 1, 10);
   endtask

@@ -79,7 +79,7 @@ Release 1.3 (commit b75094e, run R14) was not signed off: its absorption goal st
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS, the ECO stage, the hand-off views, then the whole `signoff run`, the own checks (`make own-checks`: scan shift through every chain, four-state reset, SLVT share, clock insertion and skew, and the views against the flat block) and the run record's reports (`make timing-table timing-paths clock-corners unit-images`). Each part runs even when another fails, and the target fails where any of them fails. It takes two and a half to four hours on 10 threads (R12 alone on the machine: 46 minutes to the final database, 57 for the ECO stage, 12 for the views, 14 for sign-off, 8 for the own checks and 11 for the reports; R13, which shared the machine for its first 95 minutes and has more hold buffers: 57, 99, 12, 19, 13 and 13; R14, with two routing sessions in two of its rounds and a seventh round: 53, 132, 14, 18, 11 and 14; R16's stages to the final database took 64 minutes and its ECO rounds 106, and its last ECO stage 29) and runs outside CI. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
-Other targets: `make bench` (every testbench run in Verilator), `make bench-long` (the sustained runs over 120 lines), `make absorption-sweep` (the phase sweep of runs/absorption_sweep.rst, with probes), `make shared-drop-mutants` (the shared-segment case on two faulty copies of the RTL, which must fail), `make word-boundary-mutants` (the 247-byte case on two faulty copies, which must fail), `make release-cases` (the two holds with write points inside segments and the frame end behind a full queue on release 1.4's RTL, which must fail), `make frame-end-mutants` (the line headers behind a waiting frame end on two faulty receivers, which must fail), `make room-clear-mutant` (the room-loss and reset case on a copy with sign-off's mutant 30, which must fail), `make drop-count-frozen` (the counter-delay case on the frozen RTL, which must fail), `make room-mark-mutant` (the room-loss rounds on a copy of the RTL with sign-off's mutant 27, which must fail), `make ring-update-mutant` (the ring run on a copy of the RTL with sign-off's mutant 100, which must fail), `make mutant-proofs` (SymbiYosys miters: 96 and release 1.3's 30 proven equivalent, 109 proven outside the interface's allowance, counterexamples for 100, 109 and the current 30), `make mutant-proofs-bad` (each miter on a nearby mutant, which must fail), `make cases` (test cases from the reference model), `make estimates` (the plan's pool and window estimates), `make model` (the Murphi retry models, needs the Debian package rumur), `make flow-place`, `make own-checks`, `make own-checks-bad` (each own check on its bad input), and for the back end `make cts`, `make route`, `make final`, `make eco`, `make eco-route-bad` (an ECO route cut short, which the route check must refuse), `make views`, `make timing-table`, `make timing-paths`, `make clock-corners` and `make unit-images`.
+Other targets: `make bench` (every testbench run in Verilator), `make bench-long` (the sustained runs over 120 lines), `make absorption-sweep` (the phase sweep of runs/absorption_sweep.rst, with probes), `make shared-drop-mutants` (the shared-segment case on two faulty copies of the RTL, which must fail), `make word-boundary-mutants` (the 247-byte case on two faulty copies, which must fail), `make release-cases` (the two holds with write points inside segments and the frame end behind a full queue on release 1.4's RTL, which must fail), `make frame-end-mutants` (the line headers behind a waiting frame end on two faulty receivers, which must fail), `make room-clear-mutant` (the room-loss and reset case on a copy with sign-off's mutant 30, which must fail), `make drop-count-frozen` (the counter-delay case on the frozen RTL, which must fail), `make room-mark-mutant` (the first room-loss round, run without probes in `+test=directed`, on a copy of the RTL with the room-mark mutation that sign-off's draw numbers 31, which must fail), `make ring-update-mutant` (the ring run on a copy of the RTL with sign-off's mutant 100, which must fail), `make mutant-proofs` (SymbiYosys miters: 96 and release 1.3's 30 proven equivalent, 109 proven outside the interface's allowance, counterexamples for 100, 109 and the current 30), `make mutant-proofs-bad` (each miter on a nearby mutant, which must fail), `make cases` (test cases from the reference model), `make estimates` (the plan's pool and window estimates), `make model` (the Murphi retry models, needs the Debian package rumur), `make flow-place`, `make own-checks`, `make own-checks-bad` (each own check on its bad input), and for the back end `make cts`, `make route`, `make final`, `make eco`, `make eco-route-bad` (an ECO route cut short, which the route check must refuse), `make views`, `make timing-table`, `make timing-paths`, `make clock-corners` and `make unit-images`.
 
 ## Tools
 
