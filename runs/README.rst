@@ -157,4 +157,14 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 69,206 placed (64,249 synthesized)
      - 10,047.6
 
-Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst, r12_signoff.rst (release 1.1), r13_signoff.rst (release 1.2), r14_signoff.rst (release 1.3), r15_global_route.rst, r16_signoff.rst (release 1.4), eco_pin_access.rst (two of R14's ECO rounds run again with the pin-access fix), mutant_proofs.rst (the surviving mutants' miters), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R16's sign-off run recorded.
+   * - R17
+     - make eco views from a clean clone of c73a7a1, fast-forwarded to f375f47 before the last ECO stage (the core tree may rise to 5 ps below its window's top), and make signoff at b345a13: SIGNOFF FAIL on one M3 corner-spacing marker, the other 27 checks and every own check passing
+     - +1.5 / +13.1 / +19.8 (SS, func, last round's extraction; sign-off +1.5)
+     - 0
+     - +13.9 (func, SS), +20.9 (shift, SS); +6.4 (func, FF), +5.8 (shift, FF)
+     - 0
+     - 0 (1 routing marker at sign-off)
+     - 70,999 placed (65,239 synthesized)
+     - 10,188.9
+
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst, r12_signoff.rst (release 1.1), r13_signoff.rst (release 1.2), r14_signoff.rst (release 1.3), r15_global_route.rst, r16_signoff.rst (release 1.4), r17_signoff.rst (the layout of RTL 84455f3, not signed off), eco_pin_access.rst (two of R14's ECO rounds run again with the pin-access fix), mutant_proofs.rst (the surviving mutants' miters), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R17's sign-off run recorded.
