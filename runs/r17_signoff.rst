@@ -145,6 +145,16 @@ Slack per mode and corner (sign-off, worst over every clock, ps; R16 in brackets
      - +14.1 (+14.4)
      - +5.8 (+4.9)
 
+Per clock, from ``make timing-table`` on the ECO database with sign-off's extraction (WNS in ps, TNS 0 everywhere)::
+
+   func  SS setup clk_core +1.5    clk_half +13.1   clk_qtr +19.8    clk_ring +4,155.7
+   func  SS hold  clk_core +24.3   clk_half +13.9   clk_qtr +26.5    clk_ring +31.6
+   func  TT setup clk_core +200.0  clk_half +207.0  clk_qtr +168.5   clk_ring +4,336.1
+   func  TT hold  clk_core +14.1   clk_half +10.6   clk_qtr +15.6    clk_ring +16.7
+   func  FF setup clk_core +284.7  clk_half +247.9  clk_qtr +216.1   clk_ring +4,434.3
+   func  FF hold  clk_core +7.9    clk_half +6.4    clk_qtr +8.0     clk_ring +9.1
+   shift SS setup clk_scan +4,189.9, hold +20.9; TT setup +4,359.4, hold +14.1; FF setup +4,450.7, hold +5.8
+
 Setup at SS keeps 1.5 ps, on clk_core, the last round's estimate to the tenth. Hold in scan shift at FF reads +5.8 ps, 2 ps above the stage's own estimate and still below the 6 ps that the block means to keep for flat timing at the level above.
 
 .. list-table::
