@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``vsb`` is handed over as one routed ASAP7 block of 213.84 x 153.36 um with fourteen fakeram_256x64 macros inside. ``make views`` writes its views from the ECO database into ``build/flow/views``, and ``make signoff`` builds them and checks them against the flat block. Figures marked R16 come from run R16, the sign-off run of release 1.4.
+``vsb`` is handed over as one routed ASAP7 block of 213.84 x 153.36 um with fourteen fakeram_256x64 macros inside. ``make views`` writes its views from the ECO database into ``build/flow/views``, and ``make signoff`` builds them and checks them against the flat block. Figures marked R17 come from run R17, the sign-off run of the layout of RTL 84455f3, which passed every sign-off check but one routing marker (section "Measured figures").
 
 Views
 -----
@@ -38,7 +38,7 @@ Each view is written in a session with one corner loaded, so a fast view never t
 - The ``csi*`` margins include the clock reconvergence credit that the capturing registers share with ``csi_clk`` inside the block, which holds when the D-PHY wrappers launch on ``csi_clk``. They are exact for the 5 fF on ``csi_clk`` that the block was closed with. A heavier load delays the wrappers' launch but not the block's capture, and the view does not show that. The ``csi_clk`` arc itself follows the load.
 - The reset inputs carry their path delay and setup time, to be held by the same ``set_max_delay -ignore_clock_latency`` bounds as in the block's constraints.
 
-The views check (``scripts/check_views.tcl``, ``make check-views``, part of ``make signoff``) places one instance of each ``func`` and ``shift`` view at SS and FF in a wrapper whose ports connect straight to it, reads it with the abstract, and times it with the block's clocks and port budgets. The budgets that count from a register's clock arrival become numbers: the register's late arrival for ``-max`` and its early arrival for ``-min``. It compares the worst setup and hold slack of each port group with the flat block's on sign-off's extraction, and fails above 3 ps. A correct view differs from the flat block by at most 1.6 ps on R8's database (1.2 ps in R16, both modes), because the wrapper's drivers see each pin's capacitance as one lump rather than the port net's resistance and capacitance. A driving cell counted into the clock arcs would add its delay, about 4 to 5 ps at SS, to every arc of that clock, and early paths taken from the late view would show tens of ps, so 3 ps separates both from a correct view. The check also compares the abstract's outline, pins, pin layers and pin edges with the database's die, ports and the floorplan's edges. The views that R8 wrote with ``write_timing_model`` fail it: they have no arcs for the ``csi*`` inputs, and their hold slacks read about 25 ps high at the other ports. ``make check-views-bad`` shifts ``usb_tx_ready``'s setup margin by 50 ps and moves ``usb_tx_valid`` to the south edge in copies of the views, and the check must fail on both.
+The views check (``scripts/check_views.tcl``, ``make check-views``, part of ``make signoff``) places one instance of each ``func`` and ``shift`` view at SS and FF in a wrapper whose ports connect straight to it, reads it with the abstract, and times it with the block's clocks and port budgets. The budgets that count from a register's clock arrival become numbers: the register's late arrival for ``-max`` and its early arrival for ``-min``. It compares the worst setup and hold slack of each port group with the flat block's on sign-off's extraction, and fails above 3 ps. A correct view differs from the flat block by at most 1.6 ps on R8's database (1.1 ps in R17, both modes), because the wrapper's drivers see each pin's capacitance as one lump rather than the port net's resistance and capacitance. A driving cell counted into the clock arcs would add its delay, about 4 to 5 ps at SS, to every arc of that clock, and early paths taken from the late view would show tens of ps, so 3 ps separates both from a correct view. The check also compares the abstract's outline, pins, pin layers and pin edges with the database's die, ports and the floorplan's edges. The views that R8 wrote with ``write_timing_model`` fail it: they have no arcs for the ``csi*`` inputs, and their hold slacks read about 25 ps high at the other ports. ``make check-views-bad`` shifts ``usb_tx_ready``'s setup margin by 50 ps and moves ``usb_tx_valid`` to the south edge in copies of the views, and the check must fail on both.
 
 Outline and pins
 ----------------
@@ -89,7 +89,7 @@ The die is 213.84 x 153.36 um with its origin at the lower left corner. Signal p
      - x 129.5
      - M5
 
-The south pins stand only where no macro meets the edge: the west band and the mouth of the channel nearest the middle, where the divider and the root of the clock tree sit above ``clk_core``. The abstract obstructs M1 to M9 from y = 0 to 152.56 um across the whole width, the extent of the block's own shapes. Inside, signals use M1 to M7, and M8 and M9 carry the block's power mesh, so the level above routes no signal over the block and connects power at the M9 straps.
+The south pins stand only where no macro meets the edge: the west band and the mouth of the channel nearest the middle, where the divider and the root of the clock tree sit above ``clk_core``. The abstract obstructs M1 to M9 from y = 0 to 152.45 um across the whole width, the extent of the block's own shapes. Inside, signals use M1 to M7, and M8 and M9 carry the block's power mesh, so the level above routes no signal over the block and connects power at the M9 straps.
 
 Clocks
 ------
@@ -99,7 +99,7 @@ Clocks
 - ``csi_clk`` is ``clk_qtr`` forwarded to the four D-PHY wrappers. They must launch ``csi*_valid``, ``csi*_sop``, ``csi*_eop`` and ``csi*_data`` on its rising edge as it reaches them, and the words must reach the block's pins no later than 1,700 ps after the ``csi_clk`` edge at the block's ``csi_clk`` pin and must not change before that edge. A wrapper must not divide the PLL itself, or it loses phase with the block after every core reset. ``csi_clk`` stays low while the divider is held in a core reset.
 - In scan shift the tester drives a 100 MHz clock on ``clk_core``, and the block hands it to every flop and to ``csi_clk``.
 
-Insertion delay is the mean of early and late arrival at the registers (R16). The targets apply at SS. At TT and FF both the block's tree and the link layer's are shorter, and the level above compares them at each corner. The clock-tree check (``scripts/clock_tree.tcl``) judges SS, and ``make clock-corners`` measures TT and FF with the same script. The figures of ``clk_ring`` and ``clk_scan`` are sign-off's.
+Insertion delay is the mean of early and late arrival at the registers (R17). The targets apply at SS. At TT and FF both the block's tree and the link layer's are shorter, and the level above compares them at each corner. The clock-tree check (``scripts/clock_tree.tcl``) judges SS, and ``make clock-corners`` measures TT and FF with the same script. The figures of ``clk_ring`` and ``clk_scan`` are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -111,31 +111,31 @@ Insertion delay is the mean of early and late arrival at the registers (R16). Th
      - FF (ps)
    * - ``clk_core``
      - 350 +- 30
-     - 367.3
-     - 274.7
-     - 221.5
+     - 371.0
+     - 275.3
+     - 220.7
    * - ``clk_half``
      - 420 +- 30
-     - 404.1
-     - 293.0
-     - 230.6
+     - 405.9
+     - 293.8
+     - 230.8
    * - ``clk_qtr``
      - 420 +- 30
-     - 413.0
-     - 302.5
-     - 239.0
+     - 402.8
+     - 295.3
+     - 233.9
    * - ``clk_ring``
      - none
-     - 356.4
-     - 262.4
-     - 207.8
+     - 358.4
+     - 263.8
+     - 208.6
    * - ``clk_scan`` (shift)
      - none
-     - 359.1
-     - 262.1
-     - 207.2
+     - 364.6
+     - 267.0
+     - 211.6
 
-Registers on port paths stand within these distances of their clock's mean arrival (R16 sign-off, limit 5% of the period):
+Registers on port paths stand within these distances of their clock's mean arrival (R17 sign-off, limit 5% of the period):
 
 .. list-table::
    :header-rows: 1
@@ -146,30 +146,30 @@ Registers on port paths stand within these distances of their clock's mean arriv
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 82
-     - 12.9
+     - 79
+     - 13.2
      - 9.8
-     - 7.9
+     - 8.1
    * - ``clk_half``
-     - 6
-     - 25.4
-     - 18.3
-     - 14.8
+     - 8
+     - 22.5
+     - 14.2
+     - 10.1
    * - ``clk_qtr``
-     - 145
-     - 7.3
-     - 5.0
-     - 3.6
+     - 146
+     - 7.4
+     - 6.4
+     - 6.2
    * - ``clk_ring``
      - 31
-     - 3.4
+     - 4.0
+     - 3.6
      - 3.5
-     - 3.9
    * - ``clk_scan`` (shift)
      - 268
-     - 41.5
-     - 30.3
-     - 23.3
+     - 41.0
+     - 29.3
+     - 21.7
 
 Port budgets
 ------------
@@ -210,7 +210,7 @@ A budget counts from the clock's mean arrival at the block's registers, except t
 
 Every input is driven by a BUFx4_ASAP7_75t_R and every output loaded with 5 fF. The level above uses ``constraints/vsb_func.sdc`` and ``vsb_shift.sdc`` in a flow that has the sign-off tool, and the resolved copies in the views anywhere else.
 
-Slack at the ports on R16's ECO database and sign-off's extraction, the worst over each group, from the views check:
+Slack at the ports on R17's ECO database and sign-off's extraction, the worst over each group, from the views check:
 
 .. list-table::
    :header-rows: 1
@@ -221,54 +221,54 @@ Slack at the ports on R16's ECO database and sign-off's extraction, the worst ov
      - ``shift`` setup SS
      - ``shift`` hold FF
    * - ``csi*`` inputs
-     - +1,719.0
-     - +43.2
-     - +4,429.6
-     - +27.0
+     - +1,763.4
+     - +24.5
+     - +4,461.1
+     - +9.8
    * - ``usb_tx`` outputs
-     - +326.2
-     - +45.6
-     - +4,481.5
-     - +59.1
+     - +340.8
+     - +43.3
+     - +4,498.7
+     - +52.2
    * - ``usb_tx_ready``
-     - +12.5
-     - +31.3
-     - +4,184.9
-     - +17.8
+     - +54.5
+     - +21.4
+     - +4,224.2
+     - +12.4
    * - ``usb_ack`` inputs
-     - +288.1
-     - +27.8
-     - +4,460.4
-     - +14.3
+     - +302.6
+     - +17.1
+     - +4,472.4
+     - +8.1
    * - ``ring_in`` inputs
-     - +4,181.7
-     - +32.9
-     - +4,217.3
-     - +10.6
+     - +4,155.7
+     - +33.0
+     - +4,189.9
+     - +13.0
    * - ``ring_out`` outputs
-     - +4,488.5
-     - +59.2
-     - +4,447.4
-     - +78.9
+     - +4,410.3
+     - +61.8
+     - +4,370.4
+     - +79.2
    * - ``scan_in`` inputs
-     - +100.5
-     - +16.5
-     - +4,400.0
-     - +14.6
+     - +76.6
+     - +24.4
+     - +4,381.8
+     - +25.1
    * - ``scan_out`` outputs
-     - +152.7
-     - +76.3
-     - +4,458.0
-     - +63.0
+     - +145.0
+     - +65.2
+     - +4,445.7
+     - +52.3
    * - ``rst_*``
-     - +732.7
+     - +743.4
      - no hold check
-     - +4,452.5
-     - +13.4
+     - +4,466.2
+     - +8.7
 
-All figures are in ps. ``usb_tx_ready`` has the least setup slack because it drives the egress skid select and load enables directly (Braeburn-VSB plan, section "Egress"). In R16 it reads +12.5 ps at SS, against +22.5 ps in R14. Hold buffers on its path took its setup at SS below zero twice in the ECO stage (to -8.2 ps after the hold rounds at FF and to -37.3 ps after the last round in scan shift), and the last setup round, which sizes cells and keeps every hold buffer, repaired it.
+All figures are in ps. ``usb_tx_ready`` has the least setup slack because it drives the egress skid select and load enables directly (Braeburn-VSB plan, section "Egress"). In R17 it reads +54.5 ps at SS, against +12.5 ps in R16. Hold buffers on its path can take its setup at SS below zero in the ECO stage, and the last setup round, which sizes cells and keeps every hold buffer, repairs it.
 
-Inside the block, hold at FF is +7.9 ps in ``func`` and +4.9 ps in ``shift`` (R16 sign-off, worst over every register). Hold inside a block can read 4 to 6 ps worse when the chip is timed flat with the block's netlist and SPEF, since the level above's clock tree and its extraction at the block's edge differ from the block's own. The ECO repairs hold against a margin of 8 ps for that. In R16 the last round in scan shift at FF (165 hold buffers) ended at +4.9 ps once its new nets were routed, no more than flat timing can take, so a flat hold run at the level above should look at scan shift at FF first.
+Inside the block, hold at FF is +6.4 ps in ``func`` and +5.8 ps in ``shift`` (R17 sign-off, worst over every register). Hold inside a block can read 4 to 6 ps worse when the chip is timed flat with the block's netlist and SPEF, since the level above's clock tree and its extraction at the block's edge differ from the block's own. The ECO repairs hold against a margin of 8 ps for that. In R17 the last round in scan shift at FF (330 hold buffers) ended at +3.8 ps on its own extraction once its new nets were routed, and sign-off reads +5.8 ps, which flat timing at the level above can use up, so a flat hold run at the level above should look at scan shift at FF first.
 
 Resets
 ------
@@ -301,7 +301,7 @@ A write reaches its domain within 16 ``clk_ring`` cycles. The status counters sa
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,315 or 1,316 flops in R16 (10,525 in all), every flop of the block included. They shift with ``test_mode`` and ``scan_en`` at 1 on a 100 MHz clock on ``clk_core``. In functional mode both pins are held at 0. The chains use SDFH flops, whose output is inverted, and an even length passes the data through uninverted. The flow writes the chain order beside the database (``build/flow/scan_chains.txt``), and ``make check-scan-shift`` gives every pattern back after each chain's length (R16).
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,324 or 1,325 flops in R17 (10,593 in all), every flop of the block included. They shift with ``test_mode`` and ``scan_en`` at 1 on a 100 MHz clock on ``clk_core``. In functional mode both pins are held at 0. The chains use SDFH flops, whose output is inverted, and an even length passes the data through uninverted. The flow writes the chain order beside the database (``build/flow/scan_chains.txt``), and ``make check-scan-shift`` gives every pattern back after each chain's length (R17).
 
 Power
 -----
@@ -323,7 +323,7 @@ Sign-off assumes bumps every 50 um on each rail, with three feed points 6 um apa
      - 58.41, 108.41, 158.41, 208.41
      - 37.06, 87.06, 137.06
 
-Every macro is taken at 2.0 mW, the retry banks' figure, also for the pool banks, whose figure is 1.2 mW. With ideal supplies at those points the static drop is 1.93% (13.5 mV) on ``VDD`` and 2.69% (18.8 mV) on ``VSS`` (R16), against 3% per rail. A drop ahead of the bumps adds to these and comes out of the same 3%. Power at TT with the activity of the workload run's reference lines is 69.7 mW, 55.7 mW of it in the macros (R16).
+Every macro is taken at 2.0 mW, the retry banks' figure, also for the pool banks, whose figure is 1.2 mW. With ideal supplies at those points the static drop is 1.95% (13.6 mV) on ``VDD`` and 2.70% (18.9 mV) on ``VSS`` (R17), against 3% per rail. A drop ahead of the bumps adds to these and comes out of the same 3%. Power at TT with the activity of the workload run's reference lines is 69.9 mW, 55.7 mW of it in the macros (R17).
 
 Measured figures
 ----------------
@@ -340,21 +340,21 @@ The figures follow the definitions of Braeburn-VSB plan, section "Figures", and 
    * - Sustained throughput
      - four cameras offering 4.4 Gbps each at a fixed line period, acknowledges 1.0 us after each packet, 12 or 13 measured lines after two warm-up lines, each camera's rate over its own first to last measured trailer, no line dropped
      - 17.60 Gbps with 1,600-byte lines, 17.58 Gbps with 1,376-byte lines (the figure), every camera at 4.388 Gbps or more
-     - testbench 442d118 on RTL cbcce70. Run R16 reads the figure, 17.58 Gbps, with the testbench of c4b1184 on RTL aac9d9c.
+     - testbench 442d118 on RTL cbcce70. Run R17 reads the figure, 17.58 Gbps, with the testbench of b345a13 on RTL 84455f3.
    * - Absorption
      - from the 4 Gbps workload at the worst phase of a sweep, acknowledges stopped, then every camera back to back at 6 Gbps; from the commit of the eighth unacknowledged packet to the first ingress word refused; and a 4,000 ns hold at every phase
-     - 4,388.3 ns with 1,600-byte lines, 4,135.2 ns with 248-byte lines at ``LINES_PER_TILE`` 8, no hold losing a line (42,160 phases)
-     - the sweep with testbench 96b1ddb, and its worst phases with testbench 62de1de (``make bench-probes``), both on RTL aac9d9c
+     - 4,388.3 ns with 1,600-byte lines, 4,340.3 ns with 248-byte lines at ``LINES_PER_TILE`` 8 (seven a tile), 4,197.3 ns with 505-byte lines at ``LINES_PER_TILE`` 4 (three a tile), write points inside segments, no hold losing a line (992 phases)
+     - the sweep with testbench 62b6554 (``make bench-probes``) on RTL 84455f3. Run R17's bench, which has no probes, reads 4,290.5 ns at the reference line and 4,100.4 ns at 505-byte lines, with the testbench of b345a13 on RTL 84455f3.
    * - Absorption, limit case
      - four cameras back to back at 6 Gbps from aligned starts, acknowledges stopped 4,880 ns later, same end point
-     - 3,491.4 ns
-     - testbench 96b1ddb on RTL cbcce70
+     - 4,157.8 ns
+     - testbench 62b6554 with probes on RTL 84455f3
    * - Replay latency
      - egress idle, retry at the port to the first replayed word
      - 3 cycles
-     - testbench 442d118 on RTL cbcce70, and the same in run R16 (testbench c4b1184 on RTL aac9d9c)
+     - testbench 442d118 on RTL cbcce70, and the same in run R17 (testbench b345a13 on RTL 84455f3)
 
-The specification asks for 4 us of absorption. Since the lines of a stream share segments and the tile queue holds eleven tiles, the bench meets it at the reference line and at 248-byte lines, and holds the window full for 4,000 ns without losing a line (Braeburn-VSB plan, section "Supported line lengths", which lists the line lengths that the block carries at the workload and those for which absorption holds). These figures are of the RTL. The layout of RTL aac9d9c has been through sign-off as release 1.4 (run R16), which gives the other figures of these notes. The limit case offers 24 Gbps before the stall, above what the window carries, and is a limit of the design.
+The specification asks for 4 us of absorption. Since the lines of a stream share segments and the tile queue holds eleven tiles, the bench meets it at the reference line, at 248-byte lines and at 505-byte lines, and holds the window full for 4,000 ns without losing a line (Braeburn-VSB plan, section "Supported line lengths", which lists the line lengths that the block carries at the workload and those for which absorption holds). These figures are of the RTL. Run R17 laid out RTL 84455f3 and gives the other figures of these notes. Its layout passed every sign-off check but one routing marker, an M3 corner spacing between nets ``_025455_`` and ``net21876`` at (128.295, 71.844) um, so its verdict is SIGNOFF FAIL and it is not signed off. The last signed-off layout is release 1.4 (run R16, RTL aac9d9c). The limit case offers 24 Gbps before the stall, above what the window carries, and is a limit of the design.
 
 Estimates
 ---------

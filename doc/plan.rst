@@ -521,7 +521,7 @@ During its reset a destination domain's configuration copy follows the ring's re
 Size
 ----
 
-The plan gave about 50,000 cells for the whole block and no figure per unit. We split the count by unit with a synthesis that keeps the hierarchy: the steps of ``flow/synth.tcl`` at ``NUM_BANKS = 10``, with every instance read as a module of its own (``read_slang --keep-hierarchy``) and without ``-flatten``. ``scripts/unit_size.tcl`` runs it and writes the table's counts, here on the RTL of commit aac9d9c, which release 1.4 carries (lines that share segments, an eleven-entry tile queue). ``make unit-size`` runs it with the flow's settings and writes ``build/flow/size/units.txt``. Cells include the macros.
+The plan gave about 50,000 cells for the whole block and no figure per unit. We split the count by unit with a synthesis that keeps the hierarchy: the steps of ``flow/synth.tcl`` at ``NUM_BANKS = 10``, with every instance read as a module of its own (``read_slang --keep-hierarchy``) and without ``-flatten``. ``scripts/unit_size.tcl`` runs it and writes the table's counts, here on the RTL of commit 84455f3, which run R17 laid out (lines that share segments, an eleven-entry tile queue). ``make unit-size`` runs it with the flow's settings and writes ``build/flow/size/units.txt``. Cells include the macros.
 
 .. list-table::
    :header-rows: 1
@@ -533,17 +533,17 @@ The plan gave about 50,000 cells for the whole block and no figure per unit. We 
      - Planned
    * - Receivers (x4)
      - ``vsb_csi_rx``
-     - 22,392 (5,597 to 5,601 each)
-     - 3,132
+     - 23,185 (5,761 to 5,808 each)
+     - 3,200
      -
    * - Pool with crossbar
      - ``vsb_pool``, ``vsb_pool_xbar``, 10 macros
-     - 17,718
+     - 17,722
      - 2,533
      -
    * - Tiler
      - ``vsb_tiler``
-     - 12,492
+     - 12,468
      - 2,424
      -
    * - Packer
@@ -578,13 +578,13 @@ The plan gave about 50,000 cells for the whole block and no figure per unit. We 
      -
    * - Total
      -
-     - 64,789
-     - 10,559
+     - 65,562
+     - 10,627
      - about 50,000
 
-Flattened, the same steps count 64,249 cells without the macros and 10,525 flops in run R16's synthesis, as sign-off reports them (64,263 cells with the macros). Kept apart, the modules cost another 526 cells and 34 flops that the flat run shares or removes across their boundaries. After placement, the clock tree and the ECO stage, sign-off counts 69,206 placed cells in R16.
+Flattened, the same steps count 65,239 cells without the macros and 10,593 flops in run R17's synthesis, as sign-off reports them (65,253 cells with the macros). Kept apart, the modules cost another 309 cells and 34 flops that the flat run shares or removes across their boundaries. After placement, the clock tree and the ECO stage, sign-off counts 70,999 placed cells in R17.
 
-The estimate was low mainly in two places. Each receiver holds an output queue of eight 66-bit entries (528 of its 783 flops) beside its CRC and unpack logic, so the four take 35% of the block. The tiler keeps its four open tiles and eleven queued tiles in flops, 155 bits a record with the 24-bit first word, which makes 2,325 of its 2,424 flops. Release 1.3's RTL synthesized flat to 59,785 cells and 9,636 flops in run R14, and most of the growth since is in the tiler and in the pool, whose lines now share segments. The bank count is set by absorption, and no unit is padded or cut to meet the estimate. The outline, which was sized from the first synthesis, is unchanged, and the placed block fills 64.2% of its core at sign-off (R16).
+The estimate was low mainly in two places. Each receiver holds an output queue of eight 66-bit entries (528 of its 800 flops) beside its CRC and unpack logic, so the four take 35% of the block. The tiler keeps its four open tiles and eleven queued tiles in flops, 155 bits a record with the 24-bit first word, which makes 2,325 of its 2,424 flops. Release 1.3's RTL synthesized flat to 59,785 cells and 9,636 flops in run R14, and most of the growth since is in the tiler and in the pool, whose lines now share segments. The bank count is set by absorption, and no unit is padded or cut to meet the estimate. The outline, which was sized from the first synthesis, is unchanged, and the placed block fills 64.6% of its core at sign-off (R17).
 
 Floorplan
 ---------
