@@ -4,9 +4,9 @@
 
 | Routed layout | Cells by unit | Clock tree |
 |---|---|---|
-| ![Routed layout, run R16](runs/final.png) | ![Placed cells by unit, run R16](runs/units.png) | ![Clock tree, run R16](runs/clock_tree.png) |
+| ![Routed layout, run R17](runs/final.png) | ![Placed cells by unit, run R17](runs/units.png) | ![Clock tree, run R17](runs/clock_tree.png) |
 
-Run R16's final database (runs/r16_signoff.rst): pool banks in mirrored pairs along the north and south edges, retry banks the east-most pair on each edge, receivers in the west band, pool and crossbar in the middle, tiler, packer, retry buffer and egress toward the east edge.
+Run R17's ECO database (runs/r17_signoff.rst): pool banks in mirrored pairs along the north and south edges, retry banks the east-most pair on each edge, receivers in the west band, pool and crossbar in the middle, tiler, packer, retry buffer and egress toward the east edge.
 
 ## Release 1.5 candidate: run R17, not signed off
 
