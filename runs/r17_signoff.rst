@@ -218,5 +218,9 @@ Domain skew is 26.9 ps on clk_core, 59.1 ps on clk_half and 17.1 ps on clk_qtr. 
 Not run
 -------
 
-- ``signoff run --release`` and ``make own-checks-bad`` were not run on R17.
+- ``signoff run --release`` was not run on R17. ``make own-checks-bad`` ran in the same clone after the run, and every own check rejected its bad input::
+
+   clock_tree: FAIL, clk_core insertion 371.0 ps against 100
+   views: FAIL, 3 faults (tolerance 3 ps): abstract pin usb_tx_valid differs from the port; ...
+   own bad-input checks: every check rejected its bad input
 - The routing marker above was not repaired, so R17 is not signed off.

@@ -63,7 +63,7 @@ Release 1.4 (commit c4b1184, run R16, RTL aac9d9c) is the last signed-off layout
 - **ECO rounds**: every ECO round of R17 routed clean in one session. Each round routes again the nets cut on a gcell line over their own pin (39 to 65), so two rounds that found nothing to repair still took 49 minutes, and the rounds took 176 minutes in all. The retry in a new session stays for split ends that the router makes within a session.
 - **Starting utilization** misses its target. The netlist that is placed, with every flop already swapped for its wider scan twin, fills 60.5% of the core against 56%, outside the layout check's two-point bar. The outline is fixed at RTL freeze, so the miss stands in signoff/pending and the layout check reports it as a listed miss.
 - **Bench cases of release 1.5**: the two holds alone that lose lines on release 1.4's RTL use a translation of the reported phase (a 1,010 ns line period at 505 bytes rather than 1,024 ns, and write points at word 31), and `make release-cases` runs them on that RTL with the bench's own quota check held at 256 words (`+quota_words=256`), since the check would stop the run first. The case of line headers behind a waiting frame end hits the cycle in which the frame end leaves in one round of 24, and depends on the current queue sizes. The statement that a waiting frame end leaves at most one free entry in the receiver's queue rests on a k-induction proof that was run outside the repository and is not committed.
-- **Not run on R17**: `signoff run --release`, `make own-checks-bad`, `make bench-long` and `make mutant-proofs`.
+- **Not run on R17**: `signoff run --release`, `make bench-long` and `make mutant-proofs`. `make own-checks-bad` ran on R17's databases after the run, and every own check rejected its bad input.
 - The leader timestamp lags a line's arrival while the tile queue is full (Braeburn-VSB interface states it). The phase rule on internal links is checked by RTL assertions in the bench runs; sign-off's bench builds do not report them separately.
 
 ## Test command
