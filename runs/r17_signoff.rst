@@ -103,7 +103,13 @@ Every check but one passed. The routing check failed on one marker::
    FAIL  routing      4 of 5 items passed, 1802 s
            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: _025455_ and net21876 at 128.295 71.844 um
 
-Sign-off checks the routed block in tiles of three sizes and judges a marker that every tiling finds. This M3 corner spacing lies in the block's middle, between two signal nets, and the ECO stage's own detailed routing had ended at 0 violations, so that router's check does not see it. It is listed in ``signoff/pending``. Routing one of the two nets again on the ECO database, by a scripted stage, and sign-off again would close it. That was not done: it takes a views and sign-off run of about an hour more, which this session had no room for. The other figures stand without it, since rerouting one net moves no cell.
+Sign-off checks the routed block in tiles of three sizes and judges a marker that every tiling finds. This M3 corner spacing lies in the block's middle, between two signal nets, and the ECO stage's own detailed routing had ended at 0 violations, so that router's check does not see it. It is listed in ``signoff/pending``. A trial after the run, outside the flow, destroyed ``net21876``'s wire on the ECO database and ran the detailed router again. It ended at 0 violations, and ``drt::check_drc`` over the 8 um around the marker still reported it::
+
+   violation type: Corner Spacing
+           srcs: net:_025455_ net:net21876
+           bbox = (128.2860, 71.8370) - (128.3040, 71.8510) on Layer M3
+
+The router draws the same shape and its own check does not see the case, so routing again does not close it. The repair must change the geometry at that corner (move one of the cells, or keep one net off it), followed by views and sign-off, and it is open.
 
 Some lines of the run::
 

@@ -17,7 +17,7 @@ The RTL of commit 84455f3 mends two faults of release 1.4 (Braeburn-VSB design r
 
 The bench that sign-off runs holds the absorption goal and the 4,000 ns hold at the worst phases with write points inside segments of the reference line, 248 and 505 bytes, and `make release-cases` shows its new cases failing on release 1.4's RTL. The layout check measures starting utilization after the scan swap: 60.5%, a listed miss.
 
-Run R17 (runs/r17_signoff.rst) took this RTL from a clean clone of c73a7a1 through the ECO stage and the views, and `make signoff` ran at b345a13 in the same clone. While the ECO rounds ran, the clone was fast-forwarded to f375f47, which lets the last stage raise the core tree 5 ps closer to its window's top, before that stage began. No input of a stage that had already run changed, so make ran every stage once. **R17 is not signed off**: sign-off gave SIGNOFF FAIL on one M3 corner-spacing marker between two signal nets, which the ECO stage's router had not reported, and passed the other 27 checks. Every own check passed. The marker stands in `signoff/pending`. A scripted ECO that routes one of the two nets again, then views and sign-off again, would close it. The figures of this README are R17's unless a row names another source. The commits after b345a13 change only documents and run records, and CI runs the bench of the latest commit.
+Run R17 (runs/r17_signoff.rst) took this RTL from a clean clone of c73a7a1 through the ECO stage and the views, and `make signoff` ran at b345a13 in the same clone. While the ECO rounds ran, the clone was fast-forwarded to f375f47, which lets the last stage raise the core tree 5 ps closer to its window's top, before that stage began. No input of a stage that had already run changed, so make ran every stage once. **R17 is not signed off**: sign-off gave SIGNOFF FAIL on one M3 corner-spacing marker between two signal nets, which the ECO stage's router had not reported, and passed the other 27 checks. Every own check passed. The marker stands in `signoff/pending`. Routing one of the two nets again does not close it (section "Open items"), so the repair, a scripted ECO that changes the geometry at that corner, then views and sign-off again, is open. The figures of this README are R17's unless a row names another source. The commits after b345a13 change only documents and run records, and CI runs the bench of the latest commit.
 
 ## Release 1.4
 
@@ -49,7 +49,7 @@ Release 1.4 (commit c4b1184, run R16, RTL aac9d9c) is the last signed-off layout
 
 ## Open items and known weaknesses
 
-- **Routing marker open**: R17's sign-off found one M3 corner-spacing marker between nets `_025455_` and `net21876` at (128.295, 71.844) um, which the ECO stage's detailed router had not reported, so R17 is not signed off. It stands in `signoff/pending`. The repair, a scripted ECO that routes one net again followed by views and sign-off, was not run. R17 is one run, but its clone was fast-forwarded twice while it ran (section "Release 1.5 candidate").
+- **Routing marker open**: R17's sign-off found one M3 corner-spacing marker between nets `_025455_` and `net21876` at (128.295, 71.844) um, which the ECO stage's detailed router had not reported, so R17 is not signed off. It stands in `signoff/pending`. A trial outside the run routed `net21876` again on the ECO database: the router ended at 0 violations and drew the same shape, and `check_drc` around it still found the marker, since the router's own check does not see this case. The repair must change the geometry there (move a cell, or keep the other net off that corner), followed by views and sign-off, and it was not done. R17 is one run, but its clone was fast-forwarded twice while it ran (section "Release 1.5 candidate").
 - **Thin hold margin in scan shift**: hold at FF in scan shift is +5.8 ps, below the 6 ps that the block means to keep, since hold inside a block reads 4 to 6 ps worse when the chip is timed flat at the level above. The last stage's shift round repaired to 8 ps on its estimates, and routing its 1,277 nets left +3.8 ps on its own extraction. No round repairs hold after the last setup round.
 - **Hold buffers cost setup at SS, and setup is thin**: a fast-corner hold round loads one corner and cannot see setup at SS. In R17 the rounds' buffers took clk_core to -14.5 ps at SS and the last stage's shift round took clk_qtr to -13.1 ps, at the receiver's line tag. The last setup round repaired both with three Vt swaps and two upsizes, and sign-off reads +1.5 ps, the round's estimate. The first round's setup repair read +10.0 ps on its estimate and -5.7 ps after routing and extraction, so a round's estimate can miss by 15 ps.
 - **Core tree moved on the routed block**: the tree step's leaf swaps left the clk_core/clk_half crossing at 97.3 ps with the core tree at 348.4 ps. The last stage slows the core tree's root levels on the routed database, which takes clk_core to 371.0 ps at sign-off (target 350 +- 30) and the crossing to 75.0 ps. That needed the stage to raise the core tree to 5 ps below its window's top (f375f47), where 10 ps had stopped it at 82.5 ps. The specification's 350 ps on `clk_core` and 420 ps on the divided clocks put the two trees 70 ps apart, which leaves 10 ps of the 80 ps crossing skew for both trees' spread, so the core tree sits high in its window.
