@@ -136,10 +136,58 @@ $(FLOW_BUILD)/eco_rounds.odb: $(FLOW_BUILD)/stamps/eco.md5
 # FF cannot see setup at SS, so a last round repairs setup there by sizing,
 # and keeps every hold buffer (flow/eco_last.tcl).
 $(eval $(call stamp,eco_last,$(ROUTE_COMMON) flow/eco_tree.tcl flow/eco_skew.tcl flow/eco_last.tcl flow/eco.tcl flow/eco_route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/eco_rounds.odb,$(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TREE_MARGIN) $(CROSSING_SKEW_MARGIN) $(CROSSING_SWAPS) $(ECO_ROUTE_SESSIONS)))
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco_last.md5
+$(FLOW_BUILD)/eco_sized.odb: $(FLOW_BUILD)/stamps/eco_last.md5
 	$(call run_stage,eco_skew,CROSSING_SWAPS=0 ECO_SPEF=$(FLOW_BUILD)/eco_rounds.spef ECO_IN=$(FLOW_BUILD)/eco_rounds.odb ECO_OUT=$(FLOW_BUILD)/eco_skew.odb $(ROUTE_OPENROAD) flow/eco_skew.tcl)
 	$(call run_stage,eco_shift_ff_skew,ECO_ROUND=shift_ff_skew ECO_CORNER=ff ECO_MODE=shift ECO_REPAIR=hold ECO_SPEF=$(FLOW_BUILD)/eco_rounds.spef ECO_IN=$(FLOW_BUILD)/eco_skew.odb ECO_OUT=$(FLOW_BUILD)/eco_skew_hold.odb $(ECO))
 	$(call run_stage,eco_func_ss_setup_last,ECO_ROUND=func_ss_setup_last ECO_CORNER=ss ECO_MODE=func ECO_REPAIR=setup ECO_SPEF=$(FLOW_BUILD)/eco_skew_hold.spef ECO_IN=$(FLOW_BUILD)/eco_skew_hold.odb ECO_OUT=$@ $(ROUTE_OPENROAD) flow/eco_last.tcl)
+
+# ROUTING REPAIR
+# The router's own check passed every ECO route of R17, and sign-off's routing
+# check still found an M3 corner-spacing marker between two nets that the last
+# round had drawn; routing one of them again drew the same shape. Sign-off's
+# routing check therefore judges the sized database first, and each marker it
+# lists is routed again around an obstruction over its spot
+# (flow/eco_drc.tcl, flow/eco_route.tcl, flow/eco_drc_finish.tcl). The check
+# fails on a marker, so its exit status is not the stage's: the stage needs
+# the check's pass or fail in its report, with every failed item a rule
+# marker in its list (scripts/routing_markers.py). With no marker the router
+# runs on an unchanged database.
+SIZED_SIGNOFF := $(BUILD)/signoff/eco_sized
+ECO_DRC_WORK := $(FLOW_BUILD)/eco_drc
+$(eval $(call stamp,eco_drc,$(ROUTE_COMMON) flow/eco_drc.tcl flow/eco_route.tcl flow/eco_drc_finish.tcl $(FUNC_SDC) $(FLOW_BUILD)/eco_sized.odb,$(ROUTE_SETTINGS)))
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco_drc.md5
+	$(call run_stage,sized_routing,{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D layout=eco_sized --only routing \
+	  --out $(SIZED_SIGNOFF) || true; python3 scripts/routing_markers.py --run $(SIZED_SIGNOFF) --out $(ECO_DRC_WORK)/markers.txt; })
+	$(call run_stage,eco_drc_prepare,ECO_MARKERS=$(ECO_DRC_WORK)/markers.txt ECO_IN=$(FLOW_BUILD)/eco_sized.odb \
+	  ECO_DRC_BOXES=$(ECO_DRC_WORK)/boxes.txt ECO_ROUTE_IN=$(ECO_DRC_WORK)/grt.odb $(ROUTE_OPENROAD) flow/eco_drc.tcl)
+	$(call run_stage,eco_drc_route,ECO_ROUND=drc ECO_ROUTE_SESSION=1 ECO_ROUTE_IN=$(ECO_DRC_WORK)/grt.odb ECO_OUT=$(ECO_DRC_WORK)/routed.odb \
+	  ECO_CORNER=ss ECO_MODE=func ECO_BOTH_CHECKS=1 $(ROUTE_OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,eco_drc_finish,ECO_DRC_IN=$(ECO_DRC_WORK)/routed.odb ECO_DRC_BOXES=$(ECO_DRC_WORK)/boxes.txt ECO_OUT=$@ \
+	  $(ROUTE_OPENROAD) flow/eco_drc_finish.tcl)
+	cp $(ECO_DRC_WORK)/routed.spef $(FLOW_BUILD)/eco.spef
+
+# The repair's check on the sized database, before any repair, with the
+# preparation's spot list: it must find the marker that sign-off found. It
+# needs a run whose sized database had a marker, as R17's had. A
+# marker list with a line that is not in sign-off's form must stop the
+# preparation.
+ECO_DRC_BAD := $(BUILD)/eco_drc_bad
+eco-drc-bad: $(FLOW_BUILD)/eco.odb
+	rm -rf $(ECO_DRC_BAD)
+	mkdir -p $(ECO_DRC_BAD)
+	@status=0; REPORTS=$(ECO_DRC_BAD) ECO_DRC_IN=$(FLOW_BUILD)/eco_sized.odb ECO_DRC_BOXES=$(ECO_DRC_WORK)/boxes.txt \
+	  ECO_OUT=$(ECO_DRC_BAD)/eco.odb $(ROUTE_OPENROAD) flow/eco_drc_finish.tcl > $(ECO_DRC_BAD)/finish.log 2>&1 || status=$$?; \
+	grep "FLW-0168\|FLW-0170" $(ECO_DRC_BAD)/finish.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q "FLW-0170" $(ECO_DRC_BAD)/finish.log || [ -e $(ECO_DRC_BAD)/eco.odb ]; then \
+	  echo "eco-drc-bad: the repair's check passed the unrepaired database (exit $$status)"; exit 1; fi
+	@printf 'Corner Spacing/M3: _025455_ and net21876 at 128.295 71.844 um\nCorner Spacing/M3 near 128.295 71.844\n' > $(ECO_DRC_BAD)/markers.txt
+	@status=0; REPORTS=$(ECO_DRC_BAD) ECO_MARKERS=$(ECO_DRC_BAD)/markers.txt ECO_IN=$(FLOW_BUILD)/eco_sized.odb \
+	  ECO_DRC_BOXES=$(ECO_DRC_BAD)/boxes.txt ECO_ROUTE_IN=$(ECO_DRC_BAD)/grt.odb $(ROUTE_OPENROAD) flow/eco_drc.tcl \
+	  > $(ECO_DRC_BAD)/prepare.log 2>&1 || status=$$?; \
+	grep "FLW-0161" $(ECO_DRC_BAD)/prepare.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q "FLW-0161" $(ECO_DRC_BAD)/prepare.log || [ -e $(ECO_DRC_BAD)/grt.odb ]; then \
+	  echo "eco-drc-bad: the preparation read a marker list with a line out of form (exit $$status)"; exit 1; fi
+	@echo "eco-drc-bad: the repair's check found the marker on the unrepaired database, and the preparation refused a line out of form"
 
 # An ECO route cut short after two passes (the router runs iterations 0 to
 # ROUTE_ITERATIONS) must leave violations, which
@@ -179,7 +227,7 @@ $(REPORTS)/table_%.txt: flow/timing_table.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BU
 $(REPORTS)/signoff_timing.txt: $(TABLE_RUNS:%=$(REPORTS)/table_%.txt)
 	cat $^ > $@
 
-.PHONY: cts grt route final gds eco eco-route-bad route-image eco-image timing-table
+.PHONY: cts grt route final gds eco eco-route-bad eco-drc-bad route-image eco-image timing-table
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
