@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Reads sign-off's routing check from a run of 'signoff run --only routing'
 and writes its markers, one a line in sign-off's own form, for the routing
-repair (flow/eco_drc.tcl). A check that did not end in pass or fail, a failed
+repair (flow/eco_drc.tcl). A check that did not end in pass, fail or open
+(a failure listed in signoff/pending), a failed
 item other than a routing rule, or a marker count that does not match the
 marker list stops the repair: what is not a rule marker cannot be routed
 around."""
@@ -31,7 +32,7 @@ def main():
     if routing is None:
         fail(f"no routing check in {report}")
     status = routing.get("status")
-    if status not in ("pass", "fail"):
+    if status not in ("pass", "fail", "open"):
         fail(f"routing check ended '{status}'")
 
     expected = 0
@@ -54,8 +55,8 @@ def main():
         lines = [line for line in violations.read_text().splitlines() if line.strip()]
         if len(lines) != expected:
             fail(f"{expected} markers counted and {len(lines)} listed in {violations}")
-    elif status == "fail":
-        fail("routing failed with no failed item")
+    elif status != "pass":
+        fail(f"routing check {status} with no failed item")
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("".join(line + "\n" for line in lines))
     print(f"routing_markers: PASS routing check {status}, {len(lines)} markers written to {args.out}")
