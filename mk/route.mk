@@ -170,7 +170,8 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco_drc.md5
 # preparation's spot list: it must find the marker that sign-off found. It
 # needs a run whose sized database had a marker, as R17's had. A
 # marker list with a line that is not in sign-off's form must stop the
-# preparation.
+# preparation, and a routing report that fails on an open net must stop the
+# marker reader.
 ECO_DRC_BAD := $(BUILD)/eco_drc_bad
 eco-drc-bad: $(FLOW_BUILD)/eco.odb
 	rm -rf $(ECO_DRC_BAD)
@@ -187,7 +188,13 @@ eco-drc-bad: $(FLOW_BUILD)/eco.odb
 	grep "FLW-0161" $(ECO_DRC_BAD)/prepare.log || true; \
 	if [ $$status -eq 0 ] || ! grep -q "FLW-0161" $(ECO_DRC_BAD)/prepare.log || [ -e $(ECO_DRC_BAD)/grt.odb ]; then \
 	  echo "eco-drc-bad: the preparation read a marker list with a line out of form (exit $$status)"; exit 1; fi
-	@echo "eco-drc-bad: the repair's check found the marker on the unrepaired database, and the preparation refused a line out of form"
+	@mkdir -p $(ECO_DRC_BAD)/run/routing
+	@echo '{"checks": {"routing": {"status": "fail", "items": [{"name": "opens", "status": "fail", "text": "1 of 2 signal nets open"}]}}}' \
+	  > $(ECO_DRC_BAD)/run/report.json
+	@status=0; python3 scripts/routing_markers.py --run $(ECO_DRC_BAD)/run --out $(ECO_DRC_BAD)/run_markers.txt || status=$$?; \
+	if [ $$status -eq 0 ] || [ -e $(ECO_DRC_BAD)/run_markers.txt ]; then \
+	  echo "eco-drc-bad: the marker reader took an open net for a rule marker (exit $$status)"; exit 1; fi
+	@echo "eco-drc-bad: the repair's check found the marker on the unrepaired database, the preparation refused a line out of form, and the marker reader refused an open net"
 
 # An ECO route cut short after two passes (the router runs iterations 0 to
 # ROUTE_ITERATIONS) must leave violations, which
