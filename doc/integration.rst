@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``vsb`` is handed over as one routed ASAP7 block of 213.84 x 153.36 um with fourteen fakeram_256x64 macros inside. ``make views`` writes its views from the ECO database into ``build/flow/views``, and ``make signoff`` builds them and checks them against the flat block. Figures marked R17 come from run R17, the sign-off run of the layout of RTL 84455f3, which passed every sign-off check but one routing marker (section "Measured figures").
+``vsb`` is handed over as one routed ASAP7 block of 213.84 x 153.36 um with fourteen fakeram_256x64 macros inside. ``make views`` writes its views from the ECO database into ``build/flow/views``, and ``make signoff`` builds them and checks them against the flat block. Figures marked R17 come from run R17, the sign-off run of the layout of RTL 84455f3. Run R18 repaired R17's one routing marker by routing two nets again, and its sign-off, SIGNOFF PASS, read the same figures, so the R17 figures stand for the handed-over layout (section "Measured figures").
 
 Views
 -----
@@ -354,7 +354,7 @@ The figures follow the definitions of Braeburn-VSB plan, section "Figures", and 
      - 3 cycles
      - testbench 442d118 on RTL cbcce70, and the same in run R17 (testbench b345a13 on RTL 84455f3)
 
-The specification asks for 4 us of absorption. Since the lines of a stream share segments and the tile queue holds eleven tiles, the bench meets it at the reference line, at 248-byte lines and at 505-byte lines, and holds the window full for 4,000 ns without losing a line (Braeburn-VSB plan, section "Supported line lengths", which lists the line lengths that the block carries at the workload and those for which absorption holds). These figures are of the RTL. Run R17 laid out RTL 84455f3 and gives the other figures of these notes. Its layout passed every sign-off check but one routing marker, an M3 corner spacing between nets ``_025455_`` and ``net21876`` at (128.295, 71.844) um, so its verdict is SIGNOFF FAIL and it is not signed off. The last signed-off layout is release 1.4 (run R16, RTL aac9d9c). The limit case offers 24 Gbps before the stall, above what the window carries, and is a limit of the design.
+The specification asks for 4 us of absorption. Since the lines of a stream share segments and the tile queue holds eleven tiles, the bench meets it at the reference line, at 248-byte lines and at 505-byte lines, and holds the window full for 4,000 ns without losing a line (Braeburn-VSB plan, section "Supported line lengths", which lists the line lengths that the block carries at the workload and those for which absorption holds). These figures are of the RTL. Run R17 laid out RTL 84455f3 and gives the other figures of these notes. Its layout passed every sign-off check but one routing marker, an M3 corner spacing between nets ``_025455_`` and ``net21876`` at (128.295, 71.844) um. Run R18 routed those two nets again around the spot, and its sign-off is SIGNOFF PASS with the same figures (release 1.5). The limit case offers 24 Gbps before the stall, above what the window carries, and is a limit of the design.
 
 Estimates
 ---------

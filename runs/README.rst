@@ -167,4 +167,14 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 70,999 placed (65,239 synthesized)
      - 10,188.9
 
-Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst, r12_signoff.rst (release 1.1), r13_signoff.rst (release 1.2), r14_signoff.rst (release 1.3), r15_global_route.rst, r16_signoff.rst (release 1.4), r17_signoff.rst (the layout of RTL 84455f3, not signed off), eco_pin_access.rst (two of R14's ECO rounds run again with the pin-access fix), mutant_proofs.rst (the surviving mutants' miters), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R17's sign-off run recorded.
+   * - R18
+     - R17's clone and build folder continued at 2e498bd: the routing repair stage on R17's last ECO database, then make signoff: SIGNOFF PASS, every own check passing (release 1.5)
+     - +1.5 / +13.1 / +19.8 (SS, func, the repair's extraction; sign-off +1.5)
+     - 0
+     - +13.9 (func, SS), +20.9 (shift, SS); +6.4 (func, FF), +5.8 (shift, FF)
+     - 0
+     - 0
+     - 70,999 placed (65,239 synthesized)
+     - 10,188.9
+
+Records: r1_synthesis.rst, r2_placement.rst, r3_placement_ci.rst, r4_clock_tree.rst, r5_signoff.rst (R5 and R6), r7_signoff.rst, r8_signoff.rst, r9_eco_failed.rst, r11_signoff.rst, r12_signoff.rst (release 1.1), r13_signoff.rst (release 1.2), r14_signoff.rst (release 1.3), r15_global_route.rst, r16_signoff.rst (release 1.4), r17_signoff.rst (the layout of RTL 84455f3, not signed off), r18_signoff.rst (R17's layout with its routing marker repaired, release 1.5), eco_pin_access.rst (two of R14's ECO rounds run again with the pin-access fix), mutant_proofs.rst (the surviving mutants' miters), absorption_sweep.rst (the bench's phase sweep). A run from a clean clone of cbcce70 was stopped at its clock tree once R9's ECO findings were in, and measured nothing. runs/signoff.csv holds the figures that R18's sign-off run recorded.

@@ -229,4 +229,4 @@ Not run
    clock_tree: FAIL, clk_core insertion 371.0 ps against 100
    views: FAIL, 3 faults (tolerance 3 ps): abstract pin usb_tx_valid differs from the port; ...
    own bad-input checks: every check rejected its bad input
-- The routing marker above was not repaired, so R17 is not signed off.
+- The routing marker above was not repaired, so R17 is not signed off. Run R18 repaired it in the same build folder (r18_signoff.rst).

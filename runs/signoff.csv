@@ -14,4 +14,4 @@ vsb,power_mw,69.8905
 vsb,setup_slack_ns,0.001534
 vsb,synth_cells,65239
 vsb,timed_endpoints,44548
-vsb,wire_length_um,535726
+vsb,wire_length_um,535725
