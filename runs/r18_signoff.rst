@@ -98,6 +98,10 @@ Also run, and not run
 
 - ``make bench-long`` at 04f7ca8 (testbench b345a13, RTL 84455f3): BENCH PASS, 17.60 Gbps at the reference line and 17.58 Gbps at the worst supported line over 120 measured lines. At the worst supported line cameras 1 and 2 deliver 4.393 Gbps of the 4.4 offered, and their latency grows from 1,065 and 751 ns on the first measured tile to 1,566 and 1,246 ns on the last.
 - ``make mutant-proofs`` at 04f7ca8: every miter as expected; 96 (task ``push``, 868 s) and release 1.3's 30 (``in_line``, 1,103 s) proven equivalent by k-induction.
-- ``signoff run --release``: see the README, section "Release 1.5".
-- ``make own-checks-bad`` was not run again on R18's databases; it ran on R17's, which differ in two nets.
+- ``signoff run signoff/vsb.toml -j 10 --release --out build/signoff/release`` after ``make signoff``, in the same clone at 2e498bd with R18's record in runs/signoff.csv::
+
+     PASS  record       18 of 18 items passed, 0 s
+     SIGNOFF PASS vsb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+- ``make own-checks-bad`` in the same clone at 2e498bd after the release run: every own check rejected its bad input (``own bad-input checks: every check rejected its bad input``).
+- CI: ``.ci/run`` with an empty HOME on a clean clone of 1cc5838 passed 6 of 6 (``ci: 6 passed, 0 failed``), at CI_JOBS=4 beside the release run.
 - The run reused R17's stages up to the last ECO stage. No clean rebuild from 2e498bd was run; it would run every stage again, about five hours.

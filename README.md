@@ -19,7 +19,7 @@ The bench that sign-off runs holds the absorption goal and the 4,000 ns hold at 
 
 Run R17 (runs/r17_signoff.rst) took this RTL from a clean clone of c73a7a1 through the ECO stage and the views, and `make signoff` ran at b345a13 in the same clone. While the ECO rounds ran, the clone was fast-forwarded to f375f47, which lets the last stage raise the core tree 5 ps closer to its window's top, before that stage began. No input of a stage that had already run changed, so make ran every stage once. Sign-off gave SIGNOFF FAIL on one M3 corner-spacing marker between two signal nets, which the ECO stage's router had not reported, and passed the other 27 checks.
 
-Release 1.5 is commit 2e498bd. Run R18 (runs/r18_signoff.rst) continued R17 in the same clone and build folder at 2e498bd, which adds a routing repair stage after the last ECO stage: sign-off's routing check judges the sized database, and each marker's nets are routed again around an obstruction over its spot. R17's last ECO database was copied by hand to the stage's new input name, since its inputs had not changed, and make ran the repair, the views, sign-off, the own checks and the reports. **R18 is SIGNOFF PASS**, 28 checks passed, and every own check passed. Its figures equal R17's but the wire length (one um less), and the figures of this README are R18's unless a row names another source. R18 reused R17's stages up to the last ECO stage, and no clean rebuild from the final commit was run. The commits after 2e498bd change the repair's bad-input target and documents, and CI runs the bench of the latest commit.
+Release 1.5 is commit 2e498bd. Run R18 (runs/r18_signoff.rst) continued R17 in the same clone and build folder at 2e498bd, which adds a routing repair stage after the last ECO stage: sign-off's routing check judges the sized database, and each marker's nets are routed again around an obstruction over its spot. R17's last ECO database was copied by hand to the stage's new input name, since its inputs had not changed, and make ran the repair, the views, sign-off, the own checks and the reports. **R18 is SIGNOFF PASS**, 28 checks passed, and every own check passed. `signoff run --release` on R18's databases in the same clone, with R18's record in runs/signoff.csv, also gave SIGNOFF PASS, 29 checks with the record's 18 figures compared. Its figures equal R17's but the wire length (one um less), and the figures of this README are R18's unless a row names another source. R18 reused R17's stages up to the last ECO stage, and no clean rebuild from the final commit was run. The commits after 2e498bd change the repair's bad-input target and documents, and CI runs the bench of the latest commit.
 
 ## Release 1.4
 
@@ -65,7 +65,7 @@ Release 1.4 (commit c4b1184, run R16, RTL aac9d9c) was the signed-off layout bef
 - **ECO rounds**: every ECO round of R17 routed clean in one session. Each round routes again the nets cut on a gcell line over their own pin (39 to 65), so two rounds that found nothing to repair still took 49 minutes, and the rounds took 176 minutes in all. The retry in a new session stays for split ends that the router makes within a session.
 - **Starting utilization** misses its target. The netlist that is placed, with every flop already swapped for its wider scan twin, fills 60.5% of the core against 56%, outside the layout check's two-point bar. The outline is fixed at RTL freeze, so the miss stands in signoff/pending and the layout check reports it as a listed miss.
 - **Bench cases of release 1.5**: the two holds alone that lose lines on release 1.4's RTL use a translation of the reported phase (a 1,010 ns line period at 505 bytes rather than 1,024 ns, and write points at word 31), and `make release-cases` runs them on that RTL with the bench's own quota check held at 256 words (`+quota_words=256`), since the check would stop the run first. The case of line headers behind a waiting frame end hits the cycle in which the frame end leaves in one round of 24, and depends on the current queue sizes. The statement that a waiting frame end leaves at most one free entry in the receiver's queue rests on a k-induction proof that was run outside the repository and is not committed.
-- **Not run on R18**: a clean rebuild from the final commit, and `make own-checks-bad` on R18's databases (it ran on R17's, which differ in two nets, and every own check rejected its bad input). `make bench-long` (BENCH PASS, 17.60 and 17.58 Gbps over 120 lines) and `make mutant-proofs` (every miter as expected) ran at 04f7ca8 on RTL 84455f3. At the worst supported line over 120 lines, cameras 1 and 2 deliver 4.393 of the 4.4 Gbps offered, and their latency grows by about 500 ns from the first measured tile to the last.
+- **Not run on R18**: a clean rebuild from the final commit. `make own-checks-bad` ran on R18's databases after the run, and every own check rejected its bad input. `make bench-long` (BENCH PASS, 17.60 and 17.58 Gbps over 120 lines) and `make mutant-proofs` (every miter as expected) ran at 04f7ca8 on RTL 84455f3. At the worst supported line over 120 lines, cameras 1 and 2 deliver 4.393 of the 4.4 Gbps offered, and their latency grows by about 500 ns from the first measured tile to the last.
 - The leader timestamp lags a line's arrival while the tile queue is full (Braeburn-VSB interface states it). The phase rule on internal links is checked by RTL assertions in the bench runs; sign-off's bench builds do not report them separately.
 
 ## Test command
