@@ -6,7 +6,7 @@ PROOF_TIMEOUT ?= 1800
 PROOF_WORK = $(abspath $(PROOF_BUILD))
 export PROOF_MUTANTS = $(abspath $(PROOF_BUILD))/mutants
 
-.PHONY: mutant-proofs mutant-proofs-bad ring-update-settled proof-mutants
+.PHONY: mutant-proofs mutant-proofs-bad ring-update-settled proof-mutants frame-end-proof
 
 # MUTATED RTL
 
@@ -66,3 +66,20 @@ ring-update-settled: PROOF_TIMEOUT := 2700
 ring-update-settled: proof-mutants
 	@rm -f $(PROOF_BUILD)/settled.txt
 	$(call run_proofs,settled,"ring.sby update_settled FAIL")
+
+# THE WAITING FRAME END
+# The receiver's waiting frame end (formal/rx_wait_props.sv, Braeburn-VSB
+# interface, section "CSI-2 ingress"): its properties must be proven, and a frame
+# end must be seen waiting with one free entry. On the receiver of make
+# frame-end-mutants' room_one fault, which lets a line start in beside a waiting
+# frame end, the properties of formal/rx_wait_props.sv must fail.
+ROOM_ONE := $(PROOF_MUTANTS)/room_one/vsb_csi_rx_room_one.sv
+frame-end-proof:
+	@mkdir -p $(dir $(ROOM_ONE))
+	sed "s/room_after_end >= (end_waiting ? 4'd3 : 4'd2)/room_after_end >= (end_waiting ? 4'd1 : 4'd2)/" \
+	  rtl/vsb_csi_rx.sv > $(ROOM_ONE)
+	grep -q "room_after_end >= (end_waiting ? 4'd1 : 4'd2)" $(ROOM_ONE)
+	@rm -f $(PROOF_BUILD)/frame_end.txt
+	$(call run_proofs,frame_end,"rx.sby wait PASS" "rx.sby wait_reach PASS" "rx.sby wait_bad FAIL")
+	@grep -q "failed assertion .*rx_wait_props.sv" $(PROOF_BUILD)/wait_bad/logfile.txt || \
+	  { echo "frame-end-proof: the room_one receiver did not fail the waiting frame end's properties"; exit 1; }

@@ -64,7 +64,7 @@ Release 1.4 (commit c4b1184, run R16, RTL aac9d9c) was the signed-off layout bef
 - **Views**: the Liberty views are written by the flow's own script from the routed block (flow/views.tcl), since `write_timing_model` left out the `csi*` arcs and served one delay for setup and hold. The views check holds each port group within 3 ps of the flat block, in both modes at SS and FF. It reads each port's slack from the timing graph, since a path search from a whole group of inputs never ended in scan shift on R11's database, and it traces only the worst port's path. The views have not been used by a level above.
 - **ECO rounds**: every ECO round of R17 routed clean in one session. Each round routes again the nets cut on a gcell line over their own pin (39 to 65), so two rounds that found nothing to repair still took 49 minutes, and the rounds took 176 minutes in all. The retry in a new session stays for split ends that the router makes within a session.
 - **Starting utilization** misses its target. The netlist that is placed, with every flop already swapped for its wider scan twin, fills 60.5% of the core against 56%, outside the layout check's two-point bar. The outline is fixed at RTL freeze, so the miss stands in signoff/pending and the layout check reports it as a listed miss.
-- **Bench cases of release 1.5**: the two holds alone that lose lines on release 1.4's RTL use a translation of the reported phase (a 1,010 ns line period at 505 bytes rather than 1,024 ns, and write points at word 31), and `make release-cases` runs them on that RTL with the bench's own quota check held at 256 words (`+quota_words=256`), since the check would stop the run first. The case of line headers behind a waiting frame end hits the cycle in which the frame end leaves in one round of 24, and depends on the current queue sizes. The statement that a waiting frame end leaves at most one free entry in the receiver's queue rests on a k-induction proof that was run outside the repository and is not committed.
+- **Bench cases of release 1.5**: the two holds alone that lose lines on release 1.4's RTL use a translation of the reported phase (a 1,010 ns line period at 505 bytes rather than 1,024 ns, and write points at word 31), and `make release-cases` runs them on that RTL with the bench's own quota check held at 256 words (`+quota_words=256`), since the check would stop the run first. The case of line headers behind a waiting frame end hits the cycle in which the frame end leaves in one round of 24, and depends on the current queue sizes. The statement that a waiting frame end leaves at most one free entry in the receiver's queue is proven by k-induction on the receiver alone (`make frame-end-proof`, properties bound into the RTL from formal/rx_wait_props.sv), from the receiver's first reset on and outside its reset; the proof runs outside CI and outside sign-off.
 - **Not run on R18**: a clean rebuild from the final commit. `make own-checks-bad` ran on R18's databases after the run, and every own check rejected its bad input. `make bench-long` (BENCH PASS, 17.60 and 17.58 Gbps over 120 lines) and `make mutant-proofs` (every miter as expected) ran at 04f7ca8 on RTL 84455f3. At the worst supported line over 120 lines, cameras 1 and 2 deliver 4.393 of the 4.4 Gbps offered, and their latency grows by about 500 ns from the first measured tile to the last.
 - The leader timestamp lags a line's arrival while the tile queue is full (Braeburn-VSB interface states it). The phase rule on internal links is checked by RTL assertions in the bench runs; sign-off's bench builds do not report them separately.
 
@@ -74,7 +74,7 @@ Release 1.4 (commit c4b1184, run R16, RTL aac9d9c) was the signed-off layout bef
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS, the ECO stage, the hand-off views, then the whole `signoff run` with the own checks beside it (`make own-checks`: scan shift through every chain, four-state reset, SLVT share, clock insertion and skew, and the views against the flat block), and then the run record's reports (`make timing-table timing-paths clock-corners unit-images`). Each part runs even when another fails, and the target fails where any of them fails. It takes three to six hours on 10 threads (R16: 64 minutes to the final database, 106 for the ECO rounds, 29 for the last ECO stage; R17, on a machine that also ran sweeps, bench builds and CI: 88, 176 and 45, then 15 for the views and 30 for sign-off with the own checks; R18's routing repair stage: 12 minutes of sign-off's routing check and 18 of routing) and runs outside CI. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
-Other targets: `make bench` (every testbench run in Verilator), `make bench-long` (the sustained runs over 120 lines), `make absorption-sweep` (the phase sweep of runs/absorption_sweep.rst, with probes), `make shared-drop-mutants` (the shared-segment case on two faulty copies of the RTL, which must fail), `make word-boundary-mutants` (the 247-byte case on two faulty copies, which must fail), `make release-cases` (the two holds with write points inside segments and the frame end behind a full queue on release 1.4's RTL, which must fail), `make frame-end-mutants` (the line headers behind a waiting frame end on two faulty receivers, which must fail), `make room-clear-mutant` (the room-loss and reset case on a copy with sign-off's mutant 30, which must fail), `make drop-count-frozen` (the counter-delay case on the frozen RTL, which must fail), `make room-mark-mutant` (the first room-loss round, run without probes in `+test=directed`, on a copy of the RTL with the room-mark mutation that sign-off's draw numbers 31, which must fail), `make ring-update-mutant` (the ring run on a copy of the RTL with sign-off's mutant 100, which must fail), `make mutant-proofs` (SymbiYosys miters: 96 and release 1.3's 30 proven equivalent, 109 proven outside the interface's allowance, counterexamples for 100, 109 and the current 30), `make mutant-proofs-bad` (each miter on a nearby mutant, which must fail), `make cases` (test cases from the reference model), `make estimates` (the plan's pool and window estimates), `make model` (the Murphi retry models, needs the Debian package rumur), `make flow-place`, `make own-checks`, `make own-checks-bad` (each own check on its bad input), and for the back end `make cts`, `make route`, `make final`, `make eco`, `make eco-route-bad` (an ECO route cut short, which the route check must refuse), `make eco-drc-bad` (the routing repair's check on the unrepaired database, a marker line out of form and a routing report with an open net, each of which must be refused), `make views`, `make timing-table`, `make timing-paths`, `make clock-corners` and `make unit-images`.
+Other targets: `make bench` (every testbench run in Verilator), `make bench-long` (the sustained runs over 120 lines), `make absorption-sweep` (the phase sweep of runs/absorption_sweep.rst, with probes), `make shared-drop-mutants` (the shared-segment case on two faulty copies of the RTL, which must fail), `make word-boundary-mutants` (the 247-byte case on two faulty copies, which must fail), `make release-cases` (the two holds with write points inside segments and the frame end behind a full queue on release 1.4's RTL, which must fail), `make frame-end-mutants` (the line headers behind a waiting frame end on two faulty receivers, which must fail), `make room-clear-mutant` (the room-loss and reset case on a copy with sign-off's mutant 30, which must fail), `make drop-count-frozen` (the counter-delay case on the frozen RTL, which must fail), `make room-mark-mutant` (the first room-loss round, run without probes in `+test=directed`, on a copy of the RTL with the room-mark mutation that sign-off's draw numbers 31, which must fail), `make ring-update-mutant` (the ring run on a copy of the RTL with sign-off's mutant 100, which must fail), `make mutant-proofs` (SymbiYosys miters: 96 and release 1.3's 30 proven equivalent, 109 proven outside the interface's allowance, counterexamples for 100, 109 and the current 30), `make mutant-proofs-bad` (each miter on a nearby mutant, which must fail), `make frame-end-proof` (the waiting frame end's properties proven on the receiver, a waiting frame end with one free entry reached, and the properties failing on the receiver of the room_one fault), `make cases` (test cases from the reference model), `make estimates` (the plan's pool and window estimates), `make model` (the Murphi retry models, needs the Debian package rumur), `make flow-place`, `make own-checks`, `make own-checks-bad` (each own check on its bad input), and for the back end `make cts`, `make route`, `make final`, `make eco`, `make eco-route-bad` (an ECO route cut short, which the route check must refuse), `make eco-drc-bad` (the routing repair's check on the unrepaired database, a marker line out of form and a routing report with an open net, each of which must be refused), `make views`, `make timing-table`, `make timing-paths`, `make clock-corners` and `make unit-images`.
 
 ## Tools
 
@@ -88,7 +88,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | tb/, tests/ | testbench, its case files (tests/cases, generated by model/), and the own checks' benches |
 | model/ | Python reference model, and the pool and window estimate model |
 | murphi/ | retry protocol models |
-| formal/ | SymbiYosys miters of the surviving mutants |
+| formal/ | SymbiYosys miters of the surviving mutants, and the receiver's waiting frame end properties |
 | constraints/ | SDC for the func and shift modes |
 | flow/, mk/ | Yosys and OpenROAD scripts, one per stage, and their make targets |
 | scripts/ | CI driver, the project's own checks and the absorption sweep |
