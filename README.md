@@ -19,7 +19,7 @@ The bench that sign-off runs holds the absorption goal and the 4,000 ns hold at 
 
 Run R17 (runs/r17_signoff.rst) took this RTL from a clean clone of c73a7a1 through the ECO stage and the views, and `make signoff` ran at b345a13 in the same clone. While the ECO rounds ran, the clone was fast-forwarded to f375f47, which lets the last stage raise the core tree 5 ps closer to its window's top, before that stage began. No input of a stage that had already run changed, so make ran every stage once. Sign-off gave SIGNOFF FAIL on one M3 corner-spacing marker between two signal nets, which the ECO stage's router had not reported, and passed the other 27 checks.
 
-Release 1.5 is commit 2e498bd. Run R18 (runs/r18_signoff.rst) continued R17 in the same clone and build folder at 2e498bd, which adds a routing repair stage after the last ECO stage: sign-off's routing check judges the sized database, and each marker's nets are routed again around an obstruction over its spot. R17's last ECO database was copied by hand to the stage's new input name, since its inputs had not changed, and make ran the repair, the views, sign-off, the own checks and the reports. **R18 is SIGNOFF PASS**, 28 checks passed, and every own check passed. `signoff run --release` on R18's databases in the same clone, with R18's record in runs/signoff.csv, also gave SIGNOFF PASS, 29 checks with the record's 18 figures compared. Its figures equal R17's but the wire length (one um less), and the figures of this README are R18's unless a row names another source. R18 reused R17's stages up to the last ECO stage, and no clean rebuild from the final commit was run. The commits after 2e498bd change the repair's bad-input target and documents, and CI runs the bench of the latest commit.
+Release 1.5 is commit 2e498bd. Run R18 (runs/r18_signoff.rst) continued R17 in the same clone and build folder at 2e498bd, which adds a routing repair stage after the last ECO stage: sign-off's routing check judges the sized database, and each marker's nets are routed again around an obstruction over its spot. R17's last ECO database was copied by hand to the stage's new input name, since its inputs had not changed, and make ran the repair, the views, sign-off, the own checks and the reports. **R18 is SIGNOFF PASS**, 28 checks passed, and every own check passed. `signoff run --release` on R18's databases in the same clone, with R18's record in runs/signoff.csv, also gave SIGNOFF PASS, 29 checks with the record's 18 figures compared. Its figures equal R17's but the wire length (one um less), and the figures of this README are R18's unless a row names another source. R18 reused R17's stages up to the last ECO stage, and no clean rebuild from the final commit was run. The commits after 2e498bd change the repair's bad-input target, add the waiting frame end's proof (`make frame-end-proof`, outside the layout) and change documents, and CI runs the bench of the latest commit.
 
 ## Release 1.4
 
